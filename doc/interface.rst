@@ -1,0 +1,266 @@
+Parapet-RXA interface
+=====================
+
+Parapet-RXA takes fragment descriptors and configuration packets on the header link, places the payload
+of every full fragment through a placement command, and sends retransmit requests for fragments whose
+payload was trimmed. Every port and register below is in the ``core_clk`` domain unless the table says
+otherwise. All times are in nanoseconds of local time, and all sizes of fields are in bits.
+
+Ports
+-----
+
+========================= ===== ========= ======== ==========================================================
+Port                      Dir   Width     Clock    Function
+========================= ===== ========= ======== ==========================================================
+``core_clk``              in    1                  core clock, 1.176 ns
+``ts_clk``                in    1                  time-base clock, 3.2 ns, asynchronous to ``core_clk``
+``core_rst_n``            in    1                  core reset, active low, asynchronous
+``ts_rst_n``              in    1                  time-base reset, active low, asynchronous
+``hdr_valid``             in    1         core     descriptor valid
+``hdr_data``              in    256       core     descriptor (see Descriptors)
+``hdr_ready``             out   1         core     descriptor accepted when ``hdr_valid`` is also high
+``pl_valid``              out   1         core     placement link word valid
+``pl_data``               out   128       core     placement command, event or counter word
+``pl_ready``              in    1         core     DMA write engine takes the word when ``pl_valid`` is high
+``rtx_valid``             out   1         core     retransmit request valid, one cycle per request
+``rtx_data``              out   64        core     retransmit request
+``rtx_link_up``           out   1         core     request link usable; credits are granted after it rises
+``cr_valid``              in    1         core     one credit returned per cycle in which it is high
+``ts_time``               in    64        ts_clk   local time in ns from the NIC time base
+``scan_en``               in    1                  scan shift enable
+``test_mode``             in    1                  test mode (reset and clock-gate control under test)
+``scan_in``               in    16                 scan chain inputs
+``scan_out``              out   16                 scan chain outputs (low in the RTL; the chains are stitched in layout)
+========================= ===== ========= ======== ==========================================================
+
+Every output is driven straight from a register.
+
+Header link
+-----------
+
+A descriptor is transferred in each ``core_clk`` cycle in which ``hdr_valid`` and ``hdr_ready`` are both
+high. ``hdr_data`` need only be stable in that cycle. ``hdr_ready`` is a register output and does not depend
+on ``hdr_valid``. It is low:
+
+- while the core reset is active, and until local time is valid after it;
+- in the service slot of the five-cycle wheel (one cycle in five), so at most four descriptors are taken in
+  any five consecutive cycles;
+- while the output FIFO's free entries are fewer than the words that can still reach it.
+
+With ``pl_ready`` high, a source that always has a descriptor gets exactly four transfers in every five
+cycles (800 per 1,000 cycles).
+
+Descriptors
+-----------
+
+Bits [255:252] of ``hdr_data`` give the kind. Fields not listed are ignored.
+
+=========== ============================================================
+Kind        Descriptor
+=========== ============================================================
+1           fragment header
+2           open message
+3           set threshold
+4           read counter
+0, 5 to 15  unknown, ignored and counted (counter 9)
+=========== ============================================================
+
+Fragment header (kind 1):
+
+============ ========= ========================================================
+Bits         Field     Meaning
+============ ========= ========================================================
+[251:244]    message   message number, 0 to 255
+[243:238]    fragment  fragment index within the message, 0 to 63
+[237]        trimmed   1 when a switch removed the payload
+[236:223]    length    payload length in bytes
+[222:191]    handle    receive-buffer handle of the payload
+============ ========= ========================================================
+
+Open message (kind 2):
+
+============ ========== ========================================================
+Bits         Field      Meaning
+============ ========== ========================================================
+[251:244]    message    message number
+[243:204]    base       host buffer base in 4 KiB pages (host address bits [51:12])
+[203:172]    deadline   deadline, local time modulo 2^32
+[171:140]    sequence   sequence number of fragment 0
+[139:134]    count      number of fragments minus one (1 to 64 fragments)
+[133:118]    service    service estimate per missing fragment, ns
+============ ========== ========================================================
+
+Set threshold (kind 3): bits [251:236] give the drop margin in ns (unsigned, reset value 0).
+
+Read counter (kind 4): bits [251:248] give the counter index. The counter word is queued in the output FIFO
+in the order of the descriptor, after every word of earlier descriptors.
+
+Message states
+--------------
+
+Each message number is closed, open or dropped, and has a count of live ranges: trimmed ranges held by
+the heap or by the request generator. At reset every message is closed with no live ranges.
+
+=============================== ================================================================
+Event                           Effect
+=============================== ================================================================
+open, live ranges zero          context written, both bitmap rows cleared, state open
+open, live ranges nonzero       refused: no change, error event (code 0), counter 6
+full fragment, message open     received bit set, placement command; when every fragment has
+                                arrived the command has ``last`` set and the message is closed
+full fragment already received  placement command again (same address), ``last`` clear
+trimmed fragment, message open  trimmed bit set unless the fragment was already received; the
+                                fragment joins a trimmed range (see Ranges); no placement command
+header, message closed/dropped  ignored, counter 7
+slack below the drop margin     state dropped, drop event
+=============================== ================================================================
+
+Reopening an open message with no live ranges is allowed and starts it afresh. A header that is accepted
+in the cycle after an open of the same message sees the new context and the cleared rows. Headers of one
+message in consecutive slots see each other's bitmap updates, so any order of arrivals gives the same rows.
+
+Slack
+-----
+
+For an open message, with ``missing`` the fragments not yet received (after the header being judged):
+
+    latest start = deadline - missing x service
+    slack = latest start - local time
+
+computed modulo 2^32 and read as a signed number. A message is dropped when slack is below the drop margin.
+Slack is judged at every header of the message, at the deadline sweep and at the request generator's check.
+No message is dropped while local time is stale (see Local time). Drop events carry a reason code.
+
+The deadline sweep visits message numbers 0 to 255 in turn, one in each cycle in which the header pipeline
+holds no descriptor and the request generator does not use the context read. When both want that cycle they
+alternate. At full header rate every message is therefore judged at least once every 2,560 cycles.
+
+Ranges and the heap
+-------------------
+
+Trimmed fragments become ranges (message, first fragment, count of 1 to 64). A trimmed header whose
+fragment follows the last fragment of the pending range of the same message, in the next header slot,
+extends that range. Any other case closes the pending range and inserts it into the heap. The heap holds
+at most ``HEAP_CAPACITY`` ranges (planned 255). Its key is the latest start of the message when the range is
+inserted, as 26 bits of local time, clamped to at most the horizon (local time with its low 20 bits cleared,
+plus 2^24). Keys are compared modulo 2^26. A range that finds the heap full is lost, and its message is
+dropped with a drop event (reason 3).
+
+The heap takes one operation per cycle. An insert is taken in any cycle; a removal is taken in a cycle
+without an insert and not directly after another removal.
+
+Request generator
+-----------------
+
+The credit count starts at zero at reset. Each cycle with ``cr_valid`` high adds one credit. The count never
+exceeds 8 (``RTX_CREDITS``), and credits that arrive while ``rtx_link_up`` is low are ignored.
+``rtx_link_up`` rises 16 cycles after local time first becomes valid after a core reset, and the transmit
+scheduler then grants 8 credits.
+
+With a credit free and the heap not empty, the root range is removed and a credit reserved. A root whose
+message is closed or dropped is removed without a credit and discarded. The range is then checked with the
+message's context and received row, in a cycle in which the header pipeline holds no descriptor:
+
+============================================== ====================================================
+Check                                          Outcome
+============================================== ====================================================
+message closed or dropped                      discarded, credit returned
+every fragment of the range received           discarded, credit returned
+slack below the drop margin                    message dropped, drop event (reason 2), discarded
+clamped true key above the key at the root     inserted again with its true key, credit returned
+otherwise                                      request sent for the fragments of the range
+============================================== ====================================================
+
+The range counts as live until it is discarded or its request is sent, so an open of its message is refused
+until then. A request goes out with ``rtx_valid`` high for one cycle:
+
+============ ========== ==========================================================
+Bits         Field      Meaning
+============ ========== ==========================================================
+[63:56]      message    message number
+[55:24]      sequence   sequence number of the first fragment (sequence of fragment 0 plus first)
+[23:18]      first      first fragment
+[17:12]      count      count minus one
+[11:0]       priority   bits [25:14] of the range's true key
+============ ========== ==========================================================
+
+The request covers the whole range as stored, including fragments that have arrived since.
+
+Placement link
+--------------
+
+A word is transferred in each cycle in which ``pl_valid`` and ``pl_ready`` are both high. ``pl_data`` holds
+while ``pl_valid`` is high and ``pl_ready`` low. Words leave in the order of the pipeline that made them, so
+every placement command of a message leaves before its drop event, and none after it.
+
+Bits [127:126] give the kind: 0 placement command, 1 drop event, 2 counter word, 3 error event.
+
+Placement command:
+
+============ ========== ==========================================================
+Bits         Field      Meaning
+============ ========== ==========================================================
+[125:118]    message    message number
+[117:112]    fragment   fragment index
+[111]        last       every fragment of the message has arrived
+[110:97]     length     payload length in bytes
+[96:57]      page       host page (base plus fragment), host address bits [51:12]
+[56:25]      handle     receive-buffer handle
+[24:0]       slack      slack at this header, signed, saturated to 25 bits
+============ ========== ==========================================================
+
+Drop event: [125:118] message, [117:115] reason (0 header slack, 1 sweep, 2 request check, 3 heap full),
+[114:83] deadline, [82:51] local time bits [31:0], [50:44] missing fragments, [43:0] zero.
+
+Counter word: [125:122] index, [121:90] value, [89:0] zero.
+
+Error event: [125:118] message, [117:115] code (0 open refused), [114:0] zero.
+
+A header is accepted at the clock edge at which ``hdr_valid`` and ``hdr_ready`` are both high, and its
+placement command raises ``pl_valid`` seven cycles later when the output FIFO is empty. The limit is eight.
+
+Counters
+--------
+
+Counters are 32 bits, saturate at their maximum, and are cleared by the core reset.
+
+===== ======================================================
+Index Counts
+===== ======================================================
+0     fragment headers accepted
+1     trimmed headers
+2     drops at a header
+3     drops by the deadline sweep
+4     drops by the request generator's check
+5     drops on a full heap
+6     opens refused
+7     headers of a closed or dropped message
+8     retransmit requests sent
+9     unknown descriptors
+10-15 read as zero
+===== ======================================================
+
+Local time
+----------
+
+``ts_time`` is registered on ``ts_clk`` and carried into ``core_clk`` by a holding register and a toggle
+handshake. Local time in ``core_clk`` is refreshed at least every 30 ns and lags ``ts_time`` by at most 30 ns
+while ``ts_clk`` runs. Time is valid once a full round trip of the handshake has completed after a reset.
+After 64 ``core_clk`` cycles without a refresh it is stale: it holds its last value and no message is
+dropped until the next refresh.
+
+Resets
+------
+
+Both resets are active low and asynchronous to their clocks. Each is synchronized in its own domain and in
+the other domain. The minimum length of either reset is 32 ns.
+
+================== ==================================================================================
+Reset              Effect
+================== ==================================================================================
+``core_rst_n``     every message closed, ranges, heap, credits, counters, drop margin and output FIFO
+                   cleared; the time handshake restarts at both ends; ``hdr_ready``, ``pl_valid``,
+                   ``rtx_valid`` and ``rtx_link_up`` low until local time is valid again
+``ts_rst_n``       the time handshake restarts at both ends; the core holds its last local time, which
+                   is stale until the next refresh; traffic goes on
+================== ==================================================================================
