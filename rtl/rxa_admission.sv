@@ -1,0 +1,509 @@
+module rxa_admission #(
+  parameter int HEAP_CAPACITY = 255
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic [2:0]   h1_type,
+  input  logic         h1_header_slot,
+  input  logic [7:0]   h1_message,
+  input  logic [5:0]   h1_fragment,
+  input  logic         h1_trimmed,
+  input  logic [45:0]  h1_payload,
+  input  logic         h1_open_accept,
+  output logic         h1_open_conflict,
+  output logic [3:0]   busy_stages,
+  output logic [7:0]   sweep_message,
+  input  logic         sweep_grant,
+
+  input  logic [125:0] h2_context,
+  input  logic         h4_in_range,
+  input  logic         h4_was_received,
+  input  logic         h4_range_received,
+  input  logic [6:0]   h4_missing,
+
+  input  logic [31:0]  local_time,
+  input  logic         time_valid,
+  input  logic         time_stale,
+
+  input  logic [255:0] message_open,
+  output logic         state_write,
+  output logic [7:0]   state_message,
+  output logic         state_open,
+  output logic         live_increment,
+  output logic [7:0]   live_increment_message,
+  output logic         live_decrement,
+  output logic [7:0]   live_decrement_message,
+
+  input  logic         heap_root_valid,
+  input  logic [45:0]  heap_root_entry,
+  output logic         heap_insert_valid,
+  output logic [45:0]  heap_insert_entry,
+
+  output logic [39:0]  h4_base,
+  output logic [5:0]   h4_fragment,
+  output logic [7:0]   h5_message,
+  output logic [5:0]   h5_fragment,
+  output logic         h5_last,
+  output logic [45:0]  h5_payload,
+  output logic [31:0]  h5_slack,
+  input  logic [127:0] h5_command,
+
+  output logic         word_valid,
+  output logic [127:0] word_data,
+
+  output logic         credit_return,
+  output logic         request_send,
+  output logic [63:0]  request_data
+);
+
+  localparam logic [2:0] OP_NONE      = 3'd0;
+  localparam logic [2:0] OP_HEADER    = 3'd1;
+  localparam logic [2:0] OP_OPEN      = 3'd2;
+  localparam logic [2:0] OP_THRESHOLD = 3'd3;
+  localparam logic [2:0] OP_COUNTER   = 3'd4;
+  localparam logic [2:0] OP_UNKNOWN   = 3'd5;
+  localparam logic [2:0] OP_CHECK     = 3'd6;
+  localparam logic [2:0] OP_SWEEP     = 3'd7;
+
+  localparam logic [2:0] REASON_HEADER = 3'd0;
+  localparam logic [2:0] REASON_SWEEP  = 3'd1;
+  localparam logic [2:0] REASON_CHECK  = 3'd2;
+  localparam logic [2:0] REASON_FULL   = 3'd3;
+
+  localparam int COUNTERS = 10;
+
+  // operation pipeline, H2 to H5
+  logic [2:0]  op_type     [2:5];
+  logic        op_slot     [2:5];
+  logic [7:0]  op_message  [2:5];
+  logic [5:0]  op_fragment [2:5];
+  logic        op_trimmed  [2:5];
+  logic [45:0] op_payload  [2:5];
+  logic        op_accept   [2:5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 2; s <= 5; s++)
+        op_type[s] <= OP_NONE;
+    end else begin
+      op_type[2] <= h1_type;
+      for (int s = 3; s <= 5; s++)
+        op_type[s] <= op_type[s-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_slot[2] <= h1_header_slot;
+    op_message[2] <= h1_message;
+    op_fragment[2] <= h1_fragment;
+    op_trimmed[2] <= h1_trimmed;
+    op_payload[2] <= h1_payload;
+    op_accept[2] <= h1_open_accept;
+    for (int s = 3; s <= 5; s++) begin
+      op_slot[s] <= op_slot[s-1];
+      op_message[s] <= op_message[s-1];
+      op_fragment[s] <= op_fragment[s-1];
+      op_trimmed[s] <= op_trimmed[s-1];
+      op_payload[s] <= op_payload[s-1];
+      op_accept[s] <= op_accept[s-1];
+    end
+  end
+
+  assign busy_stages[0] = (op_type[2] != OP_NONE);
+  assign busy_stages[1] = (op_type[3] != OP_NONE);
+  assign busy_stages[2] = (op_type[4] != OP_NONE);
+  assign busy_stages[3] = (op_type[5] != OP_NONE);
+
+  // deadline sweep
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweep_message <= 8'd0;
+    else if (sweep_grant)
+      sweep_message <= sweep_message + 8'd1;
+  end
+
+  // context fields, H3 and H4
+  logic [31:0] h3_deadline;
+  logic [31:0] h3_sequence;
+  logic [15:0] h3_service;
+  logic [39:0] h3_base;
+  logic [31:0] h4_deadline;
+  logic [31:0] h4_sequence;
+  logic [15:0] h4_service;
+
+  always_ff @(posedge clk) begin
+    h3_base <= h2_context[39:0];
+    h3_deadline <= h2_context[71:40];
+    h3_sequence <= h2_context[103:72];
+    h3_service <= h2_context[125:110];
+    h4_base <= h3_base;
+    h4_deadline <= h3_deadline;
+    h4_sequence <= h3_sequence;
+    h4_service <= h3_service;
+  end
+
+  assign h4_fragment = op_fragment[4];
+
+  // drop margin
+  logic [15:0] margin;
+  logic [15:0] h5_new_margin;
+  logic [15:0] margin_effective;
+
+  // a threshold packet overlays its margin on the message, fragment and trimmed fields
+  assign h5_new_margin = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      margin <= 16'd0;
+    else if (op_type[5] == OP_THRESHOLD)
+      margin <= h5_new_margin;
+  end
+
+  // the operation behind a threshold packet already takes the new margin
+  assign margin_effective = (op_type[5] == OP_THRESHOLD) ? h5_new_margin : margin;
+
+  // h4 arithmetic
+  logic [31:0] now;
+  logic [22:0] h4_product;
+  logic [31:0] h4_until_deadline;
+  logic [33:0] h4_margin_gap;
+  logic [31:0] h4_horizon;
+  logic [31:0] h4_horizon_gap;
+  logic [25:0] h4_root_key;
+  logic [25:0] h4_root_gap;
+  logic [25:0] h4_horizon_root;
+
+  assign now = local_time;
+  assign h4_product = 23'(h4_missing) * 23'(h4_service);
+  assign h4_until_deadline = h4_deadline - now;
+  assign h4_margin_gap = {2'b00, h4_until_deadline} - {18'd0, margin_effective};
+  assign h4_horizon = {now[31:20] + 12'd16, 20'd0};
+  assign h4_horizon_gap = h4_deadline - h4_horizon;
+  assign h4_root_key = heap_root_entry[45:20];
+  assign h4_root_gap = h4_deadline[25:0] - h4_root_key;
+  assign h4_horizon_root = h4_horizon[25:0] - h4_root_key;
+
+  logic        h5_time_ok;
+  logic [31:0] h5_now;
+  logic [31:0] h5_deadline;
+  logic [22:0] h5_product;
+  logic [31:0] h5_until_deadline;
+  logic [33:0] h5_margin_gap;
+  logic [25:0] h5_horizon;
+  logic [31:0] h5_horizon_gap;
+  logic [25:0] h5_root_gap;
+  logic        h5_horizon_above_root;
+  logic        h5_root_valid;
+  logic [6:0]  h5_missing;
+  logic        h5_in_range;
+  logic        h5_was_received;
+  logic        h5_range_received;
+  logic [31:0] h5_sequence;
+
+  always_ff @(posedge clk) begin
+    h5_time_ok <= time_valid && !time_stale;
+    h5_now <= now;
+    h5_deadline <= h4_deadline;
+    h5_product <= h4_product;
+    h5_until_deadline <= h4_until_deadline;
+    h5_margin_gap <= h4_margin_gap;
+    h5_horizon <= h4_horizon[25:0];
+    h5_horizon_gap <= h4_horizon_gap;
+    h5_root_gap <= h4_root_gap;
+    h5_horizon_above_root <= (h4_horizon_root != 26'd0) && !h4_horizon_root[25];
+    h5_root_valid <= heap_root_valid;
+    h5_missing <= h4_missing;
+    h5_in_range <= h4_in_range;
+    h5_was_received <= h4_was_received;
+    h5_range_received <= h4_range_received;
+    h5_sequence <= h4_sequence + 32'(op_payload[4][5:0]);
+  end
+
+  // h5 slack and key
+  // Slack is read as a signed number modulo 2^32, so the margin test fails both for
+  // a gap below the margin and for a gap of 2^31 or more.
+  logic [32:0] slack_wide;
+  logic [33:0] margin_left;
+  logic        below_margin;
+  logic        may_drop;
+  logic [31:0] horizon_left;
+  logic        clamp;
+  logic [25:0] latest_start;
+  logic [25:0] true_key;
+  logic [25:0] root_left;
+  logic        above_root;
+
+  assign slack_wide = {1'b0, h5_until_deadline} - {10'd0, h5_product};
+  assign margin_left = h5_margin_gap - {11'd0, h5_product};
+  assign below_margin = margin_left[33] || (!slack_wide[32] && slack_wide[31]);
+  assign may_drop = h5_time_ok && below_margin;
+  assign horizon_left = h5_horizon_gap - {9'd0, h5_product};
+  assign clamp = !horizon_left[31] && (horizon_left != 32'd0);
+  assign latest_start = h5_deadline[25:0] - 26'(h5_product);
+  assign true_key = clamp ? h5_horizon : latest_start;
+  assign root_left = h5_root_gap - 26'(h5_product);
+  assign above_root = h5_root_valid && (clamp ? h5_horizon_above_root : ((root_left != 26'd0) && !root_left[25]));
+
+  assign h5_slack = slack_wide[31:0];
+  assign h5_message = op_message[5];
+  assign h5_fragment = op_fragment[5];
+  assign h5_payload = op_payload[5];
+
+  // h5 decision
+  logic        message_is_open;
+  logic        is_header;
+  logic        is_check;
+  logic        header_live;
+  logic        header_ignored;
+  logic        header_drop;
+  logic        place;
+  logic        trimmed_join;
+  logic        sweep_drop;
+  logic        check_live;
+  logic        check_drop;
+  logic        check_reinsert;
+  logic        check_send;
+  logic        check_retire;
+  logic        open_accepted;
+  logic        open_refused;
+  logic        counter_read;
+  logic        drop_event;
+  logic [2:0]  drop_reason;
+
+  assign message_is_open = message_open[op_message[5]];
+  assign is_header = (op_type[5] == OP_HEADER);
+  assign is_check = (op_type[5] == OP_CHECK);
+
+  assign header_live = is_header && message_is_open && h5_in_range;
+  assign header_ignored = is_header && !header_live;
+  assign header_drop = header_live && may_drop;
+  assign place = header_live && !may_drop && !op_trimmed[5];
+  assign h5_last = (h5_missing == 7'd0) && !h5_was_received;
+  assign trimmed_join = header_live && !may_drop && op_trimmed[5];
+
+  assign sweep_drop = (op_type[5] == OP_SWEEP) && message_is_open && may_drop;
+
+  assign check_live = is_check && message_is_open && !h5_range_received;
+  assign check_drop = check_live && may_drop;
+  assign check_reinsert = check_live && !may_drop && above_root;
+  assign check_send = check_live && !may_drop && !above_root;
+  assign check_retire = is_check && !check_reinsert;
+
+  assign open_accepted = (op_type[5] == OP_OPEN) && op_accept[5];
+  assign open_refused = (op_type[5] == OP_OPEN) && !op_accept[5];
+  assign counter_read = (op_type[5] == OP_COUNTER);
+
+  // trimmed range coalescing
+  // A heap slot is reserved for every range from the trimmed header that starts it
+  // until the request generator retires it, so a flush or a reinsert always finds
+  // room and only a starting range can meet a full heap. The trimmed header then
+  // drops its message itself, and its event needs no second word in that cycle.
+  logic        pending_valid;
+  logic [7:0]  pending_message;
+  logic [5:0]  pending_first;
+  logic [5:0]  pending_count;
+  logic [25:0] pending_key;
+  logic [6:0]  pending_next_fragment;
+  logic        extend_candidate;
+  logic        extend;
+  logic        start_range;
+  logic        heap_full;
+  logic        start;
+  logic        close;
+  logic        flush_insert;
+  logic        flush_discard;
+  logic [7:0]  reserved;
+
+  assign pending_next_fragment = 7'(pending_first) + 7'(pending_count) + 7'd1;
+  assign extend_candidate = is_header && op_trimmed[5] && message_is_open && h5_in_range
+                         && pending_valid && (pending_message == op_message[5])
+                         && (7'(op_fragment[5]) == pending_next_fragment);
+  assign extend = extend_candidate && !may_drop;
+  assign start_range = trimmed_join && !extend_candidate;
+  assign heap_full = start_range && (reserved >= 8'(HEAP_CAPACITY));
+  assign start = start_range && !heap_full;
+  assign close = pending_valid && op_slot[5] && !extend_candidate;
+  assign flush_insert = close && message_open[pending_message];
+  assign flush_discard = close && !message_open[pending_message];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pending_valid <= 1'b0;
+    else if (start)
+      pending_valid <= 1'b1;
+    else if (close)
+      pending_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (extend) begin
+      pending_count <= pending_count + 6'd1;
+      pending_key <= true_key;
+    end else if (start) begin
+      pending_message <= op_message[5];
+      pending_first <= op_fragment[5];
+      pending_count <= 6'd0;
+      pending_key <= true_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reserved <= 8'd0;
+    else
+      reserved <= reserved + 8'(start) - 8'(flush_discard) - 8'(check_retire);
+  end
+
+  // heap inserts
+  // The heap takes one insert a cycle. A flush and a reinsert can meet only when a
+  // check in an empty header slot closes the pending range, and the one left over
+  // waits in a second register. No range can be pending in the cycle after, so at
+  // most one entry ever waits and the insert queue never needs a third place.
+  logic [45:0] flush_entry;
+  logic [45:0] reinsert_entry;
+  logic        deferred_valid;
+  logic [45:0] deferred_entry;
+
+  assign flush_entry = {pending_key, pending_message, pending_first, pending_count};
+  assign reinsert_entry = {true_key, op_message[5], op_payload[5][5:0], op_payload[5][11:6]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      heap_insert_valid <= 1'b0;
+      deferred_valid <= 1'b0;
+    end else begin
+      heap_insert_valid <= deferred_valid || flush_insert || check_reinsert;
+      deferred_valid <= (deferred_valid && (flush_insert || check_reinsert))
+                     || (flush_insert && check_reinsert);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deferred_valid)
+      heap_insert_entry <= deferred_entry;
+    else if (flush_insert)
+      heap_insert_entry <= flush_entry;
+    else
+      heap_insert_entry <= reinsert_entry;
+    if (deferred_valid && flush_insert)
+      deferred_entry <= flush_entry;
+    else
+      deferred_entry <= reinsert_entry;
+  end
+
+  // message state and live ranges
+  assign state_write = header_drop || heap_full || (place && h5_last) || sweep_drop || check_drop || open_accepted;
+  assign state_message = op_message[5];
+  assign state_open = open_accepted;
+
+  assign live_increment = flush_insert;
+  assign live_increment_message = pending_message;
+  assign live_decrement = check_retire;
+  assign live_decrement_message = op_message[5];
+
+  // request generator
+  assign credit_return = is_check && op_payload[5][12] && !check_send;
+  assign request_send = check_send;
+  assign request_data = {op_message[5], h5_sequence, op_payload[5][5:0], op_payload[5][11:6], latest_start[25:14]};
+
+  // counters
+  logic [COUNTERS-1:0] counter_increment;
+  logic [31:0]         counter_value [COUNTERS];
+  logic [3:0]          counter_index;
+  logic [31:0]         counter_read_value;
+
+  assign counter_increment[0] = is_header;
+  assign counter_increment[1] = is_header && op_trimmed[5];
+  assign counter_increment[2] = header_drop;
+  assign counter_increment[3] = sweep_drop;
+  assign counter_increment[4] = check_drop;
+  assign counter_increment[5] = heap_full;
+  assign counter_increment[6] = open_refused;
+  assign counter_increment[7] = header_ignored;
+  assign counter_increment[8] = check_send;
+  assign counter_increment[9] = (op_type[5] == OP_UNKNOWN);
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] value;
+
+    rxa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_increment[i] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (rst)
+        value <= 32'd0;
+      else if (!(&value))
+        value <= value + 32'd1;
+    end
+
+    assign counter_value[i] = value;
+  end
+
+  // a counter read overlays its index on the top of the message field
+  assign counter_index = op_message[5][7:4];
+
+  always_comb begin
+    counter_read_value = 32'd0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_index == 4'(i))
+        counter_read_value = counter_value[i];
+    end
+  end
+
+  // output word
+  assign drop_event = header_drop || heap_full || sweep_drop || check_drop;
+
+  always_comb begin
+    if (heap_full)
+      drop_reason = REASON_FULL;
+    else if (sweep_drop)
+      drop_reason = REASON_SWEEP;
+    else if (check_drop)
+      drop_reason = REASON_CHECK;
+    else
+      drop_reason = REASON_HEADER;
+  end
+
+  assign word_valid = place || drop_event || counter_read || open_refused;
+
+  always_comb begin
+    if (place)
+      word_data = h5_command;
+    else if (drop_event)
+      word_data = {2'd1, op_message[5], drop_reason, h5_deadline, h5_now, h5_missing, 44'd0};
+    else if (counter_read)
+      word_data = {2'd2, counter_index, counter_read_value, 90'd0};
+    else
+      word_data = {2'd3, op_message[5], 3'd0, 115'd0};
+  end
+
+  // open refusal
+  // An open is decided in its own H1 slot, because that slot writes the context. Ranges
+  // still on their way to the heap are counted as live: the pending range of the
+  // message, and any trimmed header of it ahead in H2 to H5 while the message is or
+  // will be open.
+  logic trimmed_ahead;
+  logic open_ahead;
+
+  always_comb begin
+    trimmed_ahead = 1'b0;
+    open_ahead = 1'b0;
+    for (int s = 2; s <= 5; s++) begin
+      if ((op_type[s] == OP_HEADER) && op_trimmed[s] && (op_message[s] == h1_message))
+        trimmed_ahead = 1'b1;
+      if ((op_type[s] == OP_OPEN) && op_accept[s] && (op_message[s] == h1_message))
+        open_ahead = 1'b1;
+    end
+  end
+
+  assign h1_open_conflict = (pending_valid && (pending_message == h1_message))
+                         || (trimmed_ahead && (message_open[h1_message] || open_ahead));
+
+endmodule

@@ -1,0 +1,231 @@
+module rxa_bitmap (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [2:0]  h1_type,
+  input  logic [7:0]  h1_message,
+  input  logic [5:0]  h1_fragment,
+  input  logic        h1_trimmed,
+  input  logic [12:0] h1_range,
+  input  logic        h1_open_accept,
+  input  logic [5:0]  h2_count,
+
+  output logic        h4_in_range,
+  output logic        h4_was_received,
+  output logic        h4_range_received,
+  output logic [6:0]  h4_missing
+);
+
+  localparam logic [2:0] OP_HEADER = 3'd1;
+  localparam logic [2:0] OP_CHECK  = 3'd6;
+  localparam logic [2:0] OP_SWEEP  = 3'd7;
+
+  logic        h1_read;
+  logic [63:0] received_bank0;
+  logic [63:0] received_bank1;
+  logic [63:0] trimmed_bank0;
+  logic [63:0] trimmed_bank1;
+
+  logic        h2_header;
+  logic        h2_clear;
+  logic [7:0]  h2_message;
+  logic [5:0]  h2_fragment;
+  logic        h2_trimmed;
+  logic [5:0]  h2_first;
+  logic [6:0]  h2_last;
+  logic        h2_in_range;
+  logic [63:0] h2_received;
+  logic [63:0] h2_trimmed_row;
+  logic [63:0] h2_count_mask;
+  logic [63:0] h2_range_mask;
+
+  logic        h3_write;
+  logic        h3_clear;
+  logic        h3_set_received;
+  logic        h3_set_trimmed;
+  logic [7:0]  h3_message;
+  logic [5:0]  h3_fragment;
+  logic        h3_in_range;
+  logic [63:0] h3_received;
+  logic [63:0] h3_trimmed_row;
+  logic [63:0] h3_count_mask;
+  logic [63:0] h3_range_mask;
+  logic        h3_was_received;
+  logic [63:0] h3_received_next;
+  logic [63:0] h3_trimmed_next;
+  logic [63:0] h3_missing_bits;
+  logic [6:0]  h3_missing;
+
+  logic        h4_wrote;
+  logic [7:0]  h4_message;
+  logic [63:0] h4_received;
+  logic [63:0] h4_trimmed_row;
+
+  // h1 read
+  assign h1_read = (h1_type == OP_HEADER) || (h1_type == OP_CHECK) || (h1_type == OP_SWEEP);
+
+  rxa_sram_2p128x64 u_rcv_bank0 (
+    .clk           (clk),
+    .read_enable   (h1_read && !h1_message[7]),
+    .read_address  (h1_message[6:0]),
+    .read_data     (received_bank0),
+    .write_enable  (h3_write && !h3_message[7]),
+    .write_address (h3_message[6:0]),
+    .write_data    (h3_received_next)
+  );
+
+  rxa_sram_2p128x64 u_rcv_bank1 (
+    .clk           (clk),
+    .read_enable   (h1_read && h1_message[7]),
+    .read_address  (h1_message[6:0]),
+    .read_data     (received_bank1),
+    .write_enable  (h3_write && h3_message[7]),
+    .write_address (h3_message[6:0]),
+    .write_data    (h3_received_next)
+  );
+
+  rxa_sram_2p128x64 u_trim_bank0 (
+    .clk           (clk),
+    .read_enable   (h1_read && !h1_message[7]),
+    .read_address  (h1_message[6:0]),
+    .read_data     (trimmed_bank0),
+    .write_enable  (h3_write && !h3_message[7]),
+    .write_address (h3_message[6:0]),
+    .write_data    (h3_trimmed_next)
+  );
+
+  rxa_sram_2p128x64 u_trim_bank1 (
+    .clk           (clk),
+    .read_enable   (h1_read && h1_message[7]),
+    .read_address  (h1_message[6:0]),
+    .read_data     (trimmed_bank1),
+    .write_enable  (h3_write && h3_message[7]),
+    .write_address (h3_message[6:0]),
+    .write_data    (h3_trimmed_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h2_header <= 1'b0;
+      h2_clear <= 1'b0;
+    end else begin
+      h2_header <= (h1_type == OP_HEADER);
+      h2_clear <= h1_open_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h2_message <= h1_message;
+    h2_fragment <= h1_fragment;
+    h2_trimmed <= h1_trimmed;
+    h2_first <= h1_range[5:0];
+    h2_last <= 7'(h1_range[5:0]) + 7'(h1_range[11:6]);
+  end
+
+  // h2 merge
+  // The row read at the last edge misses the update that H3 computes now and the
+  // write made at that same edge, so both are merged in, newest first.
+  always_comb begin
+    if (h3_write && (h3_message == h2_message)) begin
+      h2_received = h3_received_next;
+      h2_trimmed_row = h3_trimmed_next;
+    end else if (h4_wrote && (h4_message == h2_message)) begin
+      h2_received = h4_received;
+      h2_trimmed_row = h4_trimmed_row;
+    end else if (h2_message[7]) begin
+      h2_received = received_bank1;
+      h2_trimmed_row = trimmed_bank1;
+    end else begin
+      h2_received = received_bank0;
+      h2_trimmed_row = trimmed_bank0;
+    end
+  end
+
+  // fragment and range masks
+  assign h2_in_range = (h2_fragment <= h2_count);
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      h2_count_mask[i] = (6'(i) <= h2_count);
+      h2_range_mask[i] = (6'(i) >= h2_first) && (7'(i) <= h2_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h3_write <= 1'b0;
+      h3_clear <= 1'b0;
+    end else begin
+      h3_write <= (h2_header && h2_in_range) || h2_clear;
+      h3_clear <= h2_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h3_set_received <= h2_header && h2_in_range && !h2_trimmed;
+    h3_set_trimmed <= h2_header && h2_in_range && h2_trimmed;
+    h3_message <= h2_message;
+    h3_fragment <= h2_fragment;
+    h3_in_range <= h2_in_range;
+    h3_received <= h2_received;
+    h3_trimmed_row <= h2_trimmed_row;
+    h3_count_mask <= h2_count_mask;
+    h3_range_mask <= h2_range_mask;
+  end
+
+  // h3 update
+  assign h3_was_received = h3_received[h3_fragment];
+
+  always_comb begin
+    h3_received_next = h3_received;
+    h3_trimmed_next = h3_trimmed_row;
+    if (h3_set_received)
+      h3_received_next[h3_fragment] = 1'b1;
+    if (h3_set_trimmed && !h3_was_received)
+      h3_trimmed_next[h3_fragment] = 1'b1;
+    if (h3_clear) begin
+      h3_received_next = '0;
+      h3_trimmed_next = '0;
+    end
+  end
+
+  // missing fragments, adder tree
+  assign h3_missing_bits = ~h3_received_next & h3_count_mask;
+
+  always_comb begin
+    logic [1:0] sum2 [32];
+    logic [2:0] sum4 [16];
+    logic [3:0] sum8 [8];
+    logic [4:0] sum16 [4];
+    logic [5:0] sum32 [2];
+    for (int i = 0; i < 32; i++)
+      sum2[i] = 2'(h3_missing_bits[2*i]) + 2'(h3_missing_bits[2*i+1]);
+    for (int i = 0; i < 16; i++)
+      sum4[i] = 3'(sum2[2*i]) + 3'(sum2[2*i+1]);
+    for (int i = 0; i < 8; i++)
+      sum8[i] = 4'(sum4[2*i]) + 4'(sum4[2*i+1]);
+    for (int i = 0; i < 4; i++)
+      sum16[i] = 5'(sum8[2*i]) + 5'(sum8[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      sum32[i] = 6'(sum16[2*i]) + 6'(sum16[2*i+1]);
+    h3_missing = 7'(sum32[0]) + 7'(sum32[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      h4_wrote <= 1'b0;
+    else
+      h4_wrote <= h3_write;
+  end
+
+  always_ff @(posedge clk) begin
+    h4_message <= h3_message;
+    h4_received <= h3_received_next;
+    h4_trimmed_row <= h3_trimmed_next;
+    h4_in_range <= h3_in_range;
+    h4_was_received <= h3_was_received;
+    h4_range_received <= &(h3_received_next | ~h3_range_mask);
+    h4_missing <= h3_missing;
+  end
+
+endmodule

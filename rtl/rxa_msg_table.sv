@@ -1,0 +1,80 @@
+module rxa_msg_table (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [2:0]   h1_type,
+  input  logic [7:0]   h1_message,
+  input  logic [125:0] h1_context,
+  input  logic         h1_open_conflict,
+  output logic         h1_open_accept,
+  output logic [125:0] h2_context,
+
+  output logic [255:0] message_open,
+  input  logic         state_write,
+  input  logic [7:0]   state_message,
+  input  logic         state_open,
+
+  input  logic         live_increment,
+  input  logic [7:0]   live_increment_message,
+  input  logic         live_decrement,
+  input  logic [7:0]   live_decrement_message
+);
+
+  localparam logic [2:0] OP_HEADER = 3'd1;
+  localparam logic [2:0] OP_OPEN   = 3'd2;
+  localparam logic [2:0] OP_CHECK  = 3'd6;
+  localparam logic [2:0] OP_SWEEP  = 3'd7;
+
+  logic [7:0]   live_count [256];
+  logic [255:0] live_nonzero;
+  logic         ram_enable;
+  logic [127:0] read_data;
+
+  // open admission
+  assign h1_open_accept = (h1_type == OP_OPEN) && !live_nonzero[h1_message] && !h1_open_conflict;
+
+  // context memory
+  assign ram_enable = h1_open_accept
+                   || (h1_type == OP_HEADER)
+                   || (h1_type == OP_CHECK)
+                   || (h1_type == OP_SWEEP);
+
+  rxa_sram_sp256x128 u_ctx_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (h1_open_accept),
+    .address    (h1_message),
+    .write_data ({2'b00, h1_context}),
+    .read_data  (read_data)
+  );
+
+  assign h2_context = read_data[125:0];
+
+  // message state
+  always_ff @(posedge clk) begin
+    if (rst)
+      message_open <= '0;
+    else if (state_write)
+      message_open[state_message] <= state_open;
+  end
+
+  // live range counts
+  for (genvar i = 0; i < 256; i++) begin : g_live
+    logic increment_hit;
+    logic decrement_hit;
+
+    assign increment_hit = live_increment && (live_increment_message == 8'(i));
+    assign decrement_hit = live_decrement && (live_decrement_message == 8'(i));
+    assign live_nonzero[i] = |live_count[i];
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        live_count[i] <= 8'd0;
+      else if (increment_hit && !decrement_hit)
+        live_count[i] <= live_count[i] + 8'd1;
+      else if (decrement_hit && !increment_hit)
+        live_count[i] <= live_count[i] - 8'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+module rxa_reqgen (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         cr_valid,
+  input  logic         time_valid,
+  output logic         rtx_link_up,
+  output logic         rtx_valid,
+  output logic [63:0]  rtx_data,
+
+  input  logic         heap_remove_ready,
+  input  logic         heap_root_valid,
+  input  logic [45:0]  heap_root_entry,
+  input  logic [45:0]  heap_remove_entry,
+  input  logic         heap_insert_valid,
+  output logic         heap_remove_valid,
+
+  input  logic [255:0] message_open,
+
+  output logic         check_want,
+  output logic [7:0]   check_message,
+  output logic [12:0]  check_range,
+  input  logic         check_grant,
+
+  input  logic         credit_return,
+  input  logic         request_send,
+  input  logic [63:0]  request_data
+);
+
+  localparam logic [3:0] RTX_CREDITS = 4'd8;
+  localparam logic [4:0] LINK_DELAY = 5'd16;
+
+  logic       credit_seen;
+  logic [4:0] link_count;
+  logic [3:0] credits;
+  logic       root_stale;
+  logic       remove_accept;
+  logic       reserve;
+  logic       credit_in;
+  logic [4:0] credits_next;
+  logic       hold_credit;
+  logic [45:0] hold_entry;
+
+  // credit return link
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit_seen <= 1'b0;
+    else
+      credit_seen <= cr_valid;
+  end
+
+  // link up after local time is valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_count <= 5'd0;
+      rtx_link_up <= 1'b0;
+    end else if (time_valid && !rtx_link_up) begin
+      link_count <= link_count + 5'd1;
+      rtx_link_up <= (link_count == LINK_DELAY - 5'd1);
+    end
+  end
+
+  // removal
+  // A root whose message is no longer open is removed without a credit, so stale
+  // ranges leave the heap even while no credit is held.
+  assign root_stale = !message_open[heap_root_entry[19:12]];
+  assign heap_remove_valid = heap_root_valid && !check_want && ((credits != 4'd0) || root_stale);
+  assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
+  assign reserve = remove_accept && !root_stale;
+
+  // credits
+  assign credit_in = credit_seen && rtx_link_up;
+  assign credits_next = 5'(credits) + 5'(credit_in) + 5'(credit_return) - 5'(reserve);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      credits <= 4'd0;
+    else if (credits_next > 5'(RTX_CREDITS))
+      credits <= RTX_CREDITS;
+    else
+      credits <= credits_next[3:0];
+  end
+
+  // removed range, waiting for a free H1 slot
+  always_ff @(posedge clk) begin
+    if (rst)
+      check_want <= 1'b0;
+    else if (remove_accept)
+      check_want <= 1'b1;
+    else if (check_grant)
+      check_want <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (remove_accept) begin
+      hold_entry <= heap_remove_entry;
+      hold_credit <= !root_stale;
+    end
+  end
+
+  assign check_message = hold_entry[19:12];
+  assign check_range = {hold_credit, hold_entry[5:0], hold_entry[11:6]};
+
+  // request
+  always_ff @(posedge clk) begin
+    if (rst)
+      rtx_valid <= 1'b0;
+    else
+      rtx_valid <= request_send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_send)
+      rtx_data <= request_data;
+  end
+
+endmodule
