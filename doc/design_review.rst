@@ -1,0 +1,190 @@
+Parapet-RXA design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it:
+ordinary traffic, limits, errors, resets, and the area, timing and floorplan budgets. Each finding below is
+a failing case that the review could show, and the plan now carries its fix unless the table says
+otherwise. The fixes are specified in the document "Parapet-RXA plan" and, where they reach the ports, in
+the document "Parapet-RXA interface". A testbench run is named by its ``test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four full headers of one message arrive back to back (fragments 7 to 10). The second reads its
+       received row while the first is still updating it in H3 and writes back a row without the first bit,
+       so the message never completes.
+     - serious
+     - H2 merges, newest first, the row that H3 computes in the same cycle and the row written at the last
+       edge.
+     - Murphi model of the header pipeline and ``test=review`` (four and five back-to-back headers of one
+       message, all bits set)
+   * - R2
+     - ``pl_ready`` is low for 4 to 20 cycles at the full header rate. The headers already in the pipeline
+       reach an egress with one command register, and commands are lost.
+     - serious
+     - Output FIFO, bypassed when empty, and ``hdr_ready`` low while its free entries are fewer than the
+       words that can still reach it.
+     - ``test=backpressure`` (random and long stalls, nothing lost or repeated), and ``test=workload`` and
+       ``test=latency`` with ``pl_ready`` high
+   * - R3
+     - An insert of key 15 in cycle t and a removal in t+1. The removal reads level 1 while the insert
+       writes it, so range 15 is lost and 20 is held twice.
+     - serious
+     - Every level, flop or macro, forwards the write of the operation one stage ahead.
+     - ``test=heap`` (alternating inserts and removals against the reference model) and mutants in the heap
+       at sign-off
+   * - R4
+     - A full heap with every other fragment trimmed. Refused ranges are only counted, so the message
+       neither completes nor is dropped.
+     - serious
+     - A range that finds the heap full drops its message with a drop event (reason 3).
+     - ``test=heap`` (the range after a full heap drops its message with an event)
+   * - R5
+     - Stored keys are fixed at insertion although later arrivals raise the true key. A mostly repaired
+       message is requested before one with less slack, and expired ranges take credits.
+     - serious
+     - The check recomputes the key. It reinserts a range whose key is above the root, drops a message whose
+       slack is below the margin, and discards ranges of closed or dropped messages.
+     - ``test=random`` (request order against the reference model with repairs) and ``test=review`` (expired
+       range)
+   * - R6
+     - The request generator removes only in the service slot. With credit in every cycle, 255 ranges take
+       1,275 cycles to drain, against the requirement to pop whenever credit returns.
+     - serious
+     - A removal takes any cycle without an insert, and a check takes any H1 cycle without a descriptor. The
+       heap still limits removals to every other cycle (S1).
+     - ``test=heap`` (drain with credit in every cycle and an idle header link: one request every other
+       cycle once the pipeline is full)
+   * - R7
+     - A core reset alone with 8 requests outstanding. Credits returned during the reset are lost or counted
+       twice, and the count exceeds ``RTX_CREDITS``.
+     - serious
+     - ``rtx_link_up`` output. Credits start from zero and are granted again after it rises. A credit is
+       reserved at removal and returned on a discard.
+     - ``test=reset_core`` (requests outstanding, assertion that the count never exceeds ``RTX_CREDITS``)
+   * - R8
+     - A 2-bit generation wraps after four reuses of a message number while an old range is in the heap, and
+       a request goes out for the new message. Keys compared modulo 2^24 lose their order past 8.4 ms.
+     - serious
+     - A count of live ranges per message, and an open refused while it is not zero, with no generation
+       field. A 26-bit key in ns clamped near local time. Roots of closed or dropped messages removed
+       without credit.
+     - Murphi model of the message protocol (reuse of a message number) and ``test=config`` (open refused
+       while ranges are live, error event and counter 6)
+   * - R9
+     - A core reset cuts the time handshake, so a capture mixes two values and a jump of 4.3 s drops every
+       message. After a core reset time reads 0. A ``ts_clk`` reset alone or a stopped ``ts_clk`` raises no
+       stale flag.
+     - serious
+     - Either reset clears both ends of the handshake. Time is valid only after a full round trip, and
+       ``hdr_ready`` stays low until then. A watchdog marks time stale after 64 cycles. The minimum reset
+       length is derived (12.8 ns) and specified as 32 ns.
+     - ``test=reset_core``, ``test=reset_ts`` (with a stopped ``ts_clk``), ``test=reset_min`` (alone and
+       together, from a random start state, in each cycle of a time transfer), each with an access in the
+       first cycle after the reset
+   * - R10
+     - The stage yardstick of 1,080 ps left out clock to output and setup, which leave about 935 ps, and H3
+       with a 64-bit popcount and the missing count did not fit at RVT.
+     - serious
+     - Yardstick restated at 935 ps. H3 counts the missing fragments directly as a popcount, the
+       product with the service estimate is at H4, and SLVT is allowed on the popcount.
+     - placed timing run at SS with scan flops, clock gates, OCV and uncertainty
+   * - R11
+     - A removal followed by an insert at level 5. Read, child compare, incoming compare and select in
+       series come to about 1,290 ps.
+     - serious
+     - Three comparators in parallel and a two-level select, with the level-5 index taken from a level-4
+       register.
+     - the same placed timing run, with the heap paths listed in its run record
+   * - R12
+     - An outline sized from the netlist before scan lands near 54% utilization once ``SDFHx1``, taps and
+       hold buffers are in.
+     - serious
+     - Outline sized from the scan netlist plus taps and a hold allowance (core 181.44 x 120.96 um) and
+       frozen from the first routed layout.
+     - floorplan check of utilization on the placed and the final layout
+   * - R13
+     - The four bitmap macros in a 2 x 2 group cannot all face the H1 to H3 channel, because every pin is on
+       one edge.
+     - minor
+     - Received and trimmed banks in back-to-back columns, each facing its own channel.
+     - floorplan check of macro orientation and pin sides, and the congestion map of the placed run at
+       global route
+   * - R14
+     - The request generator's context read in the service slot collides with the H1 read of the fourth
+       header.
+     - minor
+     - The wheel is counted at H1, and checks and sweep visits take only H1 cycles without a descriptor.
+     - Murphi model of the header pipeline and ``test=review`` (request generator busy at the full header
+       rate)
+   * - P1
+     - Found in the plan's own reading after the review. A message that receives no further header is not
+       judged for slack again, so a message whose last fragments do not arrive is not dropped.
+     - serious
+     - A deadline sweep visits one message in each free H1 cycle that it is given, so every message is
+       judged at least once in 2,560 cycles at the full header rate.
+     - ``test=review`` (a message whose remaining fragments never arrive is dropped with an event, reason 1,
+       within 2,560 cycles past its latest start)
+
+Second review
+-------------
+
+The plan with the fixes above was reviewed again. One finding stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Credit in every cycle and an idle header link. A removal in cycle t leaves a hole in level 1 that is
+       refilled from level 2 only in t+1, and a removal in t+1 needs the refilled child in that same cycle.
+     - serious
+     - Open. The heap accepts removals at most every other cycle, against the requirement of one insert or
+       removal per cycle. Lifting it would put two levels of read, compare and select into one cycle, about
+       twice the stage yardstick. The limit is listed as a miss.
+     - ``test=heap`` (drain rate measured: one removal in two cycles at most)
+   * - S2
+     - With separate command and event FIFOs, a drop event of a message leaves while earlier placement
+       commands of that message still wait in the command FIFO, so the host sees a command after the drop.
+     - serious
+     - Fixed. One output FIFO, written in H5 order, carries every word.
+     - ``test=backpressure`` (no command of a message after its drop event) and Murphi model of the header
+       pipeline
+   * - S3
+     - ``pl_ready`` low while the sweep goes on judging expiring messages. The event FIFO fills and drop
+       events are lost, although ``hdr_ready`` has stopped the headers.
+     - serious
+     - Fixed. A check or sweep visit enters H1 only when the output FIFO has room for its word.
+     - ``test=backpressure`` (long stalls while many messages expire: every drop event arrives)
+   * - S4
+     - A range whose latest start lies beyond the clamp is stored with the clamped key but checked with its
+       true key, which is always above the root. It is reinserted endlessly and holds a credit and removal
+       cycles each time.
+     - serious
+     - Fixed. The check compares the clamped true key, and the clamp is a coarse horizon (local time with
+       its low 20 bits cleared, plus 2^24 ns), so distant ranges tie and a tie sends the request.
+     - ``test=review`` (ranges with distant deadlines are sent, with at most one reinsert per step of the
+       horizon)
+   * - S5
+     - A message number is reopened while its old range sits in the request generator's register. The live
+       count had fallen at removal, so the open is accepted and the check then sends a request for the new
+       message.
+     - serious
+     - Fixed. A range stays live until it is discarded or its request is sent.
+     - Murphi model of the message protocol and ``test=review`` (an open while a range of the message is in
+       the check is refused with an error event)
