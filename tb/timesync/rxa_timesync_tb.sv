@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// offsets, gaps and lengths are variable delays, some of them zero
+/* verilator lint_off ZERODLY */
+
 module rxa_timesync_tb;
 
   localparam realtime CORE_HALF = 0.588;
@@ -218,7 +221,7 @@ module rxa_timesync_tb;
       // lag
       if (time_valid && !time_stale) begin
         lag = (ts_time - local_time) / TIME_STEP;
-        if (ts_time < local_time || lag < 2 || lag > LAG_LIMIT)
+        if (ts_time < local_time || lag < 2 || lag > 64'(LAG_LIMIT))
           fail($sformatf("local time lags ts_time by %0d steps", $signed(ts_time - local_time) / $signed(TIME_STEP)));
         else if (int'(lag) > max_lag)
           max_lag = int'(lag);
