@@ -28,7 +28,7 @@ Port                      Dir   Width     Clock    Function
 ``cr_valid``              in    1         core     one credit returned per cycle in which it is high
 ``ts_time``               in    64        ts_clk   local time in ns from the NIC time base
 ``scan_en``               in    1                  scan shift enable
-``test_mode``             in    1                  test mode (reset and clock-gate control under test)
+``test_mode``             in    1                  test mode: each reset reaches the logic straight from its pin
 ``scan_in``               in    16                 scan chain inputs
 ``scan_out``              out   16                 scan chain outputs (low in the RTL; the chains are stitched in layout)
 ========================= ===== ========= ======== ==========================================================
@@ -109,13 +109,16 @@ open, live ranges nonzero       refused: no change, error event (code 0), counte
 full fragment, message open     received bit set, placement command; when every fragment has
                                 arrived the command has ``last`` set and the message is closed
 full fragment already received  placement command again (same address), ``last`` clear
-trimmed fragment, message open  trimmed bit set unless the fragment was already received; the
-                                fragment joins a trimmed range (see Ranges); no placement command
+trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed range (see
+                                Ranges); no placement command. A trimmed header of a fragment
+                                already received is ignored
 header, message closed/dropped  ignored, counter 7
 slack below the drop margin     state dropped, drop event
 =============================== ================================================================
 
-Reopening an open message with no live ranges is allowed and starts it afresh. A header that is accepted
+An open is also refused while the message has a pending range (see Ranges) or a trimmed header of it is
+still in the pipeline, which covers trimmed headers accepted up to four cycles before the open. Reopening an
+open message with no live ranges is allowed and starts it afresh. A header that is accepted
 in the cycle after an open of the same message sees the new context and the cleared rows. Headers of one
 message in consecutive slots see each other's bitmap updates, so any order of arrivals gives the same rows.
 
@@ -143,8 +146,10 @@ fragment follows the last fragment of the pending range of the same message, in 
 extends that range. Any other case closes the pending range and inserts it into the heap. The heap holds
 at most ``HEAP_CAPACITY`` ranges (planned 255). Its key is the latest start of the message when the range is
 inserted, as 26 bits of local time, clamped to at most the horizon (local time with its low 20 bits cleared,
-plus 2^24). Keys are compared modulo 2^26. A range that finds the heap full is lost, and its message is
-dropped with a drop event (reason 3).
+plus 2^24). Keys are compared modulo 2^26, and ranges of equal keys leave in any order. A heap slot is reserved when a
+range starts, so the heap counts as full when its entries, the pending range and the ranges in the request
+generator's check fill ``HEAP_CAPACITY``. A trimmed header that starts a range while the heap is full is lost,
+and its message is dropped with a drop event (reason 3).
 
 The heap takes one operation per cycle. An insert is taken in any cycle; a removal is taken in a cycle
 without an insert and not directly after another removal.
