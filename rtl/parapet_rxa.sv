@@ -81,11 +81,14 @@ module parapet_rxa #(
   );
 
   // header pipeline
-  logic [3:0]   busy_stages;
+  logic [4:0]   busy_stages;
   logic [3:0]   egress_words;
   logic         check_want;
   logic [7:0]   check_message;
-  logic [12:0]  check_range;
+  logic [37:0]  check_range;
+  logic         check_done;
+  logic         stale_discard;
+  logic [7:0]   stale_message;
   logic         check_grant;
   logic [7:0]   sweep_message;
   logic         sweep_grant;
@@ -118,11 +121,15 @@ module parapet_rxa #(
   logic         state_write;
   logic [7:0]   state_message;
   logic         state_open;
+  logic         flush_drop;
+  logic [7:0]   flush_drop_message;
   logic         live_increment;
   logic [7:0]   live_increment_message;
   logic         live_decrement;
   logic [7:0]   live_decrement_message;
 
+  logic         flush_word_valid;
+  logic [127:0] flush_word_data;
   logic         word_valid;
   logic [127:0] word_data;
   logic         credit_return;
@@ -180,10 +187,14 @@ module parapet_rxa #(
     .state_write            (state_write),
     .state_message          (state_message),
     .state_open             (state_open),
+    .flush_drop             (flush_drop),
+    .flush_drop_message     (flush_drop_message),
     .live_increment         (live_increment),
     .live_increment_message (live_increment_message),
     .live_decrement         (live_decrement),
-    .live_decrement_message (live_decrement_message)
+    .live_decrement_message (live_decrement_message),
+    .live_discard           (stale_discard),
+    .live_discard_message   (stale_message)
   );
 
   rxa_bitmap u_bitmap (
@@ -193,7 +204,7 @@ module parapet_rxa #(
     .h1_message        (h1_message),
     .h1_fragment       (h1_fragment),
     .h1_trimmed        (h1_trimmed),
-    .h1_range          (h1_payload[12:0]),
+    .h1_range          (h1_payload[11:0]),
     .h1_open_accept    (h1_open_accept),
     .h2_count          (h2_context[109:104]),
     .h4_in_range       (h4_in_range),
@@ -231,6 +242,8 @@ module parapet_rxa #(
     .state_write            (state_write),
     .state_message          (state_message),
     .state_open             (state_open),
+    .flush_drop             (flush_drop),
+    .flush_drop_message     (flush_drop_message),
     .live_increment         (live_increment),
     .live_increment_message (live_increment_message),
     .live_decrement         (live_decrement),
@@ -247,8 +260,14 @@ module parapet_rxa #(
     .h5_payload             (h5_payload),
     .h5_slack               (h5_slack),
     .h5_command             (h5_command),
+    .flush_word_valid       (flush_word_valid),
+    .flush_word_data        (flush_word_data),
     .word_valid             (word_valid),
     .word_data              (word_data),
+    .check_done             (check_done),
+    .stale_discard          (stale_discard),
+    .check_waiting          (check_want),
+    .check_waiting_key      (check_range[37:12]),
     .credit_return          (credit_return),
     .request_send           (request_send),
     .request_data           (request_data)
@@ -269,14 +288,16 @@ module parapet_rxa #(
   rxa_egress #(
     .DEPTH (FIFO_DEPTH)
   ) u_egress (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .pl_valid   (pl_valid),
-    .pl_data    (pl_data),
-    .pl_ready   (pl_ready),
-    .held_words (egress_words)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .first_valid  (flush_word_valid),
+    .first_data   (flush_word_data),
+    .second_valid (word_valid),
+    .second_data  (word_data),
+    .pl_valid     (pl_valid),
+    .pl_data      (pl_data),
+    .pl_ready     (pl_ready),
+    .held_words   (egress_words)
   );
 
   // trimmed ranges
@@ -312,11 +333,14 @@ module parapet_rxa #(
     .heap_remove_entry (heap_remove_entry),
     .heap_insert_valid (heap_insert_valid),
     .heap_remove_valid (heap_remove_valid),
+    .stale_discard     (stale_discard),
+    .stale_message     (stale_message),
     .message_open      (message_open),
     .check_want        (check_want),
     .check_message     (check_message),
     .check_range       (check_range),
     .check_grant       (check_grant),
+    .check_done        (check_done),
     .credit_return     (credit_return),
     .request_send      (request_send),
     .request_data      (request_data)

@@ -13,7 +13,7 @@ module rxa_admission #(
   input  logic [45:0]  h1_payload,
   input  logic         h1_open_accept,
   output logic         h1_open_conflict,
-  output logic [3:0]   busy_stages,
+  output logic [4:0]   busy_stages,
   output logic [7:0]   sweep_message,
   input  logic         sweep_grant,
 
@@ -31,6 +31,8 @@ module rxa_admission #(
   output logic         state_write,
   output logic [7:0]   state_message,
   output logic         state_open,
+  output logic         flush_drop,
+  output logic [7:0]   flush_drop_message,
   output logic         live_increment,
   output logic [7:0]   live_increment_message,
   output logic         live_decrement,
@@ -50,9 +52,15 @@ module rxa_admission #(
   output logic [31:0]  h5_slack,
   input  logic [127:0] h5_command,
 
+  output logic         flush_word_valid,
+  output logic [127:0] flush_word_data,
   output logic         word_valid,
   output logic [127:0] word_data,
 
+  input  logic         check_waiting,
+  input  logic [25:0]  check_waiting_key,
+  output logic         check_done,
+  input  logic         stale_discard,
   output logic         credit_return,
   output logic         request_send,
   output logic [63:0]  request_data
@@ -81,7 +89,7 @@ module rxa_admission #(
   logic [5:0]  op_fragment [2:5];
   logic        op_trimmed  [2:5];
   logic [45:0] op_payload  [2:5];
-  logic        op_accept   [2:5];
+  logic        op_flag   [2:5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,20 +102,22 @@ module rxa_admission #(
     end
   end
 
+  // op_flag marks an accepted open, and a check behind a reinsert that the heap root
+  // does not show yet, which must not send its request
   always_ff @(posedge clk) begin
     op_slot[2] <= h1_header_slot;
     op_message[2] <= h1_message;
     op_fragment[2] <= h1_fragment;
     op_trimmed[2] <= h1_trimmed;
     op_payload[2] <= h1_payload;
-    op_accept[2] <= h1_open_accept;
+    op_flag[2] <= h1_open_accept || (check_reinsert && (h1_type == OP_CHECK));
     for (int s = 3; s <= 5; s++) begin
       op_slot[s] <= op_slot[s-1];
       op_message[s] <= op_message[s-1];
       op_fragment[s] <= op_fragment[s-1];
       op_trimmed[s] <= op_trimmed[s-1];
       op_payload[s] <= op_payload[s-1];
-      op_accept[s] <= op_accept[s-1];
+      op_flag[s] <= op_flag[s-1] || (check_reinsert && (op_type[s-1] == OP_CHECK));
     end
   end
 
@@ -115,6 +125,10 @@ module rxa_admission #(
   assign busy_stages[1] = (op_type[3] != OP_NONE);
   assign busy_stages[2] = (op_type[4] != OP_NONE);
   assign busy_stages[3] = (op_type[5] != OP_NONE);
+  assign check_done = (op_type[5] == OP_CHECK);
+
+  // a pending range may still become a heap-full drop event
+  assign busy_stages[4] = pending_valid;
 
   // deadline sweep
   always_ff @(posedge clk) begin
@@ -182,6 +196,29 @@ module rxa_admission #(
   assign h4_horizon = {now[31:20] + 12'd16, 20'd0};
   assign h4_horizon_gap = h4_deadline - h4_horizon;
   assign h4_root_key = heap_root_entry[45:20];
+
+  // range removed after the one in H4 and not yet checked
+  logic        h4_behind_valid;
+  logic [25:0] h4_behind_key;
+  logic [25:0] h4_behind_gap;
+  logic [25:0] h4_horizon_behind;
+
+  always_comb begin
+    h4_behind_valid = 1'b1;
+    if (op_type[3] == OP_CHECK)
+      h4_behind_key = op_payload[3][37:12];
+    else if (op_type[2] == OP_CHECK)
+      h4_behind_key = op_payload[2][37:12];
+    else if (h1_type == OP_CHECK)
+      h4_behind_key = h1_payload[37:12];
+    else begin
+      h4_behind_valid = check_waiting;
+      h4_behind_key = check_waiting_key;
+    end
+  end
+
+  assign h4_behind_gap = h4_deadline[25:0] - h4_behind_key;
+  assign h4_horizon_behind = h4_horizon[25:0] - h4_behind_key;
   assign h4_root_gap = h4_deadline[25:0] - h4_root_key;
   assign h4_horizon_root = h4_horizon[25:0] - h4_root_key;
 
@@ -196,6 +233,9 @@ module rxa_admission #(
   logic [25:0] h5_root_gap;
   logic        h5_horizon_above_root;
   logic        h5_root_valid;
+  logic        h5_behind_valid;
+  logic [25:0] h5_behind_gap;
+  logic        h5_horizon_above_behind;
   logic [6:0]  h5_missing;
   logic        h5_in_range;
   logic        h5_was_received;
@@ -214,6 +254,9 @@ module rxa_admission #(
     h5_root_gap <= h4_root_gap;
     h5_horizon_above_root <= (h4_horizon_root != 26'd0) && !h4_horizon_root[25];
     h5_root_valid <= heap_root_valid;
+    h5_behind_valid <= h4_behind_valid;
+    h5_behind_gap <= h4_behind_gap;
+    h5_horizon_above_behind <= (h4_horizon_behind != 26'd0) && !h4_horizon_behind[25];
     h5_missing <= h4_missing;
     h5_in_range <= h4_in_range;
     h5_was_received <= h4_was_received;
@@ -234,6 +277,8 @@ module rxa_admission #(
   logic [25:0] true_key;
   logic [25:0] root_left;
   logic        above_root;
+  logic [25:0] behind_left;
+  logic        above_behind;
 
   assign slack_wide = {1'b0, h5_until_deadline} - {10'd0, h5_product};
   assign margin_left = h5_margin_gap - {11'd0, h5_product};
@@ -245,21 +290,47 @@ module rxa_admission #(
   assign true_key = clamp ? h5_horizon : latest_start;
   assign root_left = h5_root_gap - 26'(h5_product);
   assign above_root = h5_root_valid && (clamp ? h5_horizon_above_root : ((root_left != 26'd0) && !root_left[25]));
+  assign behind_left = h5_behind_gap - 26'(h5_product);
+  assign above_behind = h5_behind_valid && (clamp ? h5_horizon_above_behind : ((behind_left != 26'd0) && !behind_left[25]));
 
   assign h5_slack = slack_wide[31:0];
   assign h5_message = op_message[5];
   assign h5_fragment = op_fragment[5];
   assign h5_payload = op_payload[5];
 
+  // trimmed range held for coalescing
+  logic        pending_valid;
+  logic [7:0]  pending_message;
+  logic [5:0]  pending_first;
+  logic [5:0]  pending_count;
+  logic [25:0] pending_key;
+  logic [31:0] pending_deadline;
+  logic [6:0]  pending_missing;
+  logic        pending_open;
+  logic [6:0]  pending_next_fragment;
+  logic [7:0]  heap_used;
+  logic        close;
+  logic        flush_full;
+  logic        flush_insert;
+
+  // A range is stored when the next header slot does not extend it. Ranges that the
+  // request generator holds keep their heap slot, so only such a flush can find the
+  // heap full, and a reinsert never does.
+  assign pending_open = message_open[pending_message];
+  assign pending_next_fragment = 7'(pending_first) + 7'(pending_count) + 7'd1;
+
   // h5 decision
   logic        message_is_open;
   logic        is_header;
   logic        is_check;
+  logic        extend_candidate;
   logic        header_live;
   logic        header_ignored;
   logic        header_drop;
   logic        place;
   logic        trimmed_join;
+  logic        extend;
+  logic        start;
   logic        sweep_drop;
   logic        check_live;
   logic        check_drop;
@@ -272,9 +343,19 @@ module rxa_admission #(
   logic        drop_event;
   logic [2:0]  drop_reason;
 
-  assign message_is_open = message_open[op_message[5]];
   assign is_header = (op_type[5] == OP_HEADER);
   assign is_check = (op_type[5] == OP_CHECK);
+
+  assign extend_candidate = is_header && op_trimmed[5] && h5_in_range
+                         && pending_valid && pending_open
+                         && (pending_message == op_message[5])
+                         && (7'(op_fragment[5]) == pending_next_fragment);
+  assign close = pending_valid && op_slot[5] && !extend_candidate;
+  assign flush_full = close && pending_open && (heap_used >= 8'(HEAP_CAPACITY));
+  assign flush_insert = close && pending_open && !flush_full;
+
+  // the operation sees its message dropped by a flush in the same cycle
+  assign message_is_open = message_open[op_message[5]] && !(flush_full && (pending_message == op_message[5]));
 
   assign header_live = is_header && message_is_open && h5_in_range;
   assign header_ignored = is_header && !header_live;
@@ -282,52 +363,22 @@ module rxa_admission #(
   assign place = header_live && !may_drop && !op_trimmed[5];
   assign h5_last = (h5_missing == 7'd0) && !h5_was_received;
   assign trimmed_join = header_live && !may_drop && op_trimmed[5];
+  assign extend = extend_candidate && trimmed_join;
+  assign start = trimmed_join && !extend_candidate;
 
   assign sweep_drop = (op_type[5] == OP_SWEEP) && message_is_open && may_drop;
 
   assign check_live = is_check && message_is_open && !h5_range_received;
   assign check_drop = check_live && may_drop;
-  assign check_reinsert = check_live && !may_drop && above_root;
-  assign check_send = check_live && !may_drop && !above_root;
+  assign check_reinsert = check_live && !may_drop && (above_root || above_behind || op_flag[5]);
+  assign check_send = check_live && !may_drop && !above_root && !above_behind && !op_flag[5];
   assign check_retire = is_check && !check_reinsert;
 
-  assign open_accepted = (op_type[5] == OP_OPEN) && op_accept[5];
-  assign open_refused = (op_type[5] == OP_OPEN) && !op_accept[5];
+  assign open_accepted = (op_type[5] == OP_OPEN) && op_flag[5];
+  assign open_refused = (op_type[5] == OP_OPEN) && !op_flag[5];
   assign counter_read = (op_type[5] == OP_COUNTER);
 
-  // trimmed range coalescing
-  // A heap slot is reserved for every range from the trimmed header that starts it
-  // until the request generator retires it, so a flush or a reinsert always finds
-  // room and only a starting range can meet a full heap. The trimmed header then
-  // drops its message itself, and its event needs no second word in that cycle.
-  logic        pending_valid;
-  logic [7:0]  pending_message;
-  logic [5:0]  pending_first;
-  logic [5:0]  pending_count;
-  logic [25:0] pending_key;
-  logic [6:0]  pending_next_fragment;
-  logic        extend_candidate;
-  logic        extend;
-  logic        start_range;
-  logic        heap_full;
-  logic        start;
-  logic        close;
-  logic        flush_insert;
-  logic        flush_discard;
-  logic [7:0]  reserved;
-
-  assign pending_next_fragment = 7'(pending_first) + 7'(pending_count) + 7'd1;
-  assign extend_candidate = is_header && op_trimmed[5] && message_is_open && h5_in_range
-                         && pending_valid && (pending_message == op_message[5])
-                         && (7'(op_fragment[5]) == pending_next_fragment);
-  assign extend = extend_candidate && !may_drop;
-  assign start_range = trimmed_join && !extend_candidate;
-  assign heap_full = start_range && (reserved >= 8'(HEAP_CAPACITY));
-  assign start = start_range && !heap_full;
-  assign close = pending_valid && op_slot[5] && !extend_candidate;
-  assign flush_insert = close && message_open[pending_message];
-  assign flush_discard = close && !message_open[pending_message];
-
+  // coalescing
   always_ff @(posedge clk) begin
     if (rst)
       pending_valid <= 1'b0;
@@ -341,19 +392,23 @@ module rxa_admission #(
     if (extend) begin
       pending_count <= pending_count + 6'd1;
       pending_key <= true_key;
+      pending_missing <= h5_missing;
     end else if (start) begin
       pending_message <= op_message[5];
       pending_first <= op_fragment[5];
       pending_count <= 6'd0;
       pending_key <= true_key;
+      pending_deadline <= h5_deadline;
+      pending_missing <= h5_missing;
     end
   end
 
+  // ranges in the heap, the insert queue and the request generator
   always_ff @(posedge clk) begin
     if (rst)
-      reserved <= 8'd0;
+      heap_used <= 8'd0;
     else
-      reserved <= reserved + 8'(start) - 8'(flush_discard) - 8'(check_retire);
+      heap_used <= heap_used + 8'(flush_insert) - 8'(check_retire) - 8'(stale_discard);
   end
 
   // heap inserts
@@ -394,9 +449,11 @@ module rxa_admission #(
   end
 
   // message state and live ranges
-  assign state_write = header_drop || heap_full || (place && h5_last) || sweep_drop || check_drop || open_accepted;
+  assign state_write = header_drop || (place && h5_last) || sweep_drop || check_drop || open_accepted;
   assign state_message = op_message[5];
   assign state_open = open_accepted;
+  assign flush_drop = flush_full;
+  assign flush_drop_message = pending_message;
 
   assign live_increment = flush_insert;
   assign live_increment_message = pending_message;
@@ -404,9 +461,9 @@ module rxa_admission #(
   assign live_decrement_message = op_message[5];
 
   // request generator
-  assign credit_return = is_check && op_payload[5][12] && !check_send;
+  assign credit_return = is_check && !check_send;
   assign request_send = check_send;
-  assign request_data = {op_message[5], h5_sequence, op_payload[5][5:0], op_payload[5][11:6], latest_start[25:14]};
+  assign request_data = {op_message[5], h5_sequence, op_payload[5][5:0], op_payload[5][11:6], true_key[25:14]};
 
   // counters
   logic [COUNTERS-1:0] counter_increment;
@@ -419,7 +476,7 @@ module rxa_admission #(
   assign counter_increment[2] = header_drop;
   assign counter_increment[3] = sweep_drop;
   assign counter_increment[4] = check_drop;
-  assign counter_increment[5] = heap_full;
+  assign counter_increment[5] = flush_full;
   assign counter_increment[6] = open_refused;
   assign counter_increment[7] = header_ignored;
   assign counter_increment[8] = check_send;
@@ -457,13 +514,16 @@ module rxa_admission #(
     end
   end
 
-  // output word
-  assign drop_event = header_drop || heap_full || sweep_drop || check_drop;
+  // output words
+  // A flush that finds the heap full belongs to earlier headers, so its drop event
+  // goes out ahead of the word of the operation in H5.
+  assign flush_word_valid = flush_full;
+  assign flush_word_data = {2'd1, pending_message, REASON_FULL, pending_deadline, h5_now, pending_missing, 44'd0};
+
+  assign drop_event = header_drop || sweep_drop || check_drop;
 
   always_comb begin
-    if (heap_full)
-      drop_reason = REASON_FULL;
-    else if (sweep_drop)
+    if (sweep_drop)
       drop_reason = REASON_SWEEP;
     else if (check_drop)
       drop_reason = REASON_CHECK;
@@ -498,7 +558,7 @@ module rxa_admission #(
     for (int s = 2; s <= 5; s++) begin
       if ((op_type[s] == OP_HEADER) && op_trimmed[s] && (op_message[s] == h1_message))
         trimmed_ahead = 1'b1;
-      if ((op_type[s] == OP_OPEN) && op_accept[s] && (op_message[s] == h1_message))
+      if ((op_type[s] == OP_OPEN) && op_flag[s] && (op_message[s] == h1_message))
         open_ahead = 1'b1;
     end
   end

@@ -6,7 +6,7 @@ module rxa_bitmap (
   input  logic [7:0]  h1_message,
   input  logic [5:0]  h1_fragment,
   input  logic        h1_trimmed,
-  input  logic [12:0] h1_range,
+  input  logic [11:0] h1_range,
   input  logic        h1_open_accept,
   input  logic [5:0]  h2_count,
 

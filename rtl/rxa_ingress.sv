@@ -10,12 +10,12 @@ module rxa_ingress #(
   output logic         hdr_ready,
 
   input  logic         time_valid,
-  input  logic [3:0]   busy_stages,
+  input  logic [4:0]   busy_stages,
   input  logic [3:0]   egress_words,
 
   input  logic         check_want,
   input  logic [7:0]   check_message,
-  input  logic [12:0]  check_range,
+  input  logic [37:0]  check_range,
   output logic         check_grant,
   input  logic [7:0]   sweep_message,
   output logic         sweep_grant,
@@ -81,15 +81,16 @@ module rxa_ingress #(
   end
 
   // output room
-  // Every operation in H0 to H5 is counted as a word to come, and the descriptor that
-  // the link may still deliver in this cycle is counted through hdr_ready, so the
-  // output FIFO can never overflow whatever pl_ready does.
+  // Every operation in H0 to H5 and the pending trimmed range are counted as words to
+  // come, and the descriptor that the link may still deliver in this cycle is counted
+  // through hdr_ready, so the output FIFO can never overflow whatever pl_ready does.
   assign occupied = 5'(h0_valid)
                   + 5'(h1_type != OP_NONE)
                   + 5'(busy_stages[0])
                   + 5'(busy_stages[1])
                   + 5'(busy_stages[2])
                   + 5'(busy_stages[3])
+                  + 5'(busy_stages[4])
                   + 5'(egress_words);
 
   assign demand = 6'(occupied) + 6'(hdr_ready) + 6'd1;
@@ -155,10 +156,10 @@ module rxa_ingress #(
       h1_payload <= h0_data[236:191];
     end else if (check_grant) begin
       h1_message <= check_message;
-      h1_payload <= {33'd0, check_range};
+      h1_payload <= {8'd0, check_range};
     end else begin
       h1_message <= sweep_message;
-      h1_payload <= {33'd0, check_range};
+      h1_payload <= {8'd0, check_range};
     end
   end
 

@@ -13,11 +13,15 @@ module rxa_msg_table (
   input  logic         state_write,
   input  logic [7:0]   state_message,
   input  logic         state_open,
+  input  logic         flush_drop,
+  input  logic [7:0]   flush_drop_message,
 
   input  logic         live_increment,
   input  logic [7:0]   live_increment_message,
   input  logic         live_decrement,
-  input  logic [7:0]   live_decrement_message
+  input  logic [7:0]   live_decrement_message,
+  input  logic         live_discard,
+  input  logic [7:0]   live_discard_message
 );
 
   localparam logic [2:0] OP_HEADER = 3'd1;
@@ -51,29 +55,37 @@ module rxa_msg_table (
   assign h2_context = read_data[125:0];
 
   // message state
-  always_ff @(posedge clk) begin
-    if (rst)
-      message_open <= '0;
-    else if (state_write)
-      message_open[state_message] <= state_open;
+  // A flush that finds the heap full drops another message than the one in H5,
+  // never one that H5 opens, because an open waits for the pending range.
+  for (genvar i = 0; i < 256; i++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (rst)
+        message_open[i] <= 1'b0;
+      else if (state_write && (state_message == 8'(i)))
+        message_open[i] <= state_open;
+      else if (flush_drop && (flush_drop_message == 8'(i)))
+        message_open[i] <= 1'b0;
+    end
   end
 
   // live range counts
   for (genvar i = 0; i < 256; i++) begin : g_live
-    logic increment_hit;
-    logic decrement_hit;
+    logic       increment_hit;
+    logic       decrement_hit;
+    logic       discard_hit;
+    logic [7:0] count_next;
 
     assign increment_hit = live_increment && (live_increment_message == 8'(i));
     assign decrement_hit = live_decrement && (live_decrement_message == 8'(i));
+    assign discard_hit = live_discard && (live_discard_message == 8'(i));
+    assign count_next = live_count[i] + 8'(increment_hit) - 8'(decrement_hit) - 8'(discard_hit);
     assign live_nonzero[i] = |live_count[i];
 
     always_ff @(posedge clk) begin
       if (rst)
         live_count[i] <= 8'd0;
-      else if (increment_hit && !decrement_hit)
-        live_count[i] <= live_count[i] + 8'd1;
-      else if (decrement_hit && !increment_hit)
-        live_count[i] <= live_count[i] - 8'd1;
+      else if (increment_hit || decrement_hit || discard_hit)
+        live_count[i] <= count_next;
     end
   end
 

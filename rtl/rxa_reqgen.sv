@@ -14,14 +14,17 @@ module rxa_reqgen (
   input  logic [45:0]  heap_remove_entry,
   input  logic         heap_insert_valid,
   output logic         heap_remove_valid,
+  output logic         stale_discard,
+  output logic [7:0]   stale_message,
 
   input  logic [255:0] message_open,
 
   output logic         check_want,
   output logic [7:0]   check_message,
-  output logic [12:0]  check_range,
+  output logic [37:0]  check_range,
   input  logic         check_grant,
 
+  input  logic         check_done,
   input  logic         credit_return,
   input  logic         request_send,
   input  logic [63:0]  request_data
@@ -38,8 +41,9 @@ module rxa_reqgen (
   logic       reserve;
   logic       credit_in;
   logic [4:0] credits_next;
-  logic       hold_credit;
   logic [45:0] hold_entry;
+  logic [1:0]  in_flight;
+  logic        flight_room;
 
   // credit return link
   always_ff @(posedge clk) begin
@@ -61,12 +65,27 @@ module rxa_reqgen (
   end
 
   // removal
-  // A root whose message is no longer open is removed without a credit, so stale
-  // ranges leave the heap even while no credit is held.
+  // A root whose message is no longer open is removed without a credit and dropped
+  // at once, so stale ranges leave the heap even while no credit is held and take no
+  // slot of the header pipeline.
   assign root_stale = !message_open[heap_root_entry[19:12]];
-  assign heap_remove_valid = heap_root_valid && !check_want && ((credits != 4'd0) || root_stale);
+  assign heap_remove_valid = heap_root_valid && flight_room && (!check_want || check_grant) && ((credits != 4'd0) || root_stale);
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
+  assign stale_discard = remove_accept && root_stale;
+  assign stale_message = heap_root_entry[19:12];
+
+  // ranges removed and not yet checked
+  // Two ranges at most are between removal and check, so a check only has to look
+  // at one range behind it to keep requests in key order.
+  assign flight_room = (in_flight < 2'd2) || check_done;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_flight <= 2'd0;
+    else
+      in_flight <= in_flight + 2'(reserve) - 2'(check_done);
+  end
 
   // credits
   assign credit_in = credit_seen && rtx_link_up;
@@ -82,24 +101,23 @@ module rxa_reqgen (
   end
 
   // removed range, waiting for a free H1 slot
+  // The next root can be removed in the cycle in which the held range enters H1.
   always_ff @(posedge clk) begin
     if (rst)
       check_want <= 1'b0;
-    else if (remove_accept)
+    else if (reserve)
       check_want <= 1'b1;
     else if (check_grant)
       check_want <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (remove_accept) begin
+    if (reserve)
       hold_entry <= heap_remove_entry;
-      hold_credit <= !root_stale;
-    end
   end
 
   assign check_message = hold_entry[19:12];
-  assign check_range = {hold_credit, hold_entry[5:0], hold_entry[11:6]};
+  assign check_range = {hold_entry[45:20], hold_entry[5:0], hold_entry[11:6]};
 
   // request
   always_ff @(posedge clk) begin
