@@ -1,0 +1,71 @@
+export DESIGN_NAME = parapet_rxa
+export DESIGN_NICKNAME = parapet_rxa
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# seven-metal view, derived by flow/platform.sh
+export PLATFORM_DIR = $(REPO_DIR)/build/platform/asap7_7m
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# synthesis runs ahead of the flow, which takes its netlist as it is
+export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/flow/synth/parapet_rxa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# memory macros
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: setup at the slow one, hold at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan: outline sized from the netlist, scan flops swapped in
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export FLOORPLAN_UTILIZATION = 0.50
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 1.08
+export HOLD_BUFFERS_PER_MACRO_INPUT = 5
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_CHANNEL = 12
+export MEMORY_COLUMN_X = 25
+export HEAP_COLUMN_X = 100
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# pins and scan chains
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_ASYNC_INPUTS = core_rst_n ts_rst_n
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# clock tree: the constraints are read again once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

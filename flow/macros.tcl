@@ -1,0 +1,125 @@
+# macro placement from the data flow; every macro pin is on the left edge (M4), so a macro whose pins face east is mirrored (MY)
+global core_x core_y site_width row_height dbu
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr { double([$core xMin]) / $dbu }]
+set core_y [expr { double([$core yMin]) / $dbu }]
+set core_top [expr { double([$core yMax]) / $dbu }]
+
+set site_width 0.054
+set row_height 0.270
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set channel $::env(MACRO_CHANNEL)
+set stack_gap [expr { ceil(2.0 * $halo / $row_height) * $row_height }]
+
+# macros of one kit master whose instance name fits a pattern, in name order
+proc macros { master pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
+}
+
+proc width_of { inst } {
+  return [expr { double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+proc height_of { inst } {
+  return [expr { double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# lower-left corner in um from the core origin, snapped to the site grid eastwards and to the row grid southwards
+proc put { inst x y orient } {
+  global core_x core_y site_width row_height dbu
+  set x [expr { $core_x + ceil($x / $site_width - 1e-6) * $site_width }]
+  set y [expr { $core_y + floor($y / $row_height + 1e-6) * $row_height }]
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  return [expr { $x - $core_x + [width_of $inst] }]
+}
+
+proc expect { what list count } {
+  if { [llength $list] != $count } {
+    error "macros: expected $count $what, found [llength $list]"
+  }
+}
+
+set context [macros fakeram_256x128 *]
+set received [macros fakeregfile_128x64 *rcv*]
+set trimmed [macros fakeregfile_128x64 *trim*]
+set level6 [macros fakeregfile_32x46 *]
+set level7 [macros fakeregfile_64x64 *]
+expect "context macro" $context 1
+expect "received banks" $received 2
+expect "trimmed banks" $trimmed 2
+expect "level-6 macros" $level6 2
+expect "level-7 macros" $level7 2
+
+# memory column: the context macro on the south edge, pins east into the channel that holds H1 to H3
+set x $::env(MEMORY_COLUMN_X)
+set x [expr { [put $context $x 0 MY] + $channel }]
+
+# received banks face the context macro across the channel, stacked and centred on it
+set bank_height [height_of [lindex $received 0]]
+set stack_height [expr { 2 * $bank_height + $stack_gap }]
+set y [expr { ([height_of $context] - $stack_height) / 2 }]
+foreach bank $received {
+  set east [put $bank $x $y R0]
+  set y [expr { $y + $bank_height + $stack_gap }]
+}
+set x $east
+
+# trimmed banks back to back with them, pins east towards the centre
+set y [expr { ([height_of $context] - $stack_height) / 2 }]
+foreach bank $trimmed {
+  put $bank $x $y MY
+  set y [expr { $y + $bank_height + $stack_gap }]
+}
+
+# heap: each level's even and odd macros against the north edge, pins facing each other across the level logic
+set x $::env(HEAP_COLUMN_X)
+foreach pair [list $level7 $level6] {
+  lassign [lsort -command { apply { { a b } { expr { [string match *odd* [$a getName]] - [string match *odd* [$b getName]] } } } } $pair] even odd
+  set top [expr { $core_top - $core_y }]
+  set x [expr { [put $even $x [expr { $top - [height_of $even] }] MY] + $channel }]
+  set x [expr { [put $odd $x [expr { $top - [height_of $odd] }] R0] + $stack_gap }]
+}
+
+# halos, and soft blockages over the gaps between macros that are too narrow to be a channel for logic
+set halo_dbu [expr { round($halo * $dbu) }]
+set placed [concat $context $received $trimmed $level7 $level6]
+foreach inst $placed {
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+set narrow [expr { round($channel / 2.0 * $dbu) }]
+set touching [expr { round($site_width * $dbu) }]
+foreach first $placed {
+  foreach second $placed {
+    if { [$first getName] >= [$second getName] } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set x_low [expr { max([$a xMin], [$b xMin]) }]
+    set x_high [expr { min([$a xMax], [$b xMax]) }]
+    set y_low [expr { max([$a yMin], [$b yMin]) }]
+    set y_high [expr { min([$a yMax], [$b yMax]) }]
+    # x_low > x_high is a gap across x, y_low > y_high one across y
+    if { $y_low < $y_high && $x_low - $x_high > $touching && $x_low - $x_high < $narrow } {
+      set blockage [odb::dbBlockage_create $block $x_high $y_low $x_low $y_high]
+    } elseif { $x_low < $x_high && $y_low - $y_high > $touching && $y_low - $y_high < $narrow } {
+      set blockage [odb::dbBlockage_create $block $x_low $y_high $x_high $y_low]
+    } else {
+      continue
+    }
+    $blockage setSoft
+    puts "macros: soft blockage between [$first getName] and [$second getName]"
+  }
+}

@@ -1,0 +1,41 @@
+# pins by edge, as the data flows: header link west, placement link east, retransmit and credits north, time and test south
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { double([$die xMax]) / $dbu }]
+set die_height [expr { double([$die yMax]) / $dbu }]
+
+# the north pins lie east of the heap macros, where the request generator sits next to the heap root;
+# a macro against an edge lies within a row of it, because macros are placed on the row grid
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set heap_east 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$block getCoreArea] yMax] - [[$inst getBBox] yMax] < $row_height } {
+    set heap_east [expr { max($heap_east, double([[$inst getBBox] xMax]) / $dbu) }]
+  }
+}
+set north_start [expr { $heap_east + 4 }]
+set north_end [expr { $die_width - 4 }]
+
+# the south pins keep clear of the context macro on the south edge
+set context_east 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - [[$block getCoreArea] yMin] < $row_height } {
+    set context_east [expr { max($context_east, double([[$inst getBBox] xMax]) / $dbu) }]
+  }
+}
+set south_start [expr { $context_east + 4 }]
+set south_end [expr { $die_width - 4 }]
+set time_start [expr { $south_start + ($south_end - $south_start) / 3 }]
+set time_end [expr { $south_start + 2 * ($south_end - $south_start) / 3 }]
+
+proc port_names { patterns } {
+  return [lmap port [get_ports $patterns] { get_name $port }]
+}
+
+set_io_pin_constraint -region left:2-[expr { $die_height - 2 }] -pin_names [port_names {hdr_valid hdr_data[*] hdr_ready}]
+set_io_pin_constraint -region right:2-[expr { $die_height - 2 }] -pin_names [port_names {pl_valid pl_data[*] pl_ready}]
+set_io_pin_constraint -region top:$north_start-$north_end -pin_names [port_names {rtx_valid rtx_data[*] rtx_link_up cr_valid}]
+set_io_pin_constraint -region bottom:$time_start-$time_end -pin_names [port_names {ts_time[*]}]
+set_io_pin_constraint -region bottom:$south_start-$time_start -pin_names [port_names {core_clk ts_clk core_rst_n ts_rst_n scan_en test_mode}]
+set_io_pin_constraint -region bottom:$south_start-$south_end -pin_names [port_names {scan_in[*] scan_out[*]}]

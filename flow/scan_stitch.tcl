@@ -1,0 +1,191 @@
+# scan chains by location, after the first global placement
+global ts_flops registers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+
+# a flop whose data comes from a register of the other clock or from a raw reset is the first stage of a
+# synchronizer, or the capture register of a crossing, and no chain may end on one
+proc first_stage { inst } {
+  global ts_flops registers
+  set own [dict exists $ts_flops [$inst getId]]
+  set cell [dict get $registers [$inst getId]]
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] ne "D" } {
+      continue
+    }
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+      if { [get_full_name $start] in $::env(SCAN_ASYNC_INPUTS) } {
+        return 1
+      }
+    }
+    foreach start [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+      if { [get_full_name $start] eq "" } {
+        continue
+      }
+      set source [sta::sta_to_db_inst $start]
+      if { [dict exists $ts_flops [$source getId]] != $own } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc net_of { inst pin name } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock; falling-edge flops lead their domain so that no lockup is needed inside it
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  dict set registers [[sta::sta_to_db_inst $cell] getId] $cell
+}
+set ts_flops {}
+foreach cell [all_registers -edge_triggered -clock ts_clk] {
+  dict set ts_flops [[sta::sta_to_db_inst $cell] getId] 1
+}
+set ts_list {}
+set core_list {}
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [centre $inst] x y
+  set entry [list $inst $x $y [string match SDFL* [[$inst getMaster] getName]]]
+  if { [dict exists $ts_flops [$inst getId]] } {
+    lappend ts_list $entry
+  } else {
+    lappend core_list $entry
+  }
+}
+set total [expr { [llength $ts_list] + [llength $core_list] }]
+if { $total < $chain_count } {
+  error "scan: $total scan flops for $chain_count chains"
+}
+
+# even shares; the ts_clk flops head the chain whose strip holds their centre
+set sizes {}
+for { set k 0 } { $k < $chain_count } { incr k } {
+  lappend sizes [expr { $total / $chain_count + ($k < $total % $chain_count) }]
+}
+set core_list [lsort -integer -index 1 $core_list]
+set crossing 0
+if { [llength $ts_list] > 0 } {
+  set centre_x [expr { [tcl::mathop::+ {*}[lmap entry $ts_list { lindex $entry 1 }]] / [llength $ts_list] }]
+  set west_of 0
+  foreach entry $core_list {
+    if { [lindex $entry 1] < $centre_x } {
+      incr west_of
+    }
+  }
+  set crossing [expr { min($chain_count - 1, $west_of / [lindex $sizes 0]) }]
+  if { [llength $ts_list] >= [lindex $sizes $crossing] } {
+    error "scan: [llength $ts_list] ts_clk flops do not fit one chain of [lindex $sizes $crossing]"
+  }
+}
+
+# each chain is a strip of the die: north along its west half, back south along its east half
+set chains {}
+set start 0
+for { set k 0 } { $k < $chain_count } { incr k } {
+  set count [lindex $sizes $k]
+  if { $k == $crossing } {
+    set count [expr { $count - [llength $ts_list] }]
+  }
+  set strip [lrange $core_list $start [expr { $start + $count - 1 }]]
+  incr start $count
+  set half [expr { [llength $strip] / 2 }]
+  set west [lsort -integer -index 2 [lrange $strip 0 [expr { $half - 1 }]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  set order [lsort -integer -decreasing -index 3 [concat $west $east]]
+  set order [lmap entry $order { lindex $entry 0 }]
+
+  # the scan output must not hang on a synchronizer's first stage
+  if { [first_stage [lindex $order end]] } {
+    for { set i [expr { [llength $order] - 2 }] } { $i >= 0 } { incr i -1 } {
+      if { ![first_stage [lindex $order $i]] } {
+        set last [lindex $order $i]
+        set order [concat [lreplace $order $i $i] [list $last]]
+        break
+      }
+    }
+  }
+  lappend chains $order
+}
+
+# the ts_clk flops, ordered south to north and falling edges first
+set ts_order [lsort -integer -decreasing -index 3 [lsort -integer -index 2 $ts_list]]
+set ts_order [lmap entry $ts_order { lindex $entry 0 }]
+
+# stitching: each flop's QN feeds the next SI, so the chains invert at every stage
+set lockups 0
+for { set k 0 } { $k < $chain_count } { incr k } {
+  set order [lindex $chains $k]
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+    error "scan: no port scan_in\[$k\] or scan_out\[$k\]"
+  }
+  set net [$scan_in getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $scan_in connect $net
+  }
+
+  if { $k == $crossing && [llength $ts_order] > 0 } {
+    foreach flop $ts_order {
+      [$flop findITerm SI] connect $net
+      set net [net_of $flop QN "scan_chain${k}_[$flop getId]"]
+    }
+    # a lockup latch, open while ts_clk is low, holds the last ts_clk bit past the core_clk edge
+    set last [lindex $ts_order end]
+    set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$k"]
+    lassign [centre $last] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set net [odb::dbNet_create $block "scan_lockup_$k"]
+    [$latch findITerm Q] connect $net
+    incr lockups
+  }
+
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [net_of $flop QN "scan_chain${k}_[$flop getId]"]
+  }
+
+  # the scan output leaves its tie cell for the last flop
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if { $tied ne "NULL" } {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if { [string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1 } {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if { [llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0 } {
+      odb::dbNet_destroy $tied
+    }
+  }
+  $scan_out connect $net
+}
+
+global_connect
+
+set lengths [lmap order $chains { llength $order }]
+set lengths [lreplace $lengths $crossing $crossing [expr { [lindex $lengths $crossing] + [llength $ts_order] }]]
+puts "scan: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latch, [llength $ts_order] ts_clk flops on chain $crossing"
