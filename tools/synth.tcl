@@ -9,10 +9,11 @@ read_lef -tech [words TECH_LEF]
 read_lef {*}[words SYNTH_LEFS]
 flow_source [words SYNTH_WIRE_RC]
 
-# registers keep their names and polarity, so the scan swap and the equivalence check find them
+# registers keep their names and polarity, so the scan swap and the equivalence check find them, and every
+# macro stays where the text places it
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_tap_names
+set_design_rules -same_polarity -keep_tap_names -keep_macros
 
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
