@@ -236,6 +236,7 @@ module rxa_heap_tb;
   // at every level, and the same-edge merges around the macros
   int forward_hits [FLOP_LEVELS];
   int upper_merges = 0;
+  int upper_insert_merges = 0;
   int leaf_merges = 0;
   int capture_merges = 0;
 
@@ -251,6 +252,8 @@ module rxa_heap_tb;
   always @(posedge clk) begin
     if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_remove && u_heap.u_tail.upper_row_hit)
       upper_merges++;
+    if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_insert && u_heap.u_tail.upper_row_hit)
+      upper_insert_merges++;
     if (u_heap.u_tail.stage_remove && u_heap.u_tail.leaf_row_hit)
       leaf_merges++;
     if (u_heap.u_tail.enter_insert && u_heap.u_tail.upper_write
@@ -267,9 +270,9 @@ module rxa_heap_tb;
         fail($sformatf("no removal behind an insert at level %0d", k));
     end
     $display("removal behind insert by level:%s", hits);
-    $display("same-edge merges: upper %0d, leaf %0d, insert capture %0d",
-             upper_merges, leaf_merges, capture_merges);
-    if (upper_merges == 0 || leaf_merges == 0 || capture_merges == 0)
+    $display("same-edge merges: upper %0d for removals and %0d for inserts, leaf %0d, insert capture %0d",
+             upper_merges, upper_insert_merges, leaf_merges, capture_merges);
+    if (upper_merges == 0 || upper_insert_merges == 0 || leaf_merges == 0 || capture_merges == 0)
       fail("a macro merge path was never exercised");
   endtask
 
