@@ -30,6 +30,10 @@ module parapet_rxa #(
   localparam int FIFO_DEPTH = 10;
 
   // resets
+  logic core_rst_sync;
+  logic core_rst_ts_sync;
+  logic ts_rst_sync;
+  logic ts_rst_core_sync;
   logic core_rst;
   logic core_rst_ts;
   logic ts_rst;
@@ -38,26 +42,32 @@ module parapet_rxa #(
   rxa_reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
-    .rst      (core_rst)
+    .rst      (core_rst_sync)
   );
 
   rxa_reset_sync u_core_reset_ts (
     .clk      (ts_clk),
     .rst_n_in (core_rst_n),
-    .rst      (core_rst_ts)
+    .rst      (core_rst_ts_sync)
   );
 
   rxa_reset_sync u_ts_reset (
     .clk      (ts_clk),
     .rst_n_in (ts_rst_n),
-    .rst      (ts_rst)
+    .rst      (ts_rst_sync)
   );
 
   rxa_reset_sync u_ts_reset_core (
     .clk      (core_clk),
     .rst_n_in (ts_rst_n),
-    .rst      (ts_rst_core)
+    .rst      (ts_rst_core_sync)
   );
+
+  // under test each reset comes straight from its pin, so the tester controls it
+  assign core_rst = test_mode ? !core_rst_n : core_rst_sync;
+  assign core_rst_ts = test_mode ? !core_rst_n : core_rst_ts_sync;
+  assign ts_rst = test_mode ? !ts_rst_n : ts_rst_sync;
+  assign ts_rst_core = test_mode ? !ts_rst_n : ts_rst_core_sync;
 
   // scan chains are stitched in layout
   assign scan_out = 16'd0;
@@ -81,12 +91,14 @@ module parapet_rxa #(
   );
 
   // header pipeline
-  logic [4:0]   busy_stages;
+  logic [3:0]   busy_stages;
   logic [3:0]   egress_words;
   logic         check_want;
   logic [7:0]   check_message;
   logic [37:0]  check_range;
   logic         check_done;
+  logic         check_reinsert;
+  logic         inserts_pending;
   logic         stale_discard;
   logic [7:0]   stale_message;
   logic         check_grant;
@@ -121,15 +133,11 @@ module parapet_rxa #(
   logic         state_write;
   logic [7:0]   state_message;
   logic         state_open;
-  logic         flush_drop;
-  logic [7:0]   flush_drop_message;
   logic         live_increment;
   logic [7:0]   live_increment_message;
   logic         live_decrement;
   logic [7:0]   live_decrement_message;
 
-  logic         flush_word_valid;
-  logic [127:0] flush_word_data;
   logic         word_valid;
   logic [127:0] word_data;
   logic         credit_return;
@@ -187,8 +195,6 @@ module parapet_rxa #(
     .state_write            (state_write),
     .state_message          (state_message),
     .state_open             (state_open),
-    .flush_drop             (flush_drop),
-    .flush_drop_message     (flush_drop_message),
     .live_increment         (live_increment),
     .live_increment_message (live_increment_message),
     .live_decrement         (live_decrement),
@@ -242,8 +248,6 @@ module parapet_rxa #(
     .state_write            (state_write),
     .state_message          (state_message),
     .state_open             (state_open),
-    .flush_drop             (flush_drop),
-    .flush_drop_message     (flush_drop_message),
     .live_increment         (live_increment),
     .live_increment_message (live_increment_message),
     .live_decrement         (live_decrement),
@@ -260,11 +264,11 @@ module parapet_rxa #(
     .h5_payload             (h5_payload),
     .h5_slack               (h5_slack),
     .h5_command             (h5_command),
-    .flush_word_valid       (flush_word_valid),
-    .flush_word_data        (flush_word_data),
     .word_valid             (word_valid),
     .word_data              (word_data),
     .check_done             (check_done),
+    .check_reinsert         (check_reinsert),
+    .inserts_pending        (inserts_pending),
     .stale_discard          (stale_discard),
     .check_waiting          (check_want),
     .check_waiting_key      (check_range[37:12]),
@@ -288,16 +292,14 @@ module parapet_rxa #(
   rxa_egress #(
     .DEPTH (FIFO_DEPTH)
   ) u_egress (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .first_valid  (flush_word_valid),
-    .first_data   (flush_word_data),
-    .second_valid (word_valid),
-    .second_data  (word_data),
-    .pl_valid     (pl_valid),
-    .pl_data      (pl_data),
-    .pl_ready     (pl_ready),
-    .held_words   (egress_words)
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .word_valid (word_valid),
+    .word_data  (word_data),
+    .pl_valid   (pl_valid),
+    .pl_data    (pl_data),
+    .pl_ready   (pl_ready),
+    .held_words (egress_words)
   );
 
   // trimmed ranges
@@ -341,6 +343,8 @@ module parapet_rxa #(
     .check_range       (check_range),
     .check_grant       (check_grant),
     .check_done        (check_done),
+    .check_reinsert    (check_reinsert),
+    .inserts_pending   (inserts_pending),
     .credit_return     (credit_return),
     .request_send      (request_send),
     .request_data      (request_data)

@@ -13,7 +13,7 @@ module rxa_admission #(
   input  logic [45:0]  h1_payload,
   input  logic         h1_open_accept,
   output logic         h1_open_conflict,
-  output logic [4:0]   busy_stages,
+  output logic [3:0]   busy_stages,
   output logic [7:0]   sweep_message,
   input  logic         sweep_grant,
 
@@ -31,8 +31,6 @@ module rxa_admission #(
   output logic         state_write,
   output logic [7:0]   state_message,
   output logic         state_open,
-  output logic         flush_drop,
-  output logic [7:0]   flush_drop_message,
   output logic         live_increment,
   output logic [7:0]   live_increment_message,
   output logic         live_decrement,
@@ -52,14 +50,14 @@ module rxa_admission #(
   output logic [31:0]  h5_slack,
   input  logic [127:0] h5_command,
 
-  output logic         flush_word_valid,
-  output logic [127:0] flush_word_data,
   output logic         word_valid,
   output logic [127:0] word_data,
 
   input  logic         check_waiting,
   input  logic [25:0]  check_waiting_key,
   output logic         check_done,
+  output logic         check_reinsert,
+  output logic         inserts_pending,
   input  logic         stale_discard,
   output logic         credit_return,
   output logic         request_send,
@@ -126,9 +124,6 @@ module rxa_admission #(
   assign busy_stages[2] = (op_type[4] != OP_NONE);
   assign busy_stages[3] = (op_type[5] != OP_NONE);
   assign check_done = (op_type[5] == OP_CHECK);
-
-  // a pending range may still become a heap-full drop event
-  assign busy_stages[4] = pending_valid;
 
   // deadline sweep
   always_ff @(posedge clk) begin
@@ -299,23 +294,21 @@ module rxa_admission #(
   assign h5_payload = op_payload[5];
 
   // trimmed range held for coalescing
+  // A heap slot is reserved when a range starts and freed when the request generator
+  // retires the range, so a flush or a reinsert always finds room. Only a trimmed
+  // header that starts a range can meet a full heap, and it then drops its own message.
   logic        pending_valid;
   logic [7:0]  pending_message;
   logic [5:0]  pending_first;
   logic [5:0]  pending_count;
   logic [25:0] pending_key;
-  logic [31:0] pending_deadline;
-  logic [6:0]  pending_missing;
   logic        pending_open;
   logic [6:0]  pending_next_fragment;
   logic [7:0]  heap_used;
   logic        close;
-  logic        flush_full;
   logic        flush_insert;
+  logic        flush_discard;
 
-  // A range is stored when the next header slot does not extend it. Ranges that the
-  // request generator holds keep their heap slot, so only such a flush can find the
-  // heap full, and a reinsert never does.
   assign pending_open = message_open[pending_message];
   assign pending_next_fragment = 7'(pending_first) + 7'(pending_count) + 7'd1;
 
@@ -323,18 +316,20 @@ module rxa_admission #(
   logic        message_is_open;
   logic        is_header;
   logic        is_check;
-  logic        extend_candidate;
+  logic        header_valid;
   logic        header_live;
   logic        header_ignored;
   logic        header_drop;
   logic        place;
   logic        trimmed_join;
+  logic        extend_candidate;
   logic        extend;
+  logic        start_range;
+  logic        heap_full;
   logic        start;
   logic        sweep_drop;
   logic        check_live;
   logic        check_drop;
-  logic        check_reinsert;
   logic        check_send;
   logic        check_retire;
   logic        open_accepted;
@@ -343,28 +338,29 @@ module rxa_admission #(
   logic        drop_event;
   logic [2:0]  drop_reason;
 
+  assign message_is_open = message_open[op_message[5]];
   assign is_header = (op_type[5] == OP_HEADER);
   assign is_check = (op_type[5] == OP_CHECK);
 
-  assign extend_candidate = is_header && op_trimmed[5] && h5_in_range
-                         && pending_valid && pending_open
-                         && (pending_message == op_message[5])
-                         && (7'(op_fragment[5]) == pending_next_fragment);
-  assign close = pending_valid && op_slot[5] && !extend_candidate;
-  assign flush_full = close && pending_open && (heap_used >= 8'(HEAP_CAPACITY));
-  assign flush_insert = close && pending_open && !flush_full;
-
-  // the operation sees its message dropped by a flush in the same cycle
-  assign message_is_open = message_open[op_message[5]] && !(flush_full && (pending_message == op_message[5]));
-
-  assign header_live = is_header && message_is_open && h5_in_range;
-  assign header_ignored = is_header && !header_live;
+  // a trimmed copy of a fragment already received is ignored without a judgement
+  assign header_valid = is_header && message_is_open && h5_in_range;
+  assign header_ignored = is_header && !header_valid;
+  assign header_live = header_valid && !(op_trimmed[5] && h5_was_received);
   assign header_drop = header_live && may_drop;
   assign place = header_live && !may_drop && !op_trimmed[5];
   assign h5_last = (h5_missing == 7'd0) && !h5_was_received;
   assign trimmed_join = header_live && !may_drop && op_trimmed[5];
-  assign extend = extend_candidate && trimmed_join;
-  assign start = trimmed_join && !extend_candidate;
+
+  assign extend_candidate = header_live && op_trimmed[5]
+                         && pending_valid && (pending_message == op_message[5])
+                         && (7'(op_fragment[5]) == pending_next_fragment);
+  assign extend = extend_candidate && !may_drop;
+  assign start_range = trimmed_join && !extend_candidate;
+  assign heap_full = start_range && (heap_used >= 8'(HEAP_CAPACITY));
+  assign start = start_range && !heap_full;
+  assign close = pending_valid && op_slot[5] && !extend_candidate;
+  assign flush_insert = close && pending_open;
+  assign flush_discard = close && !pending_open;
 
   assign sweep_drop = (op_type[5] == OP_SWEEP) && message_is_open && may_drop;
 
@@ -392,23 +388,20 @@ module rxa_admission #(
     if (extend) begin
       pending_count <= pending_count + 6'd1;
       pending_key <= true_key;
-      pending_missing <= h5_missing;
     end else if (start) begin
       pending_message <= op_message[5];
       pending_first <= op_fragment[5];
       pending_count <= 6'd0;
       pending_key <= true_key;
-      pending_deadline <= h5_deadline;
-      pending_missing <= h5_missing;
     end
   end
 
-  // ranges in the heap, the insert queue and the request generator
+  // reserved heap slots
   always_ff @(posedge clk) begin
     if (rst)
       heap_used <= 8'd0;
     else
-      heap_used <= heap_used + 8'(flush_insert) - 8'(check_retire) - 8'(stale_discard);
+      heap_used <= heap_used + 8'(start) - 8'(flush_discard) - 8'(check_retire) - 8'(stale_discard);
   end
 
   // heap inserts
@@ -421,6 +414,7 @@ module rxa_admission #(
   logic        deferred_valid;
   logic [45:0] deferred_entry;
 
+  assign inserts_pending = heap_insert_valid || deferred_valid;
   assign flush_entry = {pending_key, pending_message, pending_first, pending_count};
   assign reinsert_entry = {true_key, op_message[5], op_payload[5][5:0], op_payload[5][11:6]};
 
@@ -449,11 +443,9 @@ module rxa_admission #(
   end
 
   // message state and live ranges
-  assign state_write = header_drop || (place && h5_last) || sweep_drop || check_drop || open_accepted;
+  assign state_write = header_drop || heap_full || (place && h5_last) || sweep_drop || check_drop || open_accepted;
   assign state_message = op_message[5];
   assign state_open = open_accepted;
-  assign flush_drop = flush_full;
-  assign flush_drop_message = pending_message;
 
   assign live_increment = flush_insert;
   assign live_increment_message = pending_message;
@@ -476,7 +468,7 @@ module rxa_admission #(
   assign counter_increment[2] = header_drop;
   assign counter_increment[3] = sweep_drop;
   assign counter_increment[4] = check_drop;
-  assign counter_increment[5] = flush_full;
+  assign counter_increment[5] = heap_full;
   assign counter_increment[6] = open_refused;
   assign counter_increment[7] = header_ignored;
   assign counter_increment[8] = check_send;
@@ -514,16 +506,13 @@ module rxa_admission #(
     end
   end
 
-  // output words
-  // A flush that finds the heap full belongs to earlier headers, so its drop event
-  // goes out ahead of the word of the operation in H5.
-  assign flush_word_valid = flush_full;
-  assign flush_word_data = {2'd1, pending_message, REASON_FULL, pending_deadline, h5_now, pending_missing, 44'd0};
-
-  assign drop_event = header_drop || sweep_drop || check_drop;
+  // output word
+  assign drop_event = header_drop || heap_full || sweep_drop || check_drop;
 
   always_comb begin
-    if (sweep_drop)
+    if (heap_full)
+      drop_reason = REASON_FULL;
+    else if (sweep_drop)
       drop_reason = REASON_SWEEP;
     else if (check_drop)
       drop_reason = REASON_CHECK;
@@ -545,25 +534,19 @@ module rxa_admission #(
   end
 
   // open refusal
-  // An open is decided in its own H1 slot, because that slot writes the context. Ranges
-  // still on their way to the heap are counted as live: the pending range of the
-  // message, and any trimmed header of it ahead in H2 to H5 while the message is or
-  // will be open.
+  // An open is decided in its own H1 slot, because that slot writes the context. A
+  // range still on its way to the heap refuses it as a live range would: the pending
+  // range of the message, and any trimmed header of it ahead in H2 to H5.
   logic trimmed_ahead;
-  logic open_ahead;
 
   always_comb begin
     trimmed_ahead = 1'b0;
-    open_ahead = 1'b0;
     for (int s = 2; s <= 5; s++) begin
       if ((op_type[s] == OP_HEADER) && op_trimmed[s] && (op_message[s] == h1_message))
         trimmed_ahead = 1'b1;
-      if ((op_type[s] == OP_OPEN) && op_flag[s] && (op_message[s] == h1_message))
-        open_ahead = 1'b1;
     end
   end
 
-  assign h1_open_conflict = (pending_valid && (pending_message == h1_message))
-                         || (trimmed_ahead && (message_open[h1_message] || open_ahead));
+  assign h1_open_conflict = trimmed_ahead || (pending_valid && (pending_message == h1_message));
 
 endmodule

@@ -10,7 +10,7 @@ module rxa_ingress #(
   output logic         hdr_ready,
 
   input  logic         time_valid,
-  input  logic [4:0]   busy_stages,
+  input  logic [3:0]   busy_stages,
   input  logic [3:0]   egress_words,
 
   input  logic         check_want,
@@ -81,16 +81,15 @@ module rxa_ingress #(
   end
 
   // output room
-  // Every operation in H0 to H5 and the pending trimmed range are counted as words to
-  // come, and the descriptor that the link may still deliver in this cycle is counted
-  // through hdr_ready, so the output FIFO can never overflow whatever pl_ready does.
+  // Every operation in H0 to H5 is counted as a word to come, and the descriptor that
+  // the link may still deliver in this cycle is counted through hdr_ready, so the
+  // output FIFO can never overflow whatever pl_ready does.
   assign occupied = 5'(h0_valid)
                   + 5'(h1_type != OP_NONE)
                   + 5'(busy_stages[0])
                   + 5'(busy_stages[1])
                   + 5'(busy_stages[2])
                   + 5'(busy_stages[3])
-                  + 5'(busy_stages[4])
                   + 5'(egress_words);
 
   assign demand = 6'(occupied) + 6'(hdr_ready) + 6'd1;

@@ -13,8 +13,6 @@ module rxa_msg_table (
   input  logic         state_write,
   input  logic [7:0]   state_message,
   input  logic         state_open,
-  input  logic         flush_drop,
-  input  logic [7:0]   flush_drop_message,
 
   input  logic         live_increment,
   input  logic [7:0]   live_increment_message,
@@ -55,17 +53,11 @@ module rxa_msg_table (
   assign h2_context = read_data[125:0];
 
   // message state
-  // A flush that finds the heap full drops another message than the one in H5,
-  // never one that H5 opens, because an open waits for the pending range.
-  for (genvar i = 0; i < 256; i++) begin : g_state
-    always_ff @(posedge clk) begin
-      if (rst)
-        message_open[i] <= 1'b0;
-      else if (state_write && (state_message == 8'(i)))
-        message_open[i] <= state_open;
-      else if (flush_drop && (flush_drop_message == 8'(i)))
-        message_open[i] <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    if (rst)
+      message_open <= '0;
+    else if (state_write)
+      message_open[state_message] <= state_open;
   end
 
   // live range counts

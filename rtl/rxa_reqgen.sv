@@ -25,6 +25,8 @@ module rxa_reqgen (
   input  logic         check_grant,
 
   input  logic         check_done,
+  input  logic         check_reinsert,
+  input  logic         inserts_pending,
   input  logic         credit_return,
   input  logic         request_send,
   input  logic [63:0]  request_data
@@ -44,6 +46,7 @@ module rxa_reqgen (
   logic [45:0] hold_entry;
   logic [1:0]  in_flight;
   logic        flight_room;
+  logic        reinsert_fence;
 
   // credit return link
   always_ff @(posedge clk) begin
@@ -69,22 +72,35 @@ module rxa_reqgen (
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
   assign root_stale = !message_open[heap_root_entry[19:12]];
-  assign heap_remove_valid = heap_root_valid && flight_room && (!check_want || check_grant) && ((credits != 4'd0) || root_stale);
+  assign heap_remove_valid = heap_root_valid && flight_room && !reinsert_fence
+                          && (!check_want || check_grant) && ((credits != 4'd0) || root_stale);
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
   assign stale_discard = remove_accept && root_stale;
   assign stale_message = heap_root_entry[19:12];
 
   // ranges removed and not yet checked
-  // Two ranges at most are between removal and check, so a check only has to look
-  // at one range behind it to keep requests in key order.
-  assign flight_room = (in_flight < 2'd2) || check_done;
+  // Three ranges at most are between removal and check. That covers the five cycles
+  // from a removal to its check at one removal in two cycles.
+  assign flight_room = (in_flight < 2'd3) || check_done;
 
   always_ff @(posedge clk) begin
     if (rst)
       in_flight <= 2'd0;
     else
       in_flight <= in_flight + 2'(reserve) - 2'(check_done);
+  end
+
+  // After a reinsert no root is removed until every range in flight is checked and
+  // every insert has reached the heap, because checks behind a reinsert are sent
+  // back too and would otherwise keep doing so.
+  always_ff @(posedge clk) begin
+    if (rst)
+      reinsert_fence <= 1'b0;
+    else if (check_reinsert)
+      reinsert_fence <= 1'b1;
+    else if ((in_flight == 2'd0) && !inserts_pending)
+      reinsert_fence <= 1'b0;
   end
 
   // credits
