@@ -61,51 +61,53 @@ module rxa_heap_tail #(
   assign upper_read_address = {{(5 - ROW_WIDTH){1'b0}}, read_row[ROW_WIDTH-1:0]};
 
   // a read issued at the edge of a write to the same row returns the old
-  // row, so the last write is held and merged into the read data
-  logic                 upper_written;
-  logic [ROW_WIDTH-1:0] upper_written_row;
-  logic                 upper_written_odd;
+  // row, so the write is held and merged into the read data. The merge
+  // selects are decided a cycle early to keep them off the compare path.
+  logic                 upper_merge0;
+  logic                 upper_merge1;
   logic [45:0]          upper_written_value;
   logic [ROW_WIDTH-1:0] pair_row;
-  logic                 upper_row_hit;
 
   assign pair_row = pair_index[ROW_WIDTH-1:0];
-  assign upper_row_hit = upper_written && (upper_written_row == pair_row);
-  assign pair_value0 = (upper_row_hit && !upper_written_odd) ? upper_written_value : upper_even_read_data;
-  assign pair_value1 = (upper_row_hit && upper_written_odd) ? upper_written_value : upper_odd_read_data;
+  assign pair_value0 = upper_merge0 ? upper_written_value : upper_even_read_data;
+  assign pair_value1 = upper_merge1 ? upper_written_value : upper_odd_read_data;
   assign pair_valid0 = upper_valid[{pair_row, 1'b0}];
   assign pair_valid1 = upper_valid[{pair_row, 1'b1}];
   assign pair_free0 = {5'b0, upper_free[{pair_row, 1'b0}]};
 
-  // operation of this stage; an insert takes along the node it will compare
-  // with, including the write this stage makes in the same cycle
+  // operation of this stage. An insert takes along the node it will compare
+  // with. When this stage writes that node in the same cycle, the insert
+  // takes the held write in the next cycle instead, which keeps the
+  // removal's select out of the capture.
   logic [LEVEL-1:0] enter_node;
-  logic [45:0]      enter_old;
+  logic             stage_old_written;
+  logic [45:0]      node_old;
 
   assign enter_node = enter_index[LEVEL-1:0];
-  assign enter_old = (upper_write && (node == enter_node)) ? upper_value :
-                     enter_node[0] ? pair_value1 : pair_value0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_insert <= 1'b0;
       stage_remove <= 1'b0;
       stage_index <= '0;
+      stage_old_written <= 1'b0;
     end else begin
       stage_insert <= enter_insert;
       stage_remove <= enter_remove;
       stage_index <= {{(8 - LEVEL){1'b0}}, enter_node};
+      stage_old_written <= upper_write && (node == enter_node);
     end
   end
 
   always_ff @(posedge clk) begin
     if (enter_insert) begin
       stage_entry <= enter_entry;
-      stage_old <= enter_old;
+      stage_old <= enter_node[0] ? pair_value1 : pair_value0;
     end
   end
 
   assign node = stage_index[LEVEL-1:0];
+  assign node_old = stage_old_written ? upper_written_value : stage_old;
 
   // insert: the larger entry goes to a free leaf
   logic        node_valid;
@@ -119,21 +121,19 @@ module rxa_heap_tail #(
 
   rxa_heap_less u_insert_less (
     .left_key  (stage_entry[45:20]),
-    .right_key (stage_old[45:20]),
+    .right_key (node_old[45:20]),
     .less      (entry_less)
   );
 
   assign keep_entry = !node_valid || entry_less;
   assign leaf_write = stage_insert && node_valid;
   assign leaf_side = leaf_valid[{node, 1'b0}];
-  assign leaf_value = keep_entry ? stage_old : stage_entry;
+  assign leaf_value = keep_entry ? node_old : stage_entry;
 
   // removal: the smaller leaf moves up
-  logic                 leaf_written;
-  logic [LEVEL-1:0]     leaf_written_row;
-  logic                 leaf_written_odd;
+  logic                 leaf_merge0;
+  logic                 leaf_merge1;
   logic [45:0]          leaf_written_value;
-  logic                 leaf_row_hit;
   logic [45:0]          leaf0;
   logic [45:0]          leaf1;
   logic                 leaf_valid0;
@@ -142,9 +142,8 @@ module rxa_heap_tail #(
   logic                 take_right;
   logic                 remove_found;
 
-  assign leaf_row_hit = leaf_written && (leaf_written_row == node);
-  assign leaf0 = (leaf_row_hit && !leaf_written_odd) ? leaf_written_value : leaf_even_read_data;
-  assign leaf1 = (leaf_row_hit && leaf_written_odd) ? leaf_written_value : leaf_odd_read_data;
+  assign leaf0 = leaf_merge0 ? leaf_written_value : leaf_even_read_data;
+  assign leaf1 = leaf_merge1 ? leaf_written_value : leaf_odd_read_data;
   assign leaf_valid0 = leaf_valid[{node, 1'b0}];
   assign leaf_valid1 = leaf_valid[{node, 1'b1}];
 
@@ -157,9 +156,11 @@ module rxa_heap_tail #(
   assign take_right = leaf_valid1 && (!leaf_valid0 || right_less);
   assign remove_found = leaf_valid0 || leaf_valid1;
 
-  // upper level write
-  assign upper_write = stage_insert || (stage_remove && remove_found);
-  assign upper_value = stage_insert ? (keep_entry ? stage_entry : stage_old) :
+  // upper level write. A removal that finds no leaf writes too, because the
+  // node turns invalid in the same cycle, which keeps the enable off the
+  // valid-bit read.
+  assign upper_write = stage_insert || stage_remove;
+  assign upper_value = stage_insert ? (keep_entry ? stage_entry : node_old) :
                        take_right ? leaf1 : leaf0;
 
   assign upper_even_write_enable = upper_write && !node[0];
@@ -176,27 +177,32 @@ module rxa_heap_tail #(
   assign leaf_write_address = {{(6 - LEVEL){1'b0}}, node};
   assign leaf_write_data = leaf_value;
 
+  // writes met by the reads issued at the same edge
+  logic upper_row_next;
+  logic leaf_row_next;
+
+  assign upper_row_next = upper_write && (node[LEVEL-1:1] == read_row[ROW_WIDTH-1:0]);
+  assign leaf_row_next = leaf_write && (node == enter_node);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      upper_written <= 1'b0;
-      leaf_written <= 1'b0;
+      upper_merge0 <= 1'b0;
+      upper_merge1 <= 1'b0;
+      leaf_merge0 <= 1'b0;
+      leaf_merge1 <= 1'b0;
     end else begin
-      upper_written <= upper_write;
-      leaf_written <= leaf_write;
+      upper_merge0 <= upper_row_next && !node[0];
+      upper_merge1 <= upper_row_next && node[0];
+      leaf_merge0 <= leaf_row_next && !leaf_side;
+      leaf_merge1 <= leaf_row_next && leaf_side;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (upper_write) begin
-      upper_written_row <= node[LEVEL-1:1];
-      upper_written_odd <= node[0];
+    if (upper_write)
       upper_written_value <= upper_value;
-    end
-    if (leaf_write) begin
-      leaf_written_row <= node;
-      leaf_written_odd <= leaf_side;
+    if (leaf_write)
       leaf_written_value <= leaf_value;
-    end
   end
 
   // valid bits and free slots, kept in flops so that inserts steer

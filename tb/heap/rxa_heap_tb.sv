@@ -250,11 +250,11 @@ module rxa_heap_tb;
   end
 
   always @(posedge clk) begin
-    if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_remove && u_heap.u_tail.upper_row_hit)
+    if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_remove && (u_heap.u_tail.upper_merge0 || u_heap.u_tail.upper_merge1))
       upper_merges++;
-    if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_insert && u_heap.u_tail.upper_row_hit)
+    if (u_heap.g_level[FLOP_LEVELS-1].u_level.stage_insert && (u_heap.u_tail.upper_merge0 || u_heap.u_tail.upper_merge1))
       upper_insert_merges++;
-    if (u_heap.u_tail.stage_remove && u_heap.u_tail.leaf_row_hit)
+    if (u_heap.u_tail.stage_remove && (u_heap.u_tail.leaf_merge0 || u_heap.u_tail.leaf_merge1))
       leaf_merges++;
     if (u_heap.u_tail.enter_insert && u_heap.u_tail.upper_write
         && u_heap.u_tail.node == u_heap.u_tail.enter_node)
