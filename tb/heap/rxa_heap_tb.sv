@@ -276,6 +276,20 @@ module rxa_heap_tb;
       fail("a macro merge path was never exercised");
   endtask
 
+  // reset with operations in flight: the heap starts empty again
+  task automatic reset_heap();
+    step(1'b1, make_entry(0), 1'b0);
+    rst = 1'b1;
+    model.delete();
+    removed_last = 1'b0;
+    repeat (2) begin
+      @(posedge clk);
+      #1;
+      cycles++;
+    end
+    rst = 1'b0;
+  endtask
+
   initial begin : watchdog
     repeat (WATCHDOG_CYCLES + 1000)
       @(posedge clk);
@@ -319,6 +333,15 @@ module rxa_heap_tb;
     drain();
     key_base = KEY_MODULUS - 3;
     random_mix(2000, 45, 8);
+    drain();
+
+    // reset while busy, then the same mix again
+    random_mix(500, 40, 1 << 24);
+    reset_heap();
+    random_mix(3000, 40, 1 << 24);
+    fill(1 << 24);
+    reset_heap();
+    insert_then_remove(300, 1 << 24);
     drain();
 
     // many equal keys
