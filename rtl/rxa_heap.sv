@@ -46,7 +46,7 @@ module rxa_heap #(
     end
   end
 
-  // links between levels; index k is the level an operation enters
+  // links between levels, indexed by the level an operation enters
   logic        enter_insert [TAIL+1];
   logic        enter_remove [TAIL+1];
   logic [7:0]  enter_index  [TAIL+1];
