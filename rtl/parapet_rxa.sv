@@ -112,7 +112,9 @@ module parapet_rxa #(
   logic         h1_trimmed;
   logic [45:0]  h1_payload;
   logic [125:0] h1_context;
-  logic         h1_open_conflict;
+  logic [7:0]   h0_message;
+  logic         h0_open_conflict;
+  logic         h1_pending_hit;
   logic         h1_open_accept;
   logic [125:0] h2_context;
 
@@ -173,6 +175,7 @@ module parapet_rxa #(
     .check_grant    (check_grant),
     .sweep_message  (sweep_message),
     .sweep_grant    (sweep_grant),
+    .h0_message     (h0_message),
     .h1_type        (h1_type),
     .h1_header_slot (h1_header_slot),
     .h1_message     (h1_message),
@@ -185,10 +188,12 @@ module parapet_rxa #(
   rxa_msg_table u_msg_table (
     .clk                    (core_clk),
     .rst                    (core_rst),
+    .h0_message             (h0_message),
+    .h0_open_conflict       (h0_open_conflict),
     .h1_type                (h1_type),
     .h1_message             (h1_message),
     .h1_context             (h1_context),
-    .h1_open_conflict       (h1_open_conflict),
+    .h1_pending_hit         (h1_pending_hit),
     .h1_open_accept         (h1_open_accept),
     .h2_context             (h2_context),
     .message_open           (message_open),
@@ -232,7 +237,9 @@ module parapet_rxa #(
     .h1_trimmed             (h1_trimmed),
     .h1_payload             (h1_payload),
     .h1_open_accept         (h1_open_accept),
-    .h1_open_conflict       (h1_open_conflict),
+    .h0_message             (h0_message),
+    .h0_open_conflict       (h0_open_conflict),
+    .h1_pending_hit         (h1_pending_hit),
     .busy_stages            (busy_stages),
     .sweep_message          (sweep_message),
     .sweep_grant            (sweep_grant),

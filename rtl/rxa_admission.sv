@@ -12,7 +12,9 @@ module rxa_admission #(
   input  logic         h1_trimmed,
   input  logic [45:0]  h1_payload,
   input  logic         h1_open_accept,
-  output logic         h1_open_conflict,
+  input  logic [7:0]   h0_message,
+  output logic         h0_open_conflict,
+  output logic         h1_pending_hit,
   output logic [3:0]   busy_stages,
   output logic [7:0]   sweep_message,
   input  logic         sweep_grant,
@@ -141,6 +143,11 @@ module rxa_admission #(
   logic [31:0] h4_deadline;
   logic [31:0] h4_sequence;
   logic [15:0] h4_service;
+  logic [17:0] h4_service_triple;
+  logic [31:0] h4_now;
+  logic        h4_time_ok;
+  logic [31:0] h4_until_deadline;
+  logic [31:0] h4_horizon;
 
   always_ff @(posedge clk) begin
     h3_base <= h2_context[39:0];
@@ -149,46 +156,60 @@ module rxa_admission #(
     h3_service <= h2_context[125:110];
     h4_base <= h3_base;
     h4_deadline <= h3_deadline;
-    h4_sequence <= h3_sequence;
+    h4_sequence <= h3_sequence + 32'(op_payload[3][5:0]);
     h4_service <= h3_service;
+    h4_service_triple <= 18'(h3_service) + {1'b0, h3_service, 1'b0};
+  end
+
+  // local time is taken in H3
+  always_ff @(posedge clk) begin
+    h4_now <= local_time;
+    h4_time_ok <= time_valid && !time_stale;
+    h4_until_deadline <= h3_deadline - local_time;
+    h4_horizon <= {local_time[31:20] + 12'd16, 20'd0};
   end
 
   assign h4_fragment = op_fragment[4];
 
-  // drop margin
+  // drop margin, read in H5 only
   logic [15:0] margin;
-  logic [15:0] h5_new_margin;
-  logic [15:0] margin_effective;
-
-  // a threshold packet overlays its margin on the message, fragment and trimmed fields
-  assign h5_new_margin = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
 
   always_ff @(posedge clk) begin
     if (rst)
       margin <= 16'd0;
     else if (op_type[5] == OP_THRESHOLD)
-      margin <= h5_new_margin;
+      margin <= {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
   end
 
-  // the operation behind a threshold packet already takes the new margin
-  assign margin_effective = (op_type[5] == OP_THRESHOLD) ? h5_new_margin : margin;
-
   // h4 arithmetic
-  logic [31:0] now;
   logic [22:0] h4_product;
-  logic [31:0] h4_until_deadline;
-  logic [33:0] h4_margin_gap;
-  logic [31:0] h4_horizon;
   logic [31:0] h4_horizon_gap;
   logic [25:0] h4_root_key;
   logic [25:0] h4_root_gap;
   logic [25:0] h4_horizon_root;
 
-  assign now = local_time;
-  assign h4_product = 23'(h4_missing) * 23'(h4_service);
-  assign h4_until_deadline = h4_deadline - now;
-  assign h4_margin_gap = {2'b00, h4_until_deadline} - {18'd0, margin_effective};
-  assign h4_horizon = {now[31:20] + 12'd16, 20'd0};
+  // missing times service in radix 4, with three times the service ready from H3
+  logic [1:0]  missing_digit [4];
+  logic [17:0] partial [4];
+
+  assign missing_digit[0] = h4_missing[1:0];
+  assign missing_digit[1] = h4_missing[3:2];
+  assign missing_digit[2] = h4_missing[5:4];
+  assign missing_digit[3] = {1'b0, h4_missing[6]};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      case (missing_digit[i])
+        2'd0:    partial[i] = 18'd0;
+        2'd1:    partial[i] = 18'(h4_service);
+        2'd2:    partial[i] = {1'b0, h4_service, 1'b0};
+        default: partial[i] = h4_service_triple;
+      endcase
+    end
+  end
+
+  assign h4_product = 23'(partial[0]) + (23'(partial[1]) << 2) + (23'(partial[2]) << 4) + (23'(partial[3]) << 6);
+
   assign h4_horizon_gap = h4_deadline - h4_horizon;
   assign h4_root_key = heap_root_entry[45:20];
 
@@ -222,7 +243,6 @@ module rxa_admission #(
   logic [31:0] h5_deadline;
   logic [22:0] h5_product;
   logic [31:0] h5_until_deadline;
-  logic [33:0] h5_margin_gap;
   logic [25:0] h5_horizon;
   logic [31:0] h5_horizon_gap;
   logic [25:0] h5_root_gap;
@@ -236,14 +256,14 @@ module rxa_admission #(
   logic        h5_was_received;
   logic        h5_range_received;
   logic [31:0] h5_sequence;
+  logic        h5_message_open;
 
   always_ff @(posedge clk) begin
-    h5_time_ok <= time_valid && !time_stale;
-    h5_now <= now;
+    h5_time_ok <= h4_time_ok;
+    h5_now <= h4_now;
     h5_deadline <= h4_deadline;
     h5_product <= h4_product;
     h5_until_deadline <= h4_until_deadline;
-    h5_margin_gap <= h4_margin_gap;
     h5_horizon <= h4_horizon[25:0];
     h5_horizon_gap <= h4_horizon_gap;
     h5_root_gap <= h4_root_gap;
@@ -256,7 +276,11 @@ module rxa_admission #(
     h5_in_range <= h4_in_range;
     h5_was_received <= h4_was_received;
     h5_range_received <= h4_range_received;
-    h5_sequence <= h4_sequence + 32'(op_payload[4][5:0]);
+    h5_sequence <= h4_sequence;
+    if (state_write && (state_message == op_message[4]))
+      h5_message_open <= state_open;
+    else
+      h5_message_open <= message_open[op_message[4]];
   end
 
   // h5 slack and key
@@ -276,7 +300,7 @@ module rxa_admission #(
   logic        above_behind;
 
   assign slack_wide = {1'b0, h5_until_deadline} - {10'd0, h5_product};
-  assign margin_left = h5_margin_gap - {11'd0, h5_product};
+  assign margin_left = {2'b00, h5_until_deadline} - {11'd0, h5_product} - {18'd0, margin};
   assign below_margin = margin_left[33] || (!slack_wide[32] && slack_wide[31]);
   assign may_drop = h5_time_ok && below_margin;
   assign horizon_left = h5_horizon_gap - {9'd0, h5_product};
@@ -297,19 +321,18 @@ module rxa_admission #(
   // A heap slot is reserved when a range starts and freed when the request generator
   // retires the range, so a flush or a reinsert always finds room. Only a trimmed
   // header that starts a range can meet a full heap, and it then drops its own message.
+  // A range is stored whatever its message has become since, and the request
+  // generator discards it as a stale root.
   logic        pending_valid;
   logic [7:0]  pending_message;
   logic [5:0]  pending_first;
   logic [5:0]  pending_count;
   logic [25:0] pending_key;
-  logic        pending_open;
   logic [6:0]  pending_next_fragment;
   logic [7:0]  heap_used;
   logic        close;
   logic        flush_insert;
-  logic        flush_discard;
 
-  assign pending_open = message_open[pending_message];
   assign pending_next_fragment = 7'(pending_first) + 7'(pending_count) + 7'd1;
 
   // h5 decision
@@ -338,7 +361,8 @@ module rxa_admission #(
   logic        drop_event;
   logic [2:0]  drop_reason;
 
-  assign message_is_open = message_open[op_message[5]];
+  // state of the message as left by every operation ahead
+  assign message_is_open = h5_message_open;
   assign is_header = (op_type[5] == OP_HEADER);
   assign is_check = (op_type[5] == OP_CHECK);
 
@@ -359,8 +383,7 @@ module rxa_admission #(
   assign heap_full = start_range && (heap_used >= 8'(HEAP_CAPACITY));
   assign start = start_range && !heap_full;
   assign close = pending_valid && op_slot[5] && !extend_candidate;
-  assign flush_insert = close && pending_open;
-  assign flush_discard = close && !pending_open;
+  assign flush_insert = close;
 
   assign sweep_drop = (op_type[5] == OP_SWEEP) && message_is_open && may_drop;
 
@@ -401,7 +424,7 @@ module rxa_admission #(
     if (rst)
       heap_used <= 8'd0;
     else
-      heap_used <= heap_used + 8'(start) - 8'(flush_discard) - 8'(check_retire) - 8'(stale_discard);
+      heap_used <= heap_used + 8'(start) - 8'(check_retire) - 8'(stale_discard);
   end
 
   // heap inserts
@@ -447,10 +470,29 @@ module rxa_admission #(
   assign state_message = op_message[5];
   assign state_open = open_accepted;
 
-  assign live_increment = flush_insert;
-  assign live_increment_message = pending_message;
-  assign live_decrement = check_retire;
-  assign live_decrement_message = op_message[5];
+  // a stored range counts as live one cycle later, and the open check in H0 looks
+  // at this register as well
+  always_ff @(posedge clk) begin
+    if (rst)
+      live_increment <= 1'b0;
+    else
+      live_increment <= flush_insert;
+  end
+
+  always_ff @(posedge clk) begin
+    live_increment_message <= pending_message;
+  end
+  // a retired range frees its live count one cycle later, which only delays an open
+  always_ff @(posedge clk) begin
+    if (rst)
+      live_decrement <= 1'b0;
+    else
+      live_decrement <= check_retire;
+  end
+
+  always_ff @(posedge clk) begin
+    live_decrement_message <= op_message[5];
+  end
 
   // request generator
   assign credit_return = is_check && !check_send;
@@ -534,19 +576,23 @@ module rxa_admission #(
   end
 
   // open refusal
-  // An open is decided in its own H1 slot, because that slot writes the context. A
-  // range still on its way to the heap refuses it as a live range would: the pending
-  // range of the message, and any trimmed header of it ahead in H2 to H5.
+  // An open writes the context in its own H1 slot, so it is judged in H0 against
+  // the live ranges, the pending range and the trimmed headers of its message ahead
+  // in H1 to H4, which are those in H2 to H5 one cycle later. Only a range that the
+  // operation in H5 starts is left for H1, as a compare with the pending range.
   logic trimmed_ahead;
 
   always_comb begin
-    trimmed_ahead = 1'b0;
-    for (int s = 2; s <= 5; s++) begin
-      if ((op_type[s] == OP_HEADER) && op_trimmed[s] && (op_message[s] == h1_message))
+    trimmed_ahead = (h1_type == OP_HEADER) && h1_trimmed && (h1_message == h0_message);
+    for (int s = 2; s <= 4; s++) begin
+      if ((op_type[s] == OP_HEADER) && op_trimmed[s] && (op_message[s] == h0_message))
         trimmed_ahead = 1'b1;
     end
   end
 
-  assign h1_open_conflict = trimmed_ahead || (pending_valid && (pending_message == h1_message));
+  assign h0_open_conflict = trimmed_ahead
+                         || (pending_valid && (pending_message == h0_message))
+                         || (live_increment && (live_increment_message == h0_message));
+  assign h1_pending_hit = pending_valid && (pending_message == h1_message);
 
 endmodule

@@ -38,6 +38,8 @@ module rxa_bitmap (
   logic [63:0] h2_trimmed_row;
   logic [63:0] h2_count_mask;
   logic [63:0] h2_range_mask;
+  logic        h2_same_as_h3;
+  logic        h2_same_as_h4;
 
   logic        h3_write;
   logic        h3_clear;
@@ -48,7 +50,8 @@ module rxa_bitmap (
   logic        h3_in_range;
   logic [63:0] h3_received;
   logic [63:0] h3_trimmed_row;
-  logic [63:0] h3_count_mask;
+  logic [63:0] h3_missing_before;
+  logic [63:0] h3_fragment_bit;
   logic [63:0] h3_range_mask;
   logic        h3_was_received;
   logic [63:0] h3_received_next;
@@ -57,7 +60,6 @@ module rxa_bitmap (
   logic [6:0]  h3_missing;
 
   logic        h4_wrote;
-  logic [7:0]  h4_message;
   logic [63:0] h4_received;
   logic [63:0] h4_trimmed_row;
 
@@ -120,16 +122,19 @@ module rxa_bitmap (
     h2_trimmed <= h1_trimmed;
     h2_first <= h1_range[5:0];
     h2_last <= 7'(h1_range[5:0]) + 7'(h1_range[11:6]);
+    h2_same_as_h3 <= (h1_message == h2_message);
+    h2_same_as_h4 <= (h1_message == h3_message);
   end
 
   // h2 merge
   // The row read at the last edge misses the update that H3 computes now and the
-  // write made at that same edge, so both are merged in, newest first.
+  // write made at that same edge, so both are merged in, newest first. The message
+  // compares are made a stage early.
   always_comb begin
-    if (h3_write && (h3_message == h2_message)) begin
+    if (h3_write && h2_same_as_h3) begin
       h2_received = h3_received_next;
       h2_trimmed_row = h3_trimmed_next;
-    end else if (h4_wrote && (h4_message == h2_message)) begin
+    end else if (h4_wrote && h2_same_as_h4) begin
       h2_received = h4_received;
       h2_trimmed_row = h4_trimmed_row;
     end else if (h2_message[7]) begin
@@ -169,7 +174,8 @@ module rxa_bitmap (
     h3_in_range <= h2_in_range;
     h3_received <= h2_received;
     h3_trimmed_row <= h2_trimmed_row;
-    h3_count_mask <= h2_count_mask;
+    h3_missing_before <= ~h2_received & h2_count_mask;
+    h3_fragment_bit <= 64'd1 << h2_fragment;
     h3_range_mask <= h2_range_mask;
   end
 
@@ -190,7 +196,9 @@ module rxa_bitmap (
   end
 
   // missing fragments, adder tree
-  assign h3_missing_bits = ~h3_received_next & h3_count_mask;
+  // The missing bits of the merged row are formed in H2, so the tree starts at a
+  // register and only the fragment of this header is taken out in H3.
+  assign h3_missing_bits = h3_missing_before & ~(h3_set_received ? h3_fragment_bit : 64'd0);
 
   always_comb begin
     logic [1:0] sum2 [32];
@@ -219,7 +227,6 @@ module rxa_bitmap (
   end
 
   always_ff @(posedge clk) begin
-    h4_message <= h3_message;
     h4_received <= h3_received_next;
     h4_trimmed_row <= h3_trimmed_next;
     h4_in_range <= h3_in_range;

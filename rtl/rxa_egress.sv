@@ -19,34 +19,40 @@ module rxa_egress #(
   logic [3:0]   write_pointer;
   logic [3:0]   count;
   logic         output_free;
-  logic         bypass;
-  logic         push;
+  logic         fifo_empty;
+  logic [127:0] next_data;
   logic         pop;
+  logic         push;
 
   // output register
+  // pl_ready only enables the output register and steps the pointers. The data
+  // choice and the FIFO writes do not depend on it.
   assign output_free = !pl_valid || pl_ready;
-  assign pop = output_free && (count != 4'd0);
-  assign bypass = output_free && (count == 4'd0) && word_valid;
-  assign push = word_valid && !bypass;
+  assign fifo_empty = (count == 4'd0);
+  assign next_data = fifo_empty ? word_data : entry[read_pointer];
+  assign pop = output_free && !fifo_empty;
+  assign push = word_valid && !(output_free && fifo_empty);
 
   always_ff @(posedge clk) begin
     if (rst)
       pl_valid <= 1'b0;
     else if (output_free)
-      pl_valid <= (count != 4'd0) || word_valid;
+      pl_valid <= !fifo_empty || word_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (pop)
-      pl_data <= entry[read_pointer];
-    else if (bypass)
-      pl_data <= word_data;
+    if (output_free && (!fifo_empty || word_valid))
+      pl_data <= next_data;
   end
 
   // fifo, bypassed when empty
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= word_data;
+  // A word is written at the write pointer in every cycle that brings one, and the
+  // pointer only moves when the word stays, so a bypassed word leaves a free entry.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (word_valid && (write_pointer == 4'(i)))
+        entry[i] <= word_data;
+    end
   end
 
   always_ff @(posedge clk) begin

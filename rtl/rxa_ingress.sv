@@ -20,6 +20,7 @@ module rxa_ingress #(
   input  logic [7:0]   sweep_message,
   output logic         sweep_grant,
 
+  output logic [7:0]   h0_message,
   output logic [2:0]   h1_type,
   output logic         h1_header_slot,
   output logic [7:0]   h1_message,
@@ -117,6 +118,8 @@ module rxa_ingress #(
                 && (wheel_next != SERVICE_SLOT)
                 && (demand + 6'(aux_grant) <= 6'(EGRESS_WORDS));
   end
+
+  assign h0_message = h0_data[251:244];
 
   // descriptor decode
   always_comb begin

@@ -2,10 +2,12 @@ module rxa_msg_table (
   input  logic         clk,
   input  logic         rst,
 
+  input  logic [7:0]   h0_message,
+  input  logic         h0_open_conflict,
   input  logic [2:0]   h1_type,
   input  logic [7:0]   h1_message,
   input  logic [125:0] h1_context,
-  input  logic         h1_open_conflict,
+  input  logic         h1_pending_hit,
   output logic         h1_open_accept,
   output logic [125:0] h2_context,
 
@@ -30,13 +32,18 @@ module rxa_msg_table (
   logic [7:0]   live_count [256];
   logic [255:0] live_nonzero;
   logic         ram_enable;
+  logic         h1_open_block;
   logic [127:0] read_data;
 
-  // open admission
-  assign h1_open_accept = (h1_type == OP_OPEN) && !live_nonzero[h1_message] && !h1_open_conflict;
+  // open admission, prepared in H0
+  always_ff @(posedge clk) begin
+    h1_open_block <= live_nonzero[h0_message] || h0_open_conflict;
+  end
+
+  assign h1_open_accept = (h1_type == OP_OPEN) && !h1_open_block && !h1_pending_hit;
 
   // context memory
-  assign ram_enable = h1_open_accept
+  assign ram_enable = (h1_type == OP_OPEN)
                    || (h1_type == OP_HEADER)
                    || (h1_type == OP_CHECK)
                    || (h1_type == OP_SWEEP);

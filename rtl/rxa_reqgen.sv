@@ -44,6 +44,9 @@ module rxa_reqgen (
   logic       credit_in;
   logic [4:0] credits_next;
   logic [45:0] hold_entry;
+  logic        hold_second_valid;
+  logic [45:0] hold_second_entry;
+  logic        stale_root_removed;
   logic [1:0]  in_flight;
   logic        flight_room;
   logic        reinsert_fence;
@@ -72,12 +75,23 @@ module rxa_reqgen (
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
   assign root_stale = !message_open[heap_root_entry[19:12]];
-  assign heap_remove_valid = heap_root_valid && flight_room && !reinsert_fence
-                          && (!check_want || check_grant) && ((credits != 4'd0) || root_stale);
+  assign heap_remove_valid = heap_root_valid && flight_room && !reinsert_fence && !hold_second_valid
+                          && ((credits != 4'd0) || root_stale);
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
-  assign stale_discard = remove_accept && root_stale;
-  assign stale_message = heap_root_entry[19:12];
+  assign stale_root_removed = remove_accept && root_stale;
+
+  // a discarded root frees its live range count and heap slot one cycle later
+  always_ff @(posedge clk) begin
+    if (rst)
+      stale_discard <= 1'b0;
+    else
+      stale_discard <= stale_root_removed;
+  end
+
+  always_ff @(posedge clk) begin
+    stale_message <= heap_root_entry[19:12];
+  end
 
   // ranges removed and not yet checked
   // Three ranges at most are between removal and check. That covers the five cycles
@@ -116,20 +130,27 @@ module rxa_reqgen (
       credits <= credits_next[3:0];
   end
 
-  // removed range, waiting for a free H1 slot
-  // The next root can be removed in the cycle in which the held range enters H1.
+  // removed ranges, waiting for a free H1 slot
+  // Two places let a root be removed while a held range waits for its slot, so the
+  // removal does not wait on the slot grant.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       check_want <= 1'b0;
-    else if (reserve)
-      check_want <= 1'b1;
-    else if (check_grant)
-      check_want <= 1'b0;
+      hold_second_valid <= 1'b0;
+    end else begin
+      check_want <= (check_want && (!check_grant || hold_second_valid)) || reserve;
+      hold_second_valid <= (check_want && hold_second_valid && !check_grant)
+                        || (reserve && check_want && (hold_second_valid || !check_grant));
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reserve)
+    if (check_want && check_grant)
+      hold_entry <= reserve && !hold_second_valid ? heap_remove_entry : hold_second_entry;
+    else if (reserve && !check_want)
       hold_entry <= heap_remove_entry;
+    if (reserve)
+      hold_second_entry <= heap_remove_entry;
   end
 
   assign check_message = hold_entry[19:12];
