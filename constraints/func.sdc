@@ -53,9 +53,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {rtx_valid rtx_data[*] rtx_l
 set_input_delay {*}$ts_outside -max 1600 [get_ports {ts_time[*]}]
 set_input_delay {*}$ts_outside -min 0 [get_ports {ts_time[*]}]
 
+# test_mode is low in mission mode, where every reset comes through its synchronizers; without this the raw resets' test bypass is timed into every register
+set_case_analysis 0 [get_ports test_mode]
+
 # test ports, timed as core_clk inputs so that shift paths get hold repair
-set_input_delay {*}$core_outside -max 530 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -max 530 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 530 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

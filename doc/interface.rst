@@ -106,15 +106,20 @@ Event                           Effect
 =============================== ================================================================
 open, live ranges zero          context written, both bitmap rows cleared, state open
 open, live ranges nonzero       refused: no change, error event (code 0), counter 6
-full fragment, message open     received bit set, placement command; when every fragment has
+full fragment, message open     received bit set, placement command (counter 10 when the
+                                fragment was trimmed before); when every fragment has
                                 arrived the command has ``last`` set and the message is closed
 full fragment already received  placement command again (same address), ``last`` clear
 trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed range (see
                                 Ranges); no placement command. A trimmed header of a fragment
-                                already received is ignored
+                                already received, or already trimmed, starts or joins no range
 header, message closed/dropped  ignored, counter 7
+fragment above the count        ignored, counter 7
 slack below the drop margin     state dropped, drop event
 =============================== ================================================================
+
+Closed and dropped messages behave alike at the ports. Counters 0 and 1 count every fragment header and
+every trimmed header accepted, whatever the state of the message.
 
 An open is also refused while the message has a pending range (see Ranges) or a trimmed header of it is
 still in the pipeline, which covers trimmed headers accepted up to four cycles before the open. Reopening an
@@ -171,7 +176,8 @@ Check                                          Outcome
 ============================================== ====================================================
 message closed or dropped                      discarded, credit returned
 every fragment of the range received           discarded, credit returned
-slack below the drop margin                    message dropped, drop event (reason 2), discarded
+slack below the drop margin                    message dropped, drop event (reason 2), discarded,
+                                               credit returned
 clamped true key above the key at the root     inserted again with its true key, credit returned
 otherwise                                      request sent for the fragments of the range
 ============================================== ====================================================
@@ -242,7 +248,8 @@ Index Counts
 7     headers of a closed or dropped message
 8     retransmit requests sent
 9     unknown descriptors
-10-15 read as zero
+10    repairs: full fragments whose trimmed bit was set
+11-15 read as zero
 ===== ======================================================
 
 Local time

@@ -33,7 +33,7 @@ model = ["models/fakeregfile_32x46.v"]
 
 # scan is stitched in layout
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the 16 chains are stitched by location after global placement"
