@@ -1,0 +1,51 @@
+# Parapet-RXA: every result is rebuilt from the committed files
+#   make bench          testbench runs in Verilator
+#   make place          synthesis through detailed placement
+#   make final          through routing, fill and GDS
+#   make ci             what CI runs
+#   make signoff        rebuild to GDS, the sign-off command and the project's own checks
+#   make model          the Murphi models (outside CI)
+
+SHELL := /bin/bash
+THREADS ?= 8
+CONFIG := signoff/parapet_rxa.toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
+  check-floorplan ci ci-function signoff signoff-run
+
+all: place
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module parapet_rxa $(RTL_FILES) models/fakeram_256x128.v \
+	  models/fakeregfile_128x64.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
+
+bench:
+	$(MAKE) -f tb/bench.mk bench
+
+bench-sim4:
+	$(MAKE) -f tb/bench.mk bench-sim4
+
+unit-benches:
+	$(MAKE) -C tb/heap
+	$(MAKE) -C tb/timesync
+
+model:
+	$(MAKE) -C model
+
+platform synth place route final check-floorplan:
+	$(MAKE) -C flow $@ THREADS=$(THREADS)
+
+# the sign-off command's function checks, as CI runs them
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
+
+-include flow/ci.mk
+-include tools/own.mk
+
+ci: ci-function ci-flow ci-selftest
+
+signoff-run:
+	signoff run $(CONFIG) -j $(THREADS)
+
+signoff: final signoff-run own-checks
