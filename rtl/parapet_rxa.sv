@@ -120,6 +120,7 @@ module parapet_rxa #(
 
   logic         h4_in_range;
   logic         h4_was_received;
+  logic         h4_was_trimmed;
   logic         h4_range_received;
   logic [6:0]   h4_missing;
   logic [39:0]  h4_base;
@@ -220,6 +221,7 @@ module parapet_rxa #(
     .h2_count          (h2_context[109:104]),
     .h4_in_range       (h4_in_range),
     .h4_was_received   (h4_was_received),
+    .h4_was_trimmed    (h4_was_trimmed),
     .h4_range_received (h4_range_received),
     .h4_missing        (h4_missing)
   );
@@ -246,6 +248,7 @@ module parapet_rxa #(
     .h2_context             (h2_context),
     .h4_in_range            (h4_in_range),
     .h4_was_received        (h4_was_received),
+    .h4_was_trimmed         (h4_was_trimmed),
     .h4_range_received      (h4_range_received),
     .h4_missing             (h4_missing),
     .local_time             (local_time[31:0]),

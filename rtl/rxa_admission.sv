@@ -22,6 +22,7 @@ module rxa_admission #(
   input  logic [125:0] h2_context,
   input  logic         h4_in_range,
   input  logic         h4_was_received,
+  input  logic         h4_was_trimmed,
   input  logic         h4_range_received,
   input  logic [6:0]   h4_missing,
 
@@ -80,7 +81,7 @@ module rxa_admission #(
   localparam logic [2:0] REASON_CHECK  = 3'd2;
   localparam logic [2:0] REASON_FULL   = 3'd3;
 
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
 
   // operation pipeline, H2 to H5
   logic [2:0]  op_type     [2:5];
@@ -254,6 +255,7 @@ module rxa_admission #(
   logic [6:0]  h5_missing;
   logic        h5_in_range;
   logic        h5_was_received;
+  logic        h5_was_trimmed;
   logic        h5_range_received;
   logic [31:0] h5_sequence;
   logic        h5_message_open;
@@ -275,6 +277,7 @@ module rxa_admission #(
     h5_missing <= h4_missing;
     h5_in_range <= h4_in_range;
     h5_was_received <= h4_was_received;
+    h5_was_trimmed <= h4_was_trimmed;
     h5_range_received <= h4_range_received;
     h5_sequence <= h4_sequence;
     if (state_write && (state_message == op_message[4]))
@@ -340,10 +343,11 @@ module rxa_admission #(
   logic        is_header;
   logic        is_check;
   logic        header_valid;
-  logic        header_live;
+  logic        trimmed_new;
   logic        header_ignored;
   logic        header_drop;
   logic        place;
+  logic        repair;
   logic        trimmed_join;
   logic        extend_candidate;
   logic        extend;
@@ -366,16 +370,17 @@ module rxa_admission #(
   assign is_header = (op_type[5] == OP_HEADER);
   assign is_check = (op_type[5] == OP_CHECK);
 
-  // a trimmed copy of a fragment already received is ignored without a judgement
+  // a trimmed copy of a fragment already received or already trimmed is judged but makes no range
   assign header_valid = is_header && message_is_open && h5_in_range;
   assign header_ignored = is_header && !header_valid;
-  assign header_live = header_valid && !(op_trimmed[5] && h5_was_received);
-  assign header_drop = header_live && may_drop;
-  assign place = header_live && !may_drop && !op_trimmed[5];
+  assign trimmed_new = header_valid && op_trimmed[5] && !h5_was_received && !h5_was_trimmed;
+  assign header_drop = header_valid && may_drop;
+  assign place = header_valid && !may_drop && !op_trimmed[5];
+  assign repair = place && h5_was_trimmed && !h5_was_received;
   assign h5_last = (h5_missing == 7'd0) && !h5_was_received;
-  assign trimmed_join = header_live && !may_drop && op_trimmed[5];
+  assign trimmed_join = trimmed_new && !may_drop;
 
-  assign extend_candidate = header_live && op_trimmed[5]
+  assign extend_candidate = trimmed_new
                          && pending_valid && (pending_message == op_message[5])
                          && (7'(op_fragment[5]) == pending_next_fragment);
   assign extend = extend_candidate && !may_drop;
@@ -515,6 +520,7 @@ module rxa_admission #(
   assign counter_increment[7] = header_ignored;
   assign counter_increment[8] = check_send;
   assign counter_increment[9] = (op_type[5] == OP_UNKNOWN);
+  assign counter_increment[10] = repair;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;

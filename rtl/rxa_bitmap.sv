@@ -12,6 +12,7 @@ module rxa_bitmap (
 
   output logic        h4_in_range,
   output logic        h4_was_received,
+  output logic        h4_was_trimmed,
   output logic        h4_range_received,
   output logic [6:0]  h4_missing
 );
@@ -54,6 +55,7 @@ module rxa_bitmap (
   logic [63:0] h3_fragment_bit;
   logic [63:0] h3_range_mask;
   logic        h3_was_received;
+  logic        h3_was_trimmed;
   logic [63:0] h3_received_next;
   logic [63:0] h3_trimmed_next;
   logic [63:0] h3_missing_bits;
@@ -181,6 +183,7 @@ module rxa_bitmap (
 
   // h3 update
   assign h3_was_received = h3_received[h3_fragment];
+  assign h3_was_trimmed = h3_trimmed_row[h3_fragment];
 
   always_comb begin
     h3_received_next = h3_received;
@@ -231,6 +234,7 @@ module rxa_bitmap (
     h4_trimmed_row <= h3_trimmed_next;
     h4_in_range <= h3_in_range;
     h4_was_received <= h3_was_received;
+    h4_was_trimmed <= h3_was_trimmed;
     h4_range_received <= &(h3_received_next | ~h3_range_mask);
     h4_missing <= h3_missing;
   end
