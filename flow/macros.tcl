@@ -32,15 +32,54 @@ proc height_of { inst } {
   return [expr { double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# lower-left corner in um from the core origin, snapped to the site grid eastwards and to the row grid southwards
+# true if every signal pin's centre lies on a routing track of its layer
+proc pins_on_tracks { inst } {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    if { [$layer getDirection] eq "VERTICAL" } {
+      lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+      set box [$iterm getBBox]
+      set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    } else {
+      set box [$iterm getBBox]
+      set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { ($centre - $origin) % $step != 0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Lower-left corner in um from the core origin, snapped to the site grid eastwards and to the row grid
+# southwards. The row grid (0.27 um) and the M4 tracks (0.048 um) meet only every eight rows, so the macro
+# then moves north by the fewest rows that put its pins on tracks, or south where the core ends.
 proc put { inst x y orient } {
   global core_x core_y site_width row_height dbu
   set x [expr { $core_x + ceil($x / $site_width - 1e-6) * $site_width }]
   set y [expr { $core_y + floor($y / $row_height + 1e-6) * $row_height }]
+  set block [ord::get_db_block]
+  set core_top [expr { double([[$block getCoreArea] yMax]) / $dbu }]
+  set towards [expr { $y + [height_of $inst] + 8 * $row_height <= $core_top ? 1 : -1 }]
   $inst setOrient $orient
-  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  for { set rows 0 } { $rows < 8 } { incr rows } {
+    set moved [expr { $y + $towards * $rows * $row_height }]
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($moved * $dbu) }]
+    if { [pins_on_tracks $inst] } {
+      break
+    }
+  }
+  if { ![pins_on_tracks $inst] } {
+    error "macros: no row within eight puts the pins of [$inst getName] on tracks"
+  }
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  puts [format "macros: %-40s %-4s at %8.3f %8.3f, %d rows moved for tracks" [$inst getName] $orient $x $moved $rows]
   return [expr { $x - $core_x + [width_of $inst] }]
 }
 
@@ -71,15 +110,16 @@ set stack_height [expr { 2 * $bank_height + $stack_gap }]
 set y [expr { ([height_of $context] - $stack_height) / 2 }]
 foreach bank $received {
   set east [put $bank $x $y R0]
-  set y [expr { $y + $bank_height + $stack_gap }]
+  set y [expr { double([lindex [$bank getLocation] 1]) / $dbu - $core_y + $bank_height + $stack_gap }]
 }
-set x $east
 
-# trimmed banks back to back with them, pins east towards the centre
+# trimmed banks back to back with them, pins east towards the centre, a site apart: snapped to the site
+# grid alone, their obstructions would stand 10 nm from the received banks', under the metal spacing
+set x [expr { $east + $site_width }]
 set y [expr { ([height_of $context] - $stack_height) / 2 }]
 foreach bank $trimmed {
   put $bank $x $y MY
-  set y [expr { $y + $bank_height + $stack_gap }]
+  set y [expr { double([lindex [$bank getLocation] 1]) / $dbu - $core_y + $bank_height + $stack_gap }]
 }
 
 # heap: each level's even and odd macros against the north edge, pins facing each other across the level logic

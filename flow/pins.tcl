@@ -6,11 +6,11 @@ set die_width [expr { double([$die xMax]) / $dbu }]
 set die_height [expr { double([$die yMax]) / $dbu }]
 
 # the north pins lie east of the heap macros, where the request generator sits next to the heap root;
-# a macro against an edge lies within a row of it, because macros are placed on the row grid
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# a macro against an edge lies within eight rows of it, the most that putting its pins on tracks moves it
+set edge_reach [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 set heap_east 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [[$block getCoreArea] yMax] - [[$inst getBBox] yMax] < $row_height } {
+  if { [[$inst getMaster] isBlock] && [[$block getCoreArea] yMax] - [[$inst getBBox] yMax] < $edge_reach } {
     set heap_east [expr { max($heap_east, double([[$inst getBBox] xMax]) / $dbu) }]
   }
 }
@@ -20,7 +20,7 @@ set north_end [expr { $die_width - 4 }]
 # the south pins keep clear of the context macro on the south edge
 set context_east 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - [[$block getCoreArea] yMin] < $row_height } {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - [[$block getCoreArea] yMin] < $edge_reach } {
     set context_east [expr { max($context_east, double([[$inst getBBox] xMax]) / $dbu) }]
   }
 }
