@@ -22,3 +22,6 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl | $(PLATFORM_V
 
 # a layout script that reads a stage's database, which only the layout tool reads
 LAYOUT_RUN = $(LAYPNR) -no_splash -exit
+
+# the layout tool's tree builder spends skew on timing unless -max_skew bounds it, its reserve for routing included
+export LAYOUT_CTS_ARGS := -max_skew 40
