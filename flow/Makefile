@@ -7,6 +7,7 @@ BUILD_DIR := $(REPO_DIR)/build/flow
 PLATFORM_VIEW := $(REPO_DIR)/build/platform/asap7_7m
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
+PYTHON_EXE ?= python3
 DESIGN_NAME := parapet_rxa
 
 RTL_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
@@ -18,7 +19,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 MACRO_NAMES := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
 LIB_DIR := $(PLATFORM_VIEW)/lib/NLDM
 SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+# the kit links its newer FF tables under the older name as well
+FAST_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 TECH_LEF_7M := $(PLATFORM_VIEW)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_VIEW)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_VIEW)/lef/$(macro).lef)
@@ -33,14 +38,43 @@ include $(REPO_DIR)/tools/tools.mk
 
 # layout flow
 RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN_NAME)/base
+REPORTS := $(BUILD_DIR)/reports/asap7/$(DESIGN_NAME)/base
+LOGS := $(BUILD_DIR)/logs/asap7/$(DESIGN_NAME)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
 PICTURE := $(REPO_DIR)/build/parapet_rxa_placed.png
+ROUTED_PICTURE := $(REPO_DIR)/build/parapet_rxa_routed.png
+SHIFT_SDC_FILE := $(REPO_DIR)/constraints/shift.sdc
+STAGE_INPUTS = $(FLOW_DIR)/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl scan_stitch.tcl)
+CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.tcl)
+GRT_HOOKS := $(addprefix $(FLOW_DIR)/,pre_grt.tcl post_grt.tcl slack.tcl modes.tcl)
+FINAL_HOOKS := $(addprefix $(FLOW_DIR)/,post_final.tcl slack.tcl modes.tcl)
 
-.PHONY: platform synth floorplan place defs picture timing check-floorplan test-check-floorplan clean-layout
+# Each stage is redone when its inputs change. KEEP=STAGE passes make -o for the files of that stage and
+# all before it, so that a run restarts after it, for example after an edit of config.mk that only
+# concerns later stages.
+KEPT.synth := synth
+KEPT.place := $(KEPT.synth) place
+KEPT.cts := $(KEPT.place) cts
+KEPT.grt := $(KEPT.cts) grt
+KEPT.route := $(KEPT.grt) route
+KEPT.fill := $(KEPT.route) fill
+FILES.synth = $(SYNTH_NETLIST) $(RESULTS)/1_synth.odb
+FILES.place = $(RESULTS)/3_place.odb
+FILES.cts = $(RESULTS)/4_cts.odb
+FILES.grt = $(RESULTS)/5_1_grt.odb
+FILES.route = $(RESULTS)/5_2_route.odb
+FILES.fill = $(RESULTS)/5_route.odb
+KEEP ?=
+KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o $(file)))
+STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
+
+.PHONY: platform synth floorplan place defs picture timing cts grt route final clean-layout \
+  check-floorplan test-check-floorplan
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -49,16 +83,18 @@ $(PLATFORM_VIEW)/config.mk: $(FLOW_DIR)/platform.sh $(FLOW_DIR)/check_platform.s
 
 synth: $(SYNTH_NETLIST)
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/config.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 floorplan: $(RESULTS)/1_synth.odb
 	$(ORFS) $(KEEP_SYNTH) floorplan
 
-place: $(RESULTS)/1_synth.odb
-	$(ORFS) $(KEEP_SYNTH) place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile defs picture timing
+$(RESULTS)/3_place.odb: $(RESULTS)/1_synth.odb $(PLACE_HOOKS) $(STAGE_INPUTS)
+	$(ORFS) do-floorplan do-place
+
+place:
+	$(STAGE_MAKE) $(RESULTS)/3_place.odb defs picture timing
 
 # a DEF beside each stage's database
 defs: $(foreach stage,$(STAGES),$(RESULTS)/$(stage).def)
@@ -68,14 +104,69 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 picture: $(PICTURE)
 
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' \
+  openroad -no_splash -exit $(FLOW_DIR)/picture.tcl
+
 $(PICTURE): $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  openroad -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) > $(BUILD_DIR)/picture.log 2>&1
 
 # setup at the slow corner on the placed database
 timing: $(RESULTS)/3_place.odb
 	TIMING_ODB=$< TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
 	  TIMING_RC=$(PLATFORM_VIEW)/setRC.tcl $(LAYOUT_RUN) $(FLOW_DIR)/timing.tcl 2>&1 | tee $(BUILD_DIR)/placed_timing.txt
+
+# clock tree, with timing repair behind it
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(STAGE_INPUTS)
+	$(ORFS) do-cts
+
+cts:
+	$(STAGE_MAKE) $(RESULTS)/4_cts.def
+
+# global routing, judged on its own before detailed routing starts
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_HOOKS) $(STAGE_INPUTS)
+	$(ORFS) do-5_1_grt
+
+grt:
+	$(STAGE_MAKE) $(RESULTS)/5_1_grt.def
+
+# detailed routing, its timing from extracted wires, and a picture
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS)
+	$(ORFS) do-5_2_route
+
+ROUTED_TIMING = $(REPORTS)/5_2_route_slack.txt
+
+$(ROUTED_TIMING): $(RESULTS)/5_2_route.odb $(addprefix $(FLOW_DIR)/,routed_timing.tcl slack.tcl modes.tcl)
+	TIMING_ODB=$< TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_STAGE=5_2_route REPORTS_DIR=$(REPORTS) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
+	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' TIMING_FAST_LIBS='$(FAST_LIBS)' RCX_RULES=$(PLATFORM_VIEW)/rcx_patterns.rules \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/routed_timing.tcl > $(LOGS)/5_2_route_timing.log 2>&1
+
+$(ROUTED_PICTURE): $(RESULTS)/5_2_route.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) > $(BUILD_DIR)/routed_picture.log 2>&1
+
+route:
+	$(STAGE_MAKE) $(RESULTS)/5_2_route.def $(ROUTED_TIMING) $(ROUTED_PICTURE)
+
+# filler cells, the final report with extracted timing, and the GDS with its pin shapes on drawn metal
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAGE_INPUTS)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_HOOKS) $(STAGE_INPUTS)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# the final report writes the DEF itself, without the routing obstructions
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
+
+GDS_LAYER_MAP_LYT := $(PLATFORM_VIEW)/KLayout/asap7.lyt
+GDS_CHECK = $(PYTHON_EXE) $(FLOW_DIR)/check_gds_layers.py
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/gds_pins.py $(FLOW_DIR)/check_gds_layers.py
+	$(ORFS) do-gds
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_pins.py $(RESULTS)/6_1_merged.gds $@ $(GDS_LAYER_MAP_LYT)
+	$(GDS_CHECK) $@ $(GDS_LAYER_MAP_LYT)
+
+final:
+	$(STAGE_MAKE) $(RESULTS)/5_2_route.def $(ROUTED_TIMING) $(ROUTED_PICTURE) \
+	  $(RESULTS)/5_route.def $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # floorplan and scan targets on the placed layout
 FLOORPLAN_CHECK = openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl
@@ -93,4 +184,4 @@ test-check-floorplan: $(PLATFORM_VIEW)/config.mk
 	fi
 
 clean-layout:
-	$(ORFS) clean_floorplan clean_place
+	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish

@@ -14,6 +14,7 @@ export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/flow/synth/parapet_rxa.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(REPO_DIR)/constraints/shift.sdc
 
 # memory macros
 MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
@@ -66,6 +67,20 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# clock tree: the constraints are read again once the tree is built
+# Clock tree, skew bounded by the layout tool's own option, then timing repair in func and shift. The
+# tree's nets get no non-default rule, so that the DEF also reads with the kit's nine-metal LEF, whose
+# rules name M8 and M9 too.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(LAYOUT_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# Filler cells go in after detailed routing, so decaps, whose metal could crowd the wires, are left out.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# final report, timed on the extracted wires of each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final.tcl
