@@ -74,7 +74,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture timing cts grt route final clean-layout \
-  check-floorplan test-check-floorplan
+  check-floorplan test-check-floorplan test-check-gds-layers
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -182,6 +182,21 @@ test-check-floorplan: $(PLATFORM_VIEW)/config.mk
 	else \
 	  echo "floorplan check failed the bad layout, as it must"; \
 	fi
+
+# the GDS layer check must fail on a layout with shapes above M7, and pass the same layout without them
+GDS_TESTS := $(BUILD_DIR)/tests
+GDS_CASE := $(REPO_DIR)/tests/cases/gds_layers_bad.py
+
+test-check-gds-layers: $(PLATFORM_VIEW)/config.mk
+	mkdir -p $(GDS_TESTS)
+	$(PYTHON_EXE) $(GDS_CASE) $(GDS_TESTS)/gds_layers_bad.gds
+	$(PYTHON_EXE) $(GDS_CASE) $(GDS_TESTS)/gds_layers_clean.gds --clean
+	$(GDS_CHECK) $(GDS_TESTS)/gds_layers_clean.gds $(GDS_LAYER_MAP_LYT)
+	status=0; $(GDS_CHECK) $(GDS_TESTS)/gds_layers_bad.gds $(GDS_LAYER_MAP_LYT) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "GDS layer check gave $$status on a layout with shapes above M7, not 1"; exit 1; \
+	fi; \
+	echo "GDS layer check failed the bad layout, as it must"
 
 clean-layout:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
