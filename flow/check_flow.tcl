@@ -24,6 +24,11 @@ proc printed { command { quiet "" } } {
   return [split $text "\n"]
 }
 
+# the layout tool may add a line with the run time and memory of a command
+proc run_time { line } {
+  return [regexp {^\[INFO [A-Z]+-\d+\] [\w:]+: wall [0-9.]+ s, cpu [0-9.]+ s, peak [0-9.]+ [KMG]B$} $line]
+}
+
 proc some { items } {
   set shown [lrange $items 0 3]
   if { [llength $items] > 4 } {
@@ -56,7 +61,7 @@ foreach sdc $::env(CHECK_SDCS) {
   set warnings {}
   set unparsed {}
   foreach line $lines {
-    if { [string trim $line] eq "" } {
+    if { [string trim $line] eq "" || [run_time $line] } {
       continue
     }
     if { [regexp {^\[WARNING STA-\d+\] .* not found\.} $line] || [regexp {^\[WARNING STA-\d+\] .* does nothing} $line] } {
@@ -76,7 +81,7 @@ foreach sdc $::env(CHECK_SDCS) {
   if { [llength $unparsed] > 0 } {
     miss "$mode: [llength $unparsed] lines from reading the constraints are not understood: [some $unparsed]"
   }
-  if { [llength $lines] == 0 } {
+  if { [llength $unmatched] + [llength $warnings] + [llength $unparsed] == 0 } {
     pass "$mode: $sdc read without warnings"
   }
 
@@ -87,7 +92,7 @@ foreach sdc $::env(CHECK_SDCS) {
   set unparsed {}
   set class ""
   foreach line $lines {
-    if { [string trim $line] eq "" } {
+    if { [string trim $line] eq "" || [run_time $line] } {
       continue
     }
     if { [regexp {^Warning: There (?:are|is) (\d+) (.*?)\.?$} $line -> count what] } {
@@ -105,7 +110,7 @@ foreach sdc $::env(CHECK_SDCS) {
   if { [llength $unparsed] > 0 } {
     miss "$mode: [llength $unparsed] lines from check_setup are not understood: [some $unparsed]"
   }
-  if { [llength $lines] == 0 } {
+  if { [dict size $classes] + [llength $unparsed] == 0 } {
     pass "$mode: check_setup finds no unconstrained endpoint, missing delay, unclocked register, loop or gating gap"
   }
 }
@@ -235,7 +240,7 @@ foreach supply { VDD VSS } {
   foreach line $lines {
     if { [regexp "^\\\[INFO PSM-\\d+\\\] All shapes on net $supply are connected\\.$" $line] } {
       set connected 1
-    } elseif { [string trim $line] ne "" } {
+    } elseif { [string trim $line] ne "" && ![run_time $line] } {
       lappend other [string trim $line]
     }
   }
