@@ -43,7 +43,7 @@ ci-function:
 -include flow/ci.mk
 -include tools/own.mk
 
-ci: ci-function ci-flow ci-selftest
+ci: ci-function ci-flow ci-selftest own-selftest
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
