@@ -112,10 +112,12 @@ full fragment, message open     received bit set, placement command (counter 10 
 full fragment already received  placement command again (same address), ``last`` clear
 trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed range (see
                                 Ranges); no placement command. A trimmed header of a fragment
-                                already received, or already trimmed, starts or joins no range
+                                already received starts or joins no range. A fragment trimmed
+                                again after its request starts or joins a range as before
 header, message closed/dropped  ignored, counter 7
 fragment above the count        ignored, counter 7
-slack below the drop margin     state dropped, drop event
+slack below the drop margin     state dropped, drop event; a header whose own judgement drops
+                                its message gets no placement command
 =============================== ================================================================
 
 Closed and dropped messages behave alike at the ports. Counters 0 and 1 count every fragment header and
@@ -195,7 +197,8 @@ Bits         Field      Meaning
 [11:0]       priority   bits [25:14] of the range's true key
 ============ ========== ==========================================================
 
-The request covers the whole range as stored, including fragments that have arrived since.
+The request covers the whole range as stored, including fragments that have arrived since, so the
+transmit scheduler may resend a fragment that has just been repaired.
 
 Placement link
 --------------
