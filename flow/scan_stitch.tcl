@@ -157,7 +157,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set net [odb::dbNet_create $block "scan_lockup_$k"]
+    set net [odb::dbNet_create $block "scan_lockup_${k}_q"]
     [$latch findITerm Q] connect $net
     incr lockups
   }
