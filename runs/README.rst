@@ -1,0 +1,18 @@
+Layout runs
+===========
+
+Each run that decided something about the layout has a record here. Slack is in ps from the flow's own
+timing: setup at SS, hold at SS and FF, on placement estimates up to the clock tree and on extracted
+wires once routed. Overflow is that of the final global route, DRC the detailed router's markers, and
+area the standard cells and macros over the core. A commit marked with + was run with the flow edits
+that its record describes, committed after it.
+
+=====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
+run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
+=====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
+001    fc7c44c+  clock tree        +16.8   0      +27.1 / +10.0       not run   n/a    10,590 um2, 50%   `001 <001-macro-clock-leaf.rst>`_
+002    fc7c44c+  clock tree        +32.2   0      +27.1 / +10.0       not run   n/a    10,590 um2, 50%   `002 <002-macro-pins-off-track.rst>`_
+003    6091ada+  detailed route    +32.9   0      +23.5 / +9.8        0         6      10,697 um2, 50%   `003 <003-bank-spacing.rst>`_
+004    c1d570f+  GDS               +71.3   0      +24.0 / +9.3        0         0      10,685 um2, 50%   `004 <004-shift-hold.rst>`_
+005    b41738c   GDS               +32.0   0      +30.4 / +8.5        0         0      10,696 um2, 50%   `005 <005-two-modes.rst>`_
+=====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
