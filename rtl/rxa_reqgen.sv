@@ -36,13 +36,15 @@ module rxa_reqgen (
   localparam logic [4:0] LINK_DELAY = 5'd16;
 
   logic       credit_seen;
+  logic       link_was_up;
   logic [4:0] link_count;
+  logic [3:0] credits_held;
   logic [3:0] credits;
+  logic       request_taken;
   logic       root_stale;
   logic       remove_accept;
   logic       reserve;
   logic       credit_in;
-  logic [4:0] credits_next;
   logic [45:0] hold_entry;
   logic        hold_second_valid;
   logic [45:0] hold_second_entry;
@@ -53,10 +55,15 @@ module rxa_reqgen (
 
   // credit return link
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       credit_seen <= 1'b0;
-    else
+      link_was_up <= 1'b0;
+      request_taken <= 1'b0;
+    end else begin
       credit_seen <= cr_valid;
+      link_was_up <= rtx_link_up;
+      request_taken <= rtx_valid;
+    end
   end
 
   // link up after local time is valid
@@ -118,16 +125,20 @@ module rxa_reqgen (
   end
 
   // credits
-  assign credit_in = credit_seen && rtx_link_up;
-  assign credits_next = 5'(credits) + 5'(credit_in) + 5'(credit_return) - 5'(reserve);
+  // The held count follows the link one cycle late, as the scheduler sees it: a
+  // credit counts when fewer than eight are held, and a request gives one up in the
+  // cycle after rtx_valid. Credits held but reserved for ranges in flight or spent
+  // on a request not yet given up are not free.
+  assign credit_in = credit_seen && link_was_up && (credits_held != RTX_CREDITS);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      credits_held <= 4'd0;
       credits <= 4'd0;
-    else if (credits_next > 5'(RTX_CREDITS))
-      credits <= RTX_CREDITS;
-    else
-      credits <= credits_next[3:0];
+    end else begin
+      credits_held <= credits_held + 4'(credit_in) - 4'(request_taken);
+      credits <= credits + 4'(credit_in) + 4'(credit_return) - 4'(reserve);
+    end
   end
 
   // removed ranges, waiting for a free H1 slot
