@@ -17,7 +17,9 @@ there. At H5 it takes its decision on the message's state flops, its range and i
 order. Up to two operations are between the two points. The bitmap update is taken at H5, which the header
 pipeline model justifies. Checks and sweep visits enter at H1 in free cycles and decide at H5 like any
 other operation. A check or sweep visit in the service slot neither extends nor closes the pending range,
-and an empty header slot closes it.
+and an empty header slot closes it. A trimmed header starts or joins a range unless its fragment was
+already received, so a fragment trimmed again after its request gets a new range, and a request covers its
+whole range as stored.
 
 Slack is abstracted. An open message may expire at any time, and the next header, sweep visit or check
 that judges an expired message drops it. A range's key is the number of fragments received when it is
@@ -41,8 +43,8 @@ Property            Check
 ownership           every range (pending, in the heap, in the range register or in a check) belongs to the
                     current incarnation, and every header, sweep visit and check acts on the incarnation
                     whose context it read
-data                a request runs from the first to the last fragment of its range that is missing at the
-                    check, and every fragment in it was trimmed since the open
+data                every fragment of a requested range was trimmed in the current incarnation, and at least
+                    one of them is still missing at the check (a range received in full is discarded)
 order               no placement command of an incarnation follows its drop event
 service             every trimmed fragment that is neither received nor requested is held by a range
 credits             free credits, reserved credits and requests at the scheduler add up to ``RTX_CREDITS``
@@ -52,6 +54,9 @@ reservation         heap entries, the pending range and the ranges in the regist
 drain               from every state, once the link goes quiet (no descriptor, no expiry), every range
                     leaves and every credit returns (a liveness property); a quiet state that has not
                     drained and has no move is reported as a deadlock
+request again       from every state, every trimmed fragment of an open message that is neither received
+                    nor requested, including one trimmed again after its request, can still be requested
+                    or received, or its message dropped (a liveness property)
 unexpected events   a drop of a message that is not open, a check of an open message's range without a
                     credit, a credit count above ``RTX_CREDITS`` and an insert into a full heap are errors
 =================== =====================================================================================
@@ -59,7 +64,8 @@ unexpected events   a drop of a message that is not open, a check of an open mes
 The model leaves out ranges of different messages competing in the heap, key clamping and comparison
 modulo 2^26, the heap's own pipeline and its rate of one removal every other cycle, local time and its
 stale state, the drop margin, counters, ``rtx_link_up`` and both resets, backpressure on the placement
-link, and headers of fragments above the count.
+link, and headers of fragments above the count. Its trimmed row holds only trims of fragments not yet
+received, which is all the data check needs, and the header pipeline model checks the row itself.
 
 Header pipeline model
 ---------------------
@@ -107,14 +113,15 @@ Results
 =================== ============ ============= ==========================
 Model               States       Rules fired   Time (two threads)
 =================== ============ ============= ==========================
-message protocol    6,731,108    20,285,870    111 s, liveness included
-header pipeline     852,467      15,531,956    28 s
+message protocol    6,731,108    20,285,870    115 s, liveness included
+header pipeline     852,467      15,531,956    31 s
 =================== ============ ============= ==========================
 
-Both models pass, and every cover statement is reached. Counterexamples M1 to M4 and H1 were found on an
-earlier reading of the specification, which now carries their resolution. M5 and M6 fail on the current
-reading, and the models take the resolution given. Each counterexample becomes a case of the testbench's
-``review`` run.
+Both models pass, and every cover statement is reached. The counterexamples were found on earlier readings
+of the specification, which now carries the resolution of each. For M5 the specification kept the whole
+range, so the data check no longer asks for a narrowed request. The whole range adds only fragments already
+received, which no longer wait for a request, so the state count is unchanged. Each counterexample becomes
+a case of the testbench's ``review`` run.
 
 .. list-table::
    :header-rows: 1
@@ -149,15 +156,15 @@ reading, and the models take the resolution given. Each counterexample becomes a
    * - M5
      - Range of fragments 0 and 1, fragment 0 arrives full, and the check sends the whole range, so
        fragment 0 is requested again.
-     - The request runs from the first to the last fragment of the range that is missing at the check.
-       The interface document, section Request generator, must state this.
-     - Two-fragment range with its first fragment repaired before the check: the request names only the
-       second.
+     - The request covers the whole range as stored, including fragments repaired since its start, so the
+       transmit scheduler may resend a repaired fragment (interface document, section Request generator).
+     - Two-fragment range with its first fragment repaired before the check: the request names both
+       fragments.
    * - M6
      - Fragment 0 is trimmed, its request is sent, and the fragment arrives trimmed again. Because it was
        already trimmed it starts no range, and it is never requested again.
-     - A trimmed header starts or joins a range unless its fragment was already received. The interface
-       document, section Message states, must state this.
+     - A trimmed header starts or joins a range unless its fragment was already received, so a fragment
+       trimmed again after its request gets a new range (interface document, section Message states).
      - Fragment trimmed, requested and trimmed again: a second request goes out.
    * - H1
      - Trimmed fragment 0, then full fragment 0, left the trimmed bit set, while the reverse order left it
@@ -165,8 +172,10 @@ reading, and the models take the resolution given. Each counterexample becomes a
      - The trimmed bit is set by every trimmed arrival and cleared only by an open.
      - Trimmed then full fragment: repair counter 10 counts one. Full then trimmed: no count, no request.
 
-The header pipeline model also fails, as it must, when the bypass is changed. These cases are added to the
-testbench's ``review`` run as well.
+With the earlier rule for M6 restored, the message protocol model fails the service check after 6,225
+states on a fragment trimmed, requested and trimmed again, and with that check removed it fails the request
+again check. The header pipeline model also fails, as it must, when the bypass is changed. These cases are
+added to the testbench's ``review`` run as well.
 
 ========================================== ======================================================================
 Change                                     Shortest failing case

@@ -276,22 +276,29 @@ begin
   end;
 end;
 
--- a trimmed header of a fragment already received starts or joins no range
+-- a trimmed header of a fragment already received starts or joins no range,
+-- while one trimmed again after its request does
 procedure take_trimmed(d: descriptor_t);
-var m: message_t;
+var m: message_t; f: fragment_t;
 begin
   m := d.message;
+  f := d.fragment;
   if message[m].state = opened then
     assert d.incarnation = message[m].incarnation "header acts on another incarnation";
     if message[m].expired then
       cover "drop at a trimmed header" true;
       drop(m);
-    elsif !message[m].received[d.fragment] then
-      if message[m].trimmed[d.fragment] then
-        cover "fragment trimmed again" true;
+    elsif message[m].received[f] then
+      cover "trimmed header of a received fragment" true;
+    else
+      if message[m].trimmed[f] & !message[m].awaiting[f] then
+        cover "fragment trimmed again after its request" true;
       end;
-      message[m].trimmed[d.fragment] := true;
-      message[m].awaiting[d.fragment] := true;
+      if message[m].awaiting[f] then
+        cover "fragment trimmed again before its request" true;
+      end;
+      message[m].trimmed[f] := true;
+      message[m].awaiting[f] := true;
       if pending.valid then
         cover "trimmed range extended" true;
         pending.count := pending.count + 1;
@@ -377,7 +384,7 @@ begin
 end;
 
 procedure take_check(d: descriptor_t);
-var r: range_t; m: message_t; missing: boolean; k: key_t; first: fragment_t; last: fragment_t;
+var r: range_t; m: message_t; missing: boolean; k: key_t;
 begin
   r := d.range;
   m := r.message;
@@ -394,7 +401,7 @@ begin
   elsif !d.credit then
     error "range of an open message checked without a credit";
   elsif !missing then
-    cover "repaired range retired at the check" true;
+    cover "range repaired since its start retired at the check" true;
     return_credit();
     message[m].live := message[m].live - 1;
   elsif message[m].expired then
@@ -409,24 +416,15 @@ begin
     return_credit();
   else
     assert r.incarnation = message[m].incarnation "request for another incarnation";
-    first := r.first + r.count - 1;
-    last := r.first;
+    assert missing "request for a range received in full";
     for f: fragment_t do
-      if in_range(r, f) & !message[m].received[f] then
-        if f < first then first := f; end;
-        if f > last then last := f; end;
-      end;
-    end;
-    for f: fragment_t do
-      if f >= first & f <= last then
-        assert message[m].trimmed[f] "request for a fragment that was never trimmed";
+      if in_range(r, f) then
+        assert message[m].trimmed[f] "request for a fragment never trimmed in this incarnation";
+        if message[m].received[f] then
+          cover "request includes a fragment repaired since its start" true;
+        end;
         message[m].awaiting[f] := false;
       end;
-    end;
-    assert !message[m].received[first] & !message[m].received[last]
-      "request ends on a fragment received before the check";
-    if first > r.first | last < r.first + r.count - 1 then
-      cover "request narrowed to the missing fragments" true;
     end;
     cover "request sent" true;
     outstanding := outstanding + 1;
@@ -676,3 +674,8 @@ invariant "every trimmed fragment not yet requested is in a range"
 
 liveness "ranges drain and credits return"
   heap_size() = 0 & !held.valid & !pending.valid & credits = RTX_CREDITS;
+
+liveness "every trimmed fragment of an open message, also one trimmed again, is requested or received"
+  forall m: message_t do
+    message[m].state = opened -> forall f: fragment_t do !message[m].awaiting[f] end
+  end;
