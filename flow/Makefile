@@ -123,7 +123,9 @@ cts:
 	$(STAGE_MAKE) $(RESULTS)/4_cts.def
 
 # global routing, judged on its own before detailed routing starts
+# a route without congestion writes no report, so an old one would stand
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_HOOKS) $(STAGE_INPUTS)
+	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 grt:
