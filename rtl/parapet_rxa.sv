@@ -123,8 +123,8 @@ module parapet_rxa #(
   logic         h4_was_trimmed;
   logic         h4_range_received;
   logic [6:0]   h4_missing;
-  logic [39:0]  h4_base;
-  logic [5:0]   h4_fragment;
+  logic [39:0]  h3_base;
+  logic [5:0]   h3_fragment;
   logic [7:0]   h5_message;
   logic [5:0]   h5_fragment;
   logic         h5_last;
@@ -157,6 +157,8 @@ module parapet_rxa #(
   logic [45:0]  heap_root_entry;
   logic         heap_root_valid;
   logic [7:0]   heap_occupancy;
+  logic         root_key_valid;
+  logic [25:0]  root_key;
 
   rxa_ingress #(
     .EGRESS_WORDS (FIFO_DEPTH + 1)
@@ -262,12 +264,12 @@ module parapet_rxa #(
     .live_increment_message (live_increment_message),
     .live_decrement         (live_decrement),
     .live_decrement_message (live_decrement_message),
-    .heap_root_valid        (heap_root_valid),
-    .heap_root_entry        (heap_root_entry),
+    .root_key_valid         (root_key_valid),
+    .root_key               (root_key),
     .heap_insert_valid      (heap_insert_valid),
     .heap_insert_entry      (heap_insert_entry),
-    .h4_base                (h4_base),
-    .h4_fragment            (h4_fragment),
+    .h3_base                (h3_base),
+    .h3_fragment            (h3_fragment),
     .h5_message             (h5_message),
     .h5_fragment            (h5_fragment),
     .h5_last                (h5_last),
@@ -289,8 +291,8 @@ module parapet_rxa #(
 
   rxa_placer u_placer (
     .clk         (core_clk),
-    .h4_base     (h4_base),
-    .h4_fragment (h4_fragment),
+    .h3_base     (h3_base),
+    .h3_fragment (h3_fragment),
     .h5_message  (h5_message),
     .h5_fragment (h5_fragment),
     .h5_last     (h5_last),
@@ -344,10 +346,17 @@ module parapet_rxa #(
     .heap_root_entry   (heap_root_entry),
     .heap_remove_entry (heap_remove_entry),
     .heap_insert_valid (heap_insert_valid),
+    .heap_insert_entry (heap_insert_entry),
+    .heap_full         (heap_full),
     .heap_remove_valid (heap_remove_valid),
+    .root_key_valid    (root_key_valid),
+    .root_key          (root_key),
     .stale_discard     (stale_discard),
     .stale_message     (stale_message),
     .message_open      (message_open),
+    .state_write       (state_write),
+    .state_message     (state_message),
+    .state_open        (state_open),
     .check_want        (check_want),
     .check_message     (check_message),
     .check_range       (check_range),

@@ -39,13 +39,13 @@ module rxa_admission #(
   output logic         live_decrement,
   output logic [7:0]   live_decrement_message,
 
-  input  logic         heap_root_valid,
-  input  logic [45:0]  heap_root_entry,
+  input  logic         root_key_valid,
+  input  logic [25:0]  root_key,
   output logic         heap_insert_valid,
   output logic [45:0]  heap_insert_entry,
 
-  output logic [39:0]  h4_base,
-  output logic [5:0]   h4_fragment,
+  output logic [39:0]  h3_base,
+  output logic [5:0]   h3_fragment,
   output logic [7:0]   h5_message,
   output logic [5:0]   h5_fragment,
   output logic         h5_last,
@@ -136,62 +136,124 @@ module rxa_admission #(
       sweep_message <= sweep_message + 8'd1;
   end
 
+  // parallel-prefix adder
+  // Synthesis builds plain carry chains for the wide sums below, which take most of
+  // a stage on their own, so the carries are formed in a prefix tree instead.
+  function automatic logic [39:0] prefix_add(input logic [39:0] left, input logic [39:0] right,
+                                             input logic carry_in);
+    logic [39:0] generate_bits;
+    logic [39:0] propagate_bits;
+    logic [39:0] carry;
+    generate_bits = left & right;
+    propagate_bits = left ^ right;
+    for (int span = 1; span < 40; span = span * 2) begin
+      for (int i = 39; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    carry = {generate_bits[38:0] | (propagate_bits[38:0] & {39{carry_in}}), carry_in};
+    return left ^ right ^ carry;
+  endfunction
+
   // context fields, H3 and H4
   logic [31:0] h3_deadline;
   logic [31:0] h3_sequence;
   logic [15:0] h3_service;
-  logic [39:0] h3_base;
-  logic [31:0] h4_deadline;
-  logic [31:0] h4_sequence;
   logic [15:0] h4_service;
   logic [17:0] h4_service_triple;
+  logic [31:0] h4_deadline;
+  logic [16:0] h4_sequence_low;
+  logic [15:0] h4_sequence_high;
   logic [31:0] h4_now;
   logic        h4_time_ok;
   logic [31:0] h4_until_deadline;
   logic [31:0] h4_horizon;
+  logic [31:0] h4_horizon_gap;
 
   always_ff @(posedge clk) begin
     h3_base <= h2_context[39:0];
     h3_deadline <= h2_context[71:40];
     h3_sequence <= h2_context[103:72];
     h3_service <= h2_context[125:110];
-    h4_base <= h3_base;
-    h4_deadline <= h3_deadline;
-    h4_sequence <= h3_sequence + 32'(op_payload[3][5:0]);
     h4_service <= h3_service;
     h4_service_triple <= 18'(h3_service) + {1'b0, h3_service, 1'b0};
+    h4_deadline <= h3_deadline;
+    h4_sequence_low <= 17'(h3_sequence[15:0]) + 17'(op_payload[3][5:0]);
+    h4_sequence_high <= h3_sequence[31:16];
   end
 
+  assign h3_fragment = op_fragment[3];
+
   // local time is taken in H3
+  // The horizon has its low 20 bits clear, so its gap to the deadline only needs
+  // the top 12 bits subtracted.
   always_ff @(posedge clk) begin
     h4_now <= local_time;
     h4_time_ok <= time_valid && !time_stale;
-    h4_until_deadline <= h3_deadline - local_time;
+    h4_until_deadline <= until_wide[31:0];
     h4_horizon <= {local_time[31:20] + 12'd16, 20'd0};
+    h4_horizon_gap <= {h3_deadline[31:20] - local_time[31:20] - 12'd16, h3_deadline[19:0]};
   end
 
-  assign h4_fragment = op_fragment[4];
-
-  // drop margin, read in H5 only
+  // drop margin
+  // A threshold packet sets the margin at its H5 edge. The margin is taken off the
+  // time to the deadline in H3, so a threshold packet in H4 or H5 is forwarded.
   logic [15:0] margin;
+  logic [15:0] margin_ahead [4:5];
+  logic [15:0] h3_margin;
+  logic [39:0] until_margin_sum;
+  logic [39:0] until_margin_carry;
+  logic [39:0] until_wide;
+  logic [39:0] until_margin;
+  logic [39:0] h4_until_margin;
+  logic [39:0] h5_until_margin;
+
+  assign margin_ahead[4] = {op_message[4], op_fragment[4], op_trimmed[4], op_payload[4][45]};
+  assign margin_ahead[5] = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
 
   always_ff @(posedge clk) begin
     if (rst)
       margin <= 16'd0;
     else if (op_type[5] == OP_THRESHOLD)
-      margin <= {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
+      margin <= margin_ahead[5];
   end
 
-  // h4 arithmetic
-  logic [22:0] h4_product;
-  logic [31:0] h4_horizon_gap;
-  logic [25:0] h4_root_key;
-  logic [25:0] h4_root_gap;
-  logic [25:0] h4_horizon_root;
+  always_comb begin
+    if (op_type[4] == OP_THRESHOLD)
+      h3_margin = margin_ahead[4];
+    else if (op_type[5] == OP_THRESHOLD)
+      h3_margin = margin_ahead[5];
+    else
+      h3_margin = margin;
+  end
 
-  // missing times service in radix 4, with three times the service ready from H3
+  // Deadline less local time less margin, one row of full adders and a prefix adder.
+  // The time to the deadline is taken modulo 2^32 before the margin comes off, so
+  // 2^32 is added back when local time is above the deadline.
+  assign until_margin_sum = 40'(h3_deadline) ^ ~40'(local_time) ^ ~40'(h3_margin);
+  assign until_margin_carry = ((40'(h3_deadline) & ~40'(local_time)) | (40'(h3_deadline) & ~40'(h3_margin))
+                             | (~40'(local_time) & ~40'(h3_margin))) << 1;
+
+  assign until_wide = prefix_add(40'(h3_deadline), ~40'(local_time), 1'b1);
+  assign until_margin = prefix_add(until_margin_sum, until_margin_carry | 40'd1, 1'b1);
+
+  always_ff @(posedge clk) begin
+    h4_until_margin <= until_wide[39] ? {until_margin[39:32] + 8'd1, until_margin[31:0]} : until_margin;
+    h5_until_margin <= h4_until_margin;
+  end
+
+  // missing times service
+  // Radix-4 partial products with three times the service ready from H3, two rows
+  // of full adders and a prefix adder.
   logic [1:0]  missing_digit [4];
   logic [17:0] partial [4];
+  logic [22:0] shifted [4];
+  logic [22:0] first_sum;
+  logic [22:0] first_carry;
+  logic [22:0] second_sum;
+  logic [22:0] second_carry;
+  logic [22:0] h4_product;
 
   assign missing_digit[0] = h4_missing[1:0];
   assign missing_digit[1] = h4_missing[3:2];
@@ -209,35 +271,58 @@ module rxa_admission #(
     end
   end
 
-  assign h4_product = 23'(partial[0]) + (23'(partial[1]) << 2) + (23'(partial[2]) << 4) + (23'(partial[3]) << 6);
+  for (genvar i = 0; i < 4; i++) begin : g_shift
+    assign shifted[i] = 23'(partial[i]) << (2 * i);
+  end
 
-  assign h4_horizon_gap = h4_deadline - h4_horizon;
-  assign h4_root_key = heap_root_entry[45:20];
+  assign first_sum = shifted[0] ^ shifted[1] ^ shifted[2];
+  assign first_carry = ((shifted[0] & shifted[1]) | (shifted[0] & shifted[2]) | (shifted[1] & shifted[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ shifted[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & shifted[3]) | (first_carry & shifted[3])) << 1;
+  assign h4_product = 23'(prefix_add(40'(second_sum), 40'(second_carry), 1'b0));
 
-  // range removed after the one in H4 and not yet checked
-  logic        h4_behind_valid;
-  logic [25:0] h4_behind_key;
-  logic [25:0] h4_behind_gap;
-  logic [25:0] h4_horizon_behind;
+  // keys that a check is compared with
+  // The root, as it stands after the edge that ends H3, and the range removed after
+  // the one in H4 and not yet checked. The gaps to the deadline are taken in H4, so
+  // H5 only compares each with the product.
+  localparam int KEYS = 2;
+
+  logic        key_valid [KEYS];
+  logic [25:0] key_value [KEYS];
+  logic        h5_key_valid [KEYS];
+  logic [25:0] h5_key_gap [KEYS];
+  logic        h5_key_below_horizon [KEYS];
+
+  assign key_valid[0] = root_key_valid;
+  assign key_value[0] = root_key;
 
   always_comb begin
-    h4_behind_valid = 1'b1;
+    key_valid[1] = 1'b1;
     if (op_type[3] == OP_CHECK)
-      h4_behind_key = op_payload[3][37:12];
+      key_value[1] = op_payload[3][37:12];
     else if (op_type[2] == OP_CHECK)
-      h4_behind_key = op_payload[2][37:12];
+      key_value[1] = op_payload[2][37:12];
     else if (h1_type == OP_CHECK)
-      h4_behind_key = h1_payload[37:12];
+      key_value[1] = h1_payload[37:12];
     else begin
-      h4_behind_valid = check_waiting;
-      h4_behind_key = check_waiting_key;
+      key_valid[1] = check_waiting;
+      key_value[1] = check_waiting_key;
     end
   end
 
-  assign h4_behind_gap = h4_deadline[25:0] - h4_behind_key;
-  assign h4_horizon_behind = h4_horizon[25:0] - h4_behind_key;
-  assign h4_root_gap = h4_deadline[25:0] - h4_root_key;
-  assign h4_horizon_root = h4_horizon[25:0] - h4_root_key;
+  for (genvar k = 0; k < KEYS; k++) begin : g_key
+    logic [39:0] gap;
+    logic [39:0] to_horizon;
+
+    assign gap = prefix_add(40'(h4_deadline[25:0]), ~40'(key_value[k]), 1'b1);
+    assign to_horizon = prefix_add(40'(key_value[k]), ~40'(h4_horizon[25:0]), 1'b1);
+
+    always_ff @(posedge clk) begin
+      h5_key_valid[k] <= key_valid[k];
+      h5_key_gap[k] <= gap[25:0];
+      h5_key_below_horizon[k] <= to_horizon[25];
+    end
+  end
 
   logic        h5_time_ok;
   logic [31:0] h5_now;
@@ -246,12 +331,6 @@ module rxa_admission #(
   logic [31:0] h5_until_deadline;
   logic [25:0] h5_horizon;
   logic [31:0] h5_horizon_gap;
-  logic [25:0] h5_root_gap;
-  logic        h5_horizon_above_root;
-  logic        h5_root_valid;
-  logic        h5_behind_valid;
-  logic [25:0] h5_behind_gap;
-  logic        h5_horizon_above_behind;
   logic [6:0]  h5_missing;
   logic        h5_in_range;
   logic        h5_was_received;
@@ -268,18 +347,12 @@ module rxa_admission #(
     h5_until_deadline <= h4_until_deadline;
     h5_horizon <= h4_horizon[25:0];
     h5_horizon_gap <= h4_horizon_gap;
-    h5_root_gap <= h4_root_gap;
-    h5_horizon_above_root <= (h4_horizon_root != 26'd0) && !h4_horizon_root[25];
-    h5_root_valid <= heap_root_valid;
-    h5_behind_valid <= h4_behind_valid;
-    h5_behind_gap <= h4_behind_gap;
-    h5_horizon_above_behind <= (h4_horizon_behind != 26'd0) && !h4_horizon_behind[25];
     h5_missing <= h4_missing;
     h5_in_range <= h4_in_range;
     h5_was_received <= h4_was_received;
     h5_was_trimmed <= h4_was_trimmed;
     h5_range_received <= h4_range_received;
-    h5_sequence <= h4_sequence;
+    h5_sequence <= {h4_sequence_high + 16'(h4_sequence_low[16]), h4_sequence_low[15:0]};
     if (state_write && (state_message == op_message[4]))
       h5_message_open <= state_open;
     else
@@ -289,31 +362,36 @@ module rxa_admission #(
   // h5 slack and key
   // Slack is read as a signed number modulo 2^32, so the margin test fails both for
   // a gap below the margin and for a gap of 2^31 or more.
-  logic [32:0] slack_wide;
-  logic [33:0] margin_left;
+  logic [39:0] slack_wide;
+  logic [39:0] margin_left;
   logic        below_margin;
   logic        may_drop;
-  logic [31:0] horizon_left;
+  logic [39:0] horizon_left;
   logic        clamp;
-  logic [25:0] latest_start;
+  logic [39:0] latest_start;
   logic [25:0] true_key;
-  logic [25:0] root_left;
-  logic        above_root;
-  logic [25:0] behind_left;
-  logic        above_behind;
+  logic [KEYS-1:0] key_below;
+  logic            above_key;
 
-  assign slack_wide = {1'b0, h5_until_deadline} - {10'd0, h5_product};
-  assign margin_left = {2'b00, h5_until_deadline} - {11'd0, h5_product} - {18'd0, margin};
+  assign slack_wide = prefix_add(40'(h5_until_deadline), ~40'(h5_product), 1'b1);
+  assign margin_left = prefix_add(h5_until_margin, ~40'(h5_product), 1'b1);
   assign below_margin = margin_left[33] || (!slack_wide[32] && slack_wide[31]);
   assign may_drop = h5_time_ok && below_margin;
-  assign horizon_left = h5_horizon_gap - {9'd0, h5_product};
-  assign clamp = !horizon_left[31] && (horizon_left != 32'd0);
-  assign latest_start = h5_deadline[25:0] - 26'(h5_product);
-  assign true_key = clamp ? h5_horizon : latest_start;
-  assign root_left = h5_root_gap - 26'(h5_product);
-  assign above_root = h5_root_valid && (clamp ? h5_horizon_above_root : ((root_left != 26'd0) && !root_left[25]));
-  assign behind_left = h5_behind_gap - 26'(h5_product);
-  assign above_behind = h5_behind_valid && (clamp ? h5_horizon_above_behind : ((behind_left != 26'd0) && !behind_left[25]));
+  assign horizon_left = prefix_add(40'(h5_horizon_gap), ~40'(h5_product), 1'b1);
+  assign clamp = !horizon_left[31] && (h5_horizon_gap != 32'(h5_product));
+  assign latest_start = prefix_add(40'(h5_deadline), ~40'(h5_product), 1'b1);
+  assign true_key = clamp ? h5_horizon : latest_start[25:0];
+
+
+  // a key below the true key, modulo 2^26, sends the range back
+  for (genvar k = 0; k < KEYS; k++) begin : g_compare
+    logic [39:0] to_latest;
+
+    assign to_latest = prefix_add(40'(h5_product), ~40'(h5_key_gap[k]), 1'b1);
+    assign key_below[k] = h5_key_valid[k] && (clamp ? h5_key_below_horizon[k] : to_latest[25]);
+  end
+
+  assign above_key = |key_below;
 
   assign h5_slack = slack_wide[31:0];
   assign h5_message = op_message[5];
@@ -394,8 +472,8 @@ module rxa_admission #(
 
   assign check_live = is_check && message_is_open && !h5_range_received;
   assign check_drop = check_live && may_drop;
-  assign check_reinsert = check_live && !may_drop && (above_root || above_behind || op_flag[5]);
-  assign check_send = check_live && !may_drop && !above_root && !above_behind && !op_flag[5];
+  assign check_reinsert = check_live && !may_drop && (above_key || op_flag[5]);
+  assign check_send = check_live && !may_drop && !above_key && !op_flag[5];
   assign check_retire = is_check && !check_reinsert;
 
   assign open_accepted = (op_type[5] == OP_OPEN) && op_flag[5];
@@ -425,11 +503,21 @@ module rxa_admission #(
   end
 
   // reserved heap slots
+  // A start and a retirement never meet in one cycle, so the late decision only
+  // picks one of three counts made from the register.
+  logic [7:0] heap_used_base;
+
+  assign heap_used_base = heap_used - 8'(stale_discard);
+
   always_ff @(posedge clk) begin
     if (rst)
       heap_used <= 8'd0;
+    else if (start)
+      heap_used <= heap_used_base + 8'd1;
+    else if (check_retire)
+      heap_used <= heap_used_base - 8'd1;
     else
-      heap_used <= heap_used + 8'(start) - 8'(check_retire) - 8'(stale_discard);
+      heap_used <= heap_used_base;
   end
 
   // heap inserts
@@ -555,31 +643,33 @@ module rxa_admission #(
   end
 
   // output word
+  // The word of each kind of operation is chosen from its type, so only the choice
+  // between a placement command and a drop event waits for the decision.
+  logic [127:0] other_word;
+
   assign drop_event = header_drop || heap_full || sweep_drop || check_drop;
 
   always_comb begin
-    if (heap_full)
-      drop_reason = REASON_FULL;
-    else if (sweep_drop)
-      drop_reason = REASON_SWEEP;
-    else if (check_drop)
-      drop_reason = REASON_CHECK;
-    else
-      drop_reason = REASON_HEADER;
+    case (op_type[5])
+      OP_SWEEP: drop_reason = REASON_SWEEP;
+      OP_CHECK: drop_reason = REASON_CHECK;
+      default:  drop_reason = heap_full ? REASON_FULL : REASON_HEADER;
+    endcase
+  end
+
+  always_comb begin
+    case (op_type[5])
+      OP_HEADER, OP_SWEEP, OP_CHECK:
+        other_word = {2'd1, op_message[5], drop_reason, h5_deadline, h5_now, h5_missing, 44'd0};
+      OP_COUNTER:
+        other_word = {2'd2, counter_index, counter_read_value, 90'd0};
+      default:
+        other_word = {2'd3, op_message[5], 3'd0, 115'd0};
+    endcase
   end
 
   assign word_valid = place || drop_event || counter_read || open_refused;
-
-  always_comb begin
-    if (place)
-      word_data = h5_command;
-    else if (drop_event)
-      word_data = {2'd1, op_message[5], drop_reason, h5_deadline, h5_now, h5_missing, 44'd0};
-    else if (counter_read)
-      word_data = {2'd2, counter_index, counter_read_value, 90'd0};
-    else
-      word_data = {2'd3, op_message[5], 3'd0, 115'd0};
-  end
+  assign word_data = place ? h5_command : other_word;
 
   // open refusal
   // An open writes the context in its own H1 slot, so it is judged in H0 against

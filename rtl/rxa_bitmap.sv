@@ -37,8 +37,10 @@ module rxa_bitmap (
   logic        h2_in_range;
   logic [63:0] h2_received;
   logic [63:0] h2_trimmed_row;
-  logic [63:0] h2_count_mask;
   logic [63:0] h2_range_mask;
+  logic [63:0] h2_own_bit;
+  logic [63:0] h2_received_after;
+  logic [2:0]  h2_received_nibble [16];
   logic        h2_same_as_h3;
   logic        h2_same_as_h4;
 
@@ -51,14 +53,13 @@ module rxa_bitmap (
   logic        h3_in_range;
   logic [63:0] h3_received;
   logic [63:0] h3_trimmed_row;
-  logic [63:0] h3_missing_before;
-  logic [63:0] h3_fragment_bit;
+  logic [2:0]  h3_received_nibble [16];
+  logic [5:0]  h3_count;
   logic [63:0] h3_range_mask;
   logic        h3_was_received;
   logic        h3_was_trimmed;
   logic [63:0] h3_received_next;
   logic [63:0] h3_trimmed_next;
-  logic [63:0] h3_missing_bits;
   logic [6:0]  h3_missing;
 
   logic        h4_wrote;
@@ -153,9 +154,25 @@ module rxa_bitmap (
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      h2_count_mask[i] = (6'(i) <= h2_count);
       h2_range_mask[i] = (6'(i) >= h2_first) && (7'(i) <= h2_last);
     end
+  end
+
+  // missing fragments, first half of the count
+  // Received bits lie within the count of an open message, because an open clears
+  // the row and only headers within the count set bits, so the missing fragments
+  // are the count less the received bits and the count waits until H3. The row is
+  // taken after this header's own update, which H2 already knows. A header above
+  // the count is ignored, so its own bit does no harm.
+  assign h2_own_bit = (h2_header && !h2_trimmed) ? (64'd1 << h2_fragment) : 64'd0;
+  assign h2_received_after = h2_received | h2_own_bit;
+
+  always_comb begin
+    logic [1:0] sum2 [32];
+    for (int i = 0; i < 32; i++)
+      sum2[i] = 2'(h2_received_after[2*i]) + 2'(h2_received_after[2*i+1]);
+    for (int i = 0; i < 16; i++)
+      h2_received_nibble[i] = 3'(sum2[2*i]) + 3'(sum2[2*i+1]);
   end
 
   always_ff @(posedge clk) begin
@@ -176,8 +193,8 @@ module rxa_bitmap (
     h3_in_range <= h2_in_range;
     h3_received <= h2_received;
     h3_trimmed_row <= h2_trimmed_row;
-    h3_missing_before <= ~h2_received & h2_count_mask;
-    h3_fragment_bit <= 64'd1 << h2_fragment;
+    h3_received_nibble <= h2_received_nibble;
+    h3_count <= h2_count;
     h3_range_mask <= h2_range_mask;
   end
 
@@ -198,28 +215,18 @@ module rxa_bitmap (
     end
   end
 
-  // missing fragments, adder tree
-  // The missing bits of the merged row are formed in H2, so the tree starts at a
-  // register and only the fragment of this header is taken out in H3.
-  assign h3_missing_bits = h3_missing_before & ~(h3_set_received ? h3_fragment_bit : 64'd0);
-
+  // missing fragments, second half of the count
   always_comb begin
-    logic [1:0] sum2 [32];
-    logic [2:0] sum4 [16];
     logic [3:0] sum8 [8];
     logic [4:0] sum16 [4];
     logic [5:0] sum32 [2];
-    for (int i = 0; i < 32; i++)
-      sum2[i] = 2'(h3_missing_bits[2*i]) + 2'(h3_missing_bits[2*i+1]);
-    for (int i = 0; i < 16; i++)
-      sum4[i] = 3'(sum2[2*i]) + 3'(sum2[2*i+1]);
     for (int i = 0; i < 8; i++)
-      sum8[i] = 4'(sum4[2*i]) + 4'(sum4[2*i+1]);
+      sum8[i] = 4'(h3_received_nibble[2*i]) + 4'(h3_received_nibble[2*i+1]);
     for (int i = 0; i < 4; i++)
       sum16[i] = 5'(sum8[2*i]) + 5'(sum8[2*i+1]);
     for (int i = 0; i < 2; i++)
       sum32[i] = 6'(sum16[2*i]) + 6'(sum16[2*i+1]);
-    h3_missing = 7'(sum32[0]) + 7'(sum32[1]);
+    h3_missing = 7'(h3_count) + 7'd1 - (7'(sum32[0]) + 7'(sum32[1]));
   end
 
   always_ff @(posedge clk) begin
@@ -235,7 +242,7 @@ module rxa_bitmap (
     h4_in_range <= h3_in_range;
     h4_was_received <= h3_was_received;
     h4_was_trimmed <= h3_was_trimmed;
-    h4_range_received <= &(h3_received_next | ~h3_range_mask);
+    h4_range_received <= &(h3_received | ~h3_range_mask);
     h4_missing <= h3_missing;
   end
 

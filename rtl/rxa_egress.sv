@@ -26,7 +26,9 @@ module rxa_egress #(
 
   // output register
   // pl_ready only enables the output register and steps the pointers. The data
-  // choice and the FIFO writes do not depend on it.
+  // choice and the FIFO writes do not depend on it, nor on word_valid: the output
+  // register takes any word while it is free, and the free entry at the write
+  // pointer is written in every cycle.
   assign output_free = !pl_valid || pl_ready;
   assign fifo_empty = (count == 4'd0);
   assign next_data = fifo_empty ? word_data : entry[read_pointer];
@@ -41,16 +43,16 @@ module rxa_egress #(
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && (!fifo_empty || word_valid))
+    if (output_free)
       pl_data <= next_data;
   end
 
   // fifo, bypassed when empty
-  // A word is written at the write pointer in every cycle that brings one, and the
-  // pointer only moves when the word stays, so a bypassed word leaves a free entry.
+  // The pointer only moves when a word stays, so a bypassed word leaves a free
+  // entry. A full FIFO writes nothing, because its write pointer is on the oldest word.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (word_valid && (write_pointer == 4'(i)))
+      if ((write_pointer == 4'(i)) && (count != 4'(DEPTH)))
         entry[i] <= word_data;
     end
   end

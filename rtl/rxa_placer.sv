@@ -1,8 +1,8 @@
 module rxa_placer (
   input  logic         clk,
 
-  input  logic [39:0]  h4_base,
-  input  logic [5:0]   h4_fragment,
+  input  logic [39:0]  h3_base,
+  input  logic [5:0]   h3_fragment,
 
   input  logic [7:0]   h5_message,
   input  logic [5:0]   h5_fragment,
@@ -12,12 +12,16 @@ module rxa_placer (
   output logic [127:0] h5_command
 );
 
+  logic [22:0] h4_page_low;
+  logic [17:0] h4_page_high;
   logic [39:0] h5_page;
   logic [24:0] slack_saturated;
 
-  // host page
+  // host page, low half added in H3 and its carry taken up in H4
   always_ff @(posedge clk) begin
-    h5_page <= h4_base + 40'(h4_fragment);
+    h4_page_low <= 23'(h3_base[21:0]) + 23'(h3_fragment);
+    h4_page_high <= h3_base[39:22];
+    h5_page <= {h4_page_high + 18'(h4_page_low[22]), h4_page_low[21:0]};
   end
 
   // slack to 25 bits

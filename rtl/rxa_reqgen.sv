@@ -13,11 +13,18 @@ module rxa_reqgen (
   input  logic [45:0]  heap_root_entry,
   input  logic [45:0]  heap_remove_entry,
   input  logic         heap_insert_valid,
+  input  logic [45:0]  heap_insert_entry,
+  input  logic         heap_full,
   output logic         heap_remove_valid,
+  output logic         root_key_valid,
+  output logic [25:0]  root_key,
   output logic         stale_discard,
   output logic [7:0]   stale_message,
 
   input  logic [255:0] message_open,
+  input  logic         state_write,
+  input  logic [7:0]   state_message,
+  input  logic         state_open,
 
   output logic         check_want,
   output logic [7:0]   check_message,
@@ -42,9 +49,14 @@ module rxa_reqgen (
   logic [3:0] credits;
   logic       request_taken;
   logic       root_stale;
+  logic       insert_to_root;
+  logic       insert_to_root_less;
+  logic       insert_open;
+  logic       root_open;
   logic       remove_accept;
   logic       reserve;
   logic       credit_in;
+  logic [3:0] credits_base;
   logic [45:0] hold_entry;
   logic        hold_second_valid;
   logic [45:0] hold_second_entry;
@@ -77,11 +89,48 @@ module rxa_reqgen (
     end
   end
 
+  // next root
+  // The root after this edge is the inserted entry when it is the smaller key, else
+  // the present root. After a removal the new root is not known here, so its key
+  // stands in for one cycle: a check compares with a key that was at the root one
+  // cycle before, and the heap takes no removal in that cycle.
+  rxa_heap_less u_insert_less (
+    .left_key  (heap_insert_entry[45:20]),
+    .right_key (heap_root_entry[45:20]),
+    .less      (insert_to_root_less)
+  );
+
+  assign insert_to_root = heap_insert_valid && !heap_full && (!heap_root_valid || insert_to_root_less);
+
+  always_comb begin
+    if (state_write && (state_message == heap_insert_entry[19:12]))
+      insert_open = state_open;
+    else
+      insert_open = message_open[heap_insert_entry[19:12]];
+    if (state_write && (state_message == heap_root_entry[19:12]))
+      root_open = state_open;
+    else
+      root_open = message_open[heap_root_entry[19:12]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_stale <= 1'b0;
+      root_key_valid <= 1'b0;
+    end else begin
+      root_stale <= insert_to_root ? !insert_open : !root_open;
+      root_key_valid <= heap_root_valid || (heap_insert_valid && !heap_full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    root_key <= insert_to_root ? heap_insert_entry[45:20] : heap_root_entry[45:20];
+  end
+
   // removal
   // A root whose message is no longer open is removed without a credit and dropped
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
-  assign root_stale = !message_open[heap_root_entry[19:12]];
   assign heap_remove_valid = heap_root_valid && flight_room && !reinsert_fence && !hold_second_valid
                           && ((credits != 4'd0) || root_stale);
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
@@ -137,9 +186,11 @@ module rxa_reqgen (
       credits <= 4'd0;
     end else begin
       credits_held <= credits_held + 4'(credit_in) - 4'(request_taken);
-      credits <= credits + 4'(credit_in) + 4'(credit_return) - 4'(reserve);
+      credits <= credit_return ? credits_base + 4'd1 : credits_base;
     end
   end
+
+  assign credits_base = credits + 4'(credit_in) - 4'(reserve);
 
   // removed ranges, waiting for a free H1 slot
   // Two places let a root be removed while a held range waits for its slot, so the
@@ -175,8 +226,9 @@ module rxa_reqgen (
       rtx_valid <= request_send;
   end
 
+  // loaded for every check, so the late send decision only reaches rtx_valid
   always_ff @(posedge clk) begin
-    if (request_send)
+    if (check_done)
       rtx_data <= request_data;
   end
 
