@@ -5,6 +5,7 @@ The first clock trees were built on the placed database of the flow as it stood 
 the memory clock pins taken off ``core_clk`` before the tree and hung on the register tree after it. Each
 macro got a copy of the nearest leaf driver, fed from that driver's input. The tree itself came out
 balanced, but the macros were clocked well after the registers around them.
+The clock tree hooks were edits in the working tree, committed later in 6fb0d93.
 
 ::
 

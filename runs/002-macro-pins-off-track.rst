@@ -1,4 +1,17 @@
 002: memory clocks by arrival, macro pins off the tracks
+========================================================
+
+The same placement as run 001 was taken through the clock tree again, with each macro's clock buffer
+hung at the tree level whose arrival is nearest the registers' mean. The hooks were still edits in the
+working tree, committed later in 6fb0d93.
+
+::
+
+   cts: mean core_clk arrival at 9843 registers 291.8 ps
+   cts: u_heap.u_l7_even.u_macro wclk rclk on clkmacro_6, a BUFx5_ASAP7_75t_R fed from clknet_3_1_0_core_clk, arrival 300.2 ps
+   4_cts_before_repair fast hold: worst -30.91 ps, total -1248.19 ps, 111 endpoints failing
+   [INFO RSZ-0032] Inserted 1096 hold buffers.
+
 =================================  =============  =============
 run                                001            002
 =================================  =============  =============

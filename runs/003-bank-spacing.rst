@@ -2,7 +2,8 @@
 ======================================================
 
 The flow was run from synthesis of the RTL as it then stood, with the macros on M4 tracks. Global
-routing converged and detailed routing took 7 seconds.
+routing converged and detailed routing took 7 seconds. The RTL held edits in progress on
+top of commit 6091ada, and the flow edits were committed later in c79b65b and 6fb0d93.
 
 ::
 

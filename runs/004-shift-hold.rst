@@ -3,7 +3,8 @@
 
 With the trimmed banks a site apart, the flow ran from synthesis to GDS on the RTL of commit c1d570f.
 Global routing ended without overflow, detailed routing without markers, and the GDS held nothing above
-M7. The flow's own timing met in func at both corners.
+M7. The flow's own timing met in func at both corners. The flow edits of this run were
+committed later in c79b65b and 6fb0d93.
 
 ::
 

@@ -4,8 +4,8 @@ Layout runs
 Each run that decided something about the layout has a record here. Slack is in ps from the flow's own
 timing: setup at SS, hold at SS and FF, on placement estimates up to the clock tree and on extracted
 wires once routed. Overflow is that of the final global route, DRC the detailed router's markers, and
-area the standard cells and macros over the core. A commit marked with + was run with the flow edits
-that its record describes, committed after it.
+area the standard cells and macros over the core. A commit marked with + was run with edits in the
+working tree on top of it, which its record names.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -15,4 +15,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 003    6091ada+  detailed route    +32.9   0      +23.5 / +9.8        0         6      10,697 um2, 50%   `003 <003-bank-spacing.rst>`_
 004    c1d570f+  GDS               +71.3   0      +24.0 / +9.3        0         0      10,685 um2, 50%   `004 <004-shift-hold.rst>`_
 005    b41738c   GDS               +32.0   0      +30.4 / +8.5        0         0      10,696 um2, 50%   `005 <005-two-modes.rst>`_
+006    a7a7ba7+  GDS               +32.8   0      +20.5 / +9.1        0         0      10,756 um2, 51%   `006 <006-m6-adjustment.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
