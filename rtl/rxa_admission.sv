@@ -448,10 +448,10 @@ module rxa_admission #(
   assign is_header = (op_type[5] == OP_HEADER);
   assign is_check = (op_type[5] == OP_CHECK);
 
-  // a trimmed copy of a fragment already received or already trimmed is judged but makes no range
+  // a trimmed copy of a fragment already received is judged but makes no range
   assign header_valid = is_header && message_is_open && h5_in_range;
   assign header_ignored = is_header && !header_valid;
-  assign trimmed_new = header_valid && op_trimmed[5] && !h5_was_received && !h5_was_trimmed;
+  assign trimmed_new = header_valid && op_trimmed[5] && !h5_was_received;
   assign header_drop = header_valid && may_drop;
   assign place = header_valid && !may_drop && !op_trimmed[5];
   assign repair = place && h5_was_trimmed && !h5_was_received;
