@@ -95,10 +95,10 @@ module parapet_rxa #(
   logic [3:0]   egress_words;
   logic         check_want;
   logic [7:0]   check_message;
-  logic [37:0]  check_range;
+  logic [11:0]  check_range;
   logic         check_done;
-  logic         check_reinsert;
-  logic         inserts_pending;
+  logic         behind_valid;
+  logic [25:0]  behind_key;
   logic         stale_discard;
   logic [7:0]   stale_message;
   logic         check_grant;
@@ -279,11 +279,9 @@ module parapet_rxa #(
     .word_valid             (word_valid),
     .word_data              (word_data),
     .check_done             (check_done),
-    .check_reinsert         (check_reinsert),
-    .inserts_pending        (inserts_pending),
     .stale_discard          (stale_discard),
-    .check_waiting          (check_want),
-    .check_waiting_key      (check_range[37:12]),
+    .behind_valid           (behind_valid),
+    .behind_key             (behind_key),
     .credit_return          (credit_return),
     .request_send           (request_send),
     .request_data           (request_data)
@@ -361,9 +359,9 @@ module parapet_rxa #(
     .check_message     (check_message),
     .check_range       (check_range),
     .check_grant       (check_grant),
+    .behind_valid      (behind_valid),
+    .behind_key        (behind_key),
     .check_done        (check_done),
-    .check_reinsert    (check_reinsert),
-    .inserts_pending   (inserts_pending),
     .credit_return     (credit_return),
     .request_send      (request_send),
     .request_data      (request_data)

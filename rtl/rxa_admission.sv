@@ -56,11 +56,9 @@ module rxa_admission #(
   output logic         word_valid,
   output logic [127:0] word_data,
 
-  input  logic         check_waiting,
-  input  logic [25:0]  check_waiting_key,
+  input  logic         behind_valid,
+  input  logic [25:0]  behind_key,
   output logic         check_done,
-  output logic         check_reinsert,
-  output logic         inserts_pending,
   input  logic         stale_discard,
   output logic         credit_return,
   output logic         request_send,
@@ -90,7 +88,7 @@ module rxa_admission #(
   logic [5:0]  op_fragment [2:5];
   logic        op_trimmed  [2:5];
   logic [45:0] op_payload  [2:5];
-  logic        op_flag   [2:5];
+  logic        op_open_accepted [2:5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,22 +101,20 @@ module rxa_admission #(
     end
   end
 
-  // op_flag marks an accepted open, and a check behind a reinsert that the heap root
-  // does not show yet, which must not send its request
   always_ff @(posedge clk) begin
     op_slot[2] <= h1_header_slot;
     op_message[2] <= h1_message;
     op_fragment[2] <= h1_fragment;
     op_trimmed[2] <= h1_trimmed;
     op_payload[2] <= h1_payload;
-    op_flag[2] <= h1_open_accept || (check_reinsert && (h1_type == OP_CHECK));
+    op_open_accepted[2] <= h1_open_accept;
     for (int s = 3; s <= 5; s++) begin
       op_slot[s] <= op_slot[s-1];
       op_message[s] <= op_message[s-1];
       op_fragment[s] <= op_fragment[s-1];
       op_trimmed[s] <= op_trimmed[s-1];
       op_payload[s] <= op_payload[s-1];
-      op_flag[s] <= op_flag[s-1] || (check_reinsert && (op_type[s-1] == OP_CHECK));
+      op_open_accepted[s] <= op_open_accepted[s-1];
     end
   end
 
@@ -282,10 +278,15 @@ module rxa_admission #(
   assign h4_product = 23'(prefix_add(40'(second_sum), 40'(second_carry), 1'b0));
 
   // keys that a check is compared with
-  // The root, as it stands after the edge that ends H3, and the range removed after
-  // the one in H4 and not yet checked. The gaps to the deadline are taken in H4, so
-  // H5 only compares each with the product.
-  localparam int KEYS = 2;
+  // A check is compared with every range that could still be requested before it:
+  // the root as it stands after the edge that ends H3, the inserts waiting in the
+  // two insert registers, and the smallest key among the ranges removed after it
+  // and not yet checked. The gaps to the deadline are taken in H4, so H5 only
+  // compares each with the product.
+  localparam int KEYS = 4;
+
+  logic        deferred_valid;
+  logic [45:0] deferred_entry;
 
   logic        key_valid [KEYS];
   logic [25:0] key_value [KEYS];
@@ -295,20 +296,12 @@ module rxa_admission #(
 
   assign key_valid[0] = root_key_valid;
   assign key_value[0] = root_key;
-
-  always_comb begin
-    key_valid[1] = 1'b1;
-    if (op_type[3] == OP_CHECK)
-      key_value[1] = op_payload[3][37:12];
-    else if (op_type[2] == OP_CHECK)
-      key_value[1] = op_payload[2][37:12];
-    else if (h1_type == OP_CHECK)
-      key_value[1] = h1_payload[37:12];
-    else begin
-      key_valid[1] = check_waiting;
-      key_value[1] = check_waiting_key;
-    end
-  end
+  assign key_valid[1] = behind_valid;
+  assign key_value[1] = behind_key;
+  assign key_valid[2] = heap_insert_valid;
+  assign key_value[2] = heap_insert_entry[45:20];
+  assign key_valid[3] = deferred_valid;
+  assign key_value[3] = deferred_entry[45:20];
 
   for (genvar k = 0; k < KEYS; k++) begin : g_key
     logic [39:0] gap;
@@ -436,6 +429,7 @@ module rxa_admission #(
   logic        check_live;
   logic        check_drop;
   logic        check_send;
+  logic        check_reinsert;
   logic        check_retire;
   logic        open_accepted;
   logic        open_refused;
@@ -472,12 +466,12 @@ module rxa_admission #(
 
   assign check_live = is_check && message_is_open && !h5_range_received;
   assign check_drop = check_live && may_drop;
-  assign check_reinsert = check_live && !may_drop && (above_key || op_flag[5]);
-  assign check_send = check_live && !may_drop && !above_key && !op_flag[5];
+  assign check_reinsert = check_live && !may_drop && above_key;
+  assign check_send = check_live && !may_drop && !above_key;
   assign check_retire = is_check && !check_reinsert;
 
-  assign open_accepted = (op_type[5] == OP_OPEN) && op_flag[5];
-  assign open_refused = (op_type[5] == OP_OPEN) && !op_flag[5];
+  assign open_accepted = (op_type[5] == OP_OPEN) && op_open_accepted[5];
+  assign open_refused = (op_type[5] == OP_OPEN) && !op_open_accepted[5];
   assign counter_read = (op_type[5] == OP_COUNTER);
 
   // coalescing
@@ -527,10 +521,7 @@ module rxa_admission #(
   // most one entry ever waits and the insert queue never needs a third place.
   logic [45:0] flush_entry;
   logic [45:0] reinsert_entry;
-  logic        deferred_valid;
-  logic [45:0] deferred_entry;
 
-  assign inserts_pending = heap_insert_valid || deferred_valid;
   assign flush_entry = {pending_key, pending_message, pending_first, pending_count};
   assign reinsert_entry = {true_key, op_message[5], op_payload[5][5:0], op_payload[5][11:6]};
 

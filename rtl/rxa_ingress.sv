@@ -15,7 +15,7 @@ module rxa_ingress #(
 
   input  logic         check_want,
   input  logic [7:0]   check_message,
-  input  logic [37:0]  check_range,
+  input  logic [11:0]  check_range,
   output logic         check_grant,
   input  logic [7:0]   sweep_message,
   output logic         sweep_grant,
@@ -158,10 +158,10 @@ module rxa_ingress #(
       h1_payload <= h0_data[236:191];
     end else if (check_grant) begin
       h1_message <= check_message;
-      h1_payload <= {8'd0, check_range};
+      h1_payload <= 46'(check_range);
     end else begin
       h1_message <= sweep_message;
-      h1_payload <= {8'd0, check_range};
+      h1_payload <= 46'(check_range);
     end
   end
 

@@ -28,12 +28,12 @@ module rxa_reqgen (
 
   output logic         check_want,
   output logic [7:0]   check_message,
-  output logic [37:0]  check_range,
+  output logic [11:0]  check_range,
   input  logic         check_grant,
+  output logic         behind_valid,
+  output logic [25:0]  behind_key,
 
   input  logic         check_done,
-  input  logic         check_reinsert,
-  input  logic         inserts_pending,
   input  logic         credit_return,
   input  logic         request_send,
   input  logic [63:0]  request_data
@@ -57,13 +57,8 @@ module rxa_reqgen (
   logic       reserve;
   logic       credit_in;
   logic [3:0] credits_base;
-  logic [45:0] hold_entry;
-  logic        hold_second_valid;
-  logic [45:0] hold_second_entry;
   logic        stale_root_removed;
-  logic [1:0]  in_flight;
-  logic        flight_room;
-  logic        reinsert_fence;
+  logic        queue_room;
 
   // credit return link
   always_ff @(posedge clk) begin
@@ -131,8 +126,7 @@ module rxa_reqgen (
   // A root whose message is no longer open is removed without a credit and dropped
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
-  assign heap_remove_valid = heap_root_valid && flight_room && !reinsert_fence && !hold_second_valid
-                          && ((credits != 4'd0) || root_stale);
+  assign heap_remove_valid = heap_root_valid && (root_stale || ((credits != 4'd0) && queue_room));
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
   assign stale_root_removed = remove_accept && root_stale;
@@ -147,30 +141,6 @@ module rxa_reqgen (
 
   always_ff @(posedge clk) begin
     stale_message <= heap_root_entry[19:12];
-  end
-
-  // ranges removed and not yet checked
-  // Three ranges at most are between removal and check. That covers the five cycles
-  // from a removal to its check at one removal in two cycles.
-  assign flight_room = (in_flight < 2'd3) || check_done;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      in_flight <= 2'd0;
-    else
-      in_flight <= in_flight + 2'(reserve) - 2'(check_done);
-  end
-
-  // After a reinsert no root is removed until every range in flight is checked and
-  // every insert has reached the heap, because checks behind a reinsert are sent
-  // back too and would otherwise keep doing so.
-  always_ff @(posedge clk) begin
-    if (rst)
-      reinsert_fence <= 1'b0;
-    else if (check_reinsert)
-      reinsert_fence <= 1'b1;
-    else if ((in_flight == 2'd0) && !inserts_pending)
-      reinsert_fence <= 1'b0;
   end
 
   // credits
@@ -192,31 +162,80 @@ module rxa_reqgen (
 
   assign credits_base = credits + 4'(credit_in) - 4'(reserve);
 
-  // removed ranges, waiting for a free H1 slot
-  // Two places let a root be removed while a held range waits for its slot, so the
-  // removal does not wait on the slot grant.
+  // ranges in flight
+  // Every range removed with a credit waits in a queue of four places until its
+  // check has passed H5, which covers the six cycles from a removal to its check at
+  // one removal in two cycles. Each place also keeps the smallest key removed after
+  // its own. Checks enter H1 at least two cycles apart, so the check in H4 is always
+  // the oldest place, and that smallest key stands for every range behind it.
+  localparam int PLACES = 4;
+
+  logic [45:0] place_entry [PLACES];
+  logic        place_used [PLACES];
+  logic [25:0] place_floor [PLACES];
+  logic        place_floor_valid [PLACES];
+  logic [1:0]  oldest;
+  logic [1:0]  next_check;
+  logic [1:0]  next_free;
+  logic [2:0]  places_used;
+  logic [2:0]  places_waiting;
+
+  assign queue_room = (places_used != 3'(PLACES)) || check_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_want <= 1'b0;
-      hold_second_valid <= 1'b0;
+      oldest <= 2'd0;
+      next_check <= 2'd0;
+      next_free <= 2'd0;
+      places_used <= 3'd0;
+      places_waiting <= 3'd0;
     end else begin
-      check_want <= (check_want && (!check_grant || hold_second_valid)) || reserve;
-      hold_second_valid <= (check_want && hold_second_valid && !check_grant)
-                        || (reserve && check_want && (hold_second_valid || !check_grant));
+      if (check_done)
+        oldest <= oldest + 2'd1;
+      if (check_grant)
+        next_check <= next_check + 2'd1;
+      if (reserve)
+        next_free <= next_free + 2'd1;
+      places_used <= places_used + 3'(reserve) - 3'(check_done);
+      places_waiting <= places_waiting + 3'(reserve) - 3'(check_grant);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_want && check_grant)
-      hold_entry <= reserve && !hold_second_valid ? heap_remove_entry : hold_second_entry;
-    else if (reserve && !check_want)
-      hold_entry <= heap_remove_entry;
-    if (reserve)
-      hold_second_entry <= heap_remove_entry;
+  for (genvar i = 0; i < PLACES; i++) begin : g_place
+    logic key_lower;
+
+    rxa_heap_less u_floor_less (
+      .left_key  (heap_remove_entry[45:20]),
+      .right_key (place_floor[i]),
+      .less      (key_lower)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        place_used[i] <= 1'b0;
+      else if (reserve && (next_free == 2'(i)))
+        place_used[i] <= 1'b1;
+      else if (check_done && (oldest == 2'(i)))
+        place_used[i] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reserve && (next_free == 2'(i))) begin
+        place_entry[i] <= heap_remove_entry;
+        place_floor_valid[i] <= 1'b0;
+      end else if (reserve && place_used[i]) begin
+        place_floor_valid[i] <= 1'b1;
+        if (!place_floor_valid[i] || key_lower)
+          place_floor[i] <= heap_remove_entry[45:20];
+      end
+    end
   end
 
-  assign check_message = hold_entry[19:12];
-  assign check_range = {hold_entry[45:20], hold_entry[5:0], hold_entry[11:6]};
+  assign check_want = (places_waiting != 3'd0);
+  assign check_message = place_entry[next_check][19:12];
+  assign check_range = {place_entry[next_check][5:0], place_entry[next_check][11:6]};
+  assign behind_valid = place_used[oldest] && place_floor_valid[oldest];
+  assign behind_key = place_floor[oldest];
 
   // request
   always_ff @(posedge clk) begin
