@@ -107,7 +107,7 @@ Event                           Effect
 open, live ranges zero          context written, both bitmap rows cleared, state open
 open, live ranges nonzero       refused: no change, error event (code 0), counter 6
 full fragment, message open     received bit set, placement command (counter 10 when the
-                                fragment was trimmed before); when every fragment has
+                                fragment was trimmed and not yet received); when every fragment has
                                 arrived the command has ``last`` set and the message is closed
 full fragment already received  placement command again (same address), ``last`` clear
 trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed range (see
@@ -164,8 +164,10 @@ without an insert and not directly after another removal.
 Request generator
 -----------------
 
-The credit count starts at zero at reset. Each cycle with ``cr_valid`` high adds one credit. The count never
-exceeds 8 (``RTX_CREDITS``), and credits that arrive while ``rtx_link_up`` is low are ignored.
+The credit count starts at zero at reset. Each cycle with ``cr_valid`` high adds one credit. Credits held,
+reserved for ranges under check and spent on requests not yet returned never add up to more than 8
+(``RTX_CREDITS``), so the scheduler never returns more than it was sent. Credits that arrive while
+``rtx_link_up`` is low are ignored.
 ``rtx_link_up`` rises 16 cycles after local time first becomes valid after a core reset, and the transmit
 scheduler then grants 8 credits.
 
@@ -261,8 +263,10 @@ Local time
 ``ts_time`` is registered on ``ts_clk`` and carried into ``core_clk`` by a holding register and a toggle
 handshake. Local time in ``core_clk`` is refreshed at least every 30 ns and lags ``ts_time`` by at most 30 ns
 while ``ts_clk`` runs. Time is valid once a full round trip of the handshake has completed after a reset.
-After 64 ``core_clk`` cycles without a refresh it is stale: it holds its last value and no message is
-dropped until the next refresh.
+A refresh is a capture that completes a round trip. After 64 ``core_clk`` cycles without a refresh local
+time is stale: it holds its last value and no message is dropped until the next refresh. Either reset makes
+it stale at once (within 4 ``core_clk`` cycles of the reset reaching the core), and it stays stale until the
+second capture after the reset ends.
 
 Resets
 ------
@@ -277,5 +281,5 @@ Reset              Effect
                    cleared; the time handshake restarts at both ends; ``hdr_ready``, ``pl_valid``,
                    ``rtx_valid`` and ``rtx_link_up`` low until local time is valid again
 ``ts_rst_n``       the time handshake restarts at both ends; the core holds its last local time, which
-                   is stale until the next refresh; traffic goes on
+                   is stale until the second capture after the reset; traffic goes on
 ================== ==================================================================================
