@@ -122,6 +122,7 @@ module parapet_rxa #(
   logic         h4_was_received;
   logic         h4_was_trimmed;
   logic         h4_range_received;
+  logic [6:0]   h3_missing;
   logic [6:0]   h4_missing;
   logic [39:0]  h3_base;
   logic [5:0]   h3_fragment;
@@ -225,6 +226,7 @@ module parapet_rxa #(
     .h4_was_received   (h4_was_received),
     .h4_was_trimmed    (h4_was_trimmed),
     .h4_range_received (h4_range_received),
+    .h3_missing        (h3_missing),
     .h4_missing        (h4_missing)
   );
 
@@ -252,6 +254,7 @@ module parapet_rxa #(
     .h4_was_received        (h4_was_received),
     .h4_was_trimmed         (h4_was_trimmed),
     .h4_range_received      (h4_range_received),
+    .h3_missing             (h3_missing),
     .h4_missing             (h4_missing),
     .local_time             (local_time[31:0]),
     .time_valid             (time_valid),

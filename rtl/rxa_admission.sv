@@ -24,6 +24,7 @@ module rxa_admission #(
   input  logic         h4_was_received,
   input  logic         h4_was_trimmed,
   input  logic         h4_range_received,
+  input  logic [6:0]   h3_missing,
   input  logic [6:0]   h4_missing,
 
   input  logic [31:0]  local_time,
@@ -203,6 +204,7 @@ module rxa_admission #(
   logic [39:0] until_wide;
   logic [39:0] until_margin;
   logic [39:0] h4_until_margin;
+  logic        h4_until_wrapped;
   logic [39:0] h5_until_margin;
 
   assign margin_ahead[4] = {op_message[4], op_fragment[4], op_trimmed[4], op_payload[4][45]};
@@ -226,7 +228,7 @@ module rxa_admission #(
 
   // Deadline less local time less margin, one row of full adders and a prefix adder.
   // The time to the deadline is taken modulo 2^32 before the margin comes off, so
-  // 2^32 is added back when local time is above the deadline.
+  // 2^32 is added back in H4 when local time is above the deadline.
   assign until_margin_sum = 40'(h3_deadline) ^ ~40'(local_time) ^ ~40'(h3_margin);
   assign until_margin_carry = ((40'(h3_deadline) & ~40'(local_time)) | (40'(h3_deadline) & ~40'(h3_margin))
                              | (~40'(local_time) & ~40'(h3_margin))) << 1;
@@ -235,14 +237,15 @@ module rxa_admission #(
   assign until_margin = prefix_add(until_margin_sum, until_margin_carry | 40'd1, 1'b1);
 
   always_ff @(posedge clk) begin
-    h4_until_margin <= until_wide[39] ? {until_margin[39:32] + 8'd1, until_margin[31:0]} : until_margin;
-    h5_until_margin <= h4_until_margin;
+    h4_until_margin <= until_margin;
+    h4_until_wrapped <= until_wide[39];
+    h5_until_margin <= h4_until_wrapped ? {h4_until_margin[39:32] + 8'd1, h4_until_margin[31:0]} : h4_until_margin;
   end
 
   // missing times service
-  // Radix-4 partial products with three times the service ready from H3, two rows
-  // of full adders and a prefix adder.
-  logic [1:0]  missing_digit [4];
+  // Radix-4 partial products with the digits of the missing count decoded and three
+  // times the service formed in H3, two rows of full adders and a prefix adder.
+  logic [3:1]  missing_digit [4];
   logic [17:0] partial [4];
   logic [22:0] shifted [4];
   logic [22:0] first_sum;
@@ -251,19 +254,18 @@ module rxa_admission #(
   logic [22:0] second_carry;
   logic [22:0] h4_product;
 
-  assign missing_digit[0] = h4_missing[1:0];
-  assign missing_digit[1] = h4_missing[3:2];
-  assign missing_digit[2] = h4_missing[5:4];
-  assign missing_digit[3] = {1'b0, h4_missing[6]};
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int d = 1; d <= 3; d++)
+        missing_digit[i][d] <= (2'(h3_missing >> (2 * i)) == 2'(d));
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      case (missing_digit[i])
-        2'd0:    partial[i] = 18'd0;
-        2'd1:    partial[i] = 18'(h4_service);
-        2'd2:    partial[i] = {1'b0, h4_service, 1'b0};
-        default: partial[i] = h4_service_triple;
-      endcase
+      partial[i] = ({18{missing_digit[i][1]}} & 18'(h4_service))
+                 | ({18{missing_digit[i][2]}} & {1'b0, h4_service, 1'b0})
+                 | ({18{missing_digit[i][3]}} & h4_service_triple);
     end
   end
 

@@ -14,6 +14,7 @@ module rxa_bitmap (
   output logic        h4_was_received,
   output logic        h4_was_trimmed,
   output logic        h4_range_received,
+  output logic [6:0]  h3_missing,
   output logic [6:0]  h4_missing
 );
 
@@ -60,7 +61,6 @@ module rxa_bitmap (
   logic        h3_was_trimmed;
   logic [63:0] h3_received_next;
   logic [63:0] h3_trimmed_next;
-  logic [6:0]  h3_missing;
 
   logic        h4_wrote;
   logic [63:0] h4_received;

@@ -57,6 +57,19 @@ module rxa_egress #(
     end
   end
 
+  // pointers and count
+  // Each is prepared for a free and for a held output register, and pl_ready only
+  // chooses between the two at the end.
+  logic [3:0] read_pointer_step;
+  logic [3:0] write_pointer_step;
+  logic [3:0] count_free;
+  logic [3:0] count_held;
+
+  assign read_pointer_step = (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+  assign write_pointer_step = (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+  assign count_free = fifo_empty ? count : count + 4'(word_valid) - 4'd1;
+  assign count_held = count + 4'(word_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 4'd0;
@@ -64,10 +77,10 @@ module rxa_egress #(
       count <= 4'd0;
     end else begin
       if (pop)
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= read_pointer_step;
       if (push)
-        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
-      count <= count + 4'(push) - 4'(pop);
+        write_pointer <= write_pointer_step;
+      count <= output_free ? count_free : count_held;
     end
   end
 

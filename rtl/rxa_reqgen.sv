@@ -201,6 +201,11 @@ module rxa_reqgen (
     end
   end
 
+  logic        used_next [PLACES];
+  logic [25:0] floor_next [PLACES];
+  logic        floor_valid_next [PLACES];
+  logic [1:0]  oldest_next;
+
   for (genvar i = 0; i < PLACES; i++) begin : g_place
     logic key_lower;
 
@@ -210,32 +215,56 @@ module rxa_reqgen (
       .less      (key_lower)
     );
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        place_used[i] <= 1'b0;
-      else if (reserve && (next_free == 2'(i)))
-        place_used[i] <= 1'b1;
-      else if (check_done && (oldest == 2'(i)))
-        place_used[i] <= 1'b0;
+    always_comb begin
+      used_next[i] = place_used[i];
+      floor_next[i] = place_floor[i];
+      floor_valid_next[i] = place_floor_valid[i];
+      if (reserve && (next_free == 2'(i))) begin
+        used_next[i] = 1'b1;
+        floor_valid_next[i] = 1'b0;
+      end else begin
+        if (check_done && (oldest == 2'(i)))
+          used_next[i] = 1'b0;
+        if (reserve && place_used[i]) begin
+          floor_valid_next[i] = 1'b1;
+          if (!place_floor_valid[i] || key_lower)
+            floor_next[i] = heap_remove_entry[45:20];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (reserve && (next_free == 2'(i))) begin
-        place_entry[i] <= heap_remove_entry;
-        place_floor_valid[i] <= 1'b0;
-      end else if (reserve && place_used[i]) begin
-        place_floor_valid[i] <= 1'b1;
-        if (!place_floor_valid[i] || key_lower)
-          place_floor[i] <= heap_remove_entry[45:20];
-      end
+      if (rst)
+        place_used[i] <= 1'b0;
+      else
+        place_used[i] <= used_next[i];
     end
+
+    always_ff @(posedge clk) begin
+      if (reserve && (next_free == 2'(i)))
+        place_entry[i] <= heap_remove_entry;
+      place_floor[i] <= floor_next[i];
+      place_floor_valid[i] <= floor_valid_next[i];
+    end
+  end
+
+  // the floor of the oldest place, registered for the comparison in H4
+  assign oldest_next = check_done ? oldest + 2'd1 : oldest;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      behind_valid <= 1'b0;
+    else
+      behind_valid <= used_next[oldest_next] && floor_valid_next[oldest_next];
+  end
+
+  always_ff @(posedge clk) begin
+    behind_key <= floor_next[oldest_next];
   end
 
   assign check_want = (places_waiting != 3'd0);
   assign check_message = place_entry[next_check][19:12];
   assign check_range = {place_entry[next_check][5:0], place_entry[next_check][11:6]};
-  assign behind_valid = place_used[oldest] && place_floor_valid[oldest];
-  assign behind_key = place_floor[oldest];
 
   // request
   always_ff @(posedge clk) begin
