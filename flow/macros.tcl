@@ -134,17 +134,8 @@ foreach pair [list $level7 $level6] {
 # halos, and soft blockages over the gaps between macros that are too narrow to be a channel for logic
 set halo_dbu [expr { round($halo * $dbu) }]
 set placed [concat $context $received $trimmed $level7 $level6]
-# the received and trimmed banks stand back to back, so their pinless back edges get no halo
 foreach inst $placed {
-  set left $halo_dbu
-  set right $halo_dbu
-  if { $inst in $received } {
-    set right 0
-  }
-  if { $inst in $trimmed } {
-    set left 0
-  }
-  odb::dbBox_create $inst $left $halo_dbu $right $halo_dbu
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
 set narrow [expr { round($channel / 2.0 * $dbu) }]
