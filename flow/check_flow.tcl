@@ -156,6 +156,33 @@ proc corners { box } {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# a halo keeps standard cells away; another macro may share it only behind the macro, on the edge
+# opposite its signal pins, as the back-to-back bitmap banks do
+proc behind { inst other } {
+  lassign [corners [$inst getBBox]] x0 y0 x1 y1
+  lassign [corners [$other getBBox]] ox0 oy0 ox1 oy1
+  set pin_x {}
+  foreach iterm [$other getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
+  if { [llength $pin_x] == 0 } {
+    return 0
+  }
+  set pins_west [expr { [tcl::mathfunc::max {*}$pin_x] < ($ox0 + $ox1) / 2 }]
+  set pins_east [expr { [tcl::mathfunc::min {*}$pin_x] > ($ox0 + $ox1) / 2 }]
+  if { $x1 <= $ox0 } {
+    return $pins_east
+  }
+  if { $x0 >= $ox1 } {
+    return $pins_west
+  }
+  return 0
+}
+
 # the halo box holds the extents to the left, below, to the right and above
 proc with_halo { inst } {
   lassign [corners [$inst getBBox]] x0 y0 x1 y1
@@ -191,7 +218,7 @@ foreach inst $macros {
     }
     if { [overlap [list $x0 $y0 $x1 $y1] [corners [$other getBBox]]] } {
       lappend faults "overlapping [$other getName]"
-    } elseif { [overlap [list $x0 $y0 $x1 $y1] [with_halo $other]] } {
+    } elseif { [overlap [list $x0 $y0 $x1 $y1] [with_halo $other]] && ![behind $inst $other] } {
       lappend faults "inside the halo of [$other getName]"
     }
   }
