@@ -107,12 +107,13 @@ Event                           Effect
 open, live ranges zero          context written, both bitmap rows cleared, state open
 open, live ranges nonzero       refused: no change, error event (code 0), counter 6
 full fragment, message open     received bit set, placement command (counter 10 when the
-                                fragment was trimmed and not yet received); when every fragment has
+                                fragment was trimmed and not yet received, unless the header drops its
+                                own message); when every fragment has
                                 arrived the command has ``last`` set and the message is closed
 full fragment already received  placement command again (same address), ``last`` clear
 trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed range (see
                                 Ranges); no placement command. A trimmed header of a fragment
-                                already received starts or joins no range. A fragment trimmed
+                                already received starts or joins no range, but is still judged for slack. A fragment trimmed
                                 again after its request starts or joins a range as before
 header, message closed/dropped  ignored, counter 7
 fragment above the count        ignored, counter 7
@@ -182,12 +183,16 @@ message closed or dropped                      discarded, credit returned
 every fragment of the range received           discarded, credit returned
 slack below the drop margin                    message dropped, drop event (reason 2), discarded,
                                                credit returned
-clamped true key above the key at the root     inserted again with its true key, credit returned
+clamped true key above the key at the root,    inserted again with its true key, credit returned
+or above a range removed after it and not
+yet checked, or above a range on its way into
+the heap
 otherwise                                      request sent for the fragments of the range
 ============================================== ====================================================
 
 The range counts as live until it is discarded or its request is sent, so an open of its message is refused
-until then. A request goes out with ``rtx_valid`` high for one cycle:
+until then. Keys are compared by the sign of their difference modulo 2^26, and a tie sends the request. A request goes
+out with ``rtx_valid`` high for one cycle, and ``rtx_data`` has meaning only in that cycle:
 
 ============ ========== ==========================================================
 Bits         Field      Meaning
@@ -206,7 +211,7 @@ Placement link
 --------------
 
 A word is transferred in each cycle in which ``pl_valid`` and ``pl_ready`` are both high. ``pl_data`` holds
-while ``pl_valid`` is high and ``pl_ready`` low. Words leave in the order of the pipeline that made them, so
+while ``pl_valid`` is high and ``pl_ready`` low, and has no meaning while ``pl_valid`` is low. Words leave in the order of the pipeline that made them, so
 every placement command of a message leaves before its drop event, and none after it.
 
 Bits [127:126] give the kind: 0 placement command, 1 drop event, 2 counter word, 3 error event.
