@@ -41,30 +41,33 @@ First review
        writes it, so range 15 is lost and 20 is held twice.
      - serious
      - Every level, flop or macro, forwards the write of the operation one stage ahead.
-     - ``test=heap`` (alternating inserts and removals against the reference model) and mutants in the heap
-       at sign-off
+     - ``test=heap`` (alternating inserts and removals against the reference model, and an insert with a
+       removal right behind it)
    * - R4
      - A full heap with every other fragment trimmed. Refused ranges are only counted, so the message
        neither completes nor is dropped.
      - serious
-     - A range that finds the heap full drops its message with a drop event (reason 3).
-     - ``test=heap`` (the range after a full heap drops its message with an event)
+     - A heap slot is reserved when a range starts, and a trimmed header that starts a range on a full
+       heap drops its message with a drop event (reason 3).
+     - ``test=heap`` (the range after a full heap drops its message with an event, and a range started
+       with one slot left and another range pending finds the heap full)
    * - R5
      - Stored keys are fixed at insertion although later arrivals raise the true key. A mostly repaired
        message is requested before one with less slack, and expired ranges take credits.
      - serious
-     - The check recomputes the key. It reinserts a range whose key is above the root, drops a message whose
-       slack is below the margin, and discards ranges of closed or dropped messages.
-     - ``test=random`` (request order against the reference model with repairs) and ``test=review`` (expired
-       range)
+     - The check recomputes the key. It reinserts a range whose key is above the root or above any range
+       that could be requested before it, drops a message whose slack is below the margin, and discards
+       ranges of closed or dropped messages.
+     - ``test=random`` (request order against the reference model with repairs), ``test=heap`` (ranges
+       whose true key passed the next root go back with that key) and ``test=config`` (drops at the check)
    * - R6
      - The request generator removes only in the service slot. With credit in every cycle, 255 ranges take
        1,275 cycles to drain, against the requirement to pop whenever credit returns.
      - serious
      - A removal takes any cycle without an insert, and a check takes any H1 cycle without a descriptor. The
        heap still limits removals to every other cycle (S1).
-     - ``test=heap`` (drain with credit in every cycle and an idle header link: one request every other
-       cycle once the pipeline is full)
+     - ``test=heap`` (drain of a full heap with credit in every cycle and an idle header link, measured
+       at 996 cycles for 255 ranges)
    * - R7
      - A core reset alone with 8 requests outstanding. Credits returned during the reset are lost or counted
        twice, and the count exceeds ``RTX_CREDITS``.
@@ -96,8 +99,9 @@ First review
      - The stage yardstick of 1,080 ps left out clock to output and setup, which leave about 935 ps, and H3
        with a 64-bit popcount and the missing count did not fit at RVT.
      - serious
-     - Yardstick restated at 935 ps. H3 counts the missing fragments directly as a popcount, the
-       product with the service estimate is at H4, and SLVT is allowed on the popcount.
+     - Yardstick restated at 935 ps. The missing count is an adder tree split over H2 and H3, the product
+       with the service estimate is built at H4 from radix-4 partial products, H5 selects between values
+       formed ahead, and SLVT is allowed on these stages.
      - placed timing run at SS with scan flops, clock gates, OCV and uncertainty
    * - R11
      - A removal followed by an insert at level 5. Read, child compare, incoming compare and select in
@@ -154,37 +158,114 @@ The plan with the fixes above was reviewed again. One finding stays open.
      - Credit in every cycle and an idle header link. A removal in cycle t leaves a hole in level 1 that is
        refilled from level 2 only in t+1, and a removal in t+1 needs the refilled child in that same cycle.
      - serious
-     - Open. The heap accepts removals at most every other cycle, against the requirement of one insert or
+     - Open. The heap takes removals at most every other cycle, against the requirement of one insert or
        removal per cycle. Lifting it would put two levels of read, compare and select into one cycle, about
        twice the stage yardstick. The limit is listed as a miss.
-     - ``test=heap`` (drain rate measured: one removal in two cycles at most)
+     - ``test=heap`` (drain of 255 ranges measured at 996 cycles, with every range going back once, so two
+       removals make one request)
    * - S2
      - With separate command and event FIFOs, a drop event of a message leaves while earlier placement
        commands of that message still wait in the command FIFO, so the host sees a command after the drop.
      - serious
      - Fixed. One output FIFO, written in H5 order, carries every word.
-     - ``test=backpressure`` (no command of a message after its drop event) and Murphi model of the header
-       pipeline
+     - ``test=review`` (messages dropped while their placement commands wait behind a low ``pl_ready``)
+       and the message protocol model (no placement command after its drop event)
    * - S3
      - ``pl_ready`` low while the sweep goes on judging expiring messages. The event FIFO fills and drop
        events are lost, although ``hdr_ready`` has stopped the headers.
      - serious
-     - Fixed. A check or sweep visit enters H1 only when the output FIFO has room for its word.
-     - ``test=backpressure`` (long stalls while many messages expire: every drop event arrives)
+     - Fixed. A check or sweep visit is admitted at H1 only when the egress has room for every word that
+       can still arrive, one for each operation in H0 to H5, each word held and the descriptor that
+       ``hdr_ready`` may still let in. ``hdr_ready`` is withheld by the same count.
+     - ``test=review`` (100 messages expiring while ``pl_ready`` is low give one drop event each)
    * - S4
      - A range whose latest start lies beyond the clamp is stored with the clamped key but checked with its
        true key, which is always above the root. It is reinserted endlessly and holds a credit and removal
        cycles each time.
      - serious
-     - Fixed. The check compares the clamped true key, and the clamp is a coarse horizon (local time with
-       its low 20 bits cleared, plus 2^24 ns), so distant ranges tie and a tie sends the request.
-     - ``test=review`` (ranges with distant deadlines are sent, with at most one reinsert per step of the
-       horizon)
+     - Fixed. The check compares clamped keys, and the clamp is a coarse horizon (local time with its low
+       20 bits cleared, plus 2^24 ns), so distant ranges tie, and a tie sends the request.
+     - ``test=review`` (two ranges with deadlines 30 and 31 ms ahead, beyond the horizon, are both
+       requested)
    * - S5
      - A message number is reopened while its old range sits in the request generator's register. The live
        count had fallen at removal, so the open is accepted and the check then sends a request for the new
        message.
      - serious
      - Fixed. A range stays live until it is discarded or its request is sent.
-     - Murphi model of the message protocol and ``test=review`` (an open while a range of the message is in
-       the check is refused with an error event)
+     - ``test=review`` (an open is refused while a range of its message waits for credit, and opens at
+       full header rate behind a range held by the request generator) and the message protocol model's
+       counterexamples M1 and M2
+
+Protocol model counterexamples
+------------------------------
+
+The Murphi models of the document "Parapet-RXA protocol models" found the cases below on earlier readings
+of the specification. The specification and the RTL now carry each resolution, and the models pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Open, trimmed fragment 0, open again. The pending range was not yet live, so the second open was
+       accepted, and the next slot inserted the old incarnation's range into the heap.
+     - serious
+     - An open is refused while the pending range belongs to its message, and while one of its ranges is
+       about to be counted live.
+     - ``test=review`` (opens at full header rate queued behind a trimmed and a full header of their
+       message, refused with an error event while the range is live) and ``test=random``, both against
+       the reference model
+   * - M2
+     - Trimmed fragment 2, then an open of the same message one slot behind. The open was decided at H1
+       before the trimmed header reached H5 and started a range of the old incarnation.
+     - serious
+     - An open is refused while a trimmed header of its message is in H2 to H5.
+     - the same as M1
+   * - M3
+     - A range is removed with the only credit, the message expires, and the check drops the message and
+       keeps the credit. No request goes out again.
+     - serious
+     - Every check that does not send returns its credit, a drop included.
+     - ``test=config`` (ranges whose messages are dropped at the check under a raised drop margin, after
+       which the eight credits still give eight requests)
+   * - M4
+     - While a check carries a range, two new ranges fill the heap. The check finds its true key above the
+       root and has nowhere to insert it.
+     - serious
+     - A heap slot is reserved from the trimmed header that starts a range until its check retires it or
+       it is discarded as a stale root.
+     - ``test=heap`` (a drain from a full heap in which every range goes back once with its true key and
+       nothing is lost, and a range started with one slot left and another range pending finds the heap
+       full)
+   * - M5
+     - Range of fragments 0 and 1, fragment 0 arrives full, and the check sends the whole range, so
+       fragment 0 is requested again.
+     - minor
+     - Accepted. The request covers the whole range as stored, including fragments repaired since its
+       start, so the transmit scheduler may resend a repaired fragment (interface document, section Request
+       generator).
+     - ``test=review`` (a two-fragment range whose first fragment is repaired before its check is
+       requested whole)
+   * - M6
+     - Fragment 0 is trimmed, its request is sent, and the fragment arrives trimmed again. Because it was
+       already trimmed it starts no range, and it is never requested again.
+     - serious
+     - A trimmed header starts or joins a range unless its fragment was already received (interface
+       document, section Message states).
+     - ``test=review`` (a fragment trimmed, requested and trimmed again is requested again) and
+       ``test=config`` (a fragment trimmed again joins the range behind the fragment before it)
+   * - H1
+     - Trimmed fragment 0, then full fragment 0, left the trimmed bit set, while the reverse order left it
+       clear, so the rows depended on the order of arrivals.
+     - minor
+     - The trimmed bit is read only together with a clear received bit, for the repair count, so the order
+       does not show at the ports. The model sets the trimmed bit at every trimmed arrival, while the RTL
+       sets it only while the fragment is not received, so their rows differ only in bits never read.
+     - ``test=config`` (repeated trims, a trim after receipt and repairs, counter 10 counts exactly the
+       repairs)
