@@ -42,6 +42,7 @@ ci-function:
 
 -include flow/ci.mk
 -include tools/own.mk
+-include scripts/power.mk
 
 ci: ci-function ci-flow ci-selftest own-selftest
 

@@ -1,4 +1,4 @@
-include = "signoff/parapet_rxa.limits.toml"
+include = ["signoff/parapet_rxa.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
