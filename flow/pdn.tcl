@@ -11,10 +11,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# straps: M5 up, M6 across under a fifth of its tracks, M7 up with a share of 0.30 of the width for each rail
+# Straps: M5 up, M6 across on 19% of its area, M7 up with 0.425 of the width for each rail. M6 and M7
+# take no strap wider than 0.544, so M7 gets its share from a pitch of 1.28, the tightest on its tracks
+# that the wide-wire spacing allows.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 1.792 -offset 0.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.76 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.4 -extend_to_boundary
 
 # vias; V6 cuts need a pitch of 78 nm, wider than the via generator's own
 add_pdn_connect -grid core -layers {M1 M2}
@@ -22,7 +24,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# macros: their M4 power stripes meet the M5 straps that cross them
+# Macros draw 5 to 6 mW each through their M4 stripes, and one 6 to 8 um wide meets only one core M5
+# strap a rail. So each macro has M5 straps of its own every 2.16 um, joined to the M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
