@@ -30,6 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# repair keeps a fifth of the slew and capacitance limits in hand, because sign-off's extraction read
+# rebuffered nets up to 20% slower than the router's estimate (0.382 against 0.320 ns at SS)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # floorplan: outline sized from the netlist, scan flops swapped in
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
