@@ -38,7 +38,7 @@ platform synth place route final check-floorplan:
 
 # the sign-off command's function checks, as CI runs them
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 -include flow/ci.mk
 -include tools/own.mk
