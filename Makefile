@@ -28,7 +28,11 @@ bench-sim4:
 
 unit-benches:
 	$(MAKE) -C tb/heap
-	$(MAKE) -C tb/timesync
+	mkdir -p build/timesync
+	verilator --binary --timing -Mdir build/timesync --top-module rxa_timesync_tb tb/timesync/rxa_timesync_tb.sv \
+	  rtl/rxa_timesync.sv rtl/rxa_sync.sv rtl/rxa_reset_sync.sv
+	build/timesync/Vrxa_timesync_tb | tee build/timesync/run.log
+	grep -q '^BENCH PASS' build/timesync/run.log
 
 model:
 	$(MAKE) -C model
