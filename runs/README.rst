@@ -16,4 +16,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 004    c1d570f+  GDS               +71.3   0      +24.0 / +9.3        0         0      10,685 um2, 50%   `004 <004-shift-hold.rst>`_
 005    b41738c   GDS               +32.0   0      +30.4 / +8.5        0         0      10,696 um2, 50%   `005 <005-two-modes.rst>`_
 006    a7a7ba7+  GDS               +32.8   0      +20.5 / +9.1        0         0      10,756 um2, 51%   `006 <006-m6-adjustment.rst>`_
+007    ceb1cf2+  GDS               +31.1   0      +23.8 / +9.4        0         0      10,768 um2, 51%   `007 <007-power-grid.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
