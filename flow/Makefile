@@ -73,7 +73,7 @@ KEEP ?=
 KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o $(file)))
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
-.PHONY: platform synth floorplan place defs picture timing cts grt route final clean-layout \
+.PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
   check-floorplan test-check-floorplan test-check-gds-layers
 
 platform: $(PLATFORM_VIEW)/config.mk
@@ -130,6 +130,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_HOOKS) $(STAGE_INPUTS)
 
 grt:
 	$(STAGE_MAKE) $(RESULTS)/5_1_grt.def
+
+# the small picture of the final layout that the README shows, committed as doc/parapet_rxa_final.png
+readme-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(REPO_DIR)/doc/parapet_rxa_final.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) \
+	  > $(BUILD_DIR)/readme_picture.log 2>&1
 
 # detailed routing, its timing from extracted wires, and a picture
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS)

@@ -19,4 +19,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution 0.1
+if { [info exists ::env(PICTURE_RESOLUTION)] } {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
