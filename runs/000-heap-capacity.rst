@@ -20,10 +20,9 @@ capacity        cells           registers  area, um2    slack by the synthesis e
    Note: [FLOW-040] 36628 cells, 8663 of them registers, area 8604.3; the clock of 1176 ps is met with 5 ps to spare
 
 The first synthesis of the full RTL, on the working tree after commit b8ecc64 with edits of the
-header pipeline in progress, gave 41,101 cells and 48,719 placed instances with taps. At 255 the routed layout of run 007 holds 47,499 standard cells,
-3,644 taps and the nine macros, so 255 is the value nearest 48,000 by the synthesis count and by the
-placed standard cells; 127 would leave about 5,000 cells fewer at synthesis. ``HEAP_CAPACITY`` stays at
+header pipeline in progress, gave 41,101 cells and 48,719 placed instances with taps. At 255 the routed
+layout of run 008 holds 48,259 standard cells (taps and fill aside) and the nine macros, so 255 is the
+value nearest 48,000 by the synthesis count and by the placed standard cells; 127 would leave about 5,000 cells fewer at synthesis. ``HEAP_CAPACITY`` stays at
 255, which is also the capacity that the requirements plan.
 
-Not checked: a layout at 127 was not built, so its placed count is an estimate from the ratio of the
-synthesis counts.
+Not checked: a layout at 127 was not built; only its synthesis count was measured.

@@ -50,7 +50,7 @@ power at TT (macros)             69.3 mW (55.1 mW)
 static IR drop                   14.6 mV, 2.09%
 die                              183.924 x 122.850 um
 core, utilization                181.764 x 120.69 um, 50.6%
-standard cells placed            48,259 (with taps), 41,615 at synthesis
+standard cells placed            48,259 (taps and fill aside)
 router markers, DRC              0, 0 (84,670 stock markers not judged)
 coverage, lines / branches       99.7% / 99.3%
 mutants, all / control           86.7% / 85%
