@@ -47,6 +47,7 @@ ci-function:
 -include flow/ci.mk
 -include tools/own.mk
 -include scripts/power.mk
+-include flow/handoff.mk
 
 ci: ci-function ci-flow ci-selftest own-selftest
 

@@ -1,0 +1,96 @@
+# hand-off views of the final layout for chip integration: make handoff check-handoff
+
+SHELL := /bin/bash
+HANDOFF_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+HANDOFF_REPO := $(abspath $(dir $(HANDOFF_MK))/..)
+HANDOFF_FLOW := $(HANDOFF_REPO)/flow
+HANDOFF_DIR := $(HANDOFF_REPO)/build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_CELL := parapet_rxa
+HANDOFF_FINAL := $(HANDOFF_REPO)/build/flow/results/asap7/$(HANDOFF_CELL)/base/6_final
+
+include $(HANDOFF_REPO)/tools/handoff.mk
+
+# libraries of each corner, standard cells first so that their units hold
+HANDOFF_PLATFORM := $(HANDOFF_REPO)/build/platform/asap7_7m
+HANDOFF_LIB_DIR := $(HANDOFF_PLATFORM)/lib/NLDM
+HANDOFF_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+HANDOFF_MACRO_LIBS = $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_LIB_DIR)/$(macro).lib)
+HANDOFF_LIBS.SS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(HANDOFF_MACRO_LIBS)
+HANDOFF_LIBS.FF = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))) \
+  $(HANDOFF_MACRO_LIBS)
+HANDOFF_TECH_LEF := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+HANDOFF_GDS := $(HANDOFF_DIR)/$(HANDOFF_CELL).gds
+HANDOFF_LEF := $(HANDOFF_DIR)/$(HANDOFF_CELL).lef
+HANDOFF_MODELS := $(HANDOFF_DIR)/$(HANDOFF_CELL)_SS.lib $(HANDOFF_DIR)/$(HANDOFF_CELL)_FF.lib
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(HANDOFF_CELL).v
+HANDOFF_PG_NETLIST := $(HANDOFF_DIR)/$(HANDOFF_CELL)_pg.v
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(HANDOFF_CELL).spef
+HANDOFF_FUNC_SDC := $(HANDOFF_DIR)/$(HANDOFF_CELL)_func.sdc
+HANDOFF_SHIFT_SDC := $(HANDOFF_DIR)/$(HANDOFF_CELL)_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_NETLIST) $(HANDOFF_PG_NETLIST) \
+  $(HANDOFF_SPEF) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $@
+
+# the layout, netlist and wires as the flow wrote them
+$(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF): $(HANDOFF_DIR)/$(HANDOFF_CELL).%: $(HANDOFF_FINAL).%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The written SDCs name the slow library in set_driving_cell. That name is taken out, so that the
+# files also read at the fast corner, where the same cells come from another library.
+$(HANDOFF_FUNC_SDC): $(HANDOFF_FINAL).sdc
+	mkdir -p $(HANDOFF_DIR)
+	sed -e '/^set_driving_cell/s/ -library [^ ]*//' $< > $@
+
+$(HANDOFF_LEF) $(HANDOFF_PG_NETLIST) $(HANDOFF_SHIFT_SDC) &: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef \
+  $(HANDOFF_REPO)/constraints/shift.sdc $(HANDOFF_FLOW)/handoff_views.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LIBS='$(HANDOFF_LIBS.SS)' HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef \
+	  HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_PG_NETLIST=$(HANDOFF_PG_NETLIST) \
+	  HANDOFF_SHIFT_SDC=$(HANDOFF_REPO)/constraints/shift.sdc HANDOFF_SHIFT_SDC_OUT=$(HANDOFF_WORK)/shift.sdc \
+	  $(HANDOFF_LAYOUT_RUN) $(HANDOFF_FLOW)/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || \
+	  { rm -f $(HANDOFF_LEF) $(HANDOFF_PG_NETLIST) $(HANDOFF_WORK)/shift.sdc; exit 1; }
+	sed -e '/^set_driving_cell/s/ -library [^ ]*//' $(HANDOFF_WORK)/shift.sdc > $(HANDOFF_SHIFT_SDC)
+
+# Timing models leave out set_driving_cell, because the clock port's driver would count into every arc.
+$(HANDOFF_MODEL_SDC): $(HANDOFF_FINAL).sdc
+	mkdir -p $(HANDOFF_WORK)
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef $(HANDOFF_MODEL_SDC) \
+  $(HANDOFF_FLOW)/handoff_model.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LIBS='$(HANDOFF_LIBS.$*)' HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_FINAL).spef \
+	  HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBRARY=$(HANDOFF_CELL)_$* HANDOFF_CELL=$(HANDOFF_CELL) \
+	  HANDOFF_MODEL=$@ $(HANDOFF_LAYOUT_RUN) $(HANDOFF_FLOW)/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || \
+	  { rm -f $@; exit 1; }
+
+# The views read back in OpenROAD and OpenSTA as they are. Nothing is rebuilt here, so a missing view fails.
+check-handoff:
+	mkdir -p $(HANDOFF_WORK)
+	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
+	HANDOFF_FILES='$(HANDOFF_VIEWS)' HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	  HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_SS_MODEL=$(word 1,$(HANDOFF_MODELS)) HANDOFF_FF_MODEL=$(word 2,$(HANDOFF_MODELS)) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(HANDOFF_CELL)_wrapper.v \
+	  openroad -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_FLOW)/handoff_check.tcl \
+	  > $(HANDOFF_WORK)/check.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL|Error|hand-off|  only)' $(HANDOFF_WORK)/check.log; exit $${status:-0}
+	for mode in func shift; do \
+	  HANDOFF_LIBS_SS='$(HANDOFF_LIBS.SS)' HANDOFF_LIBS_FF='$(HANDOFF_LIBS.FF)' HANDOFF_CELL=$(HANDOFF_CELL) \
+	    HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_CELL)_$$mode.sdc \
+	    sta -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_FLOW)/handoff_check_timing.tcl \
+	    > $(HANDOFF_WORK)/check_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|Error)' $(HANDOFF_WORK)/check_$$mode.log; \
+	done; exit $${status:-0}
