@@ -92,7 +92,11 @@ draw   mutant                                                      reason it sur
 15     test-mode bypass of the ts reset stuck inactive             the core side still resets and goes stale;
                                                                    the first capture after it is within the
                                                                    specified bounds
-20     a constant bit in the request generator's key gap           under study with a directed case
+20     a constant bit in the request generator's key gap           the check misses a range still on its way
+                                                                   into the heap for one cycle more; requests
+                                                                   change order, but the specification bounds
+                                                                   no such window, so no port check can call
+                                                                   it wrong
 28     bit 6 of the heap-full drop counter inverted on increment   sits on the hold path that is used only
                                                                    once the counter saturates at 2^32 - 1
 97     bit 2 of the wheel's increment stuck at 1                   the wheel steps 0, 5, 6, 7, 4, which puts
@@ -100,5 +104,8 @@ draw   mutant                                                      reason it sur
 99     heap level 0 child select inverted on one forwarding case   the wrong root goes back with its true key
                                                                    at the check, so requests keep key order
                                                                    and only come a few cycles later
-112    message 20's live-count increment ignores the enable        under study with a directed case
+112    message 20's live-count increment ignores the enable        answered after this run: test=review now
+                                                                   opens message 20 after its range retired
+                                                                   and other ranges were stored, which kills
+                                                                   it (commit 598862f)
 =====  ==========================================================  ==========================================
