@@ -163,3 +163,12 @@ foreach first $placed {
     puts "macros: soft blockage between [$first getName] and [$second getName]"
   }
 }
+
+# the read data of both received banks meets in the channel logic west of them, and its wires filled the
+# channel's vertical tracks across the gap between the banks; cells there are held to half density so that
+# the wires spread, and the strip stops four sites short of the halo, where the rows' end caps stand
+set bank [[lindex $received 1] getBBox]
+set strip_east [expr { [$bank xMin] - $halo_dbu - 4 * $touching }]
+set blockage [odb::dbBlockage_create $block [expr { $strip_east - round(4.0 * $dbu) }] \
+  [expr { [$bank yMin] - round(17.5 * $dbu) }] $strip_east [expr { [$bank yMin] + round(7.5 * $dbu) }]]
+$blockage setMaxDensity 50
