@@ -7,7 +7,7 @@ wires once routed. Overflow is that of the final global route, DRC the detailed 
 area the standard cells and macros over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-Run 008's slack and hold are sign-off's own figures, from its extraction at each corner.
+The slack and hold of runs 008 and 009 are sign-off's own figures, from its extraction at each corner.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -20,4 +20,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 006    a7a7ba7+  GDS               +32.8   0      +20.5 / +9.1        0         0      10,756 um2, 51%   `006 <006-m6-adjustment.rst>`_
 007    ceb1cf2+  GDS               +31.1   0      +23.8 / +9.4        0         0      10,768 um2, 51%   `007 <007-power-grid.rst>`_
 008    6a1b38e   GDS, sign-off     +33.8   0      +27.7 / +8.3        3 edges   0      10,990 um2, 51%   `008 <008-rtl-freeze.rst>`_
+009    d21b8cf   GDS, sign-off     +94.6   0      +34.6 / +10.9       0         0      10,998 um2, 51%   `009 <009-channel-density.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -12,31 +12,32 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 008 (layout from commit 6a1b38e), made by
+The picture is the final layout of run 009 (commit d21b8cf), made by
 `make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 008 (layout built from
-commit 6a1b38e, RTL frozen at 2f0b588, command run at commit 472af39), and the project's own checks pass
-on the same layout. Figures come from that run (report excerpt in
+The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 009 (layout built and
+command run at commit d21b8cf, RTL frozen at 2f0b588 since run 008), and the project's own checks pass on
+the same layout. Figures come from that run (report excerpt in
+[runs/009-channel-density.rst](runs/009-channel-density.rst); RTL freeze and the outline in
 [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst)) unless the row names another source.
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +33.8 ps worst slack, 0 failing | sign-off `slack`, run 008 |
-| hold at SS and FF, 8 ps uncertainty | +27.7 ps (SS), +8.3 ps (FF) | sign-off `slack`, run 008 |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +94.6 ps worst slack, 0 failing | sign-off `slack`, run 009 |
+| hold at SS and FF, 8 ps uncertainty | +34.6 ps (SS), +10.9 ps (FF) | sign-off `slack`, run 009 |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 18 ps | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 22 ps | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
-| SLVT at most 28% of instances | 1.37% of standard cells | own check, run 008 final DEF |
+| SLVT at most 28% of instances | 4.03% of standard cells | own check, run 009 final DEF |
 | outline 1.5:1, long sides north and south, 50% utilization | die 183.924 x 122.850 um (1.497:1), 50.6% | sign-off `placement`, own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.09% (14.6 mV) at 69.3 mW | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 650 flops, spread 0.15%; every chain shifts | own checks, run 008 final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.24% (15.7 mV) at 69.7 mW | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 650 flops, spread 0.15%; every chain shifts | own checks, run 009 final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 41,615 cells at synthesis, 48,259 placed standard cells | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 41,615 cells at synthesis, 48,429 placed standard cells | sign-off `size`, `placement` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; inserts every cycle, removals every other cycle | open item, `test=heap` drains 255 in 996 cycles |
 
 ## Open items
@@ -45,14 +46,12 @@ on the same layout. Figures come from that run (report excerpt in
   requirements: a top-down pipelined heap cannot refill a level while the removal ahead of it is still
   changing the level below. A heap draining at full credit sends about one request every four cycles. This
   is case S1 of the design review and stays open.
-- The global route of run 008 ends with 3 gcell edges one track over capacity at the corner of the upper
-  received bank; detailed routing closed with no marker, but routing was not started from a route free of
-  overflow.
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 008 are listed with their reasons in
-  [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst); the bars are met (86.7% of all drawn mutants, 85% of
-  the control ones).
+- Mutant survivors are listed with their reasons in [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst);
+  the bars are met (run 009: 86.7% of all drawn mutants, 90% of the control ones).
+- The global-route overflow of run 008 was cleared by a density limit in the channel west of the received
+  banks, tried with one placement seed only (run 009).
 - Not run: the Murphi models are outside CI (`make model`); the DRC deck ran on 50 of the die's 247 windows,
   as the sign-off command does at this size.
 
