@@ -41,6 +41,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export FLOORPLAN_UTILIZATION = 0.50
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 1.08
+# die in um, fixed at RTL freeze (run 008); the core lies FLOORPLAN_MARGIN inside it
+export FROZEN_DIE_SIZE = 183.924 122.850
 export HOLD_BUFFERS_PER_MACRO_INPUT = 5
 
 # macros

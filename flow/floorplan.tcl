@@ -73,6 +73,13 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um at %.0f%%" $core_width $core_height [expr { 100 * $utilization }]]
+
+# The outline was fixed at RTL freeze, so a later netlist is placed in it at whatever utilization it takes.
+lassign $::env(FROZEN_DIE_SIZE) die_width die_height
+set core_width [expr { $die_width - 2 * $margin }]
+set core_height [expr { $die_height - 2 * $margin }]
+set utilization [expr { ($cell_area + $hold_area + $tap_total + $macro_area) / ($core_width * $core_height) }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
