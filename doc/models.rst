@@ -4,8 +4,9 @@ Parapet-RXA protocol models
 Two Murphi models check the message protocol and the header pipeline's bitmap read-modify-write before
 their RTL is written. Rumur generates a verifier in C from each model, and ``make -C model`` compiles it
 with ``cc -O2 -mcx16``, runs it on two threads and fails on any error, on a cover statement that is never
-reached, or when ``rumur`` is not installed (Debian package ``rumur``). The models run outside CI. The
-figures below were taken with Rumur 2025.02.02.
+reached, or when ``rumur`` is not installed (Debian package ``rumur``). The same target then runs a
+cycle-by-cycle model of the heap pipeline, described in its own section below. The models run outside CI.
+The figures of the Murphi models were taken with Rumur 2025.02.02.
 
 Message protocol model
 ----------------------
@@ -185,3 +186,161 @@ no merge of the row written at last edge   a check two slots behind a header of 
                                            another message between
 oldest row first                           a check directly behind two back-to-back headers of its message
 ========================================== ======================================================================
+
+Heap pipeline model
+-------------------
+
+``model/heap/heap_pipeline.py`` steps the heap of the plan (section Heap) one ``core_clk`` cycle at a time
+and compares it with a reference heap. It is written in Python 3 with the standard library only, and
+``make -C model heap`` runs it on one thread, as ``make model`` does after the Murphi models. Every register's
+next value is computed from the state at the start of the cycle and committed at the edge, so an operation
+accepted in cycle t is at level k in cycle t + k.
+
+The model holds the eight levels as the plan lays them out. L0 to L5 keep a value and a spare in flops with
+valid bits. L6 keeps its values in an even and an odd two-port macro, with both children of a node at one
+address, and its spares and valid bits in flops. L7 keeps its leaves in a second macro pair and their valid
+bits in flops. The free-slot count of a subtree rooted at level k starts at 3 x 2^(7-k) - 2 and changes at
+the edge at which an operation enters its root. An insert goes to the left child unless that child's count
+is zero, and at L6 it goes to the left leaf unless that leaf is valid. The occupancy, ``full`` (occupancy
+equal to ``HEAP_CAPACITY``, 255), ``empty`` and ``remove_ready`` (occupancy not zero) are registers.
+
+An insert sorts its entry with the value and the spare, keeps the two least and passes the largest down. A
+removal moves the spare into the value and takes the smaller candidate of its two children as its new
+spare, with the candidate defined in the plan, section Operations, and the removal goes on to that child.
+The L6 pair is read at the edge at which an operation enters L5, with the address from L4's choice, and the
+L7 pair at the edge at which a removal enters L6. Writes to either macro commit at the edge after the
+stage's cycle. A read and a write of one word at one edge return the old word, so the level above each macro
+merges the write held from that edge into the read data. The L6 stage loads its value register from L5's
+merged pair at the next edge, and takes L6's own write of that edge instead when it is to the same node.
+
+Keys are 26 bits and compared modulo 2^26, with a below b when bit 25 of a - b is set. A serial number that
+is unique to each insert stands in for the message, first fragment and count, so a lost or repeated entry
+shows. Where the plan leaves a choice open, the model takes the following:
+
+- On equal keys an insert leaves the stored entries in place, and a removal takes the left child.
+- An insert offered to a full heap is refused and still holds off a removal offered with it.
+- An L6 value that empties clears its valid bit, and its macro word is not written.
+
+The model leaves out the entry's other fields, resets, scan, the macros' ports beyond a one-cycle read,
+the request generator and the reservation of heap slots, and the key clamp, in whose place the stimulus
+keeps every live key within 2^25 of the least. It checks the algorithm and is not compared with the RTL.
+
+Checks
+~~~~~~
+
+The reference is a sorted list of unbounded keys with their serial numbers. Because the live keys stay
+within 2^25 of each other, its plain order is the heap's order modulo 2^26.
+
+=================== ======================================================================================
+Check               Condition
+=================== ======================================================================================
+removal             every accepted removal returns an entry that the reference holds, with its least key
+root and spare      in every cycle the root holds the least key of the reference and the spare the second,
+                    and each is empty when the reference holds fewer entries
+flags               in every cycle the occupancy equals the reference's count, ``full``, ``empty`` and
+                    ``remove_ready`` agree with it, and each offer is taken or refused as they require
+contents            with no operation in flight the stored entries equal the reference as a multiset, no
+                    spare is below its value or above a value of its children, an empty spare has empty
+                    children, and each free-slot count equals the room less the entries held
+drain               every run ends with a removal in each cycle until the heap is empty, then the contents
+=================== ======================================================================================
+
+The contents are checked after every fill and drain, in one of twenty cycles with no operation in flight in
+the random runs, and at the end of each exhaustive sequence.
+
+Runs
+~~~~
+
+=================== ======================================================================================
+Run                 Stimulus
+=================== ======================================================================================
+fills               every fill from 1 to 255 entries in consecutive cycles with rising, falling, equal,
+                    three-valued and random keys, then a removal in each cycle until the heap is empty
+boundaries          for each level k the fills 2^k - 1, 2^k, 2k + 1, 2k + 2 and 2k + 3 x 2^(7-k) - 2 and one
+                    either side of it (where the leftmost node of a level first takes an entry and where its
+                    subtree fills), then 510 rounds of one pattern (IR, IIRR, RRI, I.R, R.IR or RRRRI.IIII,
+                    with . an idle cycle) with keys below every entry, above every entry, or of three values
+                    2^23 apart, then the drain
+full                255 entries, then 20 cycles in which an insert and a removal are offered together, each
+                    followed by a removal
+wrap                keys across 2^26 with spreads of 4,000 and 2^24, then 3,000 cycles of inserts and removals
+random              8 seeds of 40,000 cycles (below)
+exhaustive          a reduced heap, every sequence of 7 cycles from 10 start states (below)
+=================== ======================================================================================
+
+In the random runs the occupancy follows a target that jumps now and then to empty, to full or to a random
+level. One choice in ten goes against the target, 15 % of cycles are idle, 30 % of inserts are offered
+together with a removal, and 5 % of the inserts wanted at full are offered anyway. The key spans are 1, 4,
+2^10 and 2^24, and seeds 5 to 8 start 2^19 below the wrap.
+
+The reduced heap has four levels (L0 and L1 in flops, L2 values in macros, L3 leaves), a room of 22 and a
+capacity of 15. Its stages are those of the full heap: L1 plays L5 and issues the pair read at the edge at
+which an operation enters it, with the address from L0's choice. Operations act on each other through
+candidates, merges and the value register only when they are at most two cycles apart, so 7 cycles cover
+every timing of the operations that can meet. Each cycle is idle, a removal, or an insert of key 0, 1 or 2,
+a removal is not offered while ``remove_ready`` is low and an insert is not offered while ``full`` is set.
+The start states are 0, 2, 4, 6, 8, 10, 13 and 15 inserts, 15 inserts followed by 6 removals, and 12
+inserts followed by 9 removals, all with keys 0 to 2, so equal keys meet in every node. Each sequence
+ends with idle cycles until no operation is in flight and then the flags and contents checks.
+
+Results
+~~~~~~~
+
+=========== ========= ========== ========== ========== ============ ======
+Part        Runs      Cycles     Inserts    Removals   Longest run  Time
+=========== ========= ========== ========== ========== ============ ======
+directed    1,962     1,933,931  803,548    803,548    255          28 s
+random      8         320,930    131,705    131,705    198          6 s
+exhaustive  619,944   5,290,430  2,563,245  887,503    7            46 s
+=========== ========= ========== ========== ========== ============ ======
+
+Every check passes, in 81 s with Python 3.11.7. The longest run is the most removals in consecutive
+cycles, which is a full heap emptied in 255 cycles. The exhaustive part counts its runs in sequences and
+its cycles from each sequence's start state, although shared beginnings are simulated once.
+
+The model takes ``--fault`` to remove one repair. ``make model`` runs the random part with each fault and
+requires a failure with a trace, and it fails when a faulty run passes, crashes or prints no trace. The
+directed and exhaustive parts were also run with each fault, and both fail.
+
+===================== ====================================================== ==============================
+Fault                 Change                                                 First failure, seed 1
+===================== ====================================================== ==============================
+no-candidate-forward  a removal takes a child's stored value as its          cycle 190, wrong spare
+                      candidate, whatever the operation one level below
+no-merge              L5 takes the L6 pair without the write held from       cycle 195, wrong spare
+                      the same edge
+no-leaf-merge         L6 takes the L7 pair without the write held from       cycle 207, wrong spare
+                      the same edge
+no-substitution       the L6 value register keeps the pair as L5 saw it      cycle 192, wrong spare
+===================== ====================================================== ==============================
+
+Finding on the L6 value register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan says that the L6 stage takes the value of its node from the L6 pair read, held in a register, and
+that each macro level merges the write of the last edge into its read data. Read literally, the register
+holds the pair as L5 saw it and misses an L6 write at the edge at which the register is loaded. Two
+operations that enter one L6 node in consecutive cycles then lose an entry, which is the ``no-substitution``
+fault. Its shortest directed case is fourteen inserts of rising keys in consecutive cycles. The insert with
+serial 12 reaches the empty value of the leftmost L6 node in cycle 18 and is written at the edge that ends
+it. The insert with serial 13 enters the same node at that edge with a register loaded from the read issued
+one edge earlier, so it does not see serial 12 and writes over it.
+
+.. code-block:: text
+
+   FAIL fill 14 ascending, drain: stored entries differ from the reference, missing 1048612/12, extra or
+   repeated none at cycle 20
+       cycle  L0             L1   L2   L3   L4   L5   L6
+          12  I 1048612/12   I0   I0   I0   I0   --   --    root 1048576/0 spare 1048579/1 occ 13
+          13  I 1048615/13   I0   I0   I0   I0   --   --    root 1048576/0 spare 1048579/1 occ 14
+          14  .              I0   I0   I0   I0   --   --    root 1048576/0 spare 1048579/1 occ 14
+          15  .              --   I0   I0   I0   I0   --    root 1048576/0 spare 1048579/1 occ 14
+          16  .              --   --   I0   I0   I0   --    root 1048576/0 spare 1048579/1 occ 14
+          17  .              --   --   --   I0   I0   --    root 1048576/0 spare 1048579/1 occ 14
+          18  .              --   --   --   --   I0   I0    root 1048576/0 spare 1048579/1 occ 14
+          19  .              --   --   --   --   --   I0    root 1048576/0 spare 1048579/1 occ 14
+
+The L6 value register must take L6's own write of the edge at which it is loaded when that write is to its
+node, which is the same as merging the write held from the last edge into the register at the L6 stage. The
+model does this, and section Operations of the plan should say it. With that reading every run above
+passes, and no case was found in which the heap as specified loses an entry or returns a key above the least.
