@@ -16,11 +16,12 @@ module rxa_heap #(
 
   output logic [45:0] root_entry,
   output logic        root_valid,
+  output logic [45:0] second_entry,
+  output logic        second_valid,
   output logic [7:0]  occupancy
 );
 
-  localparam int LEVELS = (HEAP_CAPACITY > 127) ? 8 : 7;
-  localparam int FLOP_LEVELS = LEVELS - 2;
+  localparam int FLOP_LEVELS = 6;
   localparam int TAIL = FLOP_LEVELS;
 
   // acceptance and counts
@@ -42,25 +43,27 @@ module rxa_heap #(
       occupancy <= occupancy_next;
       full <= (occupancy_next == 8'(HEAP_CAPACITY));
       empty <= (occupancy_next == 8'd0);
-      remove_ready <= (occupancy_next != 8'd0) && !remove_accept;
+      remove_ready <= (occupancy_next != 8'd0);
     end
   end
 
   // links between levels, indexed by the level an operation enters
-  logic        enter_insert [TAIL+1];
-  logic        enter_remove [TAIL+1];
-  logic [7:0]  enter_index  [TAIL+1];
-  logic [45:0] enter_entry  [TAIL+1];
-  logic        stage_insert [TAIL+1];
-  logic [7:0]  stage_index  [TAIL+1];
-  logic [45:0] stage_entry  [TAIL+1];
-  logic [45:0] pair_value0  [TAIL+1];
-  logic [45:0] pair_value1  [TAIL+1];
-  logic        pair_valid0  [TAIL+1];
-  logic        pair_valid1  [TAIL+1];
-  logic [6:0]  pair_free0    [TAIL+1];
-  logic [45:0] head_value   [FLOP_LEVELS];
-  logic        head_valid   [FLOP_LEVELS];
+  logic        enter_insert     [TAIL+1];
+  logic        enter_remove     [TAIL+1];
+  logic [7:0]  enter_index      [TAIL+1];
+  logic [45:0] enter_entry      [TAIL+1];
+  logic        stage_insert     [TAIL+1];
+  logic [7:0]  stage_index      [TAIL+1];
+  logic [45:0] stage_entry      [TAIL+1];
+  logic [45:0] pair_value0      [TAIL+1];
+  logic [45:0] pair_value1      [TAIL+1];
+  logic        pair_valid0      [TAIL+1];
+  logic        pair_valid1      [TAIL+1];
+  logic [7:0]  pair_free0       [TAIL+1];
+  logic [45:0] head_value       [FLOP_LEVELS];
+  logic        head_valid       [FLOP_LEVELS];
+  logic [45:0] head_spare       [FLOP_LEVELS];
+  logic        head_spare_valid [FLOP_LEVELS];
 
   assign enter_insert[0] = insert_accept;
   assign enter_remove[0] = remove_accept;
@@ -78,45 +81,48 @@ module rxa_heap #(
     end
 
     rxa_heap_level #(
-      .LEVEL  (k),
-      .LEVELS (LEVELS)
+      .LEVEL (k)
     ) u_level (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .enter_insert (enter_insert[k]),
-      .enter_remove (enter_remove[k]),
-      .enter_index  (enter_index[k]),
-      .enter_entry  (enter_entry[k]),
-      .stage_insert (stage_insert[k]),
-      .stage_index  (stage_index[k]),
-      .stage_entry  (stage_entry[k]),
-      .pair_index   (parent_index),
-      .pair_value0  (pair_value0[k]),
-      .pair_value1  (pair_value1[k]),
-      .pair_valid0  (pair_valid0[k]),
-      .pair_valid1  (pair_valid1[k]),
-      .pair_free0   (pair_free0[k]),
-      .head_value   (head_value[k]),
-      .head_valid   (head_valid[k]),
-      .child_value0 (pair_value0[k+1]),
-      .child_value1 (pair_value1[k+1]),
-      .child_valid0 (pair_valid0[k+1]),
-      .child_valid1 (pair_valid1[k+1]),
-      .child_free0  (pair_free0[k+1]),
-      .ahead_insert (stage_insert[k+1]),
-      .ahead_index  (stage_index[k+1]),
-      .ahead_entry  (stage_entry[k+1]),
-      .next_insert  (enter_insert[k+1]),
-      .next_remove  (enter_remove[k+1]),
-      .next_index   (enter_index[k+1]),
-      .next_entry   (enter_entry[k+1])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .enter_insert     (enter_insert[k]),
+      .enter_remove     (enter_remove[k]),
+      .enter_index      (enter_index[k]),
+      .enter_entry      (enter_entry[k]),
+      .stage_insert     (stage_insert[k]),
+      .stage_index      (stage_index[k]),
+      .stage_entry      (stage_entry[k]),
+      .pair_index       (parent_index),
+      .pair_value0      (pair_value0[k]),
+      .pair_value1      (pair_value1[k]),
+      .pair_valid0      (pair_valid0[k]),
+      .pair_valid1      (pair_valid1[k]),
+      .pair_free0       (pair_free0[k]),
+      .head_value       (head_value[k]),
+      .head_valid       (head_valid[k]),
+      .head_spare       (head_spare[k]),
+      .head_spare_valid (head_spare_valid[k]),
+      .child_value0     (pair_value0[k+1]),
+      .child_value1     (pair_value1[k+1]),
+      .child_valid0     (pair_valid0[k+1]),
+      .child_valid1     (pair_valid1[k+1]),
+      .child_free0      (pair_free0[k+1]),
+      .ahead_insert     (stage_insert[k+1]),
+      .ahead_index      (stage_index[k+1]),
+      .ahead_entry      (stage_entry[k+1]),
+      .next_insert      (enter_insert[k+1]),
+      .next_remove      (enter_remove[k+1]),
+      .next_index       (enter_index[k+1]),
+      .next_entry       (enter_entry[k+1])
     );
   end
 
   assign root_entry = head_value[0];
   assign root_valid = head_valid[0];
   assign remove_entry = root_entry;
+  assign second_entry = head_spare[0];
+  assign second_valid = head_spare_valid[0];
 
   // macro levels
   logic        upper_read_enable;
@@ -136,11 +142,10 @@ module rxa_heap #(
   logic [5:0]  leaf_write_address;
   logic [45:0] leaf_write_data;
 
-  rxa_heap_tail #(
-    .LEVEL (TAIL)
-  ) u_tail (
+  rxa_heap_tail u_tail (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_en                 (scan_en),
     .read_request            (enter_insert[TAIL-1] || enter_remove[TAIL-1]),
     .read_row                (enter_index[TAIL-1]),
     .enter_insert            (enter_insert[TAIL]),

@@ -1,6 +1,5 @@
 module rxa_heap_level #(
-  parameter int LEVEL  = 1,
-  parameter int LEVELS = 8
+  parameter int LEVEL = 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -20,15 +19,18 @@ module rxa_heap_level #(
   output logic [45:0] pair_value1,
   output logic        pair_valid0,
   output logic        pair_valid1,
-  output logic [6:0]  pair_free0,
+  output logic [7:0]  pair_free0,
+
   output logic [45:0] head_value,
   output logic        head_valid,
+  output logic [45:0] head_spare,
+  output logic        head_spare_valid,
 
   input  logic [45:0] child_value0,
   input  logic [45:0] child_value1,
   input  logic        child_valid0,
   input  logic        child_valid1,
-  input  logic [6:0]  child_free0,
+  input  logic [7:0]  child_free0,
 
   input  logic        ahead_insert,
   input  logic [7:0]  ahead_index,
@@ -42,13 +44,16 @@ module rxa_heap_level #(
 
   localparam int NODES = 1 << LEVEL;
   localparam int INDEX_WIDTH = (LEVEL == 0) ? 1 : LEVEL;
-  localparam int FREE_WIDTH = LEVELS - LEVEL;
-  localparam int CHILD_FREE_WIDTH = LEVELS - LEVEL - 1;
+  localparam int FREE_WIDTH = 9 - LEVEL;
+  localparam int CHILD_FREE_WIDTH = 8 - LEVEL;
+  localparam int ROOM = 3 * (1 << (7 - LEVEL)) - 2;
 
   logic                   stage_remove;
   logic [INDEX_WIDTH-1:0] node;
   logic [45:0]            value [NODES];
-  logic [NODES-1:0]       valid;
+  logic [45:0]            spare [NODES];
+  logic [NODES-1:0]       value_valid;
+  logic [NODES-1:0]       spare_valid;
 
   // operation of this stage
   if (LEVEL == 0) begin : g_root_stage
@@ -66,7 +71,7 @@ module rxa_heap_level #(
       end else begin
         stage_insert <= enter_insert;
         stage_remove <= enter_remove;
-        stage_index <= {{(8 - INDEX_WIDTH){1'b0}}, enter_index[INDEX_WIDTH-1:0]};
+        stage_index <= 8'(enter_index[INDEX_WIDTH-1:0]);
       end
     end
 
@@ -78,45 +83,59 @@ module rxa_heap_level #(
     assign node = stage_index[INDEX_WIDTH-1:0];
   end
 
-  // insert: keep the smaller entry here and push the larger one down
+  // insert: keep the two least of entry, value and spare, push the largest
   logic [45:0] node_value;
+  logic [45:0] node_spare;
   logic        node_valid;
-  logic        entry_less;
-  logic        keep_entry;
+  logic        node_spare_valid;
+  logic        less_value;
+  logic        less_spare;
   logic [45:0] insert_value;
+  logic [45:0] insert_spare;
   logic        insert_right;
 
   assign node_value = value[node];
-  assign node_valid = valid[node];
+  assign node_spare = spare[node];
+  assign node_valid = value_valid[node];
+  assign node_spare_valid = spare_valid[node];
 
-  rxa_heap_less u_insert_less (
+  rxa_heap_less u_value_less (
     .left_key  (stage_entry[45:20]),
     .right_key (node_value[45:20]),
-    .less      (entry_less)
+    .less      (less_value)
   );
 
-  assign keep_entry = !node_valid || entry_less;
-  assign insert_value = keep_entry ? stage_entry : node_value;
-  assign next_entry = keep_entry ? node_value : stage_entry;
+  rxa_heap_less u_spare_less (
+    .left_key  (stage_entry[45:20]),
+    .right_key (node_spare[45:20]),
+    .less      (less_spare)
+  );
+
+  assign insert_value = (!node_valid || less_value) ? stage_entry : node_value;
+  assign insert_spare = less_value ? node_value :
+                        (!node_spare_valid || less_spare) ? stage_entry :
+                        node_spare;
+  assign next_entry = (less_value || less_spare) ? node_spare : stage_entry;
   assign insert_right = (child_free0[CHILD_FREE_WIDTH-1:0] == '0);
 
-  // removal: refill the hole with the smaller child. The insert one stage
-  // ahead writes one of these children in this same cycle, so its entry is
-  // compared against both children in parallel and only the select depends
-  // on the three results.
-  logic ahead_hit;
-  logic hit0;
-  logic hit1;
-  logic right_less;
-  logic ahead_less0;
-  logic ahead_less1;
-  logic ahead_in0;
-  logic ahead_in1;
-  logic valid0;
-  logic valid1;
-  logic right_wins;
-  logic take_right;
-  logic remove_found;
+  // removal: the spare moves up and the smaller child becomes the spare. The
+  // insert one stage below can still replace a child's value in this cycle,
+  // so its entry is compared with both children in parallel and only the
+  // select waits for the three results.
+  logic        ahead_hit;
+  logic        hit0;
+  logic        hit1;
+  logic        right_less;
+  logic        ahead_less0;
+  logic        ahead_less1;
+  logic        ahead_equal1;
+  logic        ahead_in0;
+  logic        ahead_in1;
+  logic        valid0;
+  logic        valid1;
+  logic        right_wins;
+  logic        take_right;
+  logic        remove_found;
   logic [45:0] remove_value;
 
   assign ahead_hit = ahead_insert && (ahead_index[INDEX_WIDTH:1] == node);
@@ -141,12 +160,15 @@ module rxa_heap_level #(
     .less      (ahead_less1)
   );
 
+  // equal keys go left, and this is the one case the three results miss
+  assign ahead_equal1 = (ahead_entry[45:20] == child_value1[45:20]);
+
   assign ahead_in0 = hit0 && (!child_valid0 || ahead_less0);
   assign ahead_in1 = hit1 && (!child_valid1 || ahead_less1);
   assign valid0 = child_valid0 || hit0;
   assign valid1 = child_valid1 || hit1;
 
-  assign right_wins = ahead_in0 ? !ahead_less1 :
+  assign right_wins = ahead_in0 ? !(ahead_less1 || ahead_equal1) :
                       ahead_in1 ? ahead_less0 :
                       right_less;
   assign take_right = valid1 && (!valid0 || right_wins);
@@ -158,25 +180,28 @@ module rxa_heap_level #(
   logic go_right;
 
   assign go_right = stage_insert ? insert_right : take_right;
-  assign next_insert = stage_insert && node_valid;
+  assign next_insert = stage_insert && node_valid && node_spare_valid;
   assign next_remove = stage_remove && remove_found;
 
   if (LEVEL == 0) begin : g_root_next
     assign next_index = {7'b0, go_right};
   end else begin : g_next
-    assign next_index = {{(7 - LEVEL){1'b0}}, node, go_right};
+    assign next_index = 8'({node, go_right});
   end
 
-  // entries, one clock gate each
+  // value and spare, one clock gate for both
   logic        write_enable;
   logic [45:0] write_value;
+  logic [45:0] write_spare;
 
   assign write_enable = stage_insert || stage_remove;
-  assign write_value = stage_insert ? insert_value : remove_value;
+  assign write_value = stage_insert ? insert_value : node_spare;
+  assign write_spare = stage_insert ? insert_spare : remove_value;
 
   for (genvar i = 0; i < NODES; i++) begin : g_entry
     logic        entry_clock;
-    logic [45:0] stored;
+    logic [45:0] stored_value;
+    logic [45:0] stored_spare;
 
     rxa_clock_gate u_gate (
       .clk         (clk),
@@ -185,43 +210,55 @@ module rxa_heap_level #(
       .gated_clk   (entry_clock)
     );
 
-    always_ff @(posedge entry_clock)
-      stored <= write_value;
+    always_ff @(posedge entry_clock) begin
+      stored_value <= write_value;
+      stored_spare <= write_spare;
+    end
 
-    assign value[i] = stored;
+    assign value[i] = stored_value;
+    assign spare[i] = stored_spare;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      valid <= '0;
-    else if (stage_insert)
-      valid[node] <= 1'b1;
-    else if (stage_remove)
-      valid[node] <= remove_found;
+    if (rst) begin
+      value_valid <= '0;
+      spare_valid <= '0;
+    end else if (stage_insert) begin
+      value_valid[node] <= 1'b1;
+      spare_valid[node] <= node_valid;
+    end else if (stage_remove) begin
+      value_valid[node] <= node_spare_valid;
+      spare_valid[node] <= remove_found;
+    end
   end
 
   assign head_value = value[0];
-  assign head_valid = valid[0];
+  assign head_valid = value_valid[0];
+  assign head_spare = spare[0];
+  assign head_spare_valid = spare_valid[0];
 
-  // free slots below each node, adjusted as operations enter
-  if (LEVEL == 0) begin : g_root_free
+  // A child that this stage removes from is given to the level above as its
+  // spare. Free slots are counted as operations enter.
+  if (LEVEL == 0) begin : g_root_pair
     assign pair_value0 = value[0];
     assign pair_value1 = value[0];
-    assign pair_valid0 = valid[0];
-    assign pair_valid1 = valid[0];
+    assign pair_valid0 = value_valid[0];
+    assign pair_valid1 = value_valid[0];
     assign pair_free0 = '0;
-  end else begin : g_free
+  end else begin : g_pair
     logic [FREE_WIDTH-1:0]  free [NODES];
     logic [INDEX_WIDTH-1:0] enter_node;
     logic [INDEX_WIDTH-1:0] pair_node0;
     logic [INDEX_WIDTH-1:0] pair_node1;
+    logic                   spare_hit0;
+    logic                   spare_hit1;
 
     assign enter_node = enter_index[INDEX_WIDTH-1:0];
 
     for (genvar i = 0; i < NODES; i++) begin : g_count
       always_ff @(posedge clk) begin
         if (rst)
-          free[i] <= {FREE_WIDTH{1'b1}};
+          free[i] <= FREE_WIDTH'(ROOM);
         else if (enter_insert && (enter_node == i))
           free[i] <= free[i] - 1'b1;
         else if (enter_remove && (enter_node == i))
@@ -232,16 +269,19 @@ module rxa_heap_level #(
     if (LEVEL == 1) begin : g_first_pair
       assign pair_node0 = 1'b0;
       assign pair_node1 = 1'b1;
-    end else begin : g_pair
+    end else begin : g_inner_pair
       assign pair_node0 = {pair_index[LEVEL-2:0], 1'b0};
       assign pair_node1 = {pair_index[LEVEL-2:0], 1'b1};
     end
 
-    assign pair_value0 = value[pair_node0];
-    assign pair_value1 = value[pair_node1];
-    assign pair_valid0 = valid[pair_node0];
-    assign pair_valid1 = valid[pair_node1];
-    assign pair_free0 = {{(7 - FREE_WIDTH){1'b0}}, free[pair_node0]};
+    assign spare_hit0 = stage_remove && (node == pair_node0);
+    assign spare_hit1 = stage_remove && (node == pair_node1);
+
+    assign pair_value0 = spare_hit0 ? spare[pair_node0] : value[pair_node0];
+    assign pair_value1 = spare_hit1 ? spare[pair_node1] : value[pair_node1];
+    assign pair_valid0 = spare_hit0 ? spare_valid[pair_node0] : value_valid[pair_node0];
+    assign pair_valid1 = spare_hit1 ? spare_valid[pair_node1] : value_valid[pair_node1];
+    assign pair_free0 = 8'(free[pair_node0]);
   end
 
 endmodule

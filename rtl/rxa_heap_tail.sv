@@ -1,8 +1,7 @@
-module rxa_heap_tail #(
-  parameter int LEVEL = 6
-) (
+module rxa_heap_tail (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        read_request,
   input  logic [7:0]  read_row,
@@ -21,7 +20,7 @@ module rxa_heap_tail #(
   output logic [45:0] pair_value1,
   output logic        pair_valid0,
   output logic        pair_valid1,
-  output logic [6:0]  pair_free0,
+  output logic [7:0]  pair_free0,
 
   output logic        upper_read_enable,
   output logic [4:0]  upper_read_address,
@@ -42,48 +41,67 @@ module rxa_heap_tail #(
   output logic [45:0] leaf_write_data
 );
 
-  localparam int UPPER_NODES = 1 << LEVEL;
-  localparam int LEAF_NODES = 1 << (LEVEL + 1);
-  localparam int ROW_WIDTH = LEVEL - 1;
+  localparam int NODES = 64;
+  localparam int LEAVES = 128;
 
-  logic [UPPER_NODES-1:0] upper_valid;
-  logic [LEAF_NODES-1:0]  leaf_valid;
-  logic [1:0]             upper_free [UPPER_NODES];
+  logic [45:0]       spare [NODES];
+  logic [NODES-1:0]  value_valid;
+  logic [NODES-1:0]  spare_valid;
+  logic [LEAVES-1:0] leaf_valid;
+  logic [2:0]        upper_free [NODES];
 
-  logic                 stage_remove;
-  logic [LEVEL-1:0]     node;
-  logic [45:0]          stage_old;
-  logic                 upper_write;
-  logic [45:0]          upper_value;
+  logic        stage_remove;
+  logic [5:0]  node;
+  logic [45:0] stage_old;
+  logic        upper_write;
+  logic [45:0] upper_value;
 
   // upper level read for the operation entering the last flop level
   assign upper_read_enable = read_request;
-  assign upper_read_address = {{(5 - ROW_WIDTH){1'b0}}, read_row[ROW_WIDTH-1:0]};
+  assign upper_read_address = read_row[4:0];
 
-  // a read issued at the edge of a write to the same row returns the old
-  // row, so the write is held and merged into the read data. The merge
-  // selects are decided a cycle early to keep them off the compare path.
-  logic                 upper_merge0;
-  logic                 upper_merge1;
-  logic [45:0]          upper_written_value;
-  logic [ROW_WIDTH-1:0] pair_row;
+  // A read issued at the edge of a write to the same row returns the old
+  // row, so the write is held and merged into the read data. The merge and
+  // the spare of a child that this stage removes from share one mux, so the
+  // read data pass a single mux before the compare.
+  logic        upper_merge0;
+  logic        upper_merge1;
+  logic [45:0] upper_written_value;
+  logic [4:0]  pair_row;
+  logic [5:0]  pair_node0;
+  logic [5:0]  pair_node1;
+  logic        spare_hit0;
+  logic        spare_hit1;
+  logic [45:0] pair_held0;
+  logic [45:0] pair_held1;
 
-  assign pair_row = pair_index[ROW_WIDTH-1:0];
-  assign pair_value0 = upper_merge0 ? upper_written_value : upper_even_read_data;
-  assign pair_value1 = upper_merge1 ? upper_written_value : upper_odd_read_data;
-  assign pair_valid0 = upper_valid[{pair_row, 1'b0}];
-  assign pair_valid1 = upper_valid[{pair_row, 1'b1}];
-  assign pair_free0 = {5'b0, upper_free[{pair_row, 1'b0}]};
+  assign pair_row = pair_index[4:0];
+  assign pair_node0 = {pair_row, 1'b0};
+  assign pair_node1 = {pair_row, 1'b1};
+  assign spare_hit0 = stage_remove && (node == pair_node0);
+  assign spare_hit1 = stage_remove && (node == pair_node1);
 
-  // operation of this stage. An insert takes along the node it will compare
-  // with. When this stage writes that node in the same cycle, the insert
-  // takes the held write in the next cycle instead, which keeps the
-  // removal's select out of the capture.
-  logic [LEVEL-1:0] enter_node;
-  logic             stage_old_written;
-  logic [45:0]      node_old;
+  assign pair_held0 = spare_hit0 ? spare[pair_node0] : upper_written_value;
+  assign pair_held1 = spare_hit1 ? spare[pair_node1] : upper_written_value;
+  assign pair_value0 = (spare_hit0 || upper_merge0) ? pair_held0 : upper_even_read_data;
+  assign pair_value1 = (spare_hit1 || upper_merge1) ? pair_held1 : upper_odd_read_data;
+  assign pair_valid0 = spare_hit0 ? spare_valid[pair_node0] : value_valid[pair_node0];
+  assign pair_valid1 = spare_hit1 ? spare_valid[pair_node1] : value_valid[pair_node1];
+  assign pair_free0 = 8'(upper_free[pair_node0]);
 
-  assign enter_node = enter_index[LEVEL-1:0];
+  // An insert takes along the value of the node it will compare with. When
+  // this stage writes that node in the same cycle, the held write is used
+  // instead, which also covers a captured spare. The capture is steered by
+  // the free count alone, so it does not wait for the compare above.
+  logic [5:0]  enter_node;
+  logic        insert_side;
+  logic [5:0]  insert_node;
+  logic        stage_old_written;
+  logic [45:0] node_old;
+
+  assign enter_node = enter_index[5:0];
+  assign insert_side = (upper_free[pair_node0] == 3'd0);
+  assign insert_node = {pair_row, insert_side};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,53 +112,69 @@ module rxa_heap_tail #(
     end else begin
       stage_insert <= enter_insert;
       stage_remove <= enter_remove;
-      stage_index <= {{(8 - LEVEL){1'b0}}, enter_node};
-      stage_old_written <= upper_write && (node == enter_node);
+      stage_index <= {2'b0, enter_node};
+      stage_old_written <= upper_write && (node == insert_node);
     end
   end
 
   always_ff @(posedge clk) begin
     if (enter_insert) begin
       stage_entry <= enter_entry;
-      stage_old <= enter_node[0] ? pair_value1 : pair_value0;
+      stage_old <= insert_side ? pair_value1 : pair_value0;
     end
   end
 
-  assign node = stage_index[LEVEL-1:0];
+  assign node = stage_index[5:0];
   assign node_old = stage_old_written ? upper_written_value : stage_old;
 
-  // insert: the larger entry goes to a free leaf
+  // insert: the largest of entry, value and spare goes to a free leaf
+  logic [45:0] node_spare;
   logic        node_valid;
-  logic        entry_less;
-  logic        keep_entry;
+  logic        node_spare_valid;
+  logic        less_value;
+  logic        less_spare;
+  logic [45:0] insert_value;
+  logic [45:0] insert_spare;
   logic        leaf_write;
   logic        leaf_side;
   logic [45:0] leaf_value;
 
-  assign node_valid = upper_valid[node];
+  assign node_spare = spare[node];
+  assign node_valid = value_valid[node];
+  assign node_spare_valid = spare_valid[node];
 
-  rxa_heap_less u_insert_less (
+  rxa_heap_less u_value_less (
     .left_key  (stage_entry[45:20]),
     .right_key (node_old[45:20]),
-    .less      (entry_less)
+    .less      (less_value)
   );
 
-  assign keep_entry = !node_valid || entry_less;
-  assign leaf_write = stage_insert && node_valid;
-  assign leaf_side = leaf_valid[{node, 1'b0}];
-  assign leaf_value = keep_entry ? node_old : stage_entry;
+  rxa_heap_less u_spare_less (
+    .left_key  (stage_entry[45:20]),
+    .right_key (node_spare[45:20]),
+    .less      (less_spare)
+  );
 
-  // removal: the smaller leaf moves up
-  logic                 leaf_merge0;
-  logic                 leaf_merge1;
-  logic [45:0]          leaf_written_value;
-  logic [45:0]          leaf0;
-  logic [45:0]          leaf1;
-  logic                 leaf_valid0;
-  logic                 leaf_valid1;
-  logic                 right_less;
-  logic                 take_right;
-  logic                 remove_found;
+  assign insert_value = (!node_valid || less_value) ? stage_entry : node_old;
+  assign insert_spare = less_value ? node_old :
+                        (!node_spare_valid || less_spare) ? stage_entry :
+                        node_spare;
+  assign leaf_write = stage_insert && node_valid && node_spare_valid;
+  assign leaf_side = leaf_valid[{node, 1'b0}];
+  assign leaf_value = (less_value || less_spare) ? node_spare : stage_entry;
+
+  // removal: the spare moves up and the smaller leaf becomes the spare
+  logic        leaf_merge0;
+  logic        leaf_merge1;
+  logic [45:0] leaf_written_value;
+  logic [45:0] leaf0;
+  logic [45:0] leaf1;
+  logic        leaf_valid0;
+  logic        leaf_valid1;
+  logic        right_less;
+  logic        take_right;
+  logic        remove_found;
+  logic [45:0] remove_value;
 
   assign leaf0 = leaf_merge0 ? leaf_written_value : leaf_even_read_data;
   assign leaf1 = leaf_merge1 ? leaf_written_value : leaf_odd_read_data;
@@ -155,33 +189,34 @@ module rxa_heap_tail #(
 
   assign take_right = leaf_valid1 && (!leaf_valid0 || right_less);
   assign remove_found = leaf_valid0 || leaf_valid1;
+  assign remove_value = take_right ? leaf1 : leaf0;
 
-  // upper level write. A removal that finds no leaf writes too, because the
-  // node turns invalid in the same cycle, which keeps the enable off the
-  // valid-bit read.
+  // upper level write
+  logic [45:0] spare_value;
+
   assign upper_write = stage_insert || stage_remove;
-  assign upper_value = stage_insert ? (keep_entry ? stage_entry : node_old) :
-                       take_right ? leaf1 : leaf0;
+  assign upper_value = stage_insert ? insert_value : node_spare;
+  assign spare_value = stage_insert ? insert_spare : remove_value;
 
   assign upper_even_write_enable = upper_write && !node[0];
   assign upper_odd_write_enable = upper_write && node[0];
-  assign upper_write_address = {{(5 - ROW_WIDTH){1'b0}}, node[LEVEL-1:1]};
+  assign upper_write_address = node[5:1];
   assign upper_write_data = upper_value;
 
   // leaf level read for a removal entering this stage, and leaf write
   assign leaf_read_enable = enter_remove;
-  assign leaf_read_address = {{(6 - LEVEL){1'b0}}, enter_node};
+  assign leaf_read_address = enter_node;
 
   assign leaf_even_write_enable = leaf_write && !leaf_side;
   assign leaf_odd_write_enable = leaf_write && leaf_side;
-  assign leaf_write_address = {{(6 - LEVEL){1'b0}}, node};
+  assign leaf_write_address = node;
   assign leaf_write_data = leaf_value;
 
   // writes met by the reads issued at the same edge
   logic upper_row_next;
   logic leaf_row_next;
 
-  assign upper_row_next = upper_write && (node[LEVEL-1:1] == read_row[ROW_WIDTH-1:0]);
+  assign upper_row_next = upper_write && (node[5:1] == read_row[4:0]);
   assign leaf_row_next = leaf_write && (node == enter_node);
 
   always_ff @(posedge clk) begin
@@ -205,27 +240,48 @@ module rxa_heap_tail #(
       leaf_written_value <= leaf_value;
   end
 
+  // spares, one clock gate each
+  for (genvar i = 0; i < NODES; i++) begin : g_spare
+    logic        spare_clock;
+    logic [45:0] stored_spare;
+
+    rxa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (upper_write && (node == i)),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock)
+      stored_spare <= spare_value;
+
+    assign spare[i] = stored_spare;
+  end
+
   // valid bits and free slots, kept in flops so that inserts steer
   // without a macro read
   always_ff @(posedge clk) begin
     if (rst) begin
-      upper_valid <= '0;
+      value_valid <= '0;
+      spare_valid <= '0;
       leaf_valid <= '0;
     end else if (stage_insert) begin
-      upper_valid[node] <= 1'b1;
-      if (node_valid)
+      value_valid[node] <= 1'b1;
+      spare_valid[node] <= node_valid;
+      if (leaf_write)
         leaf_valid[{node, leaf_side}] <= 1'b1;
     end else if (stage_remove) begin
-      upper_valid[node] <= remove_found;
+      value_valid[node] <= node_spare_valid;
+      spare_valid[node] <= remove_found;
       if (remove_found)
         leaf_valid[{node, take_right}] <= 1'b0;
     end
   end
 
-  for (genvar i = 0; i < UPPER_NODES; i++) begin : g_count
+  for (genvar i = 0; i < NODES; i++) begin : g_count
     always_ff @(posedge clk) begin
       if (rst)
-        upper_free[i] <= 2'd3;
+        upper_free[i] <= 3'd4;
       else if (enter_insert && (enter_node == i))
         upper_free[i] <= upper_free[i] - 1'b1;
       else if (enter_remove && (enter_node == i))
