@@ -157,6 +157,8 @@ module parapet_rxa #(
   logic [45:0]  heap_remove_entry;
   logic [45:0]  heap_root_entry;
   logic         heap_root_valid;
+  logic [45:0]  heap_second_entry;
+  logic         heap_second_valid;
   logic [7:0]   heap_occupancy;
   logic         root_key_valid;
   logic [25:0]  root_key;
@@ -331,6 +333,8 @@ module parapet_rxa #(
     .remove_entry (heap_remove_entry),
     .root_entry   (heap_root_entry),
     .root_valid   (heap_root_valid),
+    .second_entry (heap_second_entry),
+    .second_valid (heap_second_valid),
     .occupancy    (heap_occupancy)
   );
 
@@ -346,6 +350,8 @@ module parapet_rxa #(
     .heap_root_valid   (heap_root_valid),
     .heap_root_entry   (heap_root_entry),
     .heap_remove_entry (heap_remove_entry),
+    .heap_second_valid (heap_second_valid),
+    .heap_second_entry (heap_second_entry),
     .heap_insert_valid (heap_insert_valid),
     .heap_insert_entry (heap_insert_entry),
     .heap_full         (heap_full),

@@ -12,6 +12,8 @@ module rxa_reqgen (
   input  logic         heap_root_valid,
   input  logic [45:0]  heap_root_entry,
   input  logic [45:0]  heap_remove_entry,
+  input  logic         heap_second_valid,
+  input  logic [45:0]  heap_second_entry,
   input  logic         heap_insert_valid,
   input  logic [45:0]  heap_insert_entry,
   input  logic         heap_full,
@@ -49,10 +51,15 @@ module rxa_reqgen (
   logic [3:0] credits;
   logic       request_taken;
   logic       root_stale;
+  logic       insert_taken;
   logic       insert_to_root;
   logic       insert_to_root_less;
   logic       insert_open;
   logic       root_open;
+  logic       second_open;
+  logic       next_open;
+  logic       next_valid;
+  logic [25:0] next_key;
   logic       remove_accept;
   logic       reserve;
   logic       credit_in;
@@ -85,18 +92,19 @@ module rxa_reqgen (
   end
 
   // next root
-  // The root after this edge is the inserted entry when it is the smaller key, else
-  // the present root. After a removal the new root is not known here, so its key
-  // stands in for one cycle: a check compares with a key that was at the root one
-  // cycle before, and the heap takes no removal in that cycle.
+  // The root after the coming edge is the inserted entry when it goes to the root,
+  // the spare of the root after a removal, and the present root otherwise. The heap
+  // takes no removal in a cycle with an insert, so the three cases never mix.
   rxa_heap_less u_insert_less (
     .left_key  (heap_insert_entry[45:20]),
     .right_key (heap_root_entry[45:20]),
     .less      (insert_to_root_less)
   );
 
-  assign insert_to_root = heap_insert_valid && !heap_full && (!heap_root_valid || insert_to_root_less);
+  assign insert_taken = heap_insert_valid && !heap_full;
+  assign insert_to_root = insert_taken && (!heap_root_valid || insert_to_root_less);
 
+  // open flags as the coming edge leaves them
   always_comb begin
     if (state_write && (state_message == heap_insert_entry[19:12]))
       insert_open = state_open;
@@ -106,6 +114,26 @@ module rxa_reqgen (
       root_open = state_open;
     else
       root_open = message_open[heap_root_entry[19:12]];
+    if (state_write && (state_message == heap_second_entry[19:12]))
+      second_open = state_open;
+    else
+      second_open = message_open[heap_second_entry[19:12]];
+  end
+
+  always_comb begin
+    if (insert_to_root) begin
+      next_valid = 1'b1;
+      next_open = insert_open;
+      next_key = heap_insert_entry[45:20];
+    end else if (remove_accept) begin
+      next_valid = heap_second_valid;
+      next_open = second_open;
+      next_key = heap_second_entry[45:20];
+    end else begin
+      next_valid = heap_root_valid;
+      next_open = root_open;
+      next_key = heap_root_entry[45:20];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -113,13 +141,13 @@ module rxa_reqgen (
       root_stale <= 1'b0;
       root_key_valid <= 1'b0;
     end else begin
-      root_stale <= insert_to_root ? !insert_open : !root_open;
-      root_key_valid <= heap_root_valid || (heap_insert_valid && !heap_full);
+      root_stale <= !next_open;
+      root_key_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    root_key <= insert_to_root ? heap_insert_entry[45:20] : heap_root_entry[45:20];
+    root_key <= next_key;
   end
 
   // removal
@@ -163,11 +191,11 @@ module rxa_reqgen (
   assign credits_base = credits + 4'(credit_in) - 4'(reserve);
 
   // ranges in flight
-  // Every range removed with a credit waits in a queue of four places until its
-  // check has passed H5, which covers the six cycles from a removal to its check at
-  // one removal in two cycles. Each place also keeps the smallest key removed after
-  // its own. Checks enter H1 at least two cycles apart, so the check in H4 is always
-  // the oldest place, and that smallest key stands for every range behind it.
+  // Every range removed with a credit holds a place until its check has passed H5.
+  // Checks enter H1 at least two cycles apart, so at most three of them are between
+  // their grant and H5, and a fourth place lets the next range wait ready. The
+  // spacing also makes the check in H4 the oldest place, whose floor (the smallest
+  // key removed after its own) stands for every range behind it.
   localparam int PLACES = 4;
 
   logic [45:0] place_entry [PLACES];
