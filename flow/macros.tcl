@@ -172,3 +172,20 @@ set strip_east [expr { [$bank xMin] - $halo_dbu - 4 * $touching }]
 set blockage [odb::dbBlockage_create $block [expr { $strip_east - round(4.0 * $dbu) }] \
   [expr { [$bank yMin] - round(17.5 * $dbu) }] $strip_east [expr { [$bank yMin] + round(7.5 * $dbu) }]]
 $blockage setMaxDensity 50
+
+# Each heap level's read and write data leave the channel between its even and odd macro at the south
+# mouth, and the first placement overflowed the vertical tracks by one or two at the odd macro's lower
+# pin corner. The mouth of each channel is held to half density, so that the level's logic spreads out
+# of it.
+foreach pair [list $level7 $level6] {
+  lassign [lsort -command { apply { { a b } { expr { [string match *odd* [$a getName]] - [string match *odd* [$b getName]] } } } } $pair] even odd
+  set west [$even getBBox]
+  set east [$odd getBBox]
+  set mouth_west [expr { [$west xMax] + $halo_dbu + 4 * $touching }]
+  set mouth_east [expr { [$east xMin] - $halo_dbu - 4 * $touching }]
+  set bottom [expr { min([$west yMin], [$east yMin]) }]
+  set blockage [odb::dbBlockage_create $block $mouth_west [expr { $bottom - round(10.0 * $dbu) }] \
+    $mouth_east [expr { $bottom + round(6.0 * $dbu) }]]
+  $blockage setMaxDensity 50
+  puts "macros: half density at the mouth of the channel between [$even getName] and [$odd getName]"
+}
