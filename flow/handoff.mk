@@ -35,12 +35,23 @@ HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_NETLI
   $(HANDOFF_SPEF) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
 
+# the set-up script keeps its folder, because it finds its check beside itself
+HANDOFF_SETUP := $(HANDOFF_DIR)/flow/platform.sh $(HANDOFF_DIR)/flow/check_platform.sh $(HANDOFF_DIR)/SETUP.txt
+
 .PHONY: handoff check-handoff
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $@
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS) $(HANDOFF_SETUP)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$^) > $@
+
+$(HANDOFF_DIR)/flow/%.sh: $(HANDOFF_FLOW)/%.sh
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/SETUP.txt: $(HANDOFF_FLOW)/handoff_setup.txt
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # the layout, netlist and wires as the flow wrote them
 $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF): $(HANDOFF_DIR)/$(HANDOFF_CELL).%: $(HANDOFF_FINAL).%
@@ -94,3 +105,5 @@ check-handoff:
 	    > $(HANDOFF_WORK)/check_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|Error)' $(HANDOFF_WORK)/check_$$mode.log; \
 	done; exit $${status:-0}
+
+include $(HANDOFF_FLOW)/readin.mk

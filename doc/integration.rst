@@ -1,0 +1,288 @@
+Parapet-RXA integration notes
+=============================
+
+Parapet-RXA is delivered to the chip as a hard block, ``parapet_rxa``, of 183.924 x 122.850 um on the
+seven-metal ASAP7 view. The NIC has two 800GbE ports and places one instance of the block for each port.
+Each instance takes its own ``core_clk`` at 850 MHz and ``ts_clk`` at 312.5 MHz from the NIC time base, and
+its own resets. The block uses every layer from M1 to M7 and draws its supply from the chip grid at the
+ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
+its implementation in the document "Parapet-RXA plan".
+
+The views below were built by ``make handoff`` from the final layout of run 009 (commit d21b8cf), and every
+figure measured on them comes from the read-in trial of run 010 unless a row names another source. Both
+runs are recorded in the run records.
+
+Hand-off folder
+---------------
+
+``make handoff`` writes the folder ``build/handoff``. It holds the files below and nothing of the kit. The
+subfolder ``work`` holds the logs of building the folder and is not delivered.
+
+============================ ====================================================================================
+File                         Contents
+============================ ====================================================================================
+``parapet_rxa.gds``          layout with every standard cell and macro merged in, pin shapes on datatype 251
+                             and pin labels on datatype 2 of M4, M5 and M7
+``parapet_rxa.lef``          abstract: outline, signal pins, the M7 straps as the supply pins ``VDD`` and
+                             ``VSS``, and an obstruction over the whole block on every layer from M1 to M7
+``parapet_rxa_SS.lib``       timing model at SS, 0.63 V, 100 C (library ``parapet_rxa_SS``)
+``parapet_rxa_FF.lib``       timing model at FF, 0.77 V, 0 C (library ``parapet_rxa_FF``)
+``parapet_rxa.v``            gate netlist without supplies
+``parapet_rxa_pg.v``         gate netlist with supplies, taps and fill, for LVS and power-aware simulation
+``parapet_rxa.spef``         parasitics of the final layout
+``parapet_rxa_func.sdc``     constraints of the mission mode, with the port budgets resolved against this layout
+``parapet_rxa_shift.sdc``    constraints of scan shift, resolved the same way
+``flow/platform.sh``         set-up script of the seven-metal view
+``flow/check_platform.sh``   check that the set-up script runs on its result
+``SETUP.txt``                how to run the set-up script against an installed kit
+``SHA256SUMS``               checksum of every file above
+============================ ====================================================================================
+
+The constraints name no library in ``set_driving_cell``, so they read at either corner.
+
+Outline and orientation
+-----------------------
+
+The abstract is drawn in R0 with its origin at the lower left corner of the die. The long sides face north
+and south. The header link enters on the west edge and the placement link leaves on the east edge, as the
+data flows through the block.
+
+============================ ==============================
+Item                         Value
+============================ ==============================
+die                          183.924 x 122.850 um
+core                         181.764 x 120.690 um, inset 1.080 um on every side
+standard-cell rows           0.270 um, horizontal
+layers used                  M1 to M7, signals and supply
+============================ ==============================
+
+The abstract obstructs M1 to M7 over the whole die, so nothing of the chip routes over the block. The
+read-in trial placed both instances in R0 only, side by side in the merged GDS, so other orientations are
+untried.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide and 0.084 um deep on a routing track of its layer, at least
+two tracks (0.096 um) from the next pin. The exact positions are in the LEF abstract. The table gives the
+span that each group occupies along its edge, in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 8 8 8 18
+
+   * - Edge
+     - Ports
+     - Inputs
+     - Outputs
+     - Layer
+     - Span, um
+   * - west
+     - ``hdr_valid``, ``hdr_data[255:0]``, ``hdr_ready``
+     - 257
+     - 1
+     - M4
+     - y 2.0 to 120.8
+   * - east
+     - ``pl_valid``, ``pl_data[127:0]``, ``pl_ready``
+     - 1
+     - 129
+     - M4
+     - y 2.0 to 119.5
+   * - north
+     - ``rtx_valid``, ``rtx_data[63:0]``, ``rtx_link_up``, ``cr_valid``
+     - 1
+     - 66
+     - M5
+     - x 162.1 to 168.5
+   * - south
+     - ``ts_time[63:0]``, ``core_clk``, ``ts_clk``, ``core_rst_n``, ``ts_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 86
+     - 16
+     - M5
+     - x 46.8 to 166.0
+
+On the south edge the clocks, resets, ``scan_en`` and ``test_mode`` lie in the first third of the span from
+the west, ``ts_time`` in the middle third, and the scan pins anywhere in it. The north pins lie east of the
+heap macros, next to the request generator.
+
+``hdr_data[117:0]`` and ``ts_time[63:32]`` are read by nothing inside the block, because no descriptor kind
+defines header bits 117 to 0 and deadlines are taken modulo 2^32 of local time (interface, sections
+Descriptors and Slack). They have pins but no timing arcs, and may be tied off.
+
+Supply
+------
+
+The block's supply pins are its M7 straps, which run the full height of the die. The chip grid must
+continue each strap north and south of the block on M7 at the same position and width and join it at both
+ends, because the block has no other supply connection. These 568 strap ends are the feed points that the
+block's IR analysis assumes (``signoff/feed_points.toml``, written by ``make feed-points``).
+
+====== ====================== =============== =================== =============================
+Rail   Straps                 Width           Centres             Feed points
+====== ====================== =============== =================== =============================
+VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 122.850, 284
+VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
+====== ====================== =============== =================== =============================
+
+Here k runs from 0 to 141. The power measured on run 009 is 69.7 mW at TT (0.7 V), of which 55.1 mW is
+in the macros, so each rail carries 99.5 mA, about 0.35 mA a feed point. The static drop inside the block
+with ideal sources at the feed points is 15.7 mV, 2.24% of the rail. The limit of 2.5% (17.5 mV) holds
+for the block and the chip grid together, because their drops add, so the chip grid may drop at most
+1.8 mV (0.26%) from its own supply to the block's feed points.
+
+Clocks
+------
+
+The block has two asynchronous clocks. Each is one port and drives one tree. The insertion delay is the
+mean of the early and the late arrival over every register and macro clock pin, counted from the first
+cell of the tree, and the skew is the latest late arrival less the earliest. Both are measured with the
+package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
+
+============ ======== ================== ============= ============ ============= ============
+Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
+                      setup / hold       at SS         at SS        at FF         at FF
+============ ======== ================== ============= ============ ============= ============
+``core_clk`` 1.176 ns 35 / 8 ps          265.1 ps      48.1 ps      142.4 ps      30.8 ps
+``ts_clk``   3.2 ns   95 / 8 ps          86.8 ps       5.4 ps       46.3 ps       3.4 ps
+============ ======== ================== ============= ============ ============= ============
+
+The chip's tree must balance each instance against these insertion delays. The port budgets below count
+from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
+talk to the block must see their clock when the block's registers do on average. In the block's own
+constraints this mean is stood for by the register nearest it, ``u_heap.g_level[5].u_level.g_entry[30].stored[4]``
+for ``core_clk`` and ``u_timesync.sampled_time[26]`` for ``ts_clk``.
+
+The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
+clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
+check. In scan shift both clocks run at 100 MHz in phase.
+
+Port budgets
+------------
+
+The chip side must meet the budgets below at each instance, in ps outside the block, measured from the
+mean clock arrival. For hold the outside delay may not fall below zero.
+
+================================================= ====== ============ ====================================
+Ports                                             Edge   Clock        Outside the block
+================================================= ====== ============ ====================================
+``hdr_valid``, ``hdr_data``, ``hdr_ready``        west   ``core_clk`` 530
+``pl_valid``, ``pl_data``, ``pl_ready``           east   ``core_clk`` 530
+``rtx_valid``, ``rtx_data``, ``rtx_link_up``,     north  ``core_clk`` 765
+``cr_valid``
+``ts_time``                                       south  ``ts_clk``   1,600
+``core_rst_n``, ``ts_rst_n``                      south  none         asynchronous
+``scan_en``                                       south  ``core_clk`` 530, held high through shift
+``scan_in``, ``scan_out``                         south  ``core_clk`` 3,000 in shift at 10 ns
+================================================= ====== ============ ====================================
+
+Every output is driven straight from a register. ``test_mode`` is static, low in mission mode and high in
+test.
+
+A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
+reference register's arrival to every input delay and take it off every output delay, the late arrival for
+setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
+the block's constraints, which adds about 30 ps at SS.
+
+============ ======================== ========================
+Clock        SS, late / early, ps     FF, late / early, ps
+============ ======================== ========================
+``core_clk`` 322.0 / 268.5            171.4 / 144.7
+``ts_clk``   129.4 / 111.6            69.8 / 60.4
+============ ======================== ========================
+
+Resets
+------
+
+``core_rst_n`` and ``ts_rst_n`` are active low and asynchronous. Each is synchronized inside the block in both
+clock domains, so the chip needs no synchronizer of its own. Either reset must last at least 32 ns
+(interface, section Resets).
+
+A core reset alone clears the whole core and restarts the local-time handshake at both ends.
+``hdr_ready``, ``pl_valid``, ``rtx_valid`` and ``rtx_link_up`` stay low until local time is valid again
+(interface, sections Header link and Resets). The header link therefore takes its first descriptor at the
+first clock edge at which ``hdr_ready`` is high, and the placement link sends nothing before it. Credits on
+``cr_valid`` count only once ``rtx_link_up`` has risen, 16 cycles after local time first becomes valid
+(interface, section Request generator). A ``ts_clk`` reset alone restarts the handshake only.
+The core keeps its last local time, which is stale until the second capture after the reset, and traffic
+goes on (interface, section Local time).
+
+Test
+----
+
+Every functional register is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en``
+selects shift and opens every clock gate. ``test_mode`` takes each reset straight from its pin past its
+synchronizers, so the tester controls the resets directly. Shift runs at 100 MHz with both clock ports in
+phase. Each flop's inverted output feeds the next flop, so a chain of an odd length inverts its data.
+
+============ ============ =============================================================================
+Chains       Flops        Notes
+============ ============ =============================================================================
+0, 2 to 11   651          output inverted
+1            651          71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_1``, open
+                          while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
+12 to 15     650          output not inverted
+============ ============ =============================================================================
+
+The chains hold 10,412 flops. Their lengths differ by 0.15%, against the 10% that the requirements allow.
+
+Timing models
+-------------
+
+Each model is one cell, ``parapet_rxa``, written from the final layout with its parasitics, propagated
+clocks and the mission-mode constraints. Each corner was written in a session of its own, from constraints
+without ``set_driving_cell``, so that the fast model carries no slow clock-to-output and the clock port's
+driver is in no arc. Times are in ps and loads in fF.
+
+A model contains:
+
+- setup and hold values of every timed input against ``core_clk``, or ``ts_clk`` for ``ts_time``;
+- clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
+  (the early ones in the groups that carry an ``sdf_cond``);
+- the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
+  (``core_clk`` 1,093 ps at SS, 717 ps at FF);
+- pin capacitances, and the maximum transition and capacitance of each pin.
+
+The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
+macros. The delay arcs do not, so the chip must derate the instances by 5% as any other cell
+(``set_timing_derate -early 0.95`` and ``-late 1.05``). Without that derate the clock-to-output delays read
+about 5% short at SS. The macros' Liberty views in the kit are typical only, so every figure that passes a
+macro is an estimate, which the 10% derate covers.
+
+A model leaves out the shift mode, any arc on ``scan_in`` and ``scan_out``, hold on the reset pins (false in
+the block's constraints), power, and path exceptions given with ``-through`` or ``-to``. The last can only
+make the model tighter. Scan shift is timed from ``parapet_rxa.v``, ``parapet_rxa.spef`` and
+``parapet_rxa_shift.sdc``.
+
+In run 010 each model was timed in a top of two instances against the port budgets, and held against
+the block's own timing (netlist, parasitics and the kit's Liberty) with the same budgets and drivers. Every
+budget was met at both corners. On every timed pin the model read at most 11.0 ps tighter than the block
+(``pl_ready`` at SS) and at most 4.5 ps looser.
+
+Seven-metal view
+----------------
+
+``flow/platform.sh`` derives the seven-metal view from an installed ASAP7 platform of
+OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
+technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
+file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run 010 shows that it
+regenerates the view that the flow used from the installed kit, and that the routed GDS holds no shape on
+M8, V7, V8 or M9.
+
+Open items
+----------
+
+===================================== ========================================================================
+Item                                  State
+===================================== ========================================================================
+**heap removal rate (to be updated)** The heap of run 009 takes inserts every cycle but removals only every
+                                      other cycle, against one insert or removal a cycle in the
+                                      requirements. This row will be changed when the new heap closes, and
+                                      the views will be built again from its layout.
+SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
+supply                                the chip grid may drop 1.8 mV a rail to the feed points
+orientation                           only R0 was read in
+DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
+                                      this size, so the chip's own DRC covers the rest
+===================================== ========================================================================
