@@ -13,11 +13,11 @@ eq_space := $(eq_empty) $(eq_empty)
 eq_comma := ,
 EQ_LIBS = $(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(foreach lib,$(realpath $(CI_LIBS)),'$(lib)')))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
 # folder with the inputs in in/
-eqcheck: $(CI_ODB)
+equivalence: $(CI_ODB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: inner stages of synthesis"
