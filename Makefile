@@ -4,7 +4,8 @@
 #   make final          through routing, fill and GDS
 #   make ci             what CI runs
 #   make signoff        rebuild to GDS, the sign-off command and the project's own checks
-#   make model          the Murphi models (outside CI)
+#   make model          the models, which CI runs too
+#   make proofs         formal proofs on two mutant survivors
 
 SHELL := /bin/bash
 THREADS ?= 8
@@ -12,7 +13,7 @@ CONFIG := signoff/parapet_rxa.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
-  check-floorplan ci ci-function signoff signoff-run
+  check-floorplan ci ci-function signoff signoff-run proofs
 
 all: place
 
@@ -37,6 +38,9 @@ unit-benches:
 model:
 	$(MAKE) -C model
 
+proofs:
+	$(MAKE) -C formal
+
 platform synth place route final check-floorplan:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
@@ -49,7 +53,7 @@ ci-function:
 -include scripts/power.mk
 -include flow/handoff.mk
 
-ci: ci-function ci-flow ci-selftest own-selftest
+ci: ci-function ci-flow ci-selftest own-selftest model
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)

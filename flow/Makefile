@@ -74,7 +74,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  check-floorplan test-check-floorplan test-check-gds-layers
+  placed-picture check-floorplan test-check-floorplan test-check-gds-layers
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -135,6 +135,18 @@ grt:
 readme-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(REPO_DIR)/doc/parapet_rxa_final.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) \
 	  > $(BUILD_DIR)/readme_picture.log 2>&1
+
+# the placed layout with its macros named and its pins marked, committed as doc/parapet_rxa_placed.png
+# labels are drawn only by the GUI, which reports a failed write as a warning, so the file is checked
+PLACED_PICTURE := $(BUILD_DIR)/placed_named.png
+
+placed-picture: $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
+	rm -f $(PLACED_PICTURE)
+	PICTURE_DEF=$< PICTURE_PNG=$(PLACED_PICTURE) PICTURE_RESOLUTION=0.08 PICTURE_MACRO_NAMES=1 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' openroad -gui -no_splash -exit $(FLOW_DIR)/picture.tcl \
+	  > $(BUILD_DIR)/placed_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
+	test -s $(PLACED_PICTURE) || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
+	cp $(PLACED_PICTURE) $(REPO_DIR)/doc/parapet_rxa_placed.png
 
 # detailed routing, its timing from extracted wires, and a picture
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS)

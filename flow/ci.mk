@@ -19,7 +19,7 @@ CI_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(CI_LIB_DIR)/asap7sc7p5t_
   $(foreach macro,$(CI_MACROS),$(CI_LIB_DIR)/$(macro).lib)
 
 CI_CHECK = CHECK_LIBS='$(CI_LIBS)' $(CI_LAYOUT_RUN) $(CI_REPO)/flow/check_flow.tcl
-CI_STEPS := check-flow ci-floorplan eqcheck early-signoff
+CI_STEPS := check-flow ci-floorplan equivalence early-signoff
 
 .PHONY: ci-flow ci-selftest ci-place check-flow ci-floorplan early-signoff test-check-flow
 
@@ -101,4 +101,4 @@ ci-selftest:
 	$(CI_FLOW) test-check-floorplan || failed=1; \
 	exit $$failed
 
-include $(CI_REPO)/tools/eqcheck.mk
+include $(CI_REPO)/tools/equivalence.mk

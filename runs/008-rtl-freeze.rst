@@ -17,8 +17,9 @@ structure      the lockup latch and 150 unread inputs unlisted         listed: h
 crossings      34 time-handshake crossings without an entry            toggle pair as synchronizers, held time
                                                                        as qualified data
 rtl            30 product registers differ register by register        synthesis recodes the radix-4 digits;
-                                                                       listed as retimed, eqcheck proves the
-                                                                       placed netlist equal to the RTL
+                                                                       listed as retimed, the equivalence
+                                                                       check proves the placed netlist equal
+                                                                       to the RTL
 electrical     7 pins at 0.382 ns against the 0.32 ns slew limit       repair keeps 20% slew and capacitance
                                                                        margin (extraction read rebuffered nets
                                                                        20% over the estimate)

@@ -89,4 +89,4 @@ reason = "no descriptor kind defines header bits 117 to 0, and deadlines and key
 
 [[retimed]]
 registers = ["u_admission.missing_digit*", "u_admission.h5_product*"]
-reason = "synthesis recodes the radix-4 digits of the missing count (the netlist adds a fourth digit bit), so these registers and the product they feed differ register by register; eqcheck proves the placed netlist equal to the RTL"
+reason = "synthesis recodes the radix-4 digits of the missing count (the netlist adds a fourth digit bit), so these registers and the product they feed differ register by register; the equivalence check proves the placed netlist equal to the RTL"
