@@ -63,7 +63,7 @@ unexpected events   a drop of a message that is not open, a check of an open mes
 =================== =====================================================================================
 
 The model leaves out ranges of different messages competing in the heap, key clamping and comparison
-modulo 2^26, the heap's own pipeline and its rate of one removal every other cycle, local time and its
+modulo 2^26, the heap's own pipeline and its rate (see the heap pipeline model below), local time and its
 stale state, the drop margin, counters, ``rtx_link_up`` and both resets, backpressure on the placement
 link, and headers of fragments above the count. Its trimmed row holds only trims of fragments not yet
 received, which is all the data check needs, and the header pipeline model checks the row itself.

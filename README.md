@@ -61,10 +61,16 @@ the same layout. Figures come from that run (report excerpt in
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
 | `make unit-benches` | the heap's and the time synchronizer's own testbenches |
-| `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
+| `make model` | the two Murphi models (needs Debian's `rumur` and a C compiler; part of `make ci`) |
+| `make proofs` | formal proofs on the mutant survivors 97 and 28, and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
+| `make -C flow placed-picture` | the placed layout with its macros named, `doc/parapet_rxa_placed.png` |
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
-| `make handoff` | GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC for chip integration |
-| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, and the self-tests of the project's own checks |
+| `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
+| `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
+| `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
+| `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
+| `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
+| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks, and the models |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off command and the project's own checks |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
