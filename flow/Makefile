@@ -74,7 +74,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture check-floorplan test-check-floorplan test-check-gds-layers
+  placed-picture check-floorplan test-check-floorplan test-check-gds-layers heap-paths
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -186,6 +186,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/gds_pins.py $(FLOW_DI
 final:
 	$(STAGE_MAKE) $(RESULTS)/5_2_route.def $(ROUTED_TIMING) $(ROUTED_PICTURE) \
 	  $(RESULTS)/5_route.def $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+
+# the heap's worst setup paths at SS on the final layout's extracted wires
+HEAP_PATHS := $(BUILD_DIR)/heap_paths.txt
+
+heap-paths: $(RESULTS)/6_final.odb $(FLOW_DIR)/heap_paths.tcl
+	TIMING_ODB=$< TIMING_SDC=$(RESULTS)/6_final.sdc TIMING_SPEF=$(RESULTS)/6_final.spef \
+	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' $(LAYOUT_RUN) $(FLOW_DIR)/heap_paths.tcl > $(HEAP_PATHS) 2>&1 || \
+	  { tail -20 $(HEAP_PATHS); exit 1; }
+	grep -E '^heap paths|slack \(' $(HEAP_PATHS)
 
 # floorplan and scan targets on the placed layout
 FLOORPLAN_CHECK = openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl
