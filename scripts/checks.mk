@@ -48,7 +48,7 @@ own-slvt:
 	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) slvt_share.py $(OWN_LAYOUT)
 
 own-utilization: | own-platform
-	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) utilization.py $(OWN_LAYOUT) $(OWN_LEFS)
+	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) utilization.py $(OWN_LAYOUT) $(OWN_LEFS) --config $(OWN_ROOT)/flow/config.mk
 
 # the layout's netlist, written again whenever the layout is newer
 $(OWN_NETLIST): $(wildcard $(OWN_LAYOUT)) $(OWN_SCRIPTS)/write_netlist.tcl | own-platform

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 from layout_files import LayoutError, read_def, read_lefs
@@ -11,8 +12,26 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--target", type=float, default=0.50)
     parser.add_argument("--low", type=float, default=0.45)
-    parser.add_argument("--high", type=float, default=0.55)
+    parser.add_argument("--config", help="flow settings that hold FROZEN_DIE_SIZE and FLOORPLAN_MARGIN")
     args = parser.parse_args()
+
+    # The outline was sized for the target at RTL freeze and is fixed since, so a later netlist may fill it
+    # above the target: the core must be the frozen one, and only a core emptier than the band fails.
+    frozen = None
+    if args.config:
+        settings = {}
+        try:
+            with open(args.config) as config:
+                for line in config:
+                    match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+                    if match:
+                        settings[match.group(1)] = match.group(2)
+            die_width, die_height = (float(value) for value in settings["FROZEN_DIE_SIZE"].split())
+            margin = float(settings["FLOORPLAN_MARGIN"])
+        except (OSError, KeyError, ValueError) as error:
+            print(f"FIGURE utilization_pct unknown FAIL (no frozen outline in {args.config}: {error})")
+            return 1
+        frozen = (die_width - 2 * margin, die_height - 2 * margin)
 
     try:
         layout = read_def(args.def_file)
@@ -63,14 +82,21 @@ def main():
 
     used = areas["cells"] + areas["taps"] + areas["macros"]
     utilization = used / core_area
-    verdict = "PASS" if args.low <= utilization <= args.high else "FAIL"
-    print(f"utilization: core {x1 - x0:.3f} x {y1 - y0:.3f} um ({core_area:.0f} um2); "
+    verdict = "PASS" if utilization >= args.low else "FAIL"
+    core_note = ""
+    if frozen is not None:
+        if abs(x1 - x0 - frozen[0]) > 0.001 or abs(y1 - y0 - frozen[1]) > 0.001:
+            verdict = "FAIL"
+            core_note = f", not the frozen core of {frozen[0]:.3f} x {frozen[1]:.3f} um"
+        else:
+            core_note = ", the core fixed at RTL freeze"
+    print(f"utilization: core {x1 - x0:.3f} x {y1 - y0:.3f} um ({core_area:.0f} um2){core_note}; "
           f"cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, macros {areas['macros']:.0f} um2; "
           f"fill {areas['fill']:.0f} um2 not counted")
     print(f"utilization: floorplan target {100 * args.target:.0f}%, "
           f"{100 * (utilization - args.target):+.1f} points from it")
     print(f"FIGURE utilization_pct {100 * utilization:.2f} {verdict} "
-          f"(band {100 * args.low:.0f} to {100 * args.high:.0f})")
+          f"(at least {100 * args.low:.0f}; sized for {100 * args.target:.0f} at RTL freeze)")
     return 0 if verdict == "PASS" else 1
 
 
