@@ -159,8 +159,8 @@ range starts, so the heap counts as full when its entries, the pending range and
 generator's check fill ``HEAP_CAPACITY``. A trimmed header that starts a range while the heap is full is lost,
 and its message is dropped with a drop event (reason 3).
 
-The heap takes one operation per cycle. An insert is taken in any cycle; a removal is taken in a cycle
-without an insert and not directly after another removal.
+The heap takes one operation in every cycle. An insert is taken in any cycle, and a removal in any cycle
+without an insert.
 
 Request generator
 -----------------
@@ -173,8 +173,12 @@ reserved for ranges under check and spent on requests not yet returned never add
 scheduler then grants 8 credits.
 
 With a credit free and the heap not empty, the root range is removed and a credit reserved. A root whose
-message is closed or dropped is removed without a credit and discarded. The range is then checked with the
-message's context and received row, in a cycle in which the header pipeline holds no descriptor:
+message is closed or dropped is removed without a credit and discarded, even while no credit is held. Such
+roots are discarded back to back, one in every cycle without an insert, so n stale ranges at the top of the
+heap leave in n consecutive cycles.
+
+A range removed with a credit is checked with the message's context and received row, in a cycle in which the
+header pipeline holds no descriptor:
 
 ============================================== ====================================================
 Check                                          Outcome
@@ -183,16 +187,23 @@ message closed or dropped                      discarded, credit returned
 every fragment of the range received           discarded, credit returned
 slack below the drop margin                    message dropped, drop event (reason 2), discarded,
                                                credit returned
-clamped true key above the key at the root,    inserted again with its true key, credit returned
-or above a range removed after it and not
-yet checked, or above a range on its way into
-the heap
+clamped true key above the stored key of a     inserted again with its true key, credit returned
+compared range (see below)
 otherwise                                      request sent for the fragments of the range
 ============================================== ====================================================
 
 The range counts as live until it is discarded or its request is sent, so an open of its message is refused
-until then. Keys are compared by the sign of their difference modulo 2^26, and a tie sends the request. A request goes
-out with ``rtx_valid`` high for one cycle, and ``rtx_data`` has meaning only in that cycle:
+until then. Keys are compared by the sign of their difference modulo 2^26, and a tie sends the request.
+
+A range is closed at the first header slot after its last trimmed header, whether or not that slot carries a
+descriptor, and its stored key is the key with which it last entered the heap. The compared ranges of a
+check are the live ranges other than its own that were closed in a header slot at least eight cycles before
+the request: the descriptor of that slot is, or would be, accepted at least eight ``core_clk`` edges before
+the edge at which ``rtx_valid`` rises. This covers ranges in the heap, ranges on their way into it and
+ranges removed after the checked one. A range closed later is not compared, so within those eight cycles a
+request can leave ahead of a range with a smaller key.
+
+A request goes out with ``rtx_valid`` high for one cycle, and ``rtx_data`` has meaning only in that cycle:
 
 ============ ========== ==========================================================
 Bits         Field      Meaning
@@ -273,6 +284,13 @@ time is stale: it holds its last value and no message is dropped until the next 
 it stale at once (within 4 ``core_clk`` cycles of the reset reaching the core), and it stays stale until the
 second capture after the reset ends.
 
+After ``ts_rst_n`` rises, local time keeps its last value until the first capture. That capture comes at
+most 20 ns after ``ts_rst_n`` rises, and at most 10.3 ns with ``test_mode`` high, because the time-base end
+restarts within d plus four ``ts_clk`` periods (d plus one with ``test_mode`` high) and its request then
+crosses in d plus four ``core_clk`` periods, d being the 1.176 ns bound on a path from a pin or from the
+other clock. From the first capture on, local time lags ``ts_time`` by at most 30 ns again, although it is
+still stale.
+
 Resets
 ------
 
@@ -288,3 +306,9 @@ Reset              Effect
 ``ts_rst_n``       the time handshake restarts at both ends; the core holds its last local time, which
                    is stale until the second capture after the reset; traffic goes on
 ================== ==================================================================================
+
+With ``test_mode`` low, a core reset reaches the time-base end of the handshake only through that end's own
+``ts_clk`` synchronizer, and local time becomes valid only after a full round trip from there. ``hdr_ready``
+therefore rises more than 18.6 ns after ``core_rst_n`` rises, which is four ``ts_clk`` periods (two to leave
+the synchronizer, two for the acknowledge) and five ``core_clk`` periods (two for each crossing of the
+request and one for the ``hdr_ready`` register).
