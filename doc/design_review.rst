@@ -64,10 +64,10 @@ First review
      - The request generator removes only in the service slot. With credit in every cycle, 255 ranges take
        1,275 cycles to drain, against the requirement to pop whenever credit returns.
      - serious
-     - A removal takes any cycle without an insert, and a check takes any H1 cycle without a descriptor. The
-       heap still limits removals to every other cycle (S1).
+     - A removal takes any cycle without an insert, and a check takes any H1 cycle without a descriptor.
+       Checks still enter H1 at least two cycles apart (T3).
      - ``test=heap`` (drain of a full heap with credit in every cycle and an idle header link, measured
-       at 996 cycles for 255 ranges)
+       at 940 cycles for 255 ranges)
    * - R7
      - A core reset alone with 8 requests outstanding. Credits returned during the reset are lost or counted
        twice, and the count exceeds ``RTX_CREDITS``.
@@ -143,7 +143,7 @@ First review
 Second review
 -------------
 
-The plan with the fixes above was reviewed again. One finding stays open.
+The plan with the fixes above was reviewed again. S1 stayed open until the heap was redesigned.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +158,10 @@ The plan with the fixes above was reviewed again. One finding stays open.
      - Credit in every cycle and an idle header link. A removal in cycle t leaves a hole in level 1 that is
        refilled from level 2 only in t+1, and a removal in t+1 needs the refilled child in that same cycle.
      - serious
-     - Open. The heap takes removals at most every other cycle, against the requirement of one insert or
-       removal per cycle. Lifting it would put two levels of read, compare and select into one cycle, about
-       twice the stage yardstick. The limit is listed as a miss.
-     - ``test=heap`` (drain of 255 ranges measured at 996 cycles, with every range going back once, so two
-       removals make one request)
+     - Fixed by the heap of the third review below, in which every node keeps a spare entry, so that each
+       choice is made among registered entries and a removal can follow a removal in every cycle.
+     - heap pipeline model (every fill from 1 to 255 drained by a removal a cycle), heap unit testbench
+       (mix 1 removes one entry a cycle, mixes 2 to 6), ``test=heap`` and ``test=stale``
    * - S2
      - With separate command and event FIFOs, a drop event of a message leaves while earlier placement
        commands of that message still wait in the command FIFO, so the host sees a command after the drop.
@@ -196,6 +195,57 @@ The plan with the fixes above was reviewed again. One finding stays open.
      - ``test=review`` (an open is refused while a range of its message waits for credit, and opens at
        full header rate behind a range held by the request generator) and the message protocol model's
        counterexamples M1 and M2
+
+Third review: heap with a spare entry per node
+----------------------------------------------
+
+The heap was redesigned after RTL freeze to close S1, and the plan's Heap and Request generator sections
+were reviewed again by working the cases below through them, cycle by cycle in the heap pipeline model
+of the document "Parapet-RXA protocol models" and at the ports in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Fourteen inserts of rising keys back to back. L6 takes its node's value from the read issued a
+       cycle earlier, which predates L6's own write at the edge that loads it, so the insert behind
+       overwrites the entry just written there and one range is lost.
+     - serious
+     - The L6 value register takes L6's own write of that edge when it goes to the same node.
+     - heap pipeline model (its fault ``no-substitution`` fails with this trace) and the heap unit
+       testbench (mutation ``capture_merge_dropped`` is caught)
+   * - T2
+     - Two removals back to back. The request generator's stale flag was formed for the root before the
+       first removal, so the second removal could discard a live range or take a stale one with a credit.
+     - serious
+     - The heap reports its spare (``second_entry``), which is the root after a removal, and the stale
+       flag and the root key are formed for the root after every edge.
+     - every testbench run against the reference model, and ``test=stale`` (64 stale ranges of a dropped
+       message discarded back to back)
+   * - T3
+     - Credit in every cycle and an idle header link, with the heap removing in every cycle. Checks enter
+       H1 at least two cycles apart, so requests leave at most every other cycle.
+     - minor
+     - Open. A check one cycle behind another would miss the reinsert of the check ahead, which reaches an
+       insert register only at the edge that ends the later check's H4, so H5 would need one more key
+       comparison. The ingress also gives the sweep the cycle after every check, which bounds the sweep's
+       visit to every message at 2,560 cycles (interface, section Slack), and the request generator would
+       need about six in-flight places in place of four.
+     - ``test=heap`` (drain of 255 ranges with credit in every cycle, 940 cycles, limited by the checks)
+   * - T4
+     - The new heap adds 6,095 flops in the outline fixed at RTL freeze, which raises utilization from 50.6%
+       to about 65%. The first global route overflowed one or two vertical tracks at the south mouths of
+       both heap channels.
+     - minor
+     - Both mouths are held to half density, which leaves one gcell edge one track over its adjusted
+       capacity with free tracks. Detailed routing ends with no violation.
+     - run 011, global route and detailed routing
 
 Protocol model counterexamples
 ------------------------------
