@@ -66,8 +66,6 @@
       "+test=reset_core",
       "+test=reset_ts",
       "+test=reset_min",
-      "+test=reset_test",
-      "+test=stale",
       "+test=review",
       "+test=random",
       "+test=random +seed=2",
