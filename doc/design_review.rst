@@ -161,7 +161,7 @@ The plan with the fixes above was reviewed again. S1 stayed open until the heap 
      - Fixed by the heap of the third review below, in which every node keeps a spare entry, so that each
        choice is made among registered entries and a removal can follow a removal in every cycle.
      - heap pipeline model (every fill from 1 to 255 drained by a removal a cycle), heap unit testbench
-       (mix 1 removes one entry a cycle, mixes 2 to 6), ``test=heap`` and ``test=stale``
+       (mix 1 removes one entry a cycle, mixes 2 to 6), ``test=heap`` (a drain, and 64 stale ranges discarded in 64 cycles)
    * - S2
      - With separate command and event FIFOs, a drop event of a message leaves while earlier placement
        commands of that message still wait in the command FIFO, so the host sees a command after the drop.
@@ -226,7 +226,7 @@ of the document "Parapet-RXA protocol models" and at the ports in the testbench.
      - serious
      - The heap reports its spare (``second_entry``), which is the root after a removal, and the stale
        flag and the root key are formed for the root after every edge.
-     - every testbench run against the reference model, and ``test=stale`` (64 stale ranges of a dropped
+     - every testbench run against the reference model, and ``test=heap`` (64 stale ranges of a dropped
        message discarded back to back)
    * - T3
      - Credit in every cycle and an idle header link, with the heap removing in every cycle. Checks enter
