@@ -112,6 +112,13 @@ mutant precedence_dropped rxa_heap.sv 1 \
 mutant full_early rxa_heap.sv 1 \
   '/full <= (occupancy_next/s#(HEAP_CAPACITY)#(HEAP_CAPACITY - 1)#'
 
+# survivors 17 and 20 of the sign-off command's draw, which the block's own bench cannot reach: the
+# block never offers an insert to a full heap, and a stored key may lie below the true one
+mutant full_stuck_low rxa_heap.sv 1 \
+  's#full <= (occupancy_next == 8.(HEAP_CAPACITY));#full <= 1'"'"'b0;#'
+mutant spare_33_bit_37_low rxa_heap_tail.sv 1 \
+  's#stored_spare <= spare_value;#stored_spare <= (i == 33) ? {spare_value[45:38], 1'"'"'b0, spare_value[36:0]} : spare_value;#'
+
 if [ "$broken" -ne 0 ]; then
   echo "MUTANTS FAIL: a mutation did not apply or build"
   exit 1

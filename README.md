@@ -60,11 +60,12 @@ the same layout. Figures come from that run (report excerpt in
 | command | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
-| `make unit-benches` | the heap's and the time synchronizer's own testbenches |
-| `make model` | the two Murphi models (needs Debian's `rumur` and a C compiler; part of `make ci`) |
+| `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing thirteen mutations) |
+| `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
 | `make proofs` | formal proofs on the mutant survivors 97 and 28, and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
 | `make -C flow placed-picture` | the placed layout with its macros named, `doc/parapet_rxa_placed.png` |
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
+| `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
@@ -88,5 +89,9 @@ design, and `signoff/parapet_rxa.toml` configures it around the locked limits in
 - [doc/plan.rst](doc/plan.rst): the implementation: units, pipeline, heap, clocking, resets, test,
   floorplan, power grid and the derivation of the main sizes and margins.
 - [doc/design_review.rst](doc/design_review.rst): the review findings with their fixes and covering runs.
-- [doc/models.rst](doc/models.rst): the Murphi models of the message protocol and the header pipeline.
+- [doc/models.rst](doc/models.rst): the Murphi models of the message protocol and the header pipeline, and
+  the cycle-by-cycle model of the heap pipeline.
+- [doc/proofs.rst](doc/proofs.rst): formal proofs on two mutant survivors.
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip team: outline, pins, supply,
+  clocks, port budgets, resets, test, the hand-off folder and its read-in trial.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records.
