@@ -112,6 +112,16 @@ dict for { name pins } $macros {
   puts [format "cts: %s %s on clkmacro_%d, a %s fed from %s, arrival %.1f ps" $name $pins $hung \
     [[$nearest getMaster] getName] [$chosen getName] $chosen_arrival]
   incr hung
+
+  # The tree builder balances with weak buffers, and a weak one that takes macro drivers on top of its
+  # branches made its registers up to 60 ps late once routed (run 011), so it is upsized.
+  foreach iterm [$chosen getITerms] {
+    set source [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^BUFx([2-5]|4f)_ASAP7_75t_(R|L|SL)$} [[$source getMaster] getName] -> size vt] } {
+      puts "cts: [$source getName] upsized from [[$source getMaster] getName] to BUFx12f_ASAP7_75t_$vt"
+      $source swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    }
+  }
 }
 global_connect
 
