@@ -5,3 +5,16 @@ time_both_modes $::env(RESULTS_DIR)/4_cts.sdc $::env(SHIFT_SDC_FILE) $::env(SLOW
 # strap, and all had free tracks that detailed routing used without a marker. M6 keeps 0.15 of its
 # tracks back instead of the platform's 0.25. A cut by region can only take more away.
 set_global_routing_layer_adjustment M6 0.15
+
+# test_mode is a constant in both modes, so the timer gives its fanout no slew and repair passes it by,
+# while sign-off measures the slew of every net (run 011: 379 ps on the net of the test_mode inverter).
+# Repair runs once here with test_mode free in both modes, and the constraints are then read again.
+foreach mode { func shift } {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+set_mode func
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+time_both_modes $::env(RESULTS_DIR)/4_cts.sdc $::env(SHIFT_SDC_FILE) $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
