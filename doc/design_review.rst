@@ -240,11 +240,12 @@ of the document "Parapet-RXA protocol models" and at the ports in the testbench.
      - ``test=heap`` (drain of 255 ranges with credit in every cycle, 940 cycles, limited by the checks)
    * - T4
      - The new heap adds 6,095 flops in the outline fixed at RTL freeze, which raises utilization from 50.6%
-       to about 65%. The first global route overflowed one or two vertical tracks at the south mouths of
+       to 68.6%. The first global route overflowed one or two vertical tracks at the south mouths of
        both heap channels.
      - minor
-     - Both mouths are held to half density, which leaves one gcell edge one track over its adjusted
-       capacity with free tracks. Detailed routing ends with no violation.
+     - Both mouths are held to half density, which took the die above 100% of what routes from 0.8% to
+       0.1%. The final layout leaves two gcell edges one track over their adjusted capacity, with free
+       tracks, and detailed routing ends with no violation.
      - run 011, global route and detailed routing
 
 Protocol model counterexamples

@@ -7,7 +7,10 @@ wires once routed. Overflow is that of the final global route, DRC the detailed 
 area the standard cells and macros over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-The slack and hold of runs 008 and 009 are sign-off's own figures, from its extraction at each corner.
+The slack and hold of runs 008, 009, 011b and 011 are sign-off's own figures, from its extraction at each
+corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
+and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
+listed as 011).
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -21,4 +24,9 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 007    ceb1cf2+  GDS               +31.1   0      +23.8 / +9.4        0         0      10,768 um2, 51%   `007 <007-power-grid.rst>`_
 008    6a1b38e   GDS, sign-off     +33.8   0      +27.7 / +8.3        3 edges   0      10,990 um2, 51%   `008 <008-rtl-freeze.rst>`_
 009    d21b8cf   GDS, sign-off     +94.6   0      +34.6 / +10.9       0         0      10,998 um2, 51%   `009 <009-channel-density.rst>`_
+010    d21b8cf   hand-off trial    n/a     n/a    n/a                 n/a       n/a    n/a               `010 <010-handoff-readin.rst>`_
+011a   26dd314+  GDS               +29.2   0      +24.3 / +8.9        4 edges   0      14,951 um2, 68%   `011 <011-spare-heap.rst>`_
+011b   becb016   GDS, sign-off     +43.6   0      +26.5 / +9.4        1 edge    0      14,953 um2, 68%   `011 <011-spare-heap.rst>`_
+011c   71ca89f   GDS, sign-off     +12.0   0      +29.7 / +9.3        3 edges   0      15,024 um2, 68%   `011 <011-spare-heap.rst>`_
+011    2884ef7   GDS, sign-off     +37.4   0      +27.7 / +8.8        2 edges   0      15,041 um2, 69%   `011 <011-spare-heap.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

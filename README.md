@@ -12,48 +12,61 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 009 (commit d21b8cf), made by
-`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`.
+The picture is the final layout of run 011 (commit 2884ef7), made by
+`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; the placed layout with the
+macros named is in the plan's floorplan section.
+
+This is release 1.0 (tag `1.0`).
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 009 (layout built and
-command run at commit d21b8cf, RTL frozen at 2f0b588 since run 008), and the project's own checks pass on
-the same layout. Figures come from that run (report excerpt in
-[runs/009-channel-density.rst](runs/009-channel-density.rst); RTL freeze and the outline in
-[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst)) unless the row names another source.
+The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 011 (layout built and the
+command run with `--record` at commit 2884ef7, heap redesigned after RTL freeze at commits 26dd314 and
+5f23774), and the project's own checks pass on the same final DEF. Figures come from that run (report
+excerpts and the closure in [runs/011-spare-heap.rst](runs/011-spare-heap.rst); the outline in
+[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst)) unless the row names another source. The release run
+rebuilds the same layout from a clean checkout ([runs/README.rst](runs/README.rst)).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +94.6 ps worst slack, 0 failing | sign-off `slack`, run 009 |
-| hold at SS and FF, 8 ps uncertainty | +34.6 ps (SS), +10.9 ps (FF) | sign-off `slack`, run 009 |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +37.4 ps worst slack, 0 failing | sign-off `slack`, run 011 |
+| hold at SS and FF, 8 ps uncertainty | +27.7 ps (SS), +8.8 ps (FF) | sign-off `slack`, run 011 |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 22 ps | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 21.6 ps at SS (limit 58.8 ps) | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
-| SLVT at most 28% of instances | 4.03% of standard cells | own check, run 009 final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization | die 183.924 x 122.850 um (1.497:1), 50.6% | sign-off `placement`, own check |
+| heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
+| request generator pops whenever credit returns | pops every cycle; requests at most every other cycle, limited by the checks (255 ranges drained in 940 cycles) | testbench `test=heap`, open item |
+| SLVT at most 28% of instances | 1.91% of standard cells | own check, run 011 final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 68.6% with the new heap (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.24% (15.7 mV) at 69.7 mW | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 650 flops, spread 0.15%; every chain shifts | own checks, run 009 final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.08% (14.5 mV) at 70.5 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,027 or 1,028 flops, spread 0.10%; every chain shifts | own checks, run 011 final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 41,615 cells at synthesis, 48,429 placed standard cells | sign-off `size`, `placement` |
-| heap of 255 ranges, one insert or removal a cycle | 255 ranges; inserts every cycle, removals every other cycle | open item, `test=heap` drains 255 in 996 cycles |
+| about 48,000 instances plus nine macros | 58,456 cells at synthesis, 68,875 placed standard cells (ceiling 96,000) | sign-off `size`, `placement` |
 
 ## Open items
 
-- The heap takes a removal at most every other cycle, against one insert or removal a cycle in the
-  requirements: a top-down pipelined heap cannot refill a level while the removal ahead of it is still
-  changing the level below. A heap draining at full credit sends about one request every four cycles. This
-  is case S1 of the design review and stays open.
+- Requests leave at most every other cycle with credit in every cycle, because checks enter H1 at least
+  two cycles apart: a check one cycle behind another would miss the reinsert of the check ahead, and the
+  ingress gives the deadline sweep the cycle after every check (design review T3). The heap itself takes
+  an operation in every cycle.
+- Utilization of the frozen outline is 68.6% since the heap redesign, above the 50% at which the outline
+  was sized at RTL freeze. The outline stays fixed, as the limits require.
+- The final global route leaves two gcell edges one track over their adjusted capacity, with free tracks
+  (at the L7 odd macro's pin corner and in the logic near x 120 um); detailed routing ends with no marker
+  (run 011).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors are listed with their reasons in [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst);
-  the bars are met (run 009: 86.7% of all drawn mutants, 90% of the control ones).
-- The global-route overflow of run 008 was cleared by a density limit in the channel west of the received
-  banks, tried with one placement seed only (run 009).
-- Not run: the Murphi models are outside CI (`make model`); the DRC deck ran on 50 of the die's 247 windows,
-  as the sign-off command does at this size.
+- Mutant survivors of run 011: 2 (a tie between equal keys broken the other way, which the specification
+  leaves open), 17 and 20 (the heap's full flag and one L6 spare key bit, which the block's ports cannot
+  show; the heap's unit testbench kills both), 29 (counter 5 at saturation, proven to differ only once the
+  counter is clocked at 2^32 - 1) and 97 (proven equivalent at the ingress outputs,
+  [doc/proofs.rst](doc/proofs.rst)). The bars are met (run 011: 86.7% of all drawn mutants, 95% of the control ones).
+- The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
+  ([doc/integration.rst](doc/integration.rst)).
+- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size;
+  the density limits of the channels were tried with one placement seed only.
 
 ## Using the repository
 
