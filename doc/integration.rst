@@ -8,9 +8,10 @@ its own resets. The block uses every layer from M1 to M7 and draws its supply fr
 ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
 its implementation in the document "Parapet-RXA plan".
 
-The views below were built by ``make handoff`` from the final layout of run 009 (commit d21b8cf), and every
-figure measured on them comes from the read-in trial of run 010 unless a row names another source. Both
-runs are recorded in the run records.
+The views below were built by ``make handoff`` from the final layout of run 011 (commit 2884ef7). Power
+and IR drop come from the sign-off report of that layout, and the scan chains and utilization from the
+project's own checks on it. Every other figure measured on the views comes from the read-in trial of them
+(``make readin-trial`` and ``make check-setup``) unless a row names another source.
 
 Hand-off folder
 ---------------
@@ -88,7 +89,7 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 1
      - 129
      - M4
-     - y 2.0 to 119.5
+     - y 2.0 to 120.8
    * - north
      - ``rtx_valid``, ``rtx_data[63:0]``, ``rtx_link_up``, ``cr_valid``
      - 1
@@ -101,11 +102,11 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 86
      - 16
      - M5
-     - x 46.8 to 166.0
+     - x 46.8 to 179.7
 
-On the south edge the clocks, resets, ``scan_en`` and ``test_mode`` lie in the first third of the span from
-the west, ``ts_time`` in the middle third, and the scan pins anywhere in it. The north pins lie east of the
-heap macros, next to the request generator.
+On the south edge the clocks, resets, ``scan_en`` and ``test_mode`` lie at the west end of the span, from
+x 47.5 to 57.6, and ``ts_time`` lies from x 91.2 to 135.5. The scan pins are spread over the whole span.
+The north pins lie east of the heap macros, next to the request generator.
 
 ``hdr_data[117:0]`` and ``ts_time[63:32]`` are read by nothing inside the block, because no descriptor kind
 defines header bits 117 to 0 and deadlines are taken modulo 2^32 of local time (interface, sections
@@ -126,11 +127,12 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. The power measured on run 009 is 69.7 mW at TT (0.7 V), of which 55.1 mW is
-in the macros, so each rail carries 99.5 mA, about 0.35 mA a feed point. The static drop inside the block
-with ideal sources at the feed points is 15.7 mV, 2.24% of the rail. The limit of 2.5% (17.5 mV) holds
-for the block and the chip grid together, because their drops add, so the chip grid may drop at most
-1.8 mV (0.26%) from its own supply to the block's feed points.
+Here k runs from 0 to 141. Sign-off puts the power of run 011 at 70.5 mW at TT (0.7 V) with the activity of
+the workload test, of which 55.1 mW is in the macros, so each rail carries 100.8 mA, about 0.35 mA a feed
+point. The static drop inside the block with ideal sources at the feed points is 14.5 mV on both rails,
+at most 2.08% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip grid
+together, because their drops add, so the chip grid may drop at most 3.0 mV (0.42%) from its own supply to
+the block's feed points.
 
 Clocks
 ------
@@ -144,15 +146,16 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.176 ns 35 / 8 ps          265.1 ps      48.1 ps      142.4 ps      30.8 ps
-``ts_clk``   3.2 ns   95 / 8 ps          86.8 ps       5.4 ps       46.3 ps       3.4 ps
+``core_clk`` 1.176 ns 35 / 8 ps          316.9 ps      36.8 ps      175.4 ps      26.9 ps
+``ts_clk``   3.2 ns   95 / 8 ps          89.5 ps       2.7 ps       47.4 ps       3.7 ps
 ============ ======== ================== ============= ============ ============= ============
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
-talk to the block must see their clock when the block's registers do on average. In the block's own
-constraints this mean is stood for by the register nearest it, ``u_heap.g_level[5].u_level.g_entry[30].stored[4]``
-for ``core_clk`` and ``u_timesync.sampled_time[26]`` for ``ts_clk``.
+talk to the block must see their clock when the block's registers do on average. In the block's
+mission-mode constraints this mean is stood for by the register nearest it, ``u_timesync.local_time[7]``
+for ``core_clk`` and ``u_timesync.sampled_time[6]`` for ``ts_clk``. The shift constraints take
+``u_heap.g_level[5].u_level.stage_entry[8]`` for ``core_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
@@ -183,13 +186,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 30 ps at SS.
+the block's constraints, which adds about 5 ps on ``core_clk`` and 22 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 322.0 / 268.5            171.4 / 144.7
-``ts_clk``   129.4 / 111.6            69.8 / 60.4
+``core_clk`` 343.0 / 294.1            190.1 / 163.8
+``ts_clk``   120.5 / 102.2            63.8 / 54.3
 ============ ======================== ========================
 
 Resets
@@ -219,13 +222,13 @@ phase. Each flop's inverted output feeds the next flop, so a chain of an odd len
 ============ ============ =============================================================================
 Chains       Flops        Notes
 ============ ============ =============================================================================
-0, 2 to 11   651          output inverted
-1            651          71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_1``, open
-                          while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
-12 to 15     650          output not inverted
+0            1,028        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
+                          while ``ts_clk`` is low), then ``core_clk`` flops; output not inverted
+1 to 11      1,028        output not inverted
+12 to 15     1,027        output inverted
 ============ ============ =============================================================================
 
-The chains hold 10,412 flops. Their lengths differ by 0.15%, against the 10% that the requirements allow.
+The chains hold 16,444 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
 
 Timing models
 -------------
@@ -241,7 +244,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,093 ps at SS, 717 ps at FF);
+  (``core_clk`` 1,152 ps at SS, 697 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -255,10 +258,23 @@ the block's constraints), power, and path exceptions given with ``-through`` or 
 make the model tighter. Scan shift is timed from ``parapet_rxa.v``, ``parapet_rxa.spef`` and
 ``parapet_rxa_shift.sdc``.
 
-In run 010 each model was timed in a top of two instances against the port budgets, and held against
-the block's own timing (netlist, parasitics and the kit's Liberty) with the same budgets and drivers. Every
-budget was met at both corners. On every timed pin the model read at most 11.0 ps tighter than the block
-(``pl_ready`` at SS) and at most 4.5 ps looser.
+In the read-in trial each model was timed in a top of two instances against the port budgets, and held
+against the block's own timing (netlist, parasitics and the kit's Liberty) with the same budgets and
+drivers. The trial allows a model to read up to 15 ps tighter than the block and at most 5 ps looser. Every
+budget was met at both corners on the 738 timed pins of the two instances. Their other 300 pins are the
+unread inputs, which have no arc.
+
+============================= =================================== ================================
+Result                        SS                                  FF
+============================= =================================== ================================
+worst setup slack at a budget 77.5 ps (``rtx_data[57]``)          219.7 ps (``rtx_data[24]``)
+worst hold slack at a budget  46.1 ps (``hdr_data[243]``)         11.6 ps (``hdr_data[132]``)
+model tighter, at most        2.8 ps (setup of ``ts_time[6]``)    5.9 ps (setup of ``pl_ready``)
+model looser, at most         3.1 ps (hold of ``ts_time[6]``)     3.1 ps (hold of ``ts_time[6]``)
+============================= =================================== ================================
+
+The outputs agree with the block within 0.9 ps at both corners. The inputs differ more, because one setup
+or hold value of a pin stands for every register behind it.
 
 Seven-metal view
 ----------------
@@ -266,9 +282,9 @@ Seven-metal view
 ``flow/platform.sh`` derives the seven-metal view from an installed ASAP7 platform of
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
-file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run 010 shows that it
-regenerates the view that the flow used from the installed kit, and that the routed GDS holds no shape on
-M8, V7, V8 or M9.
+file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit, it
+regenerates the view with which run 011 was laid out, and neither the routed GDS nor its copy in the folder
+holds a shape on M8, V7, V8 or M9.
 
 Open items
 ----------
@@ -276,12 +292,14 @@ Open items
 ===================================== ========================================================================
 Item                                  State
 ===================================== ========================================================================
-**heap removal rate (to be updated)** The heap of run 009 takes inserts every cycle but removals only every
-                                      other cycle, against one insert or removal a cycle in the
-                                      requirements. This row will be changed when the new heap closes, and
-                                      the views will be built again from its layout.
+request rate                          The heap takes an insert or a removal in every cycle. Requests leave at
+                                      most every other cycle, because checks enter H1 two cycles apart, so a
+                                      drain of 255 ranges with credit in every cycle takes 940 cycles
+                                      (document "Parapet-RXA design review", item T3).
+utilization                           68.6% in the outline fixed at RTL freeze, which was sized for 50%
+                                      before the heap gained a spare entry per node
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 1.8 mV a rail to the feed points
+supply                                the chip grid may drop 3.0 mV a rail to the feed points
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest

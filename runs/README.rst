@@ -12,6 +12,9 @@ corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 00
 and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
 listed as 011).
 
+Release 1.0 (tag ``1.0``) is the commit that follows run 011's record. Its layout is run 011's, rebuilt
+from a clean checkout by the release run, 012.
+
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
