@@ -128,10 +128,10 @@ VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 
 ====== ====================== =============== =================== =============================
 
 Here k runs from 0 to 141. Sign-off puts the power of run 011 at 70.5 mW at TT (0.7 V) with the activity of
-the workload test, of which 55.1 mW is in the macros, so each rail carries 100.8 mA, about 0.35 mA a feed
+the workload test, of which 55.1 mW is in the macros, so each rail carries 100.7 mA, about 0.35 mA a feed
 point. The static drop inside the block with ideal sources at the feed points is 14.5 mV on both rails,
 at most 2.08% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip grid
-together, because their drops add, so the chip grid may drop at most 3.0 mV (0.42%) from its own supply to
+together, because their drops add, so the chip grid may drop at most 2.9 mV (0.42%) from its own supply to
 the block's feed points.
 
 Clocks
@@ -155,7 +155,8 @@ from the mean clock arrival at the block's registers, not from its clock pin, so
 talk to the block must see their clock when the block's registers do on average. In the block's
 mission-mode constraints this mean is stood for by the register nearest it, ``u_timesync.local_time[7]``
 for ``core_clk`` and ``u_timesync.sampled_time[6]`` for ``ts_clk``. The shift constraints take
-``u_heap.g_level[5].u_level.stage_entry[8]`` for ``core_clk``.
+``u_heap.g_level[5].u_level.stage_entry[8]`` for ``core_clk`` and ``u_timesync.held_time[29]`` for
+``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
@@ -299,7 +300,7 @@ request rate                          The heap takes an insert or a removal in e
 utilization                           68.6% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 3.0 mV a rail to the feed points
+supply                                the chip grid may drop 2.9 mV a rail to the feed points
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
