@@ -58,4 +58,6 @@ ci: ci-function ci-flow ci-selftest own-selftest model
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
 
-signoff: final signoff-run own-checks
+# the project's own checks judge the same final layout as the sign-off command
+signoff: final signoff-run
+	$(MAKE) own-checks OWN_DEF=$(CURDIR)/build/flow/results/asap7/parapet_rxa/base/6_final.def

@@ -2,6 +2,8 @@ Parapet-RXA proofs on mutant survivors
 ======================================
 
 Two survivors of the sign-off mutants check of run 008 are answered by formal proof instead of a test.
+The draw numbers them 97 and 28 there and in run 009; run 011's draw gives the same two mutations the
+numbers 97 and 29.
 Each proof compares an RTL module with a copy of it that carries the mutation, and shows with
 k-induction where the two can differ at the module's ports. Each proof has a failing case beside it, a
 mutation that a test does see, so a proof that cannot fail would be noticed.

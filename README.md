@@ -75,7 +75,7 @@ rebuilds the same layout from a clean checkout ([runs/README.rst](runs/README.rs
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
 | `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing thirteen mutations) |
 | `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
-| `make proofs` | formal proofs on the mutant survivors 97 and 28, and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
+| `make proofs` | formal proofs on two mutant survivors (97, and 29 in run 011's draw), and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
 | `make -C flow placed-picture` | the placed layout with its macros named, `doc/parapet_rxa_placed.png` |
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
@@ -85,7 +85,7 @@ rebuilds the same layout from a clean checkout ([runs/README.rst](runs/README.rs
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
 | `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks, and the models |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off command and the project's own checks |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off command and the project's own checks on the final DEF |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
