@@ -7,13 +7,13 @@ wires once routed. Overflow is that of the final global route, DRC the detailed 
 area the standard cells and macros over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-The slack and hold of runs 008, 009, 011b and 011 are sign-off's own figures, from its extraction at each
+The slack and hold of runs 008, 009, 011b, 011 and 012 are sign-off's own figures, from its extraction at each
 corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
 and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
 listed as 011).
 
-Release 1.0 (tag ``1.0``) is the commit that follows run 011's record. Its layout is run 011's, rebuilt
-from a clean checkout by the release run, 012.
+Release 1.0 is commit 6352f24, tagged ``1.0``. Its layout is run 011's, rebuilt from a clean checkout
+by the release run, 012, which signed it off again with and without ``--release``.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -32,4 +32,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 011b   becb016   GDS, sign-off     +43.6   0      +26.5 / +9.4        1 edge    0      14,953 um2, 68%   `011 <011-spare-heap.rst>`_
 011c   71ca89f   GDS, sign-off     +12.0   0      +29.7 / +9.3        3 edges   0      15,024 um2, 68%   `011 <011-spare-heap.rst>`_
 011    2884ef7   GDS, sign-off     +37.4   0      +27.7 / +8.8        2 edges   0      15,041 um2, 69%   `011 <011-spare-heap.rst>`_
+012    6352f24   release           +37.4   0      +27.7 / +8.8        2 edges   0      15,041 um2, 69%   `012 <012-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -16,7 +16,9 @@ The picture is the final layout of run 011 (commit 2884ef7), made by
 `make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; the placed layout with the
 macros named is in the plan's floorplan section.
 
-This is release 1.0 (tag `1.0`).
+Release 1.0 is commit 6352f24 (tag `1.0`). From a clean checkout of it, `make signoff` and the sign-off
+command with `--release` both gave SIGNOFF PASS on a rebuild of run 011's layout, and the project's own
+checks passed on it ([runs/012-release.rst](runs/012-release.rst)). Later commits change documents only.
 
 ## Targets and results
 
