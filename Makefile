@@ -51,6 +51,7 @@ ci-function:
 -include flow/ci.mk
 -include tools/own.mk
 -include scripts/power.mk
+-include scripts/breakdown.mk
 -include flow/handoff.mk
 
 ci: ci-function ci-flow ci-selftest own-selftest model
