@@ -25,3 +25,6 @@ LAYOUT_RUN = $(LAYPNR) -no_splash -exit
 
 # the layout tool's tree builder spends skew on timing unless -max_skew bounds it, its reserve for routing included
 export LAYOUT_CTS_ARGS := -max_skew 40
+
+# the layout tool's timing repair pads ends that already meet the hold margin unless told not to
+export LAYOUT_REPAIR_ARGS := -hold_missed_only
