@@ -132,7 +132,7 @@ report_clock_skew
 report_clock_skew -hold
 report_stage_slack 4_cts_before_repair
 
-repair_timing_helper
+repair_timing_helper {*}$::env(LAYOUT_REPAIR_ARGS)
 detailed_placement
 check_placement
 estimate_parasitics -placement

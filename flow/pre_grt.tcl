@@ -1,4 +1,13 @@
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] modes.tcl]
+
+# the repair after global routing takes the layout tool's own repair options too
+if { [info commands ::repair_timing_stock] eq "" } {
+  rename ::repair_timing_helper ::repair_timing_stock
+  proc ::repair_timing_helper { args } {
+    ::repair_timing_stock {*}$args {*}$::env(LAYOUT_REPAIR_ARGS)
+  }
+}
+
 time_both_modes $::env(RESULTS_DIR)/4_cts.sdc $::env(SHIFT_SDC_FILE) $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
 
 # The only gcell edges over capacity were on M6 within a micron of a macro's pin face, under a power
