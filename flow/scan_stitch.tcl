@@ -1,5 +1,5 @@
 # scan chains by location, after the first global placement
-global ts_flops registers
+global ts_flops registers gated_nets
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
@@ -35,6 +35,23 @@ proc first_stage { inst } {
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# the clock gate that drives a flop's clock pin, or nothing for a flop on a free branch
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    dict set gated_nets [[[$inst findITerm GCLK] getNet] getName] [$inst getName]
+  }
+}
+
+proc gate_of { inst } {
+  global gated_nets
+  set net [[$inst findITerm CLK] getNet]
+  if { [dict exists $gated_nets [$net getName]] } {
+    return [dict get $gated_nets [$net getName]]
+  }
+  return ""
 }
 
 proc net_of { inst pin name } {
@@ -111,6 +128,25 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
   set order [lsort -integer -decreasing -index 3 [concat $west $east]]
   set order [lmap entry $order { lindex $entry 0 }]
+
+  # A hop between flops behind two different clock gates sees the skew and derate of both gated
+  # branches, and took three quarters of the hold buffers of release 1.0, so the flops of each gate are
+  # gathered where the first of them falls in the chain.
+  set gathered {}
+  set groups {}
+  foreach flop $order {
+    dict lappend groups [gate_of $flop] $flop
+  }
+  foreach flop $order {
+    set gate [gate_of $flop]
+    if { $gate eq "" } {
+      lappend gathered $flop
+    } elseif { [dict exists $groups $gate] } {
+      lappend gathered {*}[dict get $groups $gate]
+      dict unset groups $gate
+    }
+  }
+  set order $gathered
 
   # the scan output must not hang on a synchronizer's first stage
   if { [first_stage [lindex $order end]] } {
