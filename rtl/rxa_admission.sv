@@ -607,9 +607,10 @@ module rxa_admission #(
     logic        counter_clk;
     logic [31:0] value;
 
+    // a full counter stops its clock, so it saturates
     rxa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_increment[i] || rst),
+      .enable      ((counter_increment[i] && !(&value)) || rst),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -617,7 +618,7 @@ module rxa_admission #(
     always_ff @(posedge counter_clk) begin
       if (rst)
         value <= 32'd0;
-      else if (!(&value))
+      else
         value <= value + 32'd1;
     end
 
