@@ -167,6 +167,7 @@ module rxa_admission #(
   logic [31:0] h4_until_deadline;
   logic [31:0] h4_horizon;
   logic [31:0] h4_horizon_gap;
+  logic [39:0] until_wide;
 
   always_ff @(posedge clk) begin
     h3_base <= h2_context[39:0];
@@ -201,7 +202,6 @@ module rxa_admission #(
   logic [15:0] h3_margin;
   logic [39:0] until_margin_sum;
   logic [39:0] until_margin_carry;
-  logic [39:0] until_wide;
   logic [39:0] until_margin;
   logic [39:0] h4_until_margin;
   logic        h4_until_wrapped;
