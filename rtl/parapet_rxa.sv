@@ -309,6 +309,7 @@ module parapet_rxa #(
   ) u_egress (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_data  (word_data),
     .pl_valid   (pl_valid),

@@ -3,6 +3,7 @@ module rxa_egress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         word_valid,
   input  logic [127:0] word_data,
@@ -21,6 +22,8 @@ module rxa_egress #(
   logic         output_free;
   logic         fifo_empty;
   logic [127:0] next_data;
+  logic [127:0] read_data;
+  logic         output_clk;
   logic         pop;
   logic         push;
 
@@ -31,7 +34,7 @@ module rxa_egress #(
   // pointer is written in every cycle.
   assign output_free = !pl_valid || pl_ready;
   assign fifo_empty = (count == 4'd0);
-  assign next_data = fifo_empty ? word_data : entry[read_pointer];
+  assign next_data = fifo_empty ? word_data : read_data;
   assign pop = output_free && !fifo_empty;
   assign push = word_valid && !(output_free && fifo_empty);
 
@@ -42,18 +45,41 @@ module rxa_egress #(
       pl_valid <= !fifo_empty || word_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free)
-      pl_data <= next_data;
+  rxa_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pl_data <= next_data;
   end
 
   // fifo, bypassed when empty
   // The pointer only moves when a word stays, so a bypassed word leaves a free
   // entry. A full FIFO writes nothing, because its write pointer is on the oldest word.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if ((write_pointer == 4'(i)) && (count != 4'(DEPTH)))
-        entry[i] <= word_data;
+    logic entry_clk;
+
+    rxa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_pointer == 4'(i)) && (count != 4'(DEPTH))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= word_data;
+    end
+  end
+
+  // read mux over the entries alone
+  always_comb begin
+    read_data = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == 4'(i))
+        read_data = entry[i];
     end
   end
 
@@ -82,6 +108,12 @@ module rxa_egress #(
         write_pointer <= write_pointer_step;
       count <= output_free ? count_free : count_held;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert ((read_pointer < 4'(DEPTH)) && (write_pointer < 4'(DEPTH)) && (count <= 4'(DEPTH)))
+        else $error("egress pointer or count out of range");
   end
 
   assign held_words = count + 4'(pl_valid);
