@@ -194,6 +194,7 @@ module parapet_rxa #(
   rxa_msg_table u_msg_table (
     .clk                    (core_clk),
     .rst                    (core_rst),
+    .scan_en                (scan_en),
     .h0_message             (h0_message),
     .h0_open_conflict       (h0_open_conflict),
     .h1_type                (h1_type),

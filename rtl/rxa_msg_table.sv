@@ -1,6 +1,7 @@
 module rxa_msg_table (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [7:0]   h0_message,
   input  logic         h0_open_conflict,
@@ -72,19 +73,27 @@ module rxa_msg_table (
     logic       increment_hit;
     logic       decrement_hit;
     logic       discard_hit;
-    logic [7:0] count_next;
+    logic [1:0] step;
+    logic       count_clk;
 
     assign increment_hit = live_increment && (live_increment_message == 8'(i));
     assign decrement_hit = live_decrement && (live_decrement_message == 8'(i));
     assign discard_hit = live_discard && (live_discard_message == 8'(i));
-    assign count_next = live_count[i] + 8'(increment_hit) - 8'(decrement_hit) - 8'(discard_hit);
+    assign step = 2'(increment_hit) - 2'(decrement_hit) - 2'(discard_hit);
     assign live_nonzero[i] = |live_count[i];
 
-    always_ff @(posedge clk) begin
+    rxa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (increment_hit || decrement_hit || discard_hit || rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (rst)
         live_count[i] <= 8'd0;
-      else if (increment_hit || decrement_hit || discard_hit)
-        live_count[i] <= count_next;
+      else
+        live_count[i] <= live_count[i] + {{6{step[1]}}, step};
     end
   end
 
