@@ -53,6 +53,7 @@ module rxa_ingress #(
   logic           aux_grant;
   logic           load_context;
   logic           context_clk;
+  logic           descriptor_clk;
 
   // descriptor capture
   always_ff @(posedge clk) begin
@@ -63,9 +64,15 @@ module rxa_ingress #(
   end
 
   // hdr_data is sampled whenever the link is open, so hdr_valid only reaches h0_valid
-  always_ff @(posedge clk) begin
-    if (hdr_ready)
-      h0_data <= hdr_data[255:118];
+  rxa_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (hdr_ready),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    h0_data <= hdr_data[255:118];
   end
 
   // slot wheel
