@@ -343,6 +343,7 @@ module parapet_rxa #(
   rxa_reqgen u_reqgen (
     .clk               (core_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .cr_valid          (cr_valid),
     .time_valid        (time_valid),
     .rtx_link_up       (rtx_link_up),

@@ -1,6 +1,7 @@
 module rxa_reqgen (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         cr_valid,
   input  logic         time_valid,
@@ -236,6 +237,7 @@ module rxa_reqgen (
 
   for (genvar i = 0; i < PLACES; i++) begin : g_place
     logic key_lower;
+    logic entry_clk;
 
     rxa_heap_less u_floor_less (
       .left_key  (heap_remove_entry[45:20]),
@@ -268,9 +270,18 @@ module rxa_reqgen (
         place_used[i] <= used_next[i];
     end
 
+    rxa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reserve && (next_free == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      place_entry[i] <= heap_remove_entry;
+    end
+
     always_ff @(posedge clk) begin
-      if (reserve && (next_free == 2'(i)))
-        place_entry[i] <= heap_remove_entry;
       place_floor[i] <= floor_next[i];
       place_floor_valid[i] <= floor_valid_next[i];
     end
@@ -303,9 +314,17 @@ module rxa_reqgen (
   end
 
   // loaded for every check, so the late send decision only reaches rtx_valid
-  always_ff @(posedge clk) begin
-    if (check_done)
-      rtx_data <= request_data;
+  logic request_clk;
+
+  rxa_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (check_done),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    rtx_data <= request_data;
   end
 
 endmodule
