@@ -210,10 +210,19 @@ module rxa_admission #(
   assign margin_ahead[4] = {op_message[4], op_fragment[4], op_trimmed[4], op_payload[4][45]};
   assign margin_ahead[5] = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
 
-  always_ff @(posedge clk) begin
+  logic        margin_clk;
+
+  rxa_clock_gate u_margin_gate (
+    .clk         (clk),
+    .enable      ((op_type[5] == OP_THRESHOLD) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (margin_clk)
+  );
+
+  always_ff @(posedge margin_clk) begin
     if (rst)
       margin <= 16'd0;
-    else if (op_type[5] == OP_THRESHOLD)
+    else
       margin <= margin_ahead[5];
   end
 
@@ -486,16 +495,31 @@ module rxa_admission #(
       pending_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (extend) begin
-      pending_count <= pending_count + 6'd1;
-      pending_key <= true_key;
-    end else if (start) begin
-      pending_message <= op_message[5];
-      pending_first <= op_fragment[5];
-      pending_count <= 6'd0;
-      pending_key <= true_key;
-    end
+  logic        pending_start_clk;
+  logic        pending_clk;
+
+  rxa_clock_gate u_pending_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_start_clk)
+  );
+
+  rxa_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (extend || start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_start_clk) begin
+    pending_message <= op_message[5];
+    pending_first <= op_fragment[5];
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_count <= extend ? pending_count + 6'd1 : 6'd0;
+    pending_key <= true_key;
   end
 
   // reserved heap slots
