@@ -489,10 +489,8 @@ module rxa_admission #(
   always_ff @(posedge clk) begin
     if (rst)
       pending_valid <= 1'b0;
-    else if (start)
-      pending_valid <= 1'b1;
-    else if (close)
-      pending_valid <= 1'b0;
+    else
+      pending_valid <= start || (pending_valid && !close);
   end
 
   logic        pending_start_clk;
