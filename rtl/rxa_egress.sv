@@ -60,7 +60,8 @@ module rxa_egress #(
   // The pointer only moves when a word stays, so a bypassed word leaves a free
   // entry. A full FIFO writes nothing, because its write pointer is on the oldest word.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [127:0] word;
 
     rxa_clock_gate u_gate (
       .clk         (clk),
@@ -70,8 +71,10 @@ module rxa_egress #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= word_data;
+      word <= word_data;
     end
+
+    assign entry[i] = word;
   end
 
   // read mux over the entries alone

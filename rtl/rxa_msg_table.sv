@@ -30,7 +30,6 @@ module rxa_msg_table (
   localparam logic [2:0] OP_CHECK  = 3'd6;
   localparam logic [2:0] OP_SWEEP  = 3'd7;
 
-  logic [7:0]   live_count [256];
   logic [255:0] live_nonzero;
   logic         ram_enable;
   logic         h1_open_block;
@@ -73,6 +72,7 @@ module rxa_msg_table (
     logic       increment_hit;
     logic       decrement_hit;
     logic       discard_hit;
+    logic [7:0] count;
     logic [1:0] step;
     logic       count_clk;
 
@@ -80,7 +80,7 @@ module rxa_msg_table (
     assign decrement_hit = live_decrement && (live_decrement_message == 8'(i));
     assign discard_hit = live_discard && (live_discard_message == 8'(i));
     assign step = 2'(increment_hit) - 2'(decrement_hit) - 2'(discard_hit);
-    assign live_nonzero[i] = |live_count[i];
+    assign live_nonzero[i] = |count;
 
     rxa_clock_gate u_gate (
       .clk         (clk),
@@ -91,9 +91,9 @@ module rxa_msg_table (
 
     always_ff @(posedge count_clk) begin
       if (rst)
-        live_count[i] <= 8'd0;
+        count <= 8'd0;
       else
-        live_count[i] <= live_count[i] + {{6{step[1]}}, step};
+        count <= count + {{6{step[1]}}, step};
     end
   end
 

@@ -236,8 +236,9 @@ module rxa_reqgen (
   logic [1:0]  oldest_next;
 
   for (genvar i = 0; i < PLACES; i++) begin : g_place
-    logic key_lower;
-    logic entry_clk;
+    logic        key_lower;
+    logic        entry_clk;
+    logic [45:0] entry;
 
     rxa_heap_less u_floor_less (
       .left_key  (heap_remove_entry[45:20]),
@@ -278,8 +279,10 @@ module rxa_reqgen (
     );
 
     always_ff @(posedge entry_clk) begin
-      place_entry[i] <= heap_remove_entry;
+      entry <= heap_remove_entry;
     end
+
+    assign place_entry[i] = entry;
 
     always_ff @(posedge clk) begin
       place_floor[i] <= floor_next[i];
