@@ -75,10 +75,17 @@ module rxa_heap_level #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (enter_insert)
-        stage_entry <= enter_entry;
-    end
+    logic entry_clock;
+
+    rxa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (enter_insert),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stage_entry <= enter_entry;
 
     assign node = stage_index[INDEX_WIDTH-1:0];
   end
