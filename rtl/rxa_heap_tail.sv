@@ -117,11 +117,18 @@ module rxa_heap_tail (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enter_insert) begin
-      stage_entry <= enter_entry;
-      stage_old <= insert_side ? pair_value1 : pair_value0;
-    end
+  logic capture_clock;
+
+  rxa_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (enter_insert),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    stage_entry <= enter_entry;
+    stage_old <= insert_side ? pair_value1 : pair_value0;
   end
 
   assign node = stage_index[5:0];
