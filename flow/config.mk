@@ -44,6 +44,10 @@ export FLOORPLAN_MARGIN = 1.08
 # die in um, fixed at RTL freeze (run 008); the core lies FLOORPLAN_MARGIN inside it
 export FROZEN_DIE_SIZE = 183.924 122.850
 export HOLD_BUFFERS_PER_MACRO_INPUT = 5
+# ps by which the macros' clock leads the registers' mean arrival (post_cts.tcl)
+export MACRO_CLOCK_LEAD = 25
+# ps by which the clock gates of registers that capture input ports lead it (post_cts.tcl)
+export PORT_CAPTURE_LEAD = 40
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

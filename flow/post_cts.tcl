@@ -3,7 +3,8 @@ source [file join [file dirname $::env(POST_CTS_TCL)] modes.tcl]
 set block [ord::get_db_block]
 
 # Each macro's clock pins are driven by a buffer of its own, hung on the ungated register tree at the level
-# whose arrival at the macro comes nearest the registers' mean, so that the macro is clocked with them.
+# whose arrival at the macro comes nearest MACRO_CLOCK_LEAD ahead of the registers' mean. Every macro
+# input asks for 50 ps of hold, and the read paths had 100 ps and more to spare at SS (run 013).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -14,6 +15,7 @@ proc rise_arrival { pin } {
 set arrivals [lmap pin [all_registers -clock core_clk -clock_pins] { rise_arrival $pin }]
 set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 puts [format "cts: mean core_clk arrival at %d registers %.1f ps" [llength $arrivals] $mean]
+set macro_target [expr { $mean - $::env(MACRO_CLOCK_LEAD) }]
 
 # leaf drivers of the register tree, reached from the clock ports through buffers and inverters
 set leaves {}
@@ -89,7 +91,7 @@ dict for { name pins } $macros {
       estimate_parasitics -placement
       set arrival [rise_arrival $probe]
       [$driver findITerm A] disconnect
-      if { $chosen eq "" || abs($arrival - $mean) < abs($chosen_arrival - $mean) } {
+      if { $chosen eq "" || abs($arrival - $macro_target) < abs($chosen_arrival - $macro_target) } {
         set chosen $feed
         set chosen_arrival $arrival
       }
@@ -123,6 +125,146 @@ dict for { name pins } $macros {
     }
   }
 }
+
+# Clock gates whose registers capture input ports alone are moved up the tree as well. The ports' hold
+# budget of 0 ps counts from the mean arrival, and the derated tree behind the gate of the header
+# register took some 430 hold buffers on hdr_data (run 013), whose register launches into paths with
+# about 150 ps to spare at SS.
+proc gated_registers { gate } {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if { [regexp {^(BUF|INV)} $master] && $pin eq "A" } {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif { [regexp {^(SDF|DFF)} $master] && $pin eq "CLK" } {
+          lappend registers $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+# a start point without a hierarchy separator is a port of the block
+global register_cells
+set register_cells {}
+foreach cell [all_registers -edge_triggered] {
+  dict set register_cells [[sta::sta_to_db_inst $cell] getId] $cell
+}
+
+proc register_pin { register name } {
+  global register_cells
+  foreach pin [get_pins -of_objects [dict get $register_cells [$register getId]]] {
+    if { [get_property $pin lib_pin_name] eq $name } {
+      return $pin
+    }
+  }
+  error "cts: no pin $name on [$register getName]"
+}
+
+proc captures_ports_only { register } {
+  foreach start [get_fanin -to [register_pin $register D] -flat -startpoints_only] {
+    if { [string first / [get_full_name $start]] >= 0 || [get_property $start direction] ne "input" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set port_target [expr { $mean - $::env(PORT_CAPTURE_LEAD) }]
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  set registers [gated_registers $gate]
+  set port_capture [expr { [llength $registers] > 0 }]
+  foreach register $registers {
+    if { ![captures_ports_only $register] } {
+      set port_capture 0
+      break
+    }
+  }
+  if { !$port_capture } {
+    continue
+  }
+  set clock_pins [lmap register $registers { register_pin $register CLK }]
+  set clock_iterm [$gate findITerm CLK]
+  set feed [$clock_iterm getNet]
+  set inversions 0
+  set chosen ""
+  while { $feed ne "NULL" } {
+    if { $inversions % 2 == 0 } {
+      $clock_iterm disconnect
+      $clock_iterm connect $feed
+      estimate_parasitics -placement
+      set arrivals [lmap pin $clock_pins { rise_arrival $pin }]
+      set arrival [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      if { $chosen eq "" || abs($arrival - $port_target) < abs($chosen_arrival - $port_target) } {
+        set chosen $feed
+        set chosen_arrival $arrival
+      }
+    }
+    set source ""
+    foreach iterm [$feed getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source eq "" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]] } {
+      break
+    }
+    if { [string match INV* [[$source getMaster] getName]] } {
+      incr inversions
+    }
+    set feed [[$source findITerm A] getNet]
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $chosen
+  puts [format "cts: gate %s of %d port capture registers fed from %s, their mean arrival %.1f ps" \
+    [$gate getName] [llength $registers] [$chosen getName] $chosen_arrival]
+}
+
+# In shift both clocks run in phase, and the ts_clk tree, a third as deep as core_clk's, clocked its
+# registers about 240 ps early at SS, so the held time into core_clk registers took some 290 hold buffers
+# (run 013). A chain of buffers at the root of the ts_clk tree brings its mean arrival up to core_clk's.
+# In func the clocks are asynchronous and the ts_time budget follows the tree, so nothing else moves.
+set ts_port_net [[$block findBTerm ts_clk] getNet]
+set ts_roots [$ts_port_net getITerms]
+set ts_pins [all_registers -clock ts_clk -clock_pins]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set box [[[lindex $ts_roots 0] getInst] getBBox]
+set chain_end $ts_port_net
+set ts_mean 0
+for { set stage 0 } { $stage < 40 } { incr stage } {
+  estimate_parasitics -placement
+  set ts_arrivals [lmap pin $ts_pins { rise_arrival $pin }]
+  set ts_mean [expr { [tcl::mathop::+ {*}$ts_arrivals] / [llength $ts_arrivals] }]
+  if { $ts_mean > $mean - 15 } {
+    break
+  }
+  set delay [odb::dbInst_create $block $delay_master "clkdelay_ts_$stage"]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clkdelay_ts_net_$stage"]
+  $net setSigType CLOCK
+  foreach iterm $ts_roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$delay findITerm Y] connect $net
+  [$delay findITerm A] connect $chain_end
+  set ts_roots [list [$delay findITerm A]]
+}
+puts [format "cts: %d delay buffers at the ts_clk root, mean ts_clk arrival %.1f ps against core_clk %.1f ps" \
+  $stage $ts_mean $mean]
+
 global_connect
 
 # port budgets follow the built tree, so the constraints are read again before timing repair

@@ -28,6 +28,7 @@ POWER_CLASS = {"flops": "registers", "tie and lockup": "logic", "clock gates": "
 # its cell type.
 ADDED = [
     ("clkbuf_", "clock buffers"), ("clkload", "clock buffers"), ("clkmacro_", "clock buffers"),
+    ("clkdelay_", "clock buffers"),
     ("hold", "hold buffers"),
     ("rebuffer", "repair buffers"), ("load_slew", "repair buffers"), ("split", "repair buffers"),
     ("wire", "repair buffers"), ("max_cap", "repair buffers"), ("max_length", "repair buffers"),
