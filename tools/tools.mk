@@ -9,7 +9,7 @@ export OPENROAD_EXE := $(LAYPNR)
 export PNR_TOOL := laypnr
 
 # synthesis
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl | $(PLATFORM_VIEW)/config.mk
 	mkdir -p $(dir $@) $(SYNTH_REPORTS)
