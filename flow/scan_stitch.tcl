@@ -32,6 +32,19 @@ proc first_stage { inst } {
   return 0
 }
 
+# moves the last flop of an order that is not a synchronizer's first stage to its end
+proc end_off_first_stage { order } {
+  if { [llength $order] == 0 || ![first_stage [lindex $order end]] } {
+    return $order
+  }
+  for { set i [expr { [llength $order] - 2 }] } { $i >= 0 } { incr i -1 } {
+    if { ![first_stage [lindex $order $i]] } {
+      return [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+    }
+  }
+  error "scan: every flop of a chain is the first stage of a synchronizer"
+}
+
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -149,21 +162,15 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   set order $gathered
 
   # the scan output must not hang on a synchronizer's first stage
-  if { [first_stage [lindex $order end]] } {
-    for { set i [expr { [llength $order] - 2 }] } { $i >= 0 } { incr i -1 } {
-      if { ![first_stage [lindex $order $i]] } {
-        set last [lindex $order $i]
-        set order [concat [lreplace $order $i $i] [list $last]]
-        break
-      }
-    }
-  }
-  lappend chains $order
+  lappend chains [end_off_first_stage $order]
 }
 
 # the ts_clk flops, ordered south to north and falling edges first
 set ts_order [lsort -integer -decreasing -index 3 [lsort -integer -index 2 $ts_list]]
 set ts_order [lmap entry $ts_order { lindex $entry 0 }]
+
+# nor may the lockup latch, which the last ts_clk flop drives
+set ts_order [end_off_first_stage $ts_order]
 
 # stitching: each flop's QN feeds the next SI, so the chains invert at every stage
 set lockups 0

@@ -23,9 +23,9 @@ POWER_CLASS = {"flops": "registers", "tie and lockup": "logic", "clock gates": "
 
 # Instance names that the layout flow gives to the cells it adds. The resizer names hold, rebuffer,
 # load_slew, split, wire, max_cap, max_length, repeater, fanout and the port buffers (input, output),
-# the tree builder clkbuf and clkload, the flow's own hooks clkmacro (post_cts.tcl) and scan_lockup
-# (scan_stitch.tcl), and setup repair remap for the logic it rebuilds. A remapped cell keeps the class of
-# its cell type.
+# the tree builder clkbuf and clkload, the flow's own hooks clkmacro and clkdelay (post_cts.tcl) and
+# scan_lockup (scan_stitch.tcl), and setup repair remap for the logic it rebuilds. A remapped cell keeps
+# the class of its cell type.
 ADDED = [
     ("clkbuf_", "clock buffers"), ("clkload", "clock buffers"), ("clkmacro_", "clock buffers"),
     ("clkdelay_", "clock buffers"),
