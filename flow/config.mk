@@ -47,7 +47,7 @@ export HOLD_BUFFERS_PER_MACRO_INPUT = 5
 # ps by which the macros' clock leads the registers' mean arrival (post_cts.tcl)
 export MACRO_CLOCK_LEAD = 25
 # ps by which the clock gates of registers that capture input ports lead it (post_cts.tcl)
-export PORT_CAPTURE_LEAD = 40
+export PORT_CAPTURE_LEAD = 20
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

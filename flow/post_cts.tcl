@@ -129,7 +129,8 @@ dict for { name pins } $macros {
 # Clock gates whose registers capture input ports alone are moved up the tree as well. The ports' hold
 # budget of 0 ps counts from the mean arrival, and the derated tree behind the gate of the header
 # register took some 430 hold buffers on hdr_data (run 013), whose register launches into paths with
-# about 150 ps to spare at SS.
+# about 150 ps to spare at SS. The lead is kept small, because sign-off holds port registers within
+# 58.8 ps of the mean, and a lead of 40 ps put them 54 ps ahead once extracted.
 proc gated_registers { gate } {
   set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
