@@ -165,8 +165,8 @@ module rxa_admission #(
   logic [31:0] h4_now;
   logic        h4_time_ok;
   logic [31:0] h4_until_deadline;
-  logic [31:0] h4_horizon;
-  logic [31:0] h4_horizon_gap;
+  logic [25:20] h4_horizon;
+  logic [31:20] h4_horizon_gap;
   logic [39:0] until_wide;
 
   always_ff @(posedge clk) begin
@@ -184,14 +184,14 @@ module rxa_admission #(
   assign h3_fragment = op_fragment[3];
 
   // local time is taken in H3
-  // The horizon has its low 20 bits clear, so its gap to the deadline only needs
-  // the top 12 bits subtracted.
+  // The horizon has its low 20 bits clear, so only its top bits are held, and its gap
+  // to the deadline keeps only the top 12 bits, the rest being the deadline's own.
   always_ff @(posedge clk) begin
     h4_now <= local_time;
     h4_time_ok <= time_valid && !time_stale;
     h4_until_deadline <= until_wide[31:0];
-    h4_horizon <= {local_time[31:20] + 12'd16, 20'd0};
-    h4_horizon_gap <= {h3_deadline[31:20] - local_time[31:20] - 12'd16, h3_deadline[19:0]};
+    h4_horizon <= 6'(local_time[25:20] + 6'd16);
+    h4_horizon_gap <= h3_deadline[31:20] - local_time[31:20] - 12'd16;
   end
 
   // drop margin
@@ -319,7 +319,7 @@ module rxa_admission #(
     logic [39:0] to_horizon;
 
     assign gap = prefix_add(40'(h4_deadline[25:0]), ~40'(key_value[k]), 1'b1);
-    assign to_horizon = prefix_add(40'(key_value[k]), ~40'(h4_horizon[25:0]), 1'b1);
+    assign to_horizon = prefix_add(40'(key_value[k]), ~40'({h4_horizon, 20'd0}), 1'b1);
 
     always_ff @(posedge clk) begin
       h5_key_valid[k] <= key_valid[k];
@@ -333,8 +333,8 @@ module rxa_admission #(
   logic [31:0] h5_deadline;
   logic [22:0] h5_product;
   logic [31:0] h5_until_deadline;
-  logic [25:0] h5_horizon;
-  logic [31:0] h5_horizon_gap;
+  logic [25:20] h5_horizon;
+  logic [31:20] h5_horizon_gap;
   logic [6:0]  h5_missing;
   logic        h5_in_range;
   logic        h5_was_received;
@@ -349,7 +349,7 @@ module rxa_admission #(
     h5_deadline <= h4_deadline;
     h5_product <= h4_product;
     h5_until_deadline <= h4_until_deadline;
-    h5_horizon <= h4_horizon[25:0];
+    h5_horizon <= h4_horizon;
     h5_horizon_gap <= h4_horizon_gap;
     h5_missing <= h4_missing;
     h5_in_range <= h4_in_range;
@@ -381,10 +381,10 @@ module rxa_admission #(
   assign margin_left = prefix_add(h5_until_margin, ~40'(h5_product), 1'b1);
   assign below_margin = margin_left[33] || (!slack_wide[32] && slack_wide[31]);
   assign may_drop = h5_time_ok && below_margin;
-  assign horizon_left = prefix_add(40'(h5_horizon_gap), ~40'(h5_product), 1'b1);
-  assign clamp = !horizon_left[31] && (h5_horizon_gap != 32'(h5_product));
+  assign horizon_left = prefix_add(40'({h5_horizon_gap, h5_deadline[19:0]}), ~40'(h5_product), 1'b1);
+  assign clamp = !horizon_left[31] && ({h5_horizon_gap, h5_deadline[19:0]} != 32'(h5_product));
   assign latest_start = prefix_add(40'(h5_deadline), ~40'(h5_product), 1'b1);
-  assign true_key = clamp ? h5_horizon : latest_start[25:0];
+  assign true_key = clamp ? {h5_horizon, 20'd0} : latest_start[25:0];
 
 
   // a key below the true key, modulo 2^26, sends the range back
