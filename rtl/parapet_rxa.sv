@@ -111,7 +111,7 @@ module parapet_rxa #(
   logic [5:0]   h1_fragment;
   logic         h1_trimmed;
   logic [45:0]  h1_payload;
-  logic [125:0] h1_context;
+  logic [79:0]  h1_context;
   logic [7:0]   h0_message;
   logic         h0_open_conflict;
   logic         h1_pending_hit;
@@ -200,6 +200,7 @@ module parapet_rxa #(
     .h1_type                (h1_type),
     .h1_message             (h1_message),
     .h1_context             (h1_context),
+    .h1_payload             (h1_payload),
     .h1_pending_hit         (h1_pending_hit),
     .h1_open_accept         (h1_open_accept),
     .h2_context             (h2_context),

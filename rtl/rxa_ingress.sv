@@ -27,7 +27,7 @@ module rxa_ingress #(
   output logic [5:0]   h1_fragment,
   output logic         h1_trimmed,
   output logic [45:0]  h1_payload,
-  output logic [125:0] h1_context
+  output logic [79:0]  h1_context
 );
 
   localparam logic [2:0] OP_NONE      = 3'd0;
@@ -182,9 +182,10 @@ module rxa_ingress #(
     .gated_clk   (context_clk)
   );
 
-  // service, count, sequence, deadline, base
+  // service, count, sequence, deadline bits 18:0, base bits 39:33
+  // The rest of an open's context lies in bits 236:191, which h1_payload already holds.
   always_ff @(posedge context_clk) begin
-    h1_context <= {h0_data[133:118], h0_data[139:134], h0_data[171:140], h0_data[203:172], h0_data[243:204]};
+    h1_context <= {h0_data[133:118], h0_data[139:134], h0_data[171:140], h0_data[190:172], h0_data[243:237]};
   end
 
 endmodule

@@ -7,7 +7,8 @@ module rxa_msg_table (
   input  logic         h0_open_conflict,
   input  logic [2:0]   h1_type,
   input  logic [7:0]   h1_message,
-  input  logic [125:0] h1_context,
+  input  logic [79:0]  h1_context,
+  input  logic [45:0]  h1_payload,
   input  logic         h1_pending_hit,
   output logic         h1_open_accept,
   output logic [125:0] h2_context,
@@ -53,7 +54,7 @@ module rxa_msg_table (
     .enable     (ram_enable),
     .write      (h1_open_accept),
     .address    (h1_message),
-    .write_data ({2'b00, h1_context}),
+    .write_data ({2'b00, h1_context[79:26], h1_payload[12:0], h1_context[25:0], h1_payload[45:13]}),
     .read_data  (read_data)
   );
 
