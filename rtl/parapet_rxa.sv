@@ -124,7 +124,12 @@ module parapet_rxa #(
   logic         h4_range_received;
   logic [6:0]   h3_missing;
   logic [6:0]   h4_missing;
+  logic [7:0]   h2_message;
+  logic [5:0]   h2_fragment;
+  logic         h2_trimmed;
+  logic [11:0]  h2_range;
   logic [39:0]  h3_base;
+  logic [7:0]   h3_message;
   logic [5:0]   h3_fragment;
   logic [7:0]   h5_message;
   logic [5:0]   h5_fragment;
@@ -221,11 +226,15 @@ module parapet_rxa #(
     .rst               (core_rst),
     .h1_type           (h1_type),
     .h1_message        (h1_message),
-    .h1_fragment       (h1_fragment),
-    .h1_trimmed        (h1_trimmed),
     .h1_range          (h1_payload[11:0]),
     .h1_open_accept    (h1_open_accept),
+    .h2_message        (h2_message),
+    .h2_fragment       (h2_fragment),
+    .h2_trimmed        (h2_trimmed),
+    .h2_range          (h2_range),
     .h2_count          (h2_context[109:104]),
+    .h3_message        (h3_message),
+    .h3_fragment       (h3_fragment),
     .h4_in_range       (h4_in_range),
     .h4_was_received   (h4_was_received),
     .h4_was_trimmed    (h4_was_trimmed),
@@ -275,7 +284,12 @@ module parapet_rxa #(
     .root_key               (root_key),
     .heap_insert_valid      (heap_insert_valid),
     .heap_insert_entry      (heap_insert_entry),
+    .h2_message             (h2_message),
+    .h2_fragment            (h2_fragment),
+    .h2_trimmed             (h2_trimmed),
+    .h2_range               (h2_range),
     .h3_base                (h3_base),
+    .h3_message             (h3_message),
     .h3_fragment            (h3_fragment),
     .h5_message             (h5_message),
     .h5_fragment            (h5_fragment),

@@ -45,7 +45,12 @@ module rxa_admission #(
   output logic         heap_insert_valid,
   output logic [45:0]  heap_insert_entry,
 
+  output logic [7:0]   h2_message,
+  output logic [5:0]   h2_fragment,
+  output logic         h2_trimmed,
+  output logic [11:0]  h2_range,
   output logic [39:0]  h3_base,
+  output logic [7:0]   h3_message,
   output logic [5:0]   h3_fragment,
   output logic [7:0]   h5_message,
   output logic [5:0]   h5_fragment,
@@ -181,6 +186,11 @@ module rxa_admission #(
     h4_sequence_high <= h3_sequence[31:16];
   end
 
+  assign h2_message = op_message[2];
+  assign h2_fragment = op_fragment[2];
+  assign h2_trimmed = op_trimmed[2];
+  assign h2_range = op_payload[2][11:0];
+  assign h3_message = op_message[3];
   assign h3_fragment = op_fragment[3];
 
   // local time is taken in H3

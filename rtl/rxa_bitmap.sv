@@ -4,11 +4,15 @@ module rxa_bitmap (
 
   input  logic [2:0]  h1_type,
   input  logic [7:0]  h1_message,
-  input  logic [5:0]  h1_fragment,
-  input  logic        h1_trimmed,
   input  logic [11:0] h1_range,
   input  logic        h1_open_accept,
+  input  logic [7:0]  h2_message,
+  input  logic [5:0]  h2_fragment,
+  input  logic        h2_trimmed,
+  input  logic [11:0] h2_range,
   input  logic [5:0]  h2_count,
+  input  logic [7:0]  h3_message,
+  input  logic [5:0]  h3_fragment,
 
   output logic        h4_in_range,
   output logic        h4_was_received,
@@ -30,10 +34,6 @@ module rxa_bitmap (
 
   logic        h2_header;
   logic        h2_clear;
-  logic [7:0]  h2_message;
-  logic [5:0]  h2_fragment;
-  logic        h2_trimmed;
-  logic [5:0]  h2_first;
   logic [6:0]  h2_last;
   logic        h2_in_range;
   logic [63:0] h2_received;
@@ -49,8 +49,6 @@ module rxa_bitmap (
   logic        h3_clear;
   logic        h3_set_received;
   logic        h3_set_trimmed;
-  logic [7:0]  h3_message;
-  logic [5:0]  h3_fragment;
   logic        h3_in_range;
   logic [63:0] h3_received;
   logic [63:0] h3_trimmed_row;
@@ -119,11 +117,8 @@ module rxa_bitmap (
     end
   end
 
+  // message, fragment and range of H2 and H3 come from the operation pipeline
   always_ff @(posedge clk) begin
-    h2_message <= h1_message;
-    h2_fragment <= h1_fragment;
-    h2_trimmed <= h1_trimmed;
-    h2_first <= h1_range[5:0];
     h2_last <= 7'(h1_range[5:0]) + 7'(h1_range[11:6]);
     h2_same_as_h3 <= (h1_message == h2_message);
     h2_same_as_h4 <= (h1_message == h3_message);
@@ -154,7 +149,7 @@ module rxa_bitmap (
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      h2_range_mask[i] = (6'(i) >= h2_first) && (7'(i) <= h2_last);
+      h2_range_mask[i] = (6'(i) >= h2_range[5:0]) && (7'(i) <= h2_last);
     end
   end
 
@@ -188,8 +183,6 @@ module rxa_bitmap (
   always_ff @(posedge clk) begin
     h3_set_received <= h2_header && h2_in_range && !h2_trimmed;
     h3_set_trimmed <= h2_header && h2_in_range && h2_trimmed;
-    h3_message <= h2_message;
-    h3_fragment <= h2_fragment;
     h3_in_range <= h2_in_range;
     h3_received <= h2_received;
     h3_trimmed_row <= h2_trimmed_row;
