@@ -130,6 +130,7 @@ module parapet_rxa #(
   logic [11:0]  h2_range;
   logic [39:0]  h3_base;
   logic [7:0]   h3_message;
+  logic [5:0]   h3_first;
   logic [5:0]   h3_fragment;
   logic [7:0]   h5_message;
   logic [5:0]   h5_fragment;
@@ -226,7 +227,6 @@ module parapet_rxa #(
     .rst               (core_rst),
     .h1_type           (h1_type),
     .h1_message        (h1_message),
-    .h1_range          (h1_payload[11:0]),
     .h1_open_accept    (h1_open_accept),
     .h2_message        (h2_message),
     .h2_fragment       (h2_fragment),
@@ -235,6 +235,7 @@ module parapet_rxa #(
     .h2_count          (h2_context[109:104]),
     .h3_message        (h3_message),
     .h3_fragment       (h3_fragment),
+    .h3_first          (h3_first),
     .h4_in_range       (h4_in_range),
     .h4_was_received   (h4_was_received),
     .h4_was_trimmed    (h4_was_trimmed),
@@ -291,6 +292,7 @@ module parapet_rxa #(
     .h3_base                (h3_base),
     .h3_message             (h3_message),
     .h3_fragment            (h3_fragment),
+    .h3_first               (h3_first),
     .h5_message             (h5_message),
     .h5_fragment            (h5_fragment),
     .h5_last                (h5_last),

@@ -52,6 +52,7 @@ module rxa_admission #(
   output logic [39:0]  h3_base,
   output logic [7:0]   h3_message,
   output logic [5:0]   h3_fragment,
+  output logic [5:0]   h3_first,
   output logic [7:0]   h5_message,
   output logic [5:0]   h5_fragment,
   output logic         h5_last,
@@ -192,6 +193,7 @@ module rxa_admission #(
   assign h2_range = op_payload[2][11:0];
   assign h3_message = op_message[3];
   assign h3_fragment = op_fragment[3];
+  assign h3_first = op_payload[3][5:0];
 
   // local time is taken in H3
   // The horizon has its low 20 bits clear, so only its top bits are held, and its gap

@@ -4,7 +4,6 @@ module rxa_bitmap (
 
   input  logic [2:0]  h1_type,
   input  logic [7:0]  h1_message,
-  input  logic [11:0] h1_range,
   input  logic        h1_open_accept,
   input  logic [7:0]  h2_message,
   input  logic [5:0]  h2_fragment,
@@ -13,6 +12,7 @@ module rxa_bitmap (
   input  logic [5:0]  h2_count,
   input  logic [7:0]  h3_message,
   input  logic [5:0]  h3_fragment,
+  input  logic [5:0]  h3_first,
 
   output logic        h4_in_range,
   output logic        h4_was_received,
@@ -34,11 +34,9 @@ module rxa_bitmap (
 
   logic        h2_header;
   logic        h2_clear;
-  logic [6:0]  h2_last;
   logic        h2_in_range;
   logic [63:0] h2_received;
   logic [63:0] h2_trimmed_row;
-  logic [63:0] h2_range_mask;
   logic [63:0] h2_own_bit;
   logic [63:0] h2_received_after;
   logic [2:0]  h2_received_nibble [16];
@@ -54,6 +52,7 @@ module rxa_bitmap (
   logic [63:0] h3_trimmed_row;
   logic [2:0]  h3_received_nibble [16];
   logic [5:0]  h3_count;
+  logic [6:0]  h3_last;
   logic [63:0] h3_range_mask;
   logic        h3_was_received;
   logic        h3_was_trimmed;
@@ -119,7 +118,6 @@ module rxa_bitmap (
 
   // message, fragment and range of H2 and H3 come from the operation pipeline
   always_ff @(posedge clk) begin
-    h2_last <= 7'(h1_range[5:0]) + 7'(h1_range[11:6]);
     h2_same_as_h3 <= (h1_message == h2_message);
     h2_same_as_h4 <= (h1_message == h3_message);
   end
@@ -144,14 +142,7 @@ module rxa_bitmap (
     end
   end
 
-  // fragment and range masks
   assign h2_in_range = (h2_fragment <= h2_count);
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      h2_range_mask[i] = (6'(i) >= h2_range[5:0]) && (7'(i) <= h2_last);
-    end
-  end
 
   // missing fragments, first half of the count
   // Received bits lie within the count of an open message, because an open clears
@@ -188,7 +179,14 @@ module rxa_bitmap (
     h3_trimmed_row <= h2_trimmed_row;
     h3_received_nibble <= h2_received_nibble;
     h3_count <= h2_count;
-    h3_range_mask <= h2_range_mask;
+    h3_last <= 7'(h2_range[5:0]) + 7'(h2_range[11:6]);
+  end
+
+  // range mask, formed in H3 from the range's ends
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      h3_range_mask[i] = (6'(i) >= h3_first) && (7'(i) <= h3_last);
+    end
   end
 
   // h3 update
