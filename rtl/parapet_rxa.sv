@@ -131,6 +131,7 @@ module parapet_rxa #(
   logic [39:0]  h3_base;
   logic [7:0]   h3_message;
   logic [5:0]   h3_first;
+  logic [5:0]   h4_fragment;
   logic [5:0]   h3_fragment;
   logic [7:0]   h5_message;
   logic [5:0]   h5_fragment;
@@ -236,6 +237,7 @@ module parapet_rxa #(
     .h3_message        (h3_message),
     .h3_fragment       (h3_fragment),
     .h3_first          (h3_first),
+    .h4_fragment       (h4_fragment),
     .h4_in_range       (h4_in_range),
     .h4_was_received   (h4_was_received),
     .h4_was_trimmed    (h4_was_trimmed),
@@ -293,6 +295,7 @@ module parapet_rxa #(
     .h3_message             (h3_message),
     .h3_fragment            (h3_fragment),
     .h3_first               (h3_first),
+    .h4_fragment            (h4_fragment),
     .h5_message             (h5_message),
     .h5_fragment            (h5_fragment),
     .h5_last                (h5_last),

@@ -53,6 +53,7 @@ module rxa_admission #(
   output logic [7:0]   h3_message,
   output logic [5:0]   h3_fragment,
   output logic [5:0]   h3_first,
+  output logic [5:0]   h4_fragment,
   output logic [7:0]   h5_message,
   output logic [5:0]   h5_fragment,
   output logic         h5_last,
@@ -194,6 +195,7 @@ module rxa_admission #(
   assign h3_message = op_message[3];
   assign h3_fragment = op_fragment[3];
   assign h3_first = op_payload[3][5:0];
+  assign h4_fragment = op_fragment[4];
 
   // local time is taken in H3
   // The horizon has its low 20 bits clear, so only its top bits are held, and its gap

@@ -13,6 +13,7 @@ module rxa_bitmap (
   input  logic [7:0]  h3_message,
   input  logic [5:0]  h3_fragment,
   input  logic [5:0]  h3_first,
+  input  logic [5:0]  h4_fragment,
 
   output logic        h4_in_range,
   output logic        h4_was_received,
@@ -60,8 +61,13 @@ module rxa_bitmap (
   logic [63:0] h3_trimmed_next;
 
   logic        h4_wrote;
-  logic [63:0] h4_received;
-  logic [63:0] h4_trimmed_row;
+  logic        h4_clear;
+  logic        h4_set_received;
+  logic        h4_set_trimmed;
+  logic [63:0] h4_received_bit;
+  logic [63:0] h4_trimmed_bit;
+  logic [63:0] h2_bank_received;
+  logic [63:0] h2_bank_trimmed;
 
   // h1 read
   assign h1_read = (h1_type == OP_HEADER) || (h1_type == OP_CHECK) || (h1_type == OP_SWEEP);
@@ -126,19 +132,23 @@ module rxa_bitmap (
   // The row read at the last edge misses the update that H3 computes now and the
   // write made at that same edge, so both are merged in, newest first. The message
   // compares are made a stage early.
+  // The row written at the last edge is the row read now with that write's own
+  // update, because both reflect every earlier write, so only the update is kept.
+  assign h2_bank_received = h2_message[7] ? received_bank1 : received_bank0;
+  assign h2_bank_trimmed = h2_message[7] ? trimmed_bank1 : trimmed_bank0;
+  assign h4_received_bit = h4_set_received ? (64'd1 << h4_fragment) : 64'd0;
+  assign h4_trimmed_bit = (h4_set_trimmed && !h4_was_received) ? (64'd1 << h4_fragment) : 64'd0;
+
   always_comb begin
     if (h3_write && h2_same_as_h3) begin
       h2_received = h3_received_next;
       h2_trimmed_row = h3_trimmed_next;
     end else if (h4_wrote && h2_same_as_h4) begin
-      h2_received = h4_received;
-      h2_trimmed_row = h4_trimmed_row;
-    end else if (h2_message[7]) begin
-      h2_received = received_bank1;
-      h2_trimmed_row = trimmed_bank1;
+      h2_received = (h2_bank_received & ~{64{h4_clear}}) | h4_received_bit;
+      h2_trimmed_row = (h2_bank_trimmed & ~{64{h4_clear}}) | h4_trimmed_bit;
     end else begin
-      h2_received = received_bank0;
-      h2_trimmed_row = trimmed_bank0;
+      h2_received = h2_bank_received;
+      h2_trimmed_row = h2_bank_trimmed;
     end
   end
 
@@ -228,8 +238,9 @@ module rxa_bitmap (
   end
 
   always_ff @(posedge clk) begin
-    h4_received <= h3_received_next;
-    h4_trimmed_row <= h3_trimmed_next;
+    h4_clear <= h3_clear;
+    h4_set_received <= h3_set_received;
+    h4_set_trimmed <= h3_set_trimmed;
     h4_in_range <= h3_in_range;
     h4_was_received <= h3_was_received;
     h4_was_trimmed <= h3_was_trimmed;
