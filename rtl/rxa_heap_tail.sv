@@ -48,7 +48,6 @@ module rxa_heap_tail (
   logic [NODES-1:0]  value_valid;
   logic [NODES-1:0]  spare_valid;
   logic [LEAVES-1:0] leaf_valid;
-  logic [2:0]        upper_free [NODES];
 
   logic        stage_remove;
   logic [5:0]  node;
@@ -87,7 +86,22 @@ module rxa_heap_tail (
   assign pair_value1 = (spare_hit1 || upper_merge1) ? pair_held1 : upper_odd_read_data;
   assign pair_valid0 = spare_hit0 ? spare_valid[pair_node0] : value_valid[pair_node0];
   assign pair_valid1 = spare_hit1 ? spare_valid[pair_node1] : value_valid[pair_node1];
-  assign pair_free0 = 8'(upper_free[pair_node0]);
+
+  // room under the even node of the pair
+  // A node, its spare and its two leaves make a subtree of four entries, so its room follows
+  // from the valid bits and the operation in this stage, which writes them at the coming edge.
+  // The level above only tests the room for zero.
+  logic [2:0] pair_used0;
+  logic       pair_stage0;
+  logic       pair_full0;
+
+  assign pair_used0 = 3'(value_valid[pair_node0]) + 3'(spare_valid[pair_node0])
+                    + 3'(leaf_valid[{pair_node0, 1'b0}]) + 3'(leaf_valid[{pair_node0, 1'b1}]);
+  assign pair_stage0 = (node == pair_node0);
+  assign pair_full0 = (stage_insert && pair_stage0) ? (pair_used0 == 3'd3)
+                    : (stage_remove && pair_stage0) ? 1'b0
+                    : (pair_used0 == 3'd4);
+  assign pair_free0 = 8'(!pair_full0);
 
   // An insert takes along the value of the node it will compare with. When
   // this stage writes that node in the same cycle, the held write is used
@@ -100,7 +114,7 @@ module rxa_heap_tail (
   logic [45:0] node_old;
 
   assign enter_node = enter_index[5:0];
-  assign insert_side = (upper_free[pair_node0] == 3'd0);
+  assign insert_side = pair_full0;
   assign insert_node = {pair_row, insert_side};
 
   always_ff @(posedge clk) begin
@@ -265,8 +279,7 @@ module rxa_heap_tail (
     assign spare[i] = stored_spare;
   end
 
-  // valid bits and free slots, kept in flops so that inserts steer
-  // without a macro read
+  // valid bits, kept in flops so that inserts steer without a macro read
   always_ff @(posedge clk) begin
     if (rst) begin
       value_valid <= '0;
@@ -282,17 +295,6 @@ module rxa_heap_tail (
       spare_valid[node] <= remove_found;
       if (remove_found)
         leaf_valid[{node, take_right}] <= 1'b0;
-    end
-  end
-
-  for (genvar i = 0; i < NODES; i++) begin : g_count
-    always_ff @(posedge clk) begin
-      if (rst)
-        upper_free[i] <= 3'd4;
-      else if (enter_insert && (enter_node == i))
-        upper_free[i] <= upper_free[i] - 1'b1;
-      else if (enter_remove && (enter_node == i))
-        upper_free[i] <= upper_free[i] + 1'b1;
     end
   end
 
