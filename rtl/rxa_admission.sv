@@ -208,21 +208,15 @@ module rxa_admission #(
     h4_horizon_gap <= h3_deadline[31:20] - local_time[31:20] - 12'd16;
   end
 
-  // drop margin
-  // A threshold packet sets the margin at its H5 edge. The margin is taken off the
-  // time to the deadline in H3, so a threshold packet in H4 or H5 is forwarded.
-  logic [15:0] margin;
-  logic [15:0] margin_ahead [4:5];
-  logic [15:0] h3_margin;
-  logic [39:0] until_margin_sum;
-  logic [39:0] until_margin_carry;
-  logic [39:0] until_margin;
-  logic [39:0] h4_until_margin;
-  logic        h4_until_wrapped;
-  logic [39:0] h5_until_margin;
+  assign until_wide = prefix_add(40'(h3_deadline), ~40'(local_time), 1'b1);
 
-  assign margin_ahead[4] = {op_message[4], op_fragment[4], op_trimmed[4], op_payload[4][45]};
-  assign margin_ahead[5] = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
+  // drop margin
+  // A threshold packet sets the margin at its H5 edge, so every later operation
+  // finds it in the register when it reaches H5.
+  logic [15:0] margin;
+  logic [15:0] threshold;
+
+  assign threshold = {op_message[5], op_fragment[5], op_trimmed[5], op_payload[5][45]};
 
   logic        margin_clk;
 
@@ -237,33 +231,9 @@ module rxa_admission #(
     if (rst)
       margin <= 16'd0;
     else
-      margin <= margin_ahead[5];
+      margin <= threshold;
   end
 
-  always_comb begin
-    if (op_type[4] == OP_THRESHOLD)
-      h3_margin = margin_ahead[4];
-    else if (op_type[5] == OP_THRESHOLD)
-      h3_margin = margin_ahead[5];
-    else
-      h3_margin = margin;
-  end
-
-  // Deadline less local time less margin, one row of full adders and a prefix adder.
-  // The time to the deadline is taken modulo 2^32 before the margin comes off, so
-  // 2^32 is added back in H4 when local time is above the deadline.
-  assign until_margin_sum = 40'(h3_deadline) ^ ~40'(local_time) ^ ~40'(h3_margin);
-  assign until_margin_carry = ((40'(h3_deadline) & ~40'(local_time)) | (40'(h3_deadline) & ~40'(h3_margin))
-                             | (~40'(local_time) & ~40'(h3_margin))) << 1;
-
-  assign until_wide = prefix_add(40'(h3_deadline), ~40'(local_time), 1'b1);
-  assign until_margin = prefix_add(until_margin_sum, until_margin_carry | 40'd1, 1'b1);
-
-  always_ff @(posedge clk) begin
-    h4_until_margin <= until_margin;
-    h4_until_wrapped <= until_wide[39];
-    h5_until_margin <= h4_until_wrapped ? {h4_until_margin[39:32] + 8'd1, h4_until_margin[31:0]} : h4_until_margin;
-  end
 
   // missing times service
   // Radix-4 partial products with the digits of the missing count decoded and three
@@ -381,6 +351,8 @@ module rxa_admission #(
   // Slack is read as a signed number modulo 2^32, so the margin test fails both for
   // a gap below the margin and for a gap of 2^31 or more.
   logic [39:0] slack_wide;
+  logic [39:0] margin_sum;
+  logic [39:0] margin_carry;
   logic [39:0] margin_left;
   logic        below_margin;
   logic        may_drop;
@@ -392,7 +364,11 @@ module rxa_admission #(
   logic            above_key;
 
   assign slack_wide = prefix_add(40'(h5_until_deadline), ~40'(h5_product), 1'b1);
-  assign margin_left = prefix_add(h5_until_margin, ~40'(h5_product), 1'b1);
+  // time to the deadline less margin less product, one row of full adders and a prefix adder
+  assign margin_sum = 40'(h5_until_deadline) ^ ~40'(margin) ^ ~40'(h5_product);
+  assign margin_carry = ((40'(h5_until_deadline) & ~40'(margin)) | (40'(h5_until_deadline) & ~40'(h5_product))
+                       | (~40'(margin) & ~40'(h5_product))) << 1;
+  assign margin_left = prefix_add(margin_sum, margin_carry | 40'd1, 1'b1);
   assign below_margin = margin_left[33] || (!slack_wide[32] && slack_wide[31]);
   assign may_drop = h5_time_ok && below_margin;
   assign horizon_left = prefix_add(40'({h5_horizon_gap, h5_deadline[19:0]}), ~40'(h5_product), 1'b1);
