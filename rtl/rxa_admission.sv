@@ -169,7 +169,6 @@ module rxa_admission #(
   logic [31:0] h4_deadline;
   logic [16:0] h4_sequence_low;
   logic [15:0] h4_sequence_high;
-  logic [31:0] h4_now;
   logic        h4_time_ok;
   logic [31:0] h4_until_deadline;
   logic [25:20] h4_horizon;
@@ -201,7 +200,6 @@ module rxa_admission #(
   // The horizon has its low 20 bits clear, so only its top bits are held, and its gap
   // to the deadline keeps only the top 12 bits, the rest being the deadline's own.
   always_ff @(posedge clk) begin
-    h4_now <= local_time;
     h4_time_ok <= time_valid && !time_stale;
     h4_until_deadline <= until_wide[31:0];
     h4_horizon <= 6'(local_time[25:20] + 6'd16);
@@ -313,7 +311,6 @@ module rxa_admission #(
   end
 
   logic        h5_time_ok;
-  logic [31:0] h5_now;
   logic [31:0] h5_deadline;
   logic [22:0] h5_product;
   logic [31:0] h5_until_deadline;
@@ -329,7 +326,6 @@ module rxa_admission #(
 
   always_ff @(posedge clk) begin
     h5_time_ok <= h4_time_ok;
-    h5_now <= h4_now;
     h5_deadline <= h4_deadline;
     h5_product <= h4_product;
     h5_until_deadline <= h4_until_deadline;
@@ -388,6 +384,13 @@ module rxa_admission #(
   assign above_key = |key_below;
 
   assign h5_slack = slack_wide[31:0];
+
+  // local time of a drop event, recovered from the time to the deadline
+  logic [39:0] now_wide;
+  logic [31:0] h5_now;
+
+  assign now_wide = prefix_add(40'(h5_deadline), ~40'(h5_until_deadline), 1'b1);
+  assign h5_now = now_wide[31:0];
   assign h5_message = op_message[5];
   assign h5_fragment = op_fragment[5];
   assign h5_payload = op_payload[5];
