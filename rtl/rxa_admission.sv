@@ -535,7 +535,8 @@ module rxa_admission #(
   // The heap takes one insert a cycle. A flush and a reinsert can meet only when a
   // check in an empty header slot closes the pending range, and the one left over
   // waits in a second register. No range can be pending in the cycle after, so at
-  // most one entry ever waits and the insert queue never needs a third place.
+  // most one entry ever waits and the insert queue never needs a third place. The
+  // flush goes first, so the entry that waits is always the reinsert.
   logic [45:0] flush_entry;
   logic [45:0] reinsert_entry;
 
@@ -560,10 +561,7 @@ module rxa_admission #(
       heap_insert_entry <= flush_entry;
     else
       heap_insert_entry <= reinsert_entry;
-    if (deferred_valid && flush_insert)
-      deferred_entry <= flush_entry;
-    else
-      deferred_entry <= reinsert_entry;
+    deferred_entry <= reinsert_entry;
   end
 
   // message state and live ranges
