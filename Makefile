@@ -19,7 +19,8 @@ all: place
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module parapet_rxa $(RTL_FILES) models/fakeram_256x128.v \
-	  models/fakeregfile_128x64.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v
+	  models/fakeregfile_128x64.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+	  models/AO22x1_ASAP7_75t_R.v
 
 bench:
 	$(MAKE) -f tb/bench.mk bench

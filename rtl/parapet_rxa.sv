@@ -64,10 +64,33 @@ module parapet_rxa #(
   );
 
   // under test each reset comes straight from its pin, so the tester controls it
-  assign core_rst = test_mode ? !core_rst_n : core_rst_sync;
-  assign core_rst_ts = test_mode ? !core_rst_n : core_rst_ts_sync;
-  assign ts_rst = test_mode ? !ts_rst_n : ts_rst_sync;
-  assign ts_rst_core = test_mode ? !ts_rst_n : ts_rst_core_sync;
+  rxa_reset_bypass u_core_bypass (
+    .test_mode  (test_mode),
+    .rst_n_in   (core_rst_n),
+    .rst_synced (core_rst_sync),
+    .rst        (core_rst)
+  );
+
+  rxa_reset_bypass u_core_ts_bypass (
+    .test_mode  (test_mode),
+    .rst_n_in   (core_rst_n),
+    .rst_synced (core_rst_ts_sync),
+    .rst        (core_rst_ts)
+  );
+
+  rxa_reset_bypass u_ts_bypass (
+    .test_mode  (test_mode),
+    .rst_n_in   (ts_rst_n),
+    .rst_synced (ts_rst_sync),
+    .rst        (ts_rst)
+  );
+
+  rxa_reset_bypass u_ts_core_bypass (
+    .test_mode  (test_mode),
+    .rst_n_in   (ts_rst_n),
+    .rst_synced (ts_rst_core_sync),
+    .rst        (ts_rst_core)
+  );
 
   // scan chains are stitched in layout
   assign scan_out = 16'd0;
