@@ -70,7 +70,9 @@ dict for { name pins } $macros {
     error "cts: no register tree driver for the clock pins of $name"
   }
 
-  set driver [odb::dbInst_create $block [$nearest getMaster] "clkmacro_$hung"]
+  # A driver copied from the nearest leaf could be a BUFx2, which hung near the root left 384 ps of slew
+  # at the L7 macros' clock pins at SS (run 013), so every macro gets a strong one.
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "clkmacro_$hung"]
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clkmacro_net_$hung"]
@@ -111,8 +113,8 @@ dict for { name pins } $macros {
     set feed [[$source findITerm A] getNet]
   }
   [$driver findITerm A] connect $chosen
-  puts [format "cts: %s %s on clkmacro_%d, a %s fed from %s, arrival %.1f ps" $name $pins $hung \
-    [[$nearest getMaster] getName] [$chosen getName] $chosen_arrival]
+  puts [format "cts: %s %s on clkmacro_%d near %s, fed from %s, arrival %.1f ps" $name $pins $hung \
+    [$nearest getName] [$chosen getName] $chosen_arrival]
   incr hung
 
   # The tree builder balances with weak buffers, and a weak one that takes macro drivers on top of its
