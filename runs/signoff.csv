@@ -3,16 +3,16 @@ parapet_rxa,bench_header_latency_cycles,7
 parapet_rxa,bench_headers_per_kcycle,800
 parapet_rxa,bench_heap_drain_cycles,940
 parapet_rxa,bench_stale_discard_cycles,64
-parapet_rxa,cell_area_um2,11734.6
+parapet_rxa,cell_area_um2,10509.5
 parapet_rxa,core_area_um2,21937.1
 parapet_rxa,die_area_um2,22595.1
-parapet_rxa,excepted_endpoints,232
+parapet_rxa,excepted_endpoints,234
 parapet_rxa,exceptions,9
-parapet_rxa,hold_slack_ns,0.008806
+parapet_rxa,hold_slack_ns,0.006352
 parapet_rxa,max_delays_ns,1.176
 parapet_rxa,period_ns,1.176
-parapet_rxa,power_mw,70.5063
-parapet_rxa,setup_slack_ns,0.037378
-parapet_rxa,synth_cells,58456
-parapet_rxa,timed_endpoints,84404
-parapet_rxa,wire_length_um,532398
+parapet_rxa,power_mw,64.918
+parapet_rxa,setup_slack_ns,0.040504
+parapet_rxa,synth_cells,49429
+parapet_rxa,timed_endpoints,82396
+parapet_rxa,wire_length_um,511336
