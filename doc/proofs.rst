@@ -3,7 +3,10 @@ Parapet-RXA proofs on mutant survivors
 
 Two survivors of the sign-off mutants check of run 008 are answered by formal proof instead of a test.
 The draw numbers them 97 and 28 there and in run 009; run 011's draw gives the same two mutations the
-numbers 97 and 29.
+numbers 97 and 29, and run 013's draws the wheel mutation again as survivor 95. Since release 1.1 a full
+counter stops its clock instead of holding through a multiplexer, so mutant 28's hold path is gone, and
+its proof now takes the same kind of mutation in the new form: counter 5 goes on counting once it is
+full.
 Each proof compares an RTL module with a copy of it that carries the mutation, and shows with
 k-induction where the two can differ at the module's ports. Each proof has a failing case beside it, a
 mutation that a test does see, so a proof that cannot fail would be noticed.
@@ -36,19 +39,19 @@ Results
 
 ``make proofs`` runs the five proofs in ``build/formal/`` and lists each result against the one
 expected. It fails when any result differs from the expected one. The figures below are from one run
-on the RTL of commit 8d137f0, 5 minutes 25 seconds on one core.
+on the RTL of release 1.1 (commit 4a3ef50), about 4.5 minutes on one core.
 
 =====================  ===============================================  ========  ======  =======
 proof                  mutation                                         expected  result  time, s
 =====================  ===============================================  ========  ======  =======
 ingress                97: bit 2 of ``wheel + 3'd1`` stuck at 1         pass      pass    1
 ingress-bit0           bit 0 of ``wheel + 3'd1`` stuck at 1             fail      fail    1
-admission              28: bit 6 of counter 5 inverted on the hold      pass      pass    289
-                       path, while counter 5 is not clocked at
-                       2^32 - 1
-admission-bit0         bit 0 of counter 5 inverted on the increment     fail      fail    12
+admission              28: counter 5's clock gate left open when the    pass      pass    246
+                       counter is full, while counter 5 is not
+                       clocked at 2^32 - 1
+admission-bit0         bit 0 of counter 5 inverted on the increment     fail      fail    10
                        path
-admission-saturated    28, from counter 5 at 2^32 - 1                   fail      fail    12
+admission-saturated    28, from counter 5 at 2^32 - 1                   fail      fail    14
 =====================  ===============================================  ========  ======  =======
 
 Mutant 97
@@ -70,17 +73,20 @@ The base case fails at the second clock edge, on the relation of the wheels.
 Mutant 28
 ~~~~~~~~~
 
-The mutation inverts bit 6 on the hold input of the multiplexer in front of counter 5
-(``g_counter[5].value``, the count of heap-full drops) in ``rxa_admission``. That input is taken only
-when the counter is clocked at 2^32 - 1, and then the counter moves to 2^32 - 65 and counts up again.
-The proof is made in place on ``rxa_admission``, with no copy of the counter in a harness.
+In release 1.0 the mutation inverted bit 6 on the hold input of the multiplexer in front of counter 5
+(``g_counter[5].value``, the count of heap-full drops) in ``rxa_admission``. Since release 1.1 the
+counter saturates by closing its clock gate, whose enable holds ``!(&value)``, and the flops load without
+a multiplexer. The proof now takes the mutation of that form: the term is dropped from counter 5's enable,
+so a full counter 5 is clocked by its next increment and wraps to 0. The proof is made in place on
+``rxa_admission``, with no copy of the counter in a harness.
 
 The counter is clocked by an increment of counter 5 or by ``scan_en``. The proof assumes that the
 original's counter 5 is never at 2^32 - 1 while either is asserted outside reset. Under that assumption
 every register and every output of the two copies are equal in every cycle from reset. The condition is
 exact. The saturated run starts both copies from the same state with counter 5 at 2^32 - 1, without
-reset and without the lemmas, and compares the outputs alone. One cycle later a counter read of index 5
-gives 2^32 - 1 in ``word_data`` of the original and 2^32 - 65 in that of the mutant. A test that kills
+reset and without the lemmas, and compares the outputs alone. An output differs at the third solver
+step, as a counter read of index 5 after the next increment finds 2^32 - 1 in the original and 0 in the
+mutant (the trace itself was not read). A test that kills
 the mutant must therefore first count 2^32 - 1 heap-full drops, at most one a cycle, which takes at
 least 5.05 s at the core clock of 1.176 ns.
 

@@ -38,9 +38,12 @@ ingress ingress-bit0: PATTERN := wheel + 3'd1;
 ingress ingress-bit0: APART := wheel
 ingress ingress-bit0: LEMMAS := $(FORMAL_DIR)/ingress.smtc
 
-# mutant 28, bit 6 of counter 5 inverted on the hold path, which only a saturated counter takes
-admission admission-saturated: REPLACEMENT := value <= value + 32'd1;\n      else if (i == 5)\n        value <= value ^ 32'h40;
-admission admission-saturated: MARKER := value ^ 32'h40;
+# mutant 28 of release 1.0 inverted bit 6 of counter 5 on its hold multiplexer, which only a saturated
+# counter takes; a full counter now stops its clock instead, so the mutant's kind is a counter 5 that
+# goes on counting, and wraps, once it is full
+admission admission-saturated: PATTERN := && !(&value)) || rst),
+admission admission-saturated: REPLACEMENT := \&\& (!(\&value) || (i == 5))) || rst),
+admission admission-saturated: MARKER := || (i == 5)
 admission: EXPECT := PASS
 admission: LEMMAS := $(FORMAL_DIR)/admission.smtc
 
@@ -50,7 +53,7 @@ admission-bit0: MARKER := 32'h1 : 32'h0
 admission-bit0: EXPECT := FAIL
 admission-bit0: LEMMAS := $(FORMAL_DIR)/admission.smtc
 
-# mutant 28 from a saturated counter 5, without reset or register lemmas, where the ports must differ
+# the same mutant from a saturated counter 5, without reset or register lemmas, where the ports must differ
 admission-saturated: EXPECT := FAIL
 admission-saturated: MODE := bmc
 admission-saturated: DEPTH := 8
@@ -59,7 +62,7 @@ admission-saturated: REGISTER_LEMMAS := no
 admission-saturated: LEMMAS := $(FORMAL_DIR)/saturated.smtc
 
 admission admission-bit0 admission-saturated: MODULE := rxa_admission
-admission admission-bit0 admission-saturated: PATTERN := value <= value + 32'd1;
+admission-bit0: PATTERN := value <= value + 32'd1;
 
 MODE := prove
 DEPTH := 4
