@@ -8,10 +8,10 @@ its own resets. The block uses every layer from M1 to M7 and draws its supply fr
 ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
 its implementation in the document "Parapet-RXA plan".
 
-The views below were built by ``make handoff`` from the final layout of run 011 (commit 2884ef7). Power
-and IR drop come from the sign-off report of that layout, and the scan chains and utilization from the
-project's own checks on it. Every other figure measured on the views comes from the read-in trial of them
-(``make readin-trial`` and ``make check-setup``) unless a row names another source.
+The views below were built by ``make handoff`` from the final layout of run 013 (commit f07a16f), which
+release 1.1 rebuilds. Power and IR drop come from the sign-off report of that layout, and the scan chains
+and utilization from the project's own checks on it. Every other figure measured on the views comes from
+the read-in trial of them (``make readin-trial``) unless a row names another source.
 
 Hand-off folder
 ---------------
@@ -89,7 +89,7 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 1
      - 129
      - M4
-     - y 2.0 to 120.8
+     - y 3.0 to 120.8
    * - north
      - ``rtx_valid``, ``rtx_data[63:0]``, ``rtx_link_up``, ``cr_valid``
      - 1
@@ -102,7 +102,7 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 86
      - 16
      - M5
-     - x 46.8 to 179.7
+     - x 46.8 to 174.5
 
 On the south edge the clocks, resets, ``scan_en`` and ``test_mode`` lie at the west end of the span, from
 x 47.5 to 57.6, and ``ts_time`` lies from x 91.2 to 135.5. The scan pins are spread over the whole span.
@@ -127,12 +127,12 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 011 at 70.5 mW at TT (0.7 V) with the activity of
-the workload test, of which 55.1 mW is in the macros, so each rail carries 100.7 mA, about 0.35 mA a feed
-point. The static drop inside the block with ideal sources at the feed points is 14.5 mV on both rails,
-at most 2.08% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip grid
-together, because their drops add, so the chip grid may drop at most 2.9 mV (0.42%) from its own supply to
-the block's feed points.
+Here k runs from 0 to 141. Sign-off puts the power of run 013 at 64.9 mW at TT (0.7 V) with the activity of
+the workload test, of which 55.1 mW is in the macros, so each rail carries 92.7 mA, about 0.33 mA a feed
+point. The static drop inside the block with ideal sources at the feed points is 13.9 mV on VDD and
+14.3 mV on VSS, at most 2.05% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
+grid together, because their drops add, so the chip grid may drop at most 3.1 mV (0.44%) from its own
+supply to the block's feed points.
 
 Clocks
 ------
@@ -146,17 +146,23 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.176 ns 35 / 8 ps          316.9 ps      36.8 ps      175.4 ps      26.9 ps
-``ts_clk``   3.2 ns   95 / 8 ps          89.5 ps       2.7 ps       47.4 ps       3.7 ps
+``core_clk`` 1.176 ns 35 / 8 ps          321.1 ps      89.6 ps      180.5 ps      53.6 ps
+``ts_clk``   3.2 ns   95 / 8 ps          293.8 ps      6.3 ps       149.2 ps      4.1 ps
 ============ ======== ================== ============= ============ ============= ============
+
+Each macro's clock pins are driven from the level of the ``core_clk`` tree whose arrival comes nearest
+25 ps ahead of the registers' mean, and the ``core_clk`` skew counts them. In sign-off no register on a
+port's path is clocked more than 22.3 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
+nine buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
+phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
-mission-mode constraints this mean is stood for by the register nearest it, ``u_timesync.local_time[7]``
-for ``core_clk`` and ``u_timesync.sampled_time[6]`` for ``ts_clk``. The shift constraints take
-``u_heap.g_level[5].u_level.stage_entry[8]`` for ``core_clk`` and ``u_timesync.held_time[29]`` for
-``ts_clk``.
+mission-mode constraints this mean is stood for by the register nearest it,
+``u_heap.g_level[3].u_level.g_entry[2].stored_spare[11]`` for ``core_clk`` and ``u_timesync.held_time[18]``
+for ``ts_clk``. The shift constraints take ``u_heap.u_tail.g_spare[37].stored_spare[16]`` for ``core_clk``
+and ``u_timesync.sampled_time[2]`` for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
@@ -187,13 +193,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 5 ps on ``core_clk`` and 22 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 5 ps on ``core_clk`` and 17 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 343.0 / 294.1            190.1 / 163.8
-``ts_clk``   120.5 / 102.2            63.8 / 54.3
+``core_clk`` 354.1 / 297.6            199.0 / 168.6
+``ts_clk``   333.9 / 288.5            168.8 / 147.1
 ============ ======================== ========================
 
 Resets
@@ -223,13 +229,13 @@ phase. Each flop's inverted output feeds the next flop, so a chain of an odd len
 ============ ============ =============================================================================
 Chains       Flops        Notes
 ============ ============ =============================================================================
-0            1,028        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
+0            992          71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
                           while ``ts_clk`` is low), then ``core_clk`` flops; output not inverted
-1 to 11      1,028        output not inverted
-12 to 15     1,027        output inverted
+1 to 8       992          output not inverted
+9 to 15      991          output inverted
 ============ ============ =============================================================================
 
-The chains hold 16,444 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
+The chains hold 15,865 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
 
 Timing models
 -------------
@@ -245,7 +251,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,152 ps at SS, 697 ps at FF);
+  (``core_clk`` 1,149 ps at SS, 674 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -263,19 +269,40 @@ In the read-in trial each model was timed in a top of two instances against the 
 against the block's own timing (netlist, parasitics and the kit's Liberty) with the same budgets and
 drivers. The trial allows a model to read up to 15 ps tighter than the block and at most 5 ps looser. Every
 budget was met at both corners on the 738 timed pins of the two instances. Their other 300 pins are the
-unread inputs, which have no arc.
+unread inputs, which have no arc. The models fail the trial's bound on looseness at both corners, on the
+hold of ``hdr_data`` alone.
 
-============================= =================================== ================================
+============================= =================================== ===================================
 Result                        SS                                  FF
-============================= =================================== ================================
-worst setup slack at a budget 77.5 ps (``rtx_data[57]``)          219.7 ps (``rtx_data[24]``)
-worst hold slack at a budget  46.1 ps (``hdr_data[243]``)         11.6 ps (``hdr_data[132]``)
-model tighter, at most        2.8 ps (setup of ``ts_time[6]``)    5.9 ps (setup of ``pl_ready``)
-model looser, at most         3.1 ps (hold of ``ts_time[6]``)     3.1 ps (hold of ``ts_time[6]``)
-============================= =================================== ================================
+============================= =================================== ===================================
+worst setup slack at a budget 76.8 ps (``cr_valid``)              231.9 ps (``cr_valid``)
+worst hold slack at a budget  13.8 ps (``hdr_data[252]``)         8.8 ps (``hdr_data[199]``)
+model tighter, at most        4.9 ps (setup of ``hdr_data[250]``) 5.2 ps (setup of ``hdr_data[255]``)
+model looser, at most         5.4 ps (hold of ``hdr_data[250]``)  5.7 ps (hold of ``hdr_data[255]``)
+============================= =================================== ===================================
 
-The outputs agree with the block within 0.9 ps at both corners. The inputs differ more, because one setup
+The outputs agree with the block within 0.8 ps at both corners. The inputs differ more, because one setup
 or hold value of a pin stands for every register behind it.
+
+At one corner or both, the model reads the hold of the pins below more than 5 ps looser than the block,
+which is an open item of this hand-off. Every other pin is within the bound. The block's own hold slack at
+the budget is more than 52 ps on these pins at SS and more than 22 ps at FF, so the block meets hold there
+with the port budgets as given. Figures are in ps.
+
+================= ============ ================= ============ =================
+Pin               Looser, SS   Block slack, SS   Looser, FF   Block slack, FF
+================= ============ ================= ============ =================
+``hdr_data[245]`` 4.96         56.5              5.22         29.5
+``hdr_data[247]`` 5.19         52.5              5.33         26.8
+``hdr_data[250]`` 5.44         53.3              5.36         27.9
+``hdr_data[255]`` 5.40         52.5              5.71         22.9
+================= ============ ================= ============ =================
+
+Until the models are rebuilt within the bound, a top that times the block with its model must keep 6 ps of
+hold margin on ``hdr_data`` beyond that of its other pins, which covers the 5.71 ps at FF. The model's
+worst hold slack on ``hdr_data``, 8.8 ps at FF, leaves room for that margin. Otherwise the ``hdr_data``
+pins can be timed with ``parapet_rxa.v``, ``parapet_rxa.spef`` and ``parapet_rxa_func.sdc`` instead of
+the model.
 
 Seven-metal view
 ----------------
@@ -284,8 +311,10 @@ Seven-metal view
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
 file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit, it
-regenerates the view with which run 011 was laid out, and neither the routed GDS nor its copy in the folder
-holds a shape on M8, V7, V8 or M9.
+regenerated the view with which run 011 was laid out (``make check-setup``). The script has not changed
+since, and that check was not run again on run 013. The view that the script gave in the read-in trial of
+run 013 is equal file for file to the one with which run 013 was laid out, and the GDS in the folder, a
+copy of the routed one, holds no shape on M8, V7, V8 or M9.
 
 Open items
 ----------
@@ -297,10 +326,13 @@ request rate                          The heap takes an insert or a removal in e
                                       most every other cycle, because checks enter H1 two cycles apart, so a
                                       drain of 255 ranges with credit in every cycle takes 940 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           68.6% in the outline fixed at RTL freeze, which was sized for 50%
+utilization                           63.0% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 2.9 mV a rail to the feed points
+supply                                the chip grid may drop 3.1 mV a rail to the feed points
+timing models                         hold of ``hdr_data`` reads up to 5.71 ps looser in the models than in
+                                      the block, against the read-in trial's bound of 5 ps, so 6 ps of extra
+                                      hold margin must be kept on them (section Timing models)
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest

@@ -7,13 +7,15 @@ wires once routed. Overflow is that of the final global route, DRC the detailed 
 area the standard cells and macros over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-The slack and hold of runs 008, 009, 011b, 011 and 012 are sign-off's own figures, from its extraction at each
-corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
+The slack and hold of runs 008, 009, 011b, 011, 012, 013 and 014 are sign-off's own figures, from its
+extraction at each corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
 and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
 listed as 011).
 
-Release 1.0 is commit 6352f24, tagged ``1.0``. Its layout is run 011's, rebuilt from a clean checkout
-by the release run, 012, which signed it off again with and without ``--release``.
+Release 1.0 is commit 6352f24. Its layout is run 011's, rebuilt from a clean checkout by the release run,
+012, which signed it off again with and without ``--release``. Run 013 recovered area and power in
+fifteen tries, a to o; the table lists the last, o, and the record lists every try. Release 1.1 is commit 4a3ef50, whose layout is run 013's, rebuilt from a clean
+checkout by the release run 014.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -33,4 +35,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 011c   71ca89f   GDS, sign-off     +12.0   0      +29.7 / +9.3        3 edges   0      15,024 um2, 68%   `011 <011-spare-heap.rst>`_
 011    2884ef7   GDS, sign-off     +37.4   0      +27.7 / +8.8        2 edges   0      15,041 um2, 69%   `011 <011-spare-heap.rst>`_
 012    6352f24   release           +37.4   0      +27.7 / +8.8        2 edges   0      15,041 um2, 69%   `012 <012-release.rst>`_
+013    f07a16f   GDS, sign-off     +40.5   0      +12.9 / +6.4        2 edges   0      13,816 um2, 63%   `013 <013-area-power.rst>`_
+014    4a3ef50   release           +40.5   0      +12.9 / +6.4        2 edges   0      13,816 um2, 63%   `014 <014-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

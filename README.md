@@ -12,40 +12,47 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 011 (commit 2884ef7), made by
+The picture is the final layout of run 013 (try o, commit f07a16f), made by
 `make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; the placed layout with the
 macros named is in the plan's floorplan section.
 
-Release 1.0 is commit 6352f24 (tag `1.0`). From a clean checkout of it, `make signoff` and the sign-off
-command with `--release` both gave SIGNOFF PASS on a rebuild of run 011's layout, and the project's own
-checks passed on it ([runs/012-release.rst](runs/012-release.rst)). Later commits change documents only.
+Release 1.1 is commit 4a3ef50. It recovers area and power from release 1.0 (commit 6352f24) without
+changing the function: clock gates on the enable-loaded register groups, storage sized to what the
+specification needs, and hold buffers removed at their causes ([runs/013-area-power.rst](runs/013-area-power.rst)).
+From a clean checkout of 4a3ef50, `make signoff` and the sign-off command with `--release` both gave
+SIGNOFF PASS ([runs/014-release.rst](runs/014-release.rst)). Later commits change documents, and the
+formal proof of mutant 28, which they take to the clock-gated counters; none changes the RTL, the
+constraints or the flow.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 011 (layout built and the
-command run with `--record` at commit 2884ef7, heap redesigned after RTL freeze at commits 26dd314 and
-5f23774), and the project's own checks pass on the same final DEF. Figures come from that run (report
-excerpts and the closure in [runs/011-spare-heap.rst](runs/011-spare-heap.rst); the outline in
-[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst)) unless the row names another source. The release run
-rebuilds the same layout from a clean checkout ([runs/README.rst](runs/README.rst)).
+The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 013 (try o, layout built and
+the command run with `--record` at commit f07a16f), and the project's own checks pass on the same final
+DEF. Figures come from that run unless the row names another source; the outline is that of
+[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst). The release run rebuilds the same layout from a clean
+checkout ([runs/README.rst](runs/README.rst)).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +37.4 ps worst slack, 0 failing | sign-off `slack`, run 011 |
-| hold at SS and FF, 8 ps uncertainty | +27.7 ps (SS), +8.8 ps (FF) | sign-off `slack`, run 011 |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +40.5 ps worst slack, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +12.9 ps (SS), +6.4 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 21.6 ps at SS (limit 58.8 ps) | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 22.3 ps at SS (limit 58.8 ps) | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | pops every cycle; requests at most every other cycle, limited by the checks (255 ranges drained in 940 cycles) | testbench `test=heap`, open item |
-| SLVT at most 28% of instances | 1.91% of standard cells | own check, run 011 final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 68.6% with the new heap (50.6% at freeze) | sign-off `placement`, `goals`; own check |
+| SLVT at most 28% of instances | 3.94% of standard cells | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 62.98% (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.08% (14.5 mV) at 70.5 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,027 or 1,028 flops, spread 0.10%; every chain shifts | own checks, run 011 final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.05% (14.3 mV) at 64.9 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 991 or 992 flops, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 58,456 cells at synthesis, 68,875 placed standard cells (ceiling 96,000) | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 49,429 cells at synthesis, 56,745 placed standard cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
+
+Against release 1.0 (run 011): placed standard cells 68,875 to 56,745, utilization 68.6% to 63.0%, power
+at TT 70.5 to 64.9 mW (clock tree 3.97 to 2.82 mW, registers 8.67 to 4.42 mW, logic 2.72 to 2.55 mW), setup
++37.4 to +40.5 ps, hold at FF +8.8 to +6.4 ps.
 
 ## Open items
 
@@ -53,34 +60,42 @@ rebuilds the same layout from a clean checkout ([runs/README.rst](runs/README.rs
   two cycles apart: a check one cycle behind another would miss the reinsert of the check ahead, and the
   ingress gives the deadline sweep the cycle after every check (design review T3). The heap itself takes
   an operation in every cycle.
-- Utilization of the frozen outline is 68.6% since the heap redesign, above the 50% at which the outline
-  was sized at RTL freeze. The outline stays fixed, as the limits require.
-- The final global route leaves two gcell edges one track over their adjusted capacity, with free tracks
-  (at the L7 odd macro's pin corner and in the logic near x 120 um); detailed routing ends with no marker
-  (run 011).
+- Utilization of the frozen outline is 63.0%, above the 50% at which the outline was sized at RTL freeze,
+  because the heap redesign after RTL freeze added a spare entry to every node. The outline stays fixed, as
+  the limits require.
+- The read-in trial of the hand-off views fails its own bound on the Liberty models: on the hold of four
+  `hdr_data` pins the model reads up to 5.4 ps (SS) and 5.7 ps (FF) looser than the block, against the 5 ps
+  allowed, where the block's own hold slack at the budget is 22.9 ps and more. Every port budget is met at
+  both corners, and the integration notes ask the chip team for 6 ps of extra hold margin on `hdr_data`
+  ([doc/integration.rst](doc/integration.rst)).
+- The final global route leaves two gcell edges one track over their adjusted capacity, with free tracks,
+  near the south-west corner; detailed routing ends with no marker (run 013).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 011: 2 (a tie between equal keys broken the other way, which the specification
-  leaves open), 17 and 20 (the heap's full flag and one L6 spare key bit, which the block's ports cannot
-  show; the heap's unit testbench kills both), 29 (counter 5 at saturation, proven to differ only once the
-  counter is clocked at 2^32 - 1) and 97 (proven equivalent at the ingress outputs,
-  [doc/proofs.rst](doc/proofs.rst)). The bars are met (run 011: 86.7% of all drawn mutants, 95% of the control ones).
+- Mutant survivors of run 013: 3 (a tie between equal keys broken the other way, which the specification
+  leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the block's ports cannot show;
+  the heap's unit testbench kills both) and 95 (the ingress slot wheel, the mutation that `make proofs`
+  proves equivalent, [doc/proofs.rst](doc/proofs.rst)). The bars are met (90% of all drawn mutants, 95% of
+  the control ones).
+- The scan_en tree takes about 700 repair buffers and inverters; two tries to build it smaller failed
+  (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
 - Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size;
-  the density limits of the channels were tried with one placement seed only.
+  the density limits of the channels and the flow settings were tried with one placement seed only.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
-| `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing thirteen mutations) |
+| `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing fifteen mutations) |
 | `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
-| `make proofs` | formal proofs on two mutant survivors (97, and 29 in run 011's draw), and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
+| `make proofs` | formal proofs on two mutant survivors of run 011's draw, the ingress wheel mutation (survivor 95 of run 013) and counter 5 at saturation, and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
 | `make -C flow placed-picture` | the placed layout with its macros named, `doc/parapet_rxa_placed.png` |
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
+| `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
