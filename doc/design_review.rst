@@ -320,3 +320,44 @@ of the specification. The specification and the RTL now carry each resolution, a
        sets it only while the fragment is not received, so their rows differ only in bits never read.
      - ``test=config`` (repeated trims, a trim after receipt and repairs, counter 10 counts exactly the
        repairs)
+
+Fourth review: area and power recovery
+--------------------------------------
+
+The clock gates, storage reductions and reset bypass of release 1.1 (run 013) were reviewed against the
+requirements, the interface document and the plan by working the cases below through the changed RTL,
+and by a random comparison of the RTL with that of release 1.0: both built side by side in Verilator,
+the same random inputs into both, and every output compared in every ``core_clk`` cycle. Sixteen runs of
+100,000 cycles (one of 400,000) over five kinds of traffic, with mid-traffic resets of either clock and
+of both, gave no difference. The review found no fault that it could show with a failing case.
+
+=============================================================== =========================================
+Case worked through                                             Outcome
+=============================================================== =========================================
+a threshold packet while H1 to H5 are full, drop margin now     the margin register is written at the
+taken off in H5                                                 packet's own H5 edge, so later operations
+                                                                see the new margin and earlier ones do not
+a drop event's local time formed in H5                          equals local time modulo 2^32, as both
+                                                                terms come from one H3 deadline and time
+horizon held as its bits 25 to 20 and the gap's top 12 bits     the same bits as in release 1.0
+context write data from the H1 payload register                 the same 126-bit context as in release 1.0
+back-to-back headers of one message through the bitmap merge    the macro's read holds every earlier write,
+with three flags                                                so the flags lose nothing
+a range closed while a reinsert waits                           cannot meet: no range is pending in the
+                                                                cycle after, and checks are two cycles apart
+L6 room from its valid bits, insert and removal in one cycle    equals release 1.0's free count
+live count with an increment, a retirement and a discard        step +1 to -2; eight bits do not wrap
+counters at saturation, the gate's enable closed                the same as release 1.0 (preset counters)
+clock gate enable and synchronous reset in one cycle            every gated register with a reset has the
+                                                                reset in its gate's enable
+output FIFO full with ``pl_ready`` low                          the output register holds; the pointer
+                                                                assertion never fired
+reset bypass in one AO22 cell                                   the same choice as release 1.0's
+                                                                multiplexer
+scan shift through gated registers                              every gate has ``scan_en`` as test enable,
+                                                                so every gate is open in shift (read only)
+=============================================================== =========================================
+
+Not examined in this review: the flow changes (clock tree leads, the ``ts_clk`` root delay, scan chains
+gathered by clock gate, hold repair), which run 013 records, and ``scan_en`` or ``test_mode`` high in
+simulation. The random comparison is not a proof, and no counter reached saturation by counting.
