@@ -109,14 +109,17 @@ check-setup:
 	exit $$status
 
 # Each faulty view goes into a copy of the hand-off folder with its checksums renewed, so that only the
-# check meant to catch it can fail. The trial must fail in its GDS stage alone.
+# check meant to catch it can fail. The trial must fail in its GDS stage and in no stage that the trial of
+# the hand-off folder itself passed, whose summary must therefore be there.
 READIN_CASES_DIR = $(READIN_DIR)/cases
 READIN_CASE_SCRIPT := $(READIN_REPO)/tests/cases/readin_bad.py
 
 test-readin:
 	rm -rf $(READIN_CASES_DIR)
 	mkdir -p $(READIN_CASES_DIR)
+	@test -s $(READIN_DIR)/summary.txt || { echo "test-readin: no trial of the hand-off folder in $(READIN_DIR)"; exit 1; }
 	@status=0; \
+	baseline=$$(awk '$$2 == "FAIL" { print $$1 }' $(READIN_DIR)/summary.txt | sort | tr '\n' ' '); \
 	for case in moved-pin m8-shape; do \
 	  package=$(READIN_CASES_DIR)/$$case/package; \
 	  mkdir -p $$package/flow; \
@@ -136,11 +139,12 @@ test-readin:
 	  if $(MAKE) --no-print-directory -f $(READIN_MK) readin-trial READIN_PACKAGE=$$package READIN_DIR=$$trial \
 	    > $(READIN_CASES_DIR)/$$case/trial.log 2>&1; then \
 	    echo "$$case: FAIL, the trial passed"; status=1; \
-	  elif [ "$$(grep -c ' FAIL ' $$trial/summary.txt)" != 1 ] || ! grep -q '^gds .*FAIL' $$trial/summary.txt \
-	    || ! grep -q "^$$expected" $$trial/gds.log; then \
+	  elif [ "$$(awk '$$2 == "FAIL" && $$1 != "gds" { print $$1 }' $$trial/summary.txt | sort | tr '\n' ' ')" != "$$baseline" ] \
+	    || ! grep -q '^gds .*FAIL' $$trial/summary.txt || ! grep -q "^$$expected" $$trial/gds.log; then \
 	    echo "$$case: FAIL, the trial failed elsewhere:"; cat $$trial/summary.txt; status=1; \
 	  else \
 	    echo "$$case: pass, the trial failed in its GDS stage: $$(grep -m 1 "^$$expected" $$trial/gds.log)"; \
+	    [ -z "$$baseline" ] || echo "$$case: as the trial of the hand-off folder itself, it also failed in $$baseline"; \
 	  fi; \
 	done; \
 	view=$(READIN_CASES_DIR)/wire-value/asap7_7m; \
