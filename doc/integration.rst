@@ -310,11 +310,9 @@ Seven-metal view
 ``flow/platform.sh`` derives the seven-metal view from an installed ASAP7 platform of
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
-file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit, it
-regenerated the view with which run 011 was laid out (``make check-setup``). The script has not changed
-since, and that check was not run again on run 013. The view that the script gave in the read-in trial of
-run 013 is equal file for file to the one with which run 013 was laid out, and the GDS in the folder, a
-copy of the routed one, holds no shape on M8, V7, V8 or M9.
+file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit by
+the release run of release 1.1 (``make check-setup``), it regenerated the view with which run 013 was laid
+out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
 ----------

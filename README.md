@@ -20,9 +20,9 @@ Release 1.1 is commit 4a3ef50. It recovers area and power from release 1.0 (comm
 changing the function: clock gates on the enable-loaded register groups, storage sized to what the
 specification needs, and hold buffers removed at their causes ([runs/013-area-power.rst](runs/013-area-power.rst)).
 From a clean checkout of 4a3ef50, `make signoff` and the sign-off command with `--release` both gave
-SIGNOFF PASS ([runs/014-release.rst](runs/014-release.rst)). Later commits change documents, and the
-formal proof of mutant 28, which they take to the clock-gated counters; none changes the RTL, the
-constraints or the flow.
+SIGNOFF PASS ([runs/014-release.rst](runs/014-release.rst)). Later commits change documents, the formal
+proof of mutant 28, which they take to the clock-gated counters, and the read-in test of the hand-off
+views; none changes the RTL, the constraints or the layout flow.
 
 ## Targets and results
 
