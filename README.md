@@ -54,6 +54,24 @@ Against release 1.0 (run 011): placed standard cells 68,875 to 56,745, utilizati
 at TT 70.5 to 64.9 mW (clock tree 3.97 to 2.82 mW, registers 8.67 to 4.42 mW, logic 2.72 to 2.55 mW), setup
 +37.4 to +40.5 ps, hold at FF +8.8 to +6.4 ps.
 
+## Planned size
+
+The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size is that
+of release 1.1, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
+HEAP_CAPACITY, where each unit's content is given):
+
+| unit | flops | synthesis | final layout |
+|---|---|---|---|
+| heap (`u_heap`) | 9,735 | 25,687 | 28,310 |
+| message tables (`u_msg_table`) | 2,305 | 11,533 | 12,216 |
+| admission (`u_admission`) | 1,351 | 5,005 | 5,436 |
+| egress (`u_egress`) | 1,421 | 3,035 | 3,297 |
+| bitmaps (`u_bitmap`) | 213 | 1,477 | 2,016 |
+| request generator (`u_reqgen`) | 350 | 1,386 | 1,485 |
+| ingress (`u_ingress`) | 290 | 562 | 1,071 |
+| placer, time synchronizer, resets, top and clock tree | 200 | 744 | 2,914 |
+| total | 15,865 | 49,429 | 56,745 |
+
 ## Open items
 
 - Requests leave at most every other cycle with credit in every cycle, because checks enter H1 at least
