@@ -105,10 +105,11 @@ The final layout (``doc/parapet_rxa_final.png``) and the placed layout with its 
 CI
 --
 
-``.ci/run`` passed in a fresh clone of commit 4f20d03 with an empty ``HOME`` in 16.3 minutes: the sign-off
-command's function checks with coverage and mutants, the flow through placement with its checks, the
-equivalence check of the placed netlist (exit 0 after 23 s), early sign-off, the self-tests of the
-project's own checks and the models.
+``.ci/run`` passed in a fresh clone of commit 4f20d03 with an empty ``HOME`` in 16.3 minutes, and again
+in a fresh clone of commit d55101e in 13.5 minutes: the sign-off command's function checks with coverage
+and mutants, the flow through placement with its checks, the equivalence check of the placed netlist
+(exit 0 after 18 s), early sign-off, the self-tests of the project's own checks and the models. Later
+commits change documents only.
 
 Open at the release
 -------------------
