@@ -142,9 +142,13 @@ computed modulo 2^32 and read as a signed number. A message is dropped when slac
 Slack is judged at every header of the message, at the deadline sweep and at the request generator's check.
 No message is dropped while local time is stale (see Local time). Drop events carry a reason code.
 
-The deadline sweep visits message numbers 0 to 255 in turn, one in each cycle in which the header pipeline
-holds no descriptor and the request generator does not use the context read. When both want that cycle they
-alternate. At full header rate every message is therefore judged at least once every 2,560 cycles.
+The deadline sweep visits message numbers 0 to 255 in turn, one in each free cycle, which is a cycle in
+which the header pipeline holds no descriptor, that no check of the request generator takes. A waiting check
+takes every free cycle except one that the sweep needs: the sweep takes a free cycle over a waiting check
+when the next service slot would come more than ten cycles after its last visit. The service slot is free
+whenever the output FIFO has room, so two sweep visits are never more than ten cycles apart while it has
+room, and every message is judged at least once every 2,560 cycles at any header rate. With checks waiting,
+the sweep takes one free cycle in every ten cycles and the checks take the rest.
 
 Ranges and the heap
 -------------------
@@ -177,8 +181,8 @@ message is closed or dropped is removed without a credit and discarded, even whi
 roots are discarded back to back, one in every cycle without an insert, so n stale ranges at the top of the
 heap leave in n consecutive cycles.
 
-A range removed with a credit is checked with the message's context and received row, in a cycle in which the
-header pipeline holds no descriptor:
+A range removed with a credit is checked with the message's context and received row, in a free cycle
+(section Slack):
 
 ============================================== ====================================================
 Check                                          Outcome
@@ -195,13 +199,22 @@ otherwise                                      request sent for the fragments of
 The range counts as live until it is discarded or its request is sent, so an open of its message is refused
 until then. Keys are compared by the sign of their difference modulo 2^26, and a tie sends the request.
 
+Checks take free cycles one a cycle, in consecutive cycles when the free cycles are, and in the order in which
+their ranges were removed. A check's request rises on ``rtx_valid`` at the earliest seven cycles after its
+range is removed, and a credit whose ``cr_valid`` comes in the cycle after that ``rtx_valid`` can be reserved
+by a removal in the cycle after it, so a credit serves at most one request in nine cycles and 8 credits at
+most 8 requests in every 9 cycles. A check that sends no request returns its credit in time for a removal
+six cycles after the check's free cycle. With no header traffic and ``cr_valid`` high in every cycle, at least 0.85 checks
+are made a cycle while ranges wait in the heap.
+
 A range is closed at the first header slot after its last trimmed header, whether or not that slot carries a
 descriptor, and its stored key is the key with which it last entered the heap. The compared ranges of a
 check are the live ranges other than its own that were closed in a header slot at least eight cycles before
 the request: the descriptor of that slot is, or would be, accepted at least eight ``core_clk`` edges before
 the edge at which ``rtx_valid`` rises. This covers ranges in the heap, ranges on their way into it and
-ranges removed after the checked one. A range closed later is not compared, so within those eight cycles a
-request can leave ahead of a range with a smaller key.
+ranges removed after the checked one. A range that an earlier check inserts again, the check in the cycle
+just before included, is compared with the key it goes back with. A range closed later is not compared, so
+within those eight cycles a request can leave ahead of a range with a smaller key.
 
 A request goes out with ``rtx_valid`` high for one cycle, and ``rtx_data`` has meaning only in that cycle:
 
