@@ -273,19 +273,21 @@ module rxa_admission #(
   // keys that a check is compared with
   // A check is compared with every range that could still be requested before it:
   // the root as it stands after the edge that ends H3, the inserts waiting in the
-  // two insert registers, and the smallest key among the ranges removed after it
-  // and not yet checked. The gaps to the deadline are taken in H4, so H5 only
-  // compares each with the product.
+  // two insert registers, the smallest key among the ranges removed after it and
+  // not yet checked, and the reinsert of a check one cycle ahead, which reaches the
+  // insert registers only at the edge that ends this check's H4. The gaps to the
+  // deadline are taken in H4, so H5 only compares each with the product.
   localparam int KEYS = 4;
+  localparam int AHEAD = KEYS;
 
   logic        deferred_valid;
   logic [45:0] deferred_entry;
 
   logic        key_valid [KEYS];
   logic [25:0] key_value [KEYS];
-  logic        h5_key_valid [KEYS];
-  logic [25:0] h5_key_gap [KEYS];
-  logic        h5_key_below_horizon [KEYS];
+  logic        h5_key_valid [KEYS+1];
+  logic [25:0] h5_key_gap [KEYS+1];
+  logic        h5_key_below_horizon [KEYS+1];
 
   assign key_valid[0] = root_key_valid;
   assign key_value[0] = root_key;
@@ -356,7 +358,7 @@ module rxa_admission #(
   logic        clamp;
   logic [39:0] latest_start;
   logic [25:0] true_key;
-  logic [KEYS-1:0] key_below;
+  logic [KEYS:0]   key_below;
   logic            above_key;
 
   assign slack_wide = prefix_add(40'(h5_until_deadline), ~40'(h5_product), 1'b1);
@@ -373,8 +375,37 @@ module rxa_admission #(
   assign true_key = clamp ? {h5_horizon, 20'd0} : latest_start[25:0];
 
 
+  // reinsert of the check in H5, against the operation in H4
+  // Its key is only formed in this cycle, so the gaps are taken from the values
+  // that form it, three operands to one adder, and the clamp picks one of them.
+  logic [39:0] ahead_sum;
+  logic [39:0] ahead_carry;
+  logic [39:0] ahead_gap;
+  logic [39:0] ahead_gap_clamped;
+  logic [39:0] ahead_rise_sum;
+  logic [39:0] ahead_rise_carry;
+  logic [39:0] ahead_to_horizon;
+  logic [5:0]  ahead_horizon_step;
+
+  assign ahead_sum = 40'(h4_deadline[25:0]) ^ ~40'(h5_deadline[25:0]) ^ 40'(h5_product);
+  assign ahead_carry = ((40'(h4_deadline[25:0]) & ~40'(h5_deadline[25:0])) | (40'(h4_deadline[25:0]) & 40'(h5_product))
+                      | (~40'(h5_deadline[25:0]) & 40'(h5_product))) << 1;
+  assign ahead_gap = prefix_add(ahead_sum, ahead_carry, 1'b1);
+  assign ahead_gap_clamped = prefix_add(40'(h4_deadline[25:0]), ~40'({h5_horizon, 20'd0}), 1'b1);
+
+  assign ahead_rise_sum = 40'(h5_deadline[25:0]) ^ ~40'(h5_product) ^ ~40'({h4_horizon, 20'd0});
+  assign ahead_rise_carry = ((40'(h5_deadline[25:0]) & ~40'(h5_product)) | (40'(h5_deadline[25:0]) & ~40'({h4_horizon, 20'd0}))
+                           | (~40'(h5_product) & ~40'({h4_horizon, 20'd0}))) << 1;
+  assign ahead_to_horizon = prefix_add(ahead_rise_sum, ahead_rise_carry | 40'd1, 1'b1);
+  assign ahead_horizon_step = h5_horizon - h4_horizon;
+
+  always_ff @(posedge clk) begin
+    h5_key_gap[AHEAD] <= clamp ? ahead_gap_clamped[25:0] : ahead_gap[25:0];
+    h5_key_below_horizon[AHEAD] <= clamp ? ahead_horizon_step[5] : ahead_to_horizon[25];
+  end
+
   // a key below the true key, modulo 2^26, sends the range back
-  for (genvar k = 0; k < KEYS; k++) begin : g_compare
+  for (genvar k = 0; k <= KEYS; k++) begin : g_compare
     logic [39:0] to_latest;
 
     assign to_latest = prefix_add(40'(h5_product), ~40'(h5_key_gap[k]), 1'b1);
@@ -473,6 +504,10 @@ module rxa_admission #(
   assign check_reinsert = check_live && !may_drop && above_key;
   assign check_send = check_live && !may_drop && !above_key;
   assign check_retire = is_check && !check_reinsert;
+
+  always_ff @(posedge clk) begin
+    h5_key_valid[AHEAD] <= check_reinsert;
+  end
 
   assign open_accepted = (op_type[5] == OP_OPEN) && op_open_accepted[5];
   assign open_refused = (op_type[5] == OP_OPEN) && !op_open_accepted[5];

@@ -40,6 +40,7 @@ module rxa_ingress #(
   localparam logic [2:0] OP_SWEEP     = 3'd7;
 
   localparam logic [2:0] SERVICE_SLOT = 3'd4;
+  localparam int         SWEEP_GAP = 10;
 
   logic           h0_valid;
   logic           h0_service;
@@ -47,7 +48,9 @@ module rxa_ingress #(
   logic [2:0]     h0_type;
   logic [2:0]     wheel;
   logic [2:0]     wheel_next;
-  logic           check_turn;
+  logic [3:0]     sweep_age;
+  logic [2:0]     to_service;
+  logic           sweep_due;
   logic [4:0]     occupied;
   logic [5:0]     demand;
   logic           aux_grant;
@@ -103,17 +106,22 @@ module rxa_ingress #(
   assign demand = 6'(occupied) + 6'(hdr_ready) + 6'd1;
 
   // free slot for the request generator or the sweep
+  // A waiting check takes every free slot unless the sweep would otherwise wait for
+  // the next service slot past ten cycles since its last visit, which keeps a visit
+  // to every message within 2,560 cycles at any header rate.
   assign aux_grant = !h0_valid && (demand <= 6'(EGRESS_WORDS));
-  assign check_grant = aux_grant && check_want && check_turn;
+  assign to_service = (wheel == 3'd0) ? 3'd5 : 3'd5 - wheel;
+  assign sweep_due = (5'(sweep_age) + 5'(to_service)) > 5'(SWEEP_GAP);
+  assign check_grant = aux_grant && check_want && !sweep_due;
   assign sweep_grant = aux_grant && !check_grant;
 
   always_ff @(posedge clk) begin
     if (rst)
-      check_turn <= 1'b1;
-    else if (check_grant)
-      check_turn <= 1'b0;
-    else if (sweep_grant && check_want)
-      check_turn <= 1'b1;
+      sweep_age <= 4'd0;
+    else if (sweep_grant)
+      sweep_age <= 4'd1;
+    else if (sweep_age != 4'd15)
+      sweep_age <= sweep_age + 4'd1;
   end
 
   // link ready

@@ -155,7 +155,8 @@ module rxa_reqgen (
   // A root whose message is no longer open is removed without a credit and dropped
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
-  assign heap_remove_valid = heap_root_valid && (root_stale || ((credits != 4'd0) && queue_room));
+  // a credit counted in this cycle can already be reserved
+  assign heap_remove_valid = heap_root_valid && (root_stale || (((credits != 4'd0) || credit_in) && queue_room));
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
   assign stale_root_removed = remove_accept && root_stale;
@@ -192,48 +193,60 @@ module rxa_reqgen (
   assign credits_base = credits + 4'(credit_in) - 4'(reserve);
 
   // ranges in flight
-  // Every range removed with a credit holds a place until its check has passed H5.
-  // Checks enter H1 at least two cycles apart, so at most three of them are between
-  // their grant and H5, and a fourth place lets the next range wait ready. The
-  // spacing also makes the check in H4 the oldest place, whose floor (the smallest
-  // key removed after its own) stands for every range behind it.
-  localparam int PLACES = 4;
+  // Every range removed with a credit holds a place from the edge after its removal
+  // until its check has passed H5, at least six cycles, so six places keep up with a
+  // check in every cycle only when each removal falls in the cycle before its grant.
+  // The seventh lets a range wait ready across a cycle in which an insert takes the
+  // heap. Each place keeps the smallest key removed after its own range, for the
+  // check of that range in H4.
+  localparam int PLACES = 7;
 
   logic [45:0] place_entry [PLACES];
   logic        place_used [PLACES];
   logic [25:0] place_floor [PLACES];
   logic        place_floor_valid [PLACES];
-  logic [1:0]  oldest;
-  logic [1:0]  next_check;
-  logic [1:0]  next_free;
-  logic [2:0]  places_used;
-  logic [2:0]  places_waiting;
+  logic [2:0]  oldest;
+  logic [2:0]  next_check;
+  logic [2:0]  next_free;
+  logic [3:0]  places_used;
+  logic [3:0]  places_waiting;
+  logic [2:0]  check_place [1:3];
 
-  assign queue_room = (places_used != 3'(PLACES)) || check_done;
+  function automatic logic [2:0] place_after(input logic [2:0] place);
+    return (place == 3'(PLACES - 1)) ? 3'd0 : place + 3'd1;
+  endfunction
+
+  assign queue_room = (places_used != 4'(PLACES)) || check_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      oldest <= 2'd0;
-      next_check <= 2'd0;
-      next_free <= 2'd0;
-      places_used <= 3'd0;
-      places_waiting <= 3'd0;
+      oldest <= 3'd0;
+      next_check <= 3'd0;
+      next_free <= 3'd0;
+      places_used <= 4'd0;
+      places_waiting <= 4'd0;
     end else begin
       if (check_done)
-        oldest <= oldest + 2'd1;
+        oldest <= place_after(oldest);
       if (check_grant)
-        next_check <= next_check + 2'd1;
+        next_check <= place_after(next_check);
       if (reserve)
-        next_free <= next_free + 2'd1;
-      places_used <= places_used + 3'(reserve) - 3'(check_done);
-      places_waiting <= places_waiting + 3'(reserve) - 3'(check_grant);
+        next_free <= place_after(next_free);
+      places_used <= places_used + 4'(reserve) - 4'(check_done);
+      places_waiting <= places_waiting + 4'(reserve) - 4'(check_grant);
     end
+  end
+
+  // place of each check from H1 to H3
+  always_ff @(posedge clk) begin
+    check_place[1] <= next_check;
+    check_place[2] <= check_place[1];
+    check_place[3] <= check_place[2];
   end
 
   logic        used_next [PLACES];
   logic [25:0] floor_next [PLACES];
   logic        floor_valid_next [PLACES];
-  logic [1:0]  oldest_next;
 
   for (genvar i = 0; i < PLACES; i++) begin : g_place
     logic        key_lower;
@@ -250,11 +263,11 @@ module rxa_reqgen (
       used_next[i] = place_used[i];
       floor_next[i] = place_floor[i];
       floor_valid_next[i] = place_floor_valid[i];
-      if (reserve && (next_free == 2'(i))) begin
+      if (reserve && (next_free == 3'(i))) begin
         used_next[i] = 1'b1;
         floor_valid_next[i] = 1'b0;
       end else begin
-        if (check_done && (oldest == 2'(i)))
+        if (check_done && (oldest == 3'(i)))
           used_next[i] = 1'b0;
         if (reserve && place_used[i]) begin
           floor_valid_next[i] = 1'b1;
@@ -273,7 +286,7 @@ module rxa_reqgen (
 
     rxa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reserve && (next_free == 2'(i))),
+      .enable      (reserve && (next_free == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -290,21 +303,19 @@ module rxa_reqgen (
     end
   end
 
-  // the floor of the oldest place, registered for the comparison in H4
-  assign oldest_next = check_done ? oldest + 2'd1 : oldest;
-
+  // the floor of the place of the check in H3, registered for the comparison in H4
   always_ff @(posedge clk) begin
     if (rst)
       behind_valid <= 1'b0;
     else
-      behind_valid <= used_next[oldest_next] && floor_valid_next[oldest_next];
+      behind_valid <= floor_valid_next[check_place[3]];
   end
 
   always_ff @(posedge clk) begin
-    behind_key <= floor_next[oldest_next];
+    behind_key <= floor_next[check_place[3]];
   end
 
-  assign check_want = (places_waiting != 3'd0);
+  assign check_want = (places_waiting != 4'd0);
   assign check_message = place_entry[next_check][19:12];
   assign check_range = {place_entry[next_check][5:0], place_entry[next_check][11:6]};
 
