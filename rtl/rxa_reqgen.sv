@@ -66,7 +66,6 @@ module rxa_reqgen (
   logic       credit_in;
   logic [3:0] credits_base;
   logic        stale_root_removed;
-  logic        queue_room;
 
   // credit return link
   always_ff @(posedge clk) begin
@@ -156,7 +155,7 @@ module rxa_reqgen (
   // at once, so stale ranges leave the heap even while no credit is held and take no
   // slot of the header pipeline.
   // a credit counted in this cycle can already be reserved
-  assign heap_remove_valid = heap_root_valid && (root_stale || (((credits != 4'd0) || credit_in) && queue_room));
+  assign heap_remove_valid = heap_root_valid && (root_stale || (credits != 4'd0) || credit_in);
   assign remove_accept = heap_remove_valid && heap_remove_ready && !heap_insert_valid;
   assign reserve = remove_accept && !root_stale;
   assign stale_root_removed = remove_accept && root_stale;
@@ -193,13 +192,11 @@ module rxa_reqgen (
   assign credits_base = credits + 4'(credit_in) - 4'(reserve);
 
   // ranges in flight
-  // Every range removed with a credit holds a place from the edge after its removal
-  // until its check has passed H5, at least six cycles, so six places keep up with a
-  // check in every cycle only when each removal falls in the cycle before its grant.
-  // The seventh lets a range wait ready across a cycle in which an insert takes the
-  // heap. Each place keeps the smallest key removed after its own range, for the
-  // check of that range in H4.
-  localparam int PLACES = 7;
+  // Every range removed with a credit holds a place until its check has passed H5,
+  // and holds its credit at least as long, so with a place for each credit a free
+  // credit always finds a free place. Each place keeps the smallest key removed
+  // after its own range, for the check of that range in H4.
+  localparam int PLACES = 8;
 
   logic [45:0] place_entry [PLACES];
   logic        place_used [PLACES];
@@ -208,31 +205,22 @@ module rxa_reqgen (
   logic [2:0]  oldest;
   logic [2:0]  next_check;
   logic [2:0]  next_free;
-  logic [3:0]  places_used;
   logic [3:0]  places_waiting;
   logic [2:0]  check_place [1:3];
-
-  function automatic logic [2:0] place_after(input logic [2:0] place);
-    return (place == 3'(PLACES - 1)) ? 3'd0 : place + 3'd1;
-  endfunction
-
-  assign queue_room = (places_used != 4'(PLACES)) || check_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest <= 3'd0;
       next_check <= 3'd0;
       next_free <= 3'd0;
-      places_used <= 4'd0;
       places_waiting <= 4'd0;
     end else begin
       if (check_done)
-        oldest <= place_after(oldest);
+        oldest <= oldest + 3'd1;
       if (check_grant)
-        next_check <= place_after(next_check);
+        next_check <= next_check + 3'd1;
       if (reserve)
-        next_free <= place_after(next_free);
-      places_used <= places_used + 4'(reserve) - 4'(check_done);
+        next_free <= next_free + 3'd1;
       places_waiting <= places_waiting + 4'(reserve) - 4'(check_grant);
     end
   end
