@@ -292,15 +292,33 @@ module rxa_reqgen (
   end
 
   // the floor of the place of the check in H3, registered for the comparison in H4
+  // The place is chosen from the registers and its own comparison with the removed
+  // key runs beside the places', so the removal path passes no eight-way choice.
+  logic [25:0] check_floor;
+  logic        check_floor_valid;
+  logic        removed_lower;
+
+  assign check_floor = place_floor[check_place[3]];
+  assign check_floor_valid = place_floor_valid[check_place[3]];
+
+  rxa_heap_less u_behind_less (
+    .left_key  (heap_remove_entry[45:20]),
+    .right_key (check_floor),
+    .less      (removed_lower)
+  );
+
   always_ff @(posedge clk) begin
     if (rst)
       behind_valid <= 1'b0;
     else
-      behind_valid <= floor_valid_next[check_place[3]];
+      behind_valid <= check_floor_valid || reserve;
   end
 
   always_ff @(posedge clk) begin
-    behind_key <= floor_next[check_place[3]];
+    if (reserve && (!check_floor_valid || removed_lower))
+      behind_key <= heap_remove_entry[45:20];
+    else
+      behind_key <= check_floor;
   end
 
   assign check_want = (places_waiting != 4'd0);
