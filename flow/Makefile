@@ -74,7 +74,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture check-floorplan test-check-floorplan test-check-gds-layers heap-paths
+  placed-picture check-floorplan test-check-floorplan test-check-gds-layers heap-paths reqgen-paths
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -195,6 +195,15 @@ heap-paths: $(RESULTS)/6_final.odb $(FLOW_DIR)/heap_paths.tcl
 	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' $(LAYOUT_RUN) $(FLOW_DIR)/heap_paths.tcl > $(HEAP_PATHS) 2>&1 || \
 	  { tail -20 $(HEAP_PATHS); exit 1; }
 	grep -E '^heap paths|slack \(' $(HEAP_PATHS)
+
+# the credit loop's and the check's worst setup paths at SS on the final layout's extracted wires
+REQGEN_PATHS := $(BUILD_DIR)/reqgen_paths.txt
+
+reqgen-paths: $(RESULTS)/6_final.odb $(FLOW_DIR)/reqgen_paths.tcl
+	TIMING_ODB=$< TIMING_SDC=$(RESULTS)/6_final.sdc TIMING_SPEF=$(RESULTS)/6_final.spef \
+	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' $(LAYOUT_RUN) $(FLOW_DIR)/reqgen_paths.tcl > $(REQGEN_PATHS) 2>&1 || \
+	  { tail -20 $(REQGEN_PATHS); exit 1; }
+	grep -E '^request generator paths|slack \(|^Startpoint|^Endpoint' $(REQGEN_PATHS)
 
 # floorplan and scan targets on the placed layout
 FLOORPLAN_CHECK = openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl
