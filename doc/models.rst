@@ -3,10 +3,12 @@ Parapet-RXA protocol models
 
 Two Murphi models check the message protocol and the header pipeline's bitmap read-modify-write before
 their RTL is written. Rumur generates a verifier in C from each model, and ``make -C model`` compiles it
-with ``cc -O2 -mcx16``, runs it on two threads and fails on any error, on a cover statement that is never
-reached, or when ``rumur`` is not installed (Debian package ``rumur``). The same target then runs a
+with ``cc -O2 -mcx16``, runs it on the threads that ``THREADS`` gives (two by default) and fails on any
+error, on a cover statement that is never reached, or when ``rumur`` is not installed (Debian package
+``rumur``). The same target runs broken copies of the header pipeline model, which must fail, and then a
 cycle-by-cycle model of the heap pipeline, described in its own section below. The models run outside CI.
-The figures of the Murphi models were taken with Rumur 2025.02.02.
+The figures of the Murphi models were taken with Rumur 2025.02.02 on four threads (``make -C model model
+THREADS=4``).
 
 Message protocol model
 ----------------------
@@ -78,11 +80,21 @@ the old row. H2 merges, newest first, the row H3 computes in the same cycle and 
 edge, whenever either belongs to the same message. Both the received and the trimmed row are modelled.
 
 In each cycle H1 takes a fragment header, an open (accepted or refused) or nothing. It takes nothing in the
-service slot of the five-cycle wheel and whenever the link leaves a header slot empty. A cycle without a
-header goes to the request generator's check when one waits and it is the check's turn, and otherwise to
-the sweep, which always has work because that is the worst case for the check. Checks and sweep visits read
-the row through the same merge. An accepted open clears both rows at H3 through the write port, so a header
-behind it takes the cleared row from the merge. Message numbers and fragments are symmetric (scalarsets).
+service slot of the five-cycle wheel and whenever the link leaves a header slot empty. The model has no
+backpressure, so every cycle without a header is free. A waiting check takes every free cycle in which the
+sweep is not due, and the sweep, which always has work, takes the rest. The sweep is due when its age (the
+cycles since its last visit, ``sweep_age``) plus the cycles to the next service slot (1 to 5, and 5 in the
+service slot itself) exceeds 10, which is when passing over this cycle would leave more than ten cycles to its
+next chance. The RTL decides in H0 for the slot that enters H1 in the next cycle, and the model decides in the
+cycle in which the slot is at H1, which moves the decision and the slot by the same cycle. The age saturates
+at 15, and the model starts as if the sweep had visited in the cycle before its first.
+
+A range can be removed in any cycle, together with a header or not, and its check waits from the next cycle
+on. Since a row does not depend on which range a check carries, the model keeps only the count of waiting
+checks, up to four, and a removal is refused while four wait. Checks therefore enter H1 in consecutive free
+cycles. Checks and sweep visits read the row through the same merge. An accepted open clears both rows at H3
+through the write port, so a header behind it takes the cleared row from the merge. Message numbers and
+fragments are symmetric (scalarsets).
 
 ========================================= =====
 Size                                      Value
@@ -90,6 +102,8 @@ Size                                      Value
 message numbers                           2
 fragments per message                     2
 wheel                                     5 cycles, slot 4 for service
+waiting checks                            0 to 4
+sweep bound                               10 cycles
 ========================================= =====
 
 =================== =====================================================================================
@@ -100,29 +114,66 @@ rows                every row written back at H3 equals the reference, which hol
 reads               every check or sweep visit at H3 holds the reference row, so it includes the update
                     of every header accepted before it
 ports               one context access and one bitmap write in each cycle
-check slot          a waiting check gets H1 before the second service slot passes, within 10 cycles
+check grant         in every free cycle in which a check waits and the sweep is not due, H1 takes a check
+sweep bound         the sweep's age never exceeds 10, so two sweep visits are at most ten cycles apart
 =================== =====================================================================================
+
+The cover statements show that checks enter H1 in consecutive cycles, that a check in H2 takes its row
+right behind a check in H3, also from the row written at the last edge by a header two cycles ahead, that
+a check takes both the service slot and an empty header slot, that the sweep takes a free cycle from a
+waiting check, and that two sweep visits come exactly ten cycles apart.
 
 Deadlock detection is on, and the link can always leave a slot empty, so no state is stuck. The model
 leaves out H4 to H6, the context's contents, the popcount, the mapping of messages to banks and the resets.
-With three fragments the model reached 8,945,979 states in 512 s, over the five-minute limit, so it runs
-with two. Both bypass paths need only two fragments of one message, so three fragments add no case.
+With three fragments the model with the earlier, alternating grant already reached 8,945,979 states in
+512 s, over the five-minute limit, so it runs with two. Both bypass paths need only two fragments of one
+message, so three fragments add no case.
+
+The model takes two faults as constants, and ``make -C model`` builds a copy with each one set. Each copy
+must stop with one error, on its own property and with a trace, and the target fails on a pass, on another
+error or on a crash.
+
+================= ===================================================== ====================================
+Fault             Change                                                Failure
+================= ===================================================== ====================================
+alternating-grant checks and sweep visits take free cycles in turn      check grant, after 3 cycles: a
+                  while a check waits, which is the earlier rule        header, then two empty slots with
+                                                                        checks waiting, the second of which
+                                                                        goes to the sweep
+sweep-bound-11    the sweep is due when its age plus the cycles to the  sweep bound, after 14 cycles: the
+                  next service slot exceeds 11                          sweep visits the empty header slot
+                                                                        before a service slot, checks take
+                                                                        the next two service slots and
+                                                                        headers fill every header slot
+================= ===================================================== ====================================
+
+With the bound of 10 the sweep takes the second of those service slots, six cycles after its last visit,
+because the next service slot would come eleven cycles after it.
 
 Results
 -------
 
 =================== ============ ============= ==========================
-Model               States       Rules fired   Time (two threads)
+Model               States       Rules fired   Time (four threads)
 =================== ============ ============= ==========================
-message protocol    6,731,108    20,285,870    115 s, liveness included
-header pipeline     852,467      15,531,956    31 s
+message protocol    6,731,108    20,285,870    71 s, liveness included
+header pipeline     5,739,495    97,300,452    91 s
 =================== ============ ============= ==========================
 
-Both models pass, and every cover statement is reached. The counterexamples were found on earlier readings
-of the specification, which now carries the resolution of each. For M5 the specification kept the whole
-range, so the data check no longer asks for a narrowed request. The whole range adds only fragments already
-received, which no longer wait for a request, so the state count is unchanged. Each counterexample becomes
-a case of the testbench's ``review`` run.
+Both models pass, and every cover statement is reached. On two threads the header pipeline model takes 181 s,
+inside the five-minute limit, and the unchanged message protocol model took 115 s when its figures were last
+taken there. With the alternating grant the header pipeline model reached 852,467 states with 15,531,956 rules
+fired, in 14 s on four threads and 31 s on two. The sweep's age and the count of waiting checks account for
+the growth. Of the two fault copies, alternating-grant fails at once and sweep-bound-11 after about 6,000,000
+states in 72 s to 86 s on four threads, because the failure needs 14 cycles and nearly every state is reached
+within 14 cycles of the start. On one thread it took 359 s and 6,194,639 states to find the 14-cycle case of
+the fault table, which is therefore the shortest. With more threads the trace found need not be the shortest,
+and one run found a 24-cycle case.
+
+The counterexamples were found on earlier readings of the specification, which now carries the resolution of
+each. For M5 the specification kept the whole range, so the data check no longer asks for a narrowed
+request. The whole range adds only fragments already received, which no longer wait for a request, so the
+state count is unchanged. Each counterexample becomes a case of the testbench's ``review`` run.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +237,12 @@ no merge of the row written at last edge   a check two slots behind a header of 
                                            another message between
 oldest row first                           a check directly behind two back-to-back headers of its message
 ========================================== ======================================================================
+
+The three changes were made again by hand in copies of the model with the new grant and run on one thread.
+Each fails the rows property, after 3,815, 37,221 and 34,623 states, on a case of headers alone that is
+shorter than the check's case above: a full and a trimmed header of one message back to back, a trimmed
+header two slots behind a full header of its message with another message between, and a full header
+directly behind a full and a trimmed header of its message.
 
 Heap pipeline model
 -------------------

@@ -2,11 +2,14 @@ BUILD ?= $(abspath $(CURDIR)/../build/model)
 HEAP_BUILD ?= $(abspath $(CURDIR)/../build/model_heap)
 THREADS ?= 2
 MODELS := message_protocol header_pipeline
+HEADER_FAULTS := alternating-grant sweep-bound-11
 HEAP_FAULTS := no-candidate-forward no-merge no-leaf-merge no-substitution
 
-.PHONY: model heap clean
+.PHONY: model header-faults heap clean
 .SECONDARY:
-model: $(MODELS:%=$(BUILD)/%.log) heap
+model: $(MODELS:%=$(BUILD)/%.log) header-faults heap
+
+header-faults: $(HEADER_FAULTS:%=$(BUILD)/header_fault_%.log)
 
 heap: $(HEAP_BUILD)/heap_pipeline.log $(HEAP_FAULTS:%=$(HEAP_BUILD)/fault_%.log)
 
@@ -24,6 +27,31 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep -q "No error found" $@.run || { echo "model $* ended without a result, see $@.run"; exit 1; }
 	mv $@.run $@
 	@grep -h "states, .* rules fired" $@ | sed 's/^[[:space:]]*/$*: /'
+
+# each fault is one constant of the header pipeline model and the property it must break
+edit_alternating-grant := s/^  ALTERNATING_GRANT: false;$$/  ALTERNATING_GRANT: true;/
+error_alternating-grant := waiting check passed over in a free cycle the sweep does not need
+edit_sweep-bound-11 := s/^  SWEEP_BOUND: 10;$$/  SWEEP_BOUND: 11;/
+error_sweep-bound-11 := sweep visits at most ten cycles apart
+
+$(BUILD)/header_fault_%.m: header_pipeline.m
+	mkdir -p $(BUILD)
+	sed '$(edit_$*)' $< > $@
+	! cmp -s $< $@ || { echo "fault $* left the header pipeline model unchanged"; exit 1; }
+
+$(BUILD)/header_fault_%.c: $(BUILD)/header_fault_%.m
+	@command -v rumur >/dev/null || { echo "rumur not found: install the rumur package (apt-get install rumur)"; exit 1; }
+	rumur --quiet --deadlock-detection stuck --threads $(THREADS) --output $@ $<
+
+# a broken model must fail on its own property with a trace, and a pass or another error is an error
+$(BUILD)/header_fault_%.log: $(BUILD)/header_fault_%
+	$< > $@.run 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -F "$(error_$*)" $@.run | grep -q failed \
+	     || ! grep -q "End of the error trace" $@.run || ! grep -q "^[[:space:]]*1 error(s) found" $@.run; then \
+	    tail -n 40 $@.run; echo "header pipeline model with fault $* was not caught (exit $$status), see $@.run"; exit 1; \
+	  fi
+	mv $@.run $@
+	@echo "header pipeline, fault $*: $(error_$*), after $$(grep -c "^Rule .* fired" $@) rules"
 
 $(HEAP_BUILD)/heap_pipeline.log: heap/heap_pipeline.py
 	mkdir -p $(HEAP_BUILD)

@@ -3,12 +3,19 @@ const
   FRAGMENTS: 2;
   WHEEL: 5;
   SERVICE_SLOT: 4;
+  PLACES: 4;
+  SWEEP_BOUND: 10;
+  AGE_LIMIT: 15;
+
+  -- faults that make sets for its fault runs
+  ALTERNATING_GRANT: false;
 
 type
   message_t: scalarset(MESSAGES);
   fragment_t: scalarset(FRAGMENTS);
   wheel_t: 0..WHEEL-1;
-  wait_t: 0..2;
+  count_t: 0..PLACES;
+  age_t: 0..AGE_LIMIT;
   bits_t: array [fragment_t] of boolean;
 
   row_t: record
@@ -39,8 +46,10 @@ var
   written: write_t;
   macro: array [message_t] of row_t;
   reference: array [message_t] of row_t;
-  check_waiting: boolean;
-  check_wait: wait_t;
+  checks_waiting: count_t;
+  sweep_age: age_t;
+
+  -- turn of the alternating grant, constant otherwise
   check_turn: boolean;
 
 function empty_row(): row_t;
@@ -108,6 +117,11 @@ var
   context_port: 0..2;
   write_port: 0..1;
   reader: entry_t;
+  free: boolean;
+  to_service: 1..WHEEL;
+  due: boolean;
+  check_grant: boolean;
+  sweep_grant: boolean;
 begin
   context_port := 0;
   write_port := 0;
@@ -134,40 +148,61 @@ begin
   -- H2 merge, newest first
   if h2.valid then
     next3 := h2;
+    if h2.kind = check & h3.valid & h3.kind = check then
+      cover "check reads its row right behind another check" true;
+    end;
     if writes(h3) & h3.message = h2.message then
       cover "row taken from H3" true;
       next3.row := computing;
     elsif written.valid & written.message = h2.message then
       cover "row taken from the last write" true;
+      if h2.kind = check & h3.valid & h3.kind = check then
+        cover "check right behind a check takes the last write" true;
+      end;
       next3.row := written.row;
     end;
   else
     clear_entry(next3);
   end;
 
-  -- H1 slot: a header, or the request generator and the sweep in turn
-  reader := h1;
-  if h1.valid then
-    context_port := context_port + 1;
+  -- grant of a free cycle
+  free := !h1.valid;
+  to_service := (SERVICE_SLOT - wheel + WHEEL - 1) % WHEEL + 1;
+  due := sweep_age + to_service > SWEEP_BOUND;
+  if ALTERNATING_GRANT then
+    check_grant := free & checks_waiting > 0 & check_turn;
   else
+    check_grant := free & checks_waiting > 0 & !due;
+  end;
+  sweep_grant := free & !check_grant;
+
+  assert !(free & checks_waiting > 0 & !due) | check_grant "waiting check passed over in a free cycle the sweep does not need";
+  if check_grant & h2.valid & h2.kind = check then
+    cover "checks enter H1 in consecutive cycles" true;
+  end;
+  if check_grant & wheel = SERVICE_SLOT then
+    cover "check takes the service slot" true;
+  end;
+  if check_grant & wheel != SERVICE_SLOT then
+    cover "check takes an empty header slot" true;
+  end;
+  if sweep_grant & checks_waiting > 0 then
+    cover "sweep takes a free cycle over a waiting check" true;
+  end;
+  if sweep_grant & sweep_age = 10 then
+    cover "sweep visits ten cycles apart" true;
+  end;
+
+  -- H1 slot: a header, a check or a sweep visit
+  reader := h1;
+  if free then
     reader.valid := true;
+    reader.kind := (check_grant ? check : sweep);
     reader.message := reader_message;
     undefine reader.fragment;
     undefine reader.row;
-    if check_waiting & check_turn then
-      if check_wait > 0 then
-        cover "check served after losing a service slot to the sweep" true;
-      end;
-      reader.kind := check;
-      check_waiting := false;
-      check_wait := 0;
-      check_turn := false;
-    else
-      reader.kind := sweep;
-      check_turn := true;
-    end;
-    context_port := context_port + 1;
   end;
+  context_port := context_port + 1;
   assert context_port <= 1 "context macro used twice in one cycle";
   assert write_port <= 1 "bitmap write port used twice in one cycle";
 
@@ -179,14 +214,20 @@ begin
     macro[next_written.message] := next_written.row;
   end;
 
-  if check_waiting then
-    if wheel = SERVICE_SLOT then
-      assert check_wait < 2 "check kept from the context macro for two service slots";
-      check_wait := check_wait + 1;
-    end;
-  elsif check_arrives & !(reader.kind = check) then
-    check_waiting := true;
-    check_wait := 0;
+  -- a range removed in this cycle waits from the next, and a grant frees no place
+  if check_arrives & checks_waiting < PLACES then
+    checks_waiting := checks_waiting + 1;
+  end;
+  if check_grant then
+    checks_waiting := checks_waiting - 1;
+  end;
+  if sweep_grant then
+    sweep_age := 1;
+  elsif sweep_age < AGE_LIMIT then
+    sweep_age := sweep_age + 1;
+  end;
+  if ALTERNATING_GRANT & free then
+    check_turn := !check_grant;
   end;
 
   h2 := next2;
@@ -207,10 +248,13 @@ begin
     macro[m] := empty_row();
     reference[m] := empty_row();
   end;
-  check_waiting := false;
-  check_wait := 0;
+  checks_waiting := 0;
+  sweep_age := 1;
   check_turn := true;
 end;
+
+invariant "sweep visits at most ten cycles apart"
+  sweep_age <= 10;
 
 ruleset m: message_t; f: fragment_t; cut: boolean; arrives: boolean do
   rule "fragment header at H1"
