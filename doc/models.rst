@@ -278,9 +278,11 @@ shows. Where the plan leaves a choice open, the model takes the following:
 - An insert offered to a full heap is refused and still holds off a removal offered with it.
 - An L6 value that empties clears its valid bit, and its macro word is not written.
 
-The model leaves out the entry's other fields, resets, scan, the macros' ports beyond a one-cycle read,
-the request generator and the reservation of heap slots, and the key clamp, in whose place the stimulus
-keeps every live key within 2^25 of the least. It checks the algorithm and is not compared with the RTL.
+The model leaves out the entry's other fields, resets, scan, the macros' ports beyond a one-cycle read, the
+request generator's checks and the key clamp, in whose place the stimulus keeps every live key within 2^25
+of the least. The generator runs below reproduce the request generator's traffic at the heap and reserve a
+slot for every entry on its way back, but make no check. The model checks the algorithm and is not compared
+with the RTL.
 
 Checks
 ~~~~~~
@@ -322,6 +324,12 @@ full                255 entries, then 20 cycles in which an insert and a removal
                     followed by a removal
 wrap                keys across 2^26 with spreads of 4,000 and 2^24, then 3,000 cycles of inserts and removals
 random              8 seeds of 40,000 cycles (below)
+generator, directed for each of 22 fills from 1 to 255 entries, of random or three-valued keys, 3,000 cycles
+                    of the request generator's pattern (below) in which every removed entry comes back
+                    with the same key, with its key plus one, with the new root's key or one above, or
+                    above every entry, or in which every other entry leaves and fresh inserts keep the
+                    fill, then the drain
+generator, random   12 seeds of 40,000 cycles of the request generator's pattern (below)
 exhaustive          a reduced heap, every sequence of 7 cycles from 10 start states (below)
 =================== ======================================================================================
 
@@ -329,6 +337,24 @@ In the random runs the occupancy follows a target that jumps now and then to emp
 level. One choice in ten goes against the target, 15 % of cycles are idle, 30 % of inserts are offered
 together with a removal, and 5 % of the inserts wanted at full are offered anyway. The key spans are 1, 4,
 2^10 and 2^24, and seeds 5 to 8 start 2^19 below the wrap.
+
+The generator runs offer a removal in every cycle, and the heap takes it in every cycle without an insert
+while entries wait. Each removed entry either leaves or comes back as an insert with a key at or above its old
+key, offered seven cycles after its removal. That is the earliest the check allows: one cycle to its grant,
+five from the grant to H5, and one in the insert register. Fresh inserts are offered from the cycle after they
+are made. An insert is always offered together with a removal, so the insert's precedence is checked in every
+insert cycle. One insert is offered a cycle, and an insert that meets another waits. Every entry removed keeps
+its heap slot reserved until it is inserted again or, when it leaves, for seven cycles, and a fresh insert is
+made only while a slot is free, so no insert meets a full heap and a refused insert is an error. All live
+keys, the waiting inserts included, stay within 2^24 of each other.
+
+In the random generator runs an entry leaves with a probability of 0.1, 0.5 or 0.9 by seed. Of those that come
+back, 80 % are offered seven cycles after the removal and the others 8 to 16 cycles after it, as when header
+traffic or the sweep holds the check back. The new key is the old key (30 %), the old key plus a random step
+within the seed's span (30 %), the new root's key or one above (20 %), or up to 2^24 above the old key (20 %).
+Fresh inserts follow an occupancy target as in the random runs, with a probability of 0.5 in a cycle below the
+target and 0.02 at or above it. When two inserts wait, the one offered is chosen at random. The key spans are
+those of the random runs, and the even seeds start 2^19 below the wrap.
 
 The reduced heap has four levels (L0 and L1 in flops, L2 values in macros, L3 leaves), a room of 22 and a
 capacity of 15. Its stages are those of the full heap: L1 plays L5 and issues the pair read at the edge at
@@ -343,33 +369,52 @@ ends with idle cycles until no operation is in flight and then the flags and con
 Results
 ~~~~~~~
 
-=========== ========= ========== ========== ========== ============ ======
-Part        Runs      Cycles     Inserts    Removals   Longest run  Time
-=========== ========= ========== ========== ========== ============ ======
-directed    1,962     1,933,931  803,548    803,548    255          28 s
-random      8         320,930    131,705    131,705    198          6 s
-exhaustive  619,944   5,290,430  2,563,245  887,503    7            46 s
-=========== ========= ========== ========== ========== ============ ======
+=================== ========= ========== ========== ========== ============ ======
+Part                Runs      Cycles     Inserts    Removals   Longest run  Time
+=================== ========= ========== ========== ========== ============ ======
+directed            1,962     1,933,931  803,548    803,548    255          27 s
+random              8         320,930    131,705    131,705    198          6 s
+generator, directed 220       690,211    310,718    310,718    252          11 s
+generator, random   12        481,929    217,491    217,491    251          11 s
+exhaustive          619,944   5,290,430  2,563,245  887,503    7            41 s
+=================== ========= ========== ========== ========== ============ ======
 
-Every check passes, in 81 s with Python 3.11.7. The longest run is the most removals in consecutive
-cycles, which is a full heap emptied in 255 cycles. The exhaustive part counts its runs in sequences and
-its cycles from each sequence's start state, although shared beginnings are simulated once.
+Every check passes, in 96 s with Python 3.11.7 (81 s before the generator runs were added). The longest
+run is the most removals in consecutive cycles, which is a full heap emptied in 255 cycles. The exhaustive
+part counts its runs in sequences and its cycles from each sequence's start state, although shared
+beginnings are simulated once. The inserts of the generator runs split as follows.
+
+=================== ========== ===================== ======== ===============================
+Part                Reinserts  Seven cycles after    Fresh    Right behind another insert
+                               the removal
+=================== ========== ===================== ======== ===============================
+generator, directed 267,268    267,268               29,510   242,742
+generator, random   115,577    79,394                101,914  126,241
+=================== ========== ===================== ======== ===============================
+
+The first table counts the inserts of the directed generator part's fills, and the second leaves them out.
 
 The model takes ``--fault`` to remove one repair. ``make model`` runs the random part with each fault and
 requires a failure with a trace, and it fails when a faulty run passes, crashes or prints no trace. The
-directed and exhaustive parts were also run with each fault, and both fail.
+directed and exhaustive parts were also run with each fault, and both fail. The random generator runs were
+run by hand with each fault, and every one of the 12 seeds fails with each. The directed generator part
+fails as well, for no-candidate-forward and no-substitution already in the fill before its pattern starts,
+and for no-merge and no-leaf-merge at the contents check after the pattern on fills of 14 and 15 entries.
 
-===================== ====================================================== ==============================
-Fault                 Change                                                 First failure, seed 1
-===================== ====================================================== ==============================
-no-candidate-forward  a removal takes a child's stored value as its          cycle 190, wrong spare
-                      candidate, whatever the operation one level below
-no-merge              L5 takes the L6 pair without the write held from       cycle 195, wrong spare
-                      the same edge
-no-leaf-merge         L6 takes the L7 pair without the write held from       cycle 207, wrong spare
-                      the same edge
-no-substitution       the L6 value register keeps the pair as L5 saw it      cycle 192, wrong spare
-===================== ====================================================== ==============================
+===================== ========================================== ================ ======================
+Fault                 Change                                     First failure,   First failure,
+                                                                 random seed 1    generator seed 1
+===================== ========================================== ================ ======================
+no-candidate-forward  a removal takes a child's stored value as  cycle 190,       cycle 35, wrong spare
+                      its candidate, whatever the operation one  wrong spare
+                      level below
+no-merge              L5 takes the L6 pair without the write     cycle 195,       cycle 54, wrong spare
+                      held from the same edge                    wrong spare
+no-leaf-merge         L6 takes the L7 pair without the write     cycle 207,       cycle 85, wrong spare
+                      held from the same edge                    wrong spare
+no-substitution       the L6 value register keeps the pair as    cycle 192,       cycle 56, wrong spare
+                      L5 saw it                                  wrong spare
+===================== ========================================== ================ ======================
 
 Finding on the L6 value register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

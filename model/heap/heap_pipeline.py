@@ -298,6 +298,7 @@ class Bench:
         self.removals = 0
         self.run = 0
         self.longest = 0
+        self.removed_key = None
         self.trace = collections.deque(maxlen=trace_depth)
 
     def clone(self):
@@ -352,6 +353,7 @@ class Bench:
                 raise ValueError("stimulus leaves the window of live keys")
             entry = (insert_key & KEY_MASK, self.serial)
         expect_insert = insert_key is not None and not heap.full
+        self.removed_key = None
         expect_remove = remove and heap.remove_ready and insert_key is None
         try:
             inserted, removed_ok, removed, ops = heap.step(insert_key is not None, entry, remove)
@@ -383,6 +385,7 @@ class Bench:
                 self.fail("removal returned %s, inserted with key %d" % (show(removed), key & KEY_MASK))
             index = bisect.bisect_left(self.reference, (key, removed[1]))
             del self.reference[index]
+            self.removed_key = key
             self.removals += 1
             self.run += 1
             self.longest = max(self.longest, self.run)
@@ -587,6 +590,168 @@ def random_run(seed, cycles, fault, levels, capacity, span):
     return bench
 
 
+REINSERT_DELAY = 7
+
+
+class Generator:
+    # removal offered in every cycle, each removed entry leaving or coming back as an insert
+
+    def __init__(self, bench, counts, rng=None):
+        self.bench = bench
+        self.counts = counts
+        self.rng = rng
+        self.pending = []
+        self.last_insert = None
+        self.removals = 0
+
+    def keys(self):
+        # live keys lie in a band of 2^24, so modulo order holds
+        keys = [item[1] for item in self.pending if item[1] is not None]
+        if self.bench.reference:
+            keys += (self.bench.reference[0][0], self.bench.reference[-1][0])
+        if not keys:
+            return None, None
+        return min(keys), max(keys)
+
+    def reserved(self):
+        return len(self.bench.reference) + len(self.pending)
+
+    def add_fresh(self, key):
+        # a closed range is offered from the cycle after it enters its insert register
+        if self.reserved() >= self.bench.heap.capacity:
+            return False
+        floor, top = self.keys()
+        if floor is not None:
+            key = max(top - (1 << 24), min(key, floor + (1 << 24)))
+        self.pending.append((self.bench.cycle + 1, key, None))
+        return True
+
+    def step(self, fate):
+        bench = self.bench
+        now = bench.cycle
+        self.pending = [item for item in self.pending if item[1] is not None or item[0] > now]
+        ready = [index for index, item in enumerate(self.pending) if item[0] <= now]
+        if ready:
+            index = ready[0] if self.rng is None else self.rng.choice(ready)
+            due, key, removal = self.pending.pop(index)
+            inserted, removed = bench.step(insert_key=key, remove=True)
+            if not inserted:
+                bench.fail("insert of %d refused although a slot was reserved" % key)
+            if removal is None:
+                self.counts["fresh"] += 1
+            else:
+                self.counts["reinserts"] += 1
+                if now == removal + REINSERT_DELAY:
+                    self.counts["on time"] += 1
+            if self.last_insert == now - 1:
+                self.counts["back to back"] += 1
+            self.last_insert = now
+        else:
+            inserted, removed = bench.step(remove=True)
+        if removed:
+            self.removals += 1
+            old = bench.removed_key
+            back = fate(old)
+            if back is None:
+                # a range that leaves holds its slot until its check ends
+                self.pending.append((now + REINSERT_DELAY, None, now))
+            else:
+                delay, key = back
+                floor, top = self.keys()
+                if floor is not None:
+                    key = min(key, min(floor, old) + (1 << 24))
+                if key < old:
+                    raise ValueError("reinsert below its old key")
+                self.pending.append((now + delay, key, now))
+
+    def finish(self):
+        # every pending insert is taken and later removals leave
+        while any(item[1] is not None for item in self.pending):
+            self.step(lambda old: None)
+        self.bench.settle()
+        self.bench.drain()
+
+
+def generator_line(label, counts):
+    return "%-28s %9d reinserts, %d seven cycles after the removal, %d fresh inserts, %d inserts right behind an insert" % (
+        label, counts["reinserts"], counts["on time"], counts["fresh"], counts["back to back"])
+
+
+def generator_directed(fault, levels, capacity, counts):
+    totals = Totals()
+    rng = random.Random(3)
+    modes = ("same key", "key one above", "key above the root", "key above every entry", "every other leaves")
+    fills = (1, 2, 3, 4, 5, 6, 7, 8, 9, 14, 15, 16, 31, 62, 63, 64, 126, 127, 128, 200, 248, 255)
+    for fill in fills:
+        for mode in modes:
+            for keys in ("wide", "few"):
+                bench = Bench(HeapPipeline(levels, capacity, fault), "generator, fill %d, %s, %s keys" % (fill, mode, keys))
+                for key in fill_keys(keys, fill, rng):
+                    bench.step(insert_key=key)
+                bench.settle()
+                generator = Generator(bench, counts)
+
+                def fate(old):
+                    if mode == "same key":
+                        return REINSERT_DELAY, old
+                    if mode == "key one above":
+                        return REINSERT_DELAY, old + 1
+                    if mode == "key above the root":
+                        root = bench.reference[0][0] if bench.reference else old
+                        return REINSERT_DELAY, max(old, root + rng.randrange(2))
+                    if mode == "key above every entry":
+                        top = generator.keys()[1]
+                        return REINSERT_DELAY, max(old, top if top is not None else old) + 1
+                    if generator.removals % 2:
+                        return None
+                    return REINSERT_DELAY, old + rng.randrange(1 << 10)
+
+                for index in range(3000):
+                    if mode == "every other leaves":
+                        while generator.reserved() < fill:
+                            generator.add_fresh((1 << 20) + rng.randrange(1 << 24))
+                    generator.step(fate)
+                generator.finish()
+                totals.add(bench)
+    return totals
+
+
+def generator_random(seed, cycles, fault, levels, capacity, span, counts):
+    rng = random.Random(seed)
+    bench = Bench(HeapPipeline(levels, capacity, fault), "generator seed %d, key span %d" % (seed, span))
+    generator = Generator(bench, counts, rng)
+    base = (KEY_MASK + 1) - (1 << 19) if seed % 2 == 0 else 1 << 20
+    target = rng.randrange(capacity + 1)
+    leave_share = (0.1, 0.5, 0.9)[seed % 3]
+
+    def fate(old):
+        if rng.random() < leave_share:
+            return None
+        delay = REINSERT_DELAY if rng.random() < 0.8 else REINSERT_DELAY + 1 + rng.randrange(9)
+        choice = rng.random()
+        if choice < 0.3:
+            return delay, old
+        if choice < 0.6:
+            return delay, old + rng.randrange(span)
+        if choice < 0.8 and bench.reference:
+            return delay, max(old, bench.reference[0][0] + rng.randrange(2))
+        return delay, old + rng.randrange(1 << 24)
+
+    for index in range(cycles):
+        if rng.random() < 0.01:
+            target = rng.choice((0, capacity, rng.randrange(capacity + 1)))
+        floor, top = generator.keys()
+        if floor is not None:
+            base = min(base + rng.randrange(64), floor + (1 << 24))
+        else:
+            base += rng.randrange(64)
+        if rng.random() < (0.5 if generator.reserved() < target else 0.02):
+            generator.add_fresh(base + rng.randrange(span) - rng.randrange(span) // 4)
+        generator.step(fate)
+    generator.finish()
+    return bench
+
+
 def exhaustive(fault, levels, capacity, length, starts):
     # every sequence over idle, removal and inserts of keys 0 to 2
     totals = Totals()
@@ -637,9 +802,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", choices=FAULTS)
     parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--generator-seeds", type=int, default=12)
     parser.add_argument("--cycles", type=int, default=40000)
     parser.add_argument("--length", type=int, default=7)
-    parser.add_argument("--part", choices=("all", "directed", "random", "exhaustive"), default="all")
+    parser.add_argument("--part", choices=("all", "directed", "random", "generator", "exhaustive"), default="all")
     args = parser.parse_args()
 
     levels = 8
@@ -661,6 +827,24 @@ def main():
                 bench = random_run(seed, args.cycles, args.fault, levels, capacity, spans[seed % len(spans)])
                 totals.add(bench)
             print(totals.line("random", time.time() - began))
+            sys.stdout.flush()
+
+        if args.part in ("all", "generator"):
+            began = time.time()
+            counts = collections.Counter()
+            totals = generator_directed(args.fault, levels, capacity, counts)
+            print(totals.line("generator, directed", time.time() - began))
+            print(generator_line("generator, directed", counts))
+            sys.stdout.flush()
+            began = time.time()
+            counts = collections.Counter()
+            totals = Totals()
+            spans = (1 << 24, 4, 1, 1 << 10)
+            for seed in range(1, args.generator_seeds + 1):
+                bench = generator_random(seed, args.cycles, args.fault, levels, capacity, spans[seed % len(spans)], counts)
+                totals.add(bench)
+            print(totals.line("generator, random", time.time() - began))
+            print(generator_line("generator, random", counts))
             sys.stdout.flush()
 
         if args.part in ("all", "exhaustive"):
