@@ -3,10 +3,12 @@ Parapet-RXA protocol models
 
 Two Murphi models check the message protocol and the header pipeline's bitmap read-modify-write before
 their RTL is written. Rumur generates a verifier in C from each model, and ``make -C model`` compiles it
-with ``cc -O2 -mcx16``, runs it on two threads and fails on any error, on a cover statement that is never
-reached, or when ``rumur`` is not installed (Debian package ``rumur``). The same target then runs a
+with ``cc -O2 -mcx16``, runs it on the threads that ``THREADS`` gives (two by default) and fails on any
+error, on a cover statement that is never reached, or when ``rumur`` is not installed (Debian package
+``rumur``). The same target runs broken copies of the header pipeline model, which must fail, and then a
 cycle-by-cycle model of the heap pipeline, described in its own section below. The models run outside CI.
-The figures of the Murphi models were taken with Rumur 2025.02.02.
+The figures of the Murphi models were taken with Rumur 2025.02.02 on four threads (``make -C model model
+THREADS=4``).
 
 Message protocol model
 ----------------------
@@ -78,11 +80,21 @@ the old row. H2 merges, newest first, the row H3 computes in the same cycle and 
 edge, whenever either belongs to the same message. Both the received and the trimmed row are modelled.
 
 In each cycle H1 takes a fragment header, an open (accepted or refused) or nothing. It takes nothing in the
-service slot of the five-cycle wheel and whenever the link leaves a header slot empty. A cycle without a
-header goes to the request generator's check when one waits and it is the check's turn, and otherwise to
-the sweep, which always has work because that is the worst case for the check. Checks and sweep visits read
-the row through the same merge. An accepted open clears both rows at H3 through the write port, so a header
-behind it takes the cleared row from the merge. Message numbers and fragments are symmetric (scalarsets).
+service slot of the five-cycle wheel and whenever the link leaves a header slot empty. The model has no
+backpressure, so every cycle without a header is free. A waiting check takes every free cycle in which the
+sweep is not due, and the sweep, which always has work, takes the rest. The sweep is due when its age (the
+cycles since its last visit, ``sweep_age``) plus the cycles to the next service slot (1 to 5, and 5 in the
+service slot itself) exceeds 10, which is when passing over this cycle would leave more than ten cycles to its
+next chance. The RTL decides in H0 for the slot that enters H1 in the next cycle, and the model decides in the
+cycle in which the slot is at H1, which moves the decision and the slot by the same cycle. The age saturates
+at 15, and the model starts as if the sweep had visited in the cycle before its first.
+
+A range can be removed in any cycle, together with a header or not, and its check waits from the next cycle
+on. Since a row does not depend on which range a check carries, the model keeps only the count of waiting
+checks, up to four, and a removal is refused while four wait. Checks therefore enter H1 in consecutive free
+cycles. Checks and sweep visits read the row through the same merge. An accepted open clears both rows at H3
+through the write port, so a header behind it takes the cleared row from the merge. Message numbers and
+fragments are symmetric (scalarsets).
 
 ========================================= =====
 Size                                      Value
@@ -90,6 +102,8 @@ Size                                      Value
 message numbers                           2
 fragments per message                     2
 wheel                                     5 cycles, slot 4 for service
+waiting checks                            0 to 4
+sweep bound                               10 cycles
 ========================================= =====
 
 =================== =====================================================================================
@@ -100,29 +114,66 @@ rows                every row written back at H3 equals the reference, which hol
 reads               every check or sweep visit at H3 holds the reference row, so it includes the update
                     of every header accepted before it
 ports               one context access and one bitmap write in each cycle
-check slot          a waiting check gets H1 before the second service slot passes, within 10 cycles
+check grant         in every free cycle in which a check waits and the sweep is not due, H1 takes a check
+sweep bound         the sweep's age never exceeds 10, so two sweep visits are at most ten cycles apart
 =================== =====================================================================================
+
+The cover statements show that checks enter H1 in consecutive cycles, that a check in H2 takes its row
+right behind a check in H3, also from the row written at the last edge by a header two cycles ahead, that
+a check takes both the service slot and an empty header slot, that the sweep takes a free cycle from a
+waiting check, and that two sweep visits come exactly ten cycles apart.
 
 Deadlock detection is on, and the link can always leave a slot empty, so no state is stuck. The model
 leaves out H4 to H6, the context's contents, the popcount, the mapping of messages to banks and the resets.
-With three fragments the model reached 8,945,979 states in 512 s, over the five-minute limit, so it runs
-with two. Both bypass paths need only two fragments of one message, so three fragments add no case.
+With three fragments the model with the earlier, alternating grant already reached 8,945,979 states in
+512 s, over the five-minute limit, so it runs with two. Both bypass paths need only two fragments of one
+message, so three fragments add no case.
+
+The model takes two faults as constants, and ``make -C model`` builds a copy with each one set. Each copy
+must stop with one error, on its own property and with a trace, and the target fails on a pass, on another
+error or on a crash.
+
+================= ===================================================== ====================================
+Fault             Change                                                Failure
+================= ===================================================== ====================================
+alternating-grant checks and sweep visits take free cycles in turn      check grant, after 3 cycles: a
+                  while a check waits, which is the earlier rule        header, then two empty slots with
+                                                                        checks waiting, the second of which
+                                                                        goes to the sweep
+sweep-bound-11    the sweep is due when its age plus the cycles to the  sweep bound, after 14 cycles: the
+                  next service slot exceeds 11                          sweep visits the empty header slot
+                                                                        before a service slot, checks take
+                                                                        the next two service slots and
+                                                                        headers fill every header slot
+================= ===================================================== ====================================
+
+With the bound of 10 the sweep takes the second of those service slots, six cycles after its last visit,
+because the next service slot would come eleven cycles after it.
 
 Results
 -------
 
 =================== ============ ============= ==========================
-Model               States       Rules fired   Time (two threads)
+Model               States       Rules fired   Time (four threads)
 =================== ============ ============= ==========================
-message protocol    6,731,108    20,285,870    115 s, liveness included
-header pipeline     852,467      15,531,956    31 s
+message protocol    6,731,108    20,285,870    71 s, liveness included
+header pipeline     5,739,495    97,300,452    91 s
 =================== ============ ============= ==========================
 
-Both models pass, and every cover statement is reached. The counterexamples were found on earlier readings
-of the specification, which now carries the resolution of each. For M5 the specification kept the whole
-range, so the data check no longer asks for a narrowed request. The whole range adds only fragments already
-received, which no longer wait for a request, so the state count is unchanged. Each counterexample becomes
-a case of the testbench's ``review`` run.
+Both models pass, and every cover statement is reached. On two threads the header pipeline model takes 181 s,
+inside the five-minute limit, and the unchanged message protocol model took 115 s when its figures were last
+taken there. With the alternating grant the header pipeline model reached 852,467 states with 15,531,956 rules
+fired, in 14 s on four threads and 31 s on two. The sweep's age and the count of waiting checks account for
+the growth. Of the two fault copies, alternating-grant fails at once and sweep-bound-11 after about 6,000,000
+states in 72 s to 86 s on four threads, because the failure needs 14 cycles and nearly every state is reached
+within 14 cycles of the start. On one thread it took 359 s and 6,194,639 states to find the 14-cycle case of
+the fault table, which is therefore the shortest. With more threads the trace found need not be the shortest,
+and one run found a 24-cycle case.
+
+The counterexamples were found on earlier readings of the specification, which now carries the resolution of
+each. For M5 the specification kept the whole range, so the data check no longer asks for a narrowed
+request. The whole range adds only fragments already received, which no longer wait for a request, so the
+state count is unchanged. Each counterexample becomes a case of the testbench's ``review`` run.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +238,12 @@ no merge of the row written at last edge   a check two slots behind a header of 
 oldest row first                           a check directly behind two back-to-back headers of its message
 ========================================== ======================================================================
 
+The three changes were made again by hand in copies of the model with the new grant and run on one thread.
+Each fails the rows property, after 3,815, 37,221 and 34,623 states, on a case of headers alone that is
+shorter than the check's case above: a full and a trimmed header of one message back to back, a trimmed
+header two slots behind a full header of its message with another message between, and a full header
+directly behind a full and a trimmed header of its message.
+
 Heap pipeline model
 -------------------
 
@@ -221,9 +278,11 @@ shows. Where the plan leaves a choice open, the model takes the following:
 - An insert offered to a full heap is refused and still holds off a removal offered with it.
 - An L6 value that empties clears its valid bit, and its macro word is not written.
 
-The model leaves out the entry's other fields, resets, scan, the macros' ports beyond a one-cycle read,
-the request generator and the reservation of heap slots, and the key clamp, in whose place the stimulus
-keeps every live key within 2^25 of the least. It checks the algorithm and is not compared with the RTL.
+The model leaves out the entry's other fields, resets, scan, the macros' ports beyond a one-cycle read, the
+request generator's checks and the key clamp, in whose place the stimulus keeps every live key within 2^25
+of the least. The generator runs below reproduce the request generator's traffic at the heap and reserve a
+slot for every entry on its way back, but make no check. The model checks the algorithm and is not compared
+with the RTL.
 
 Checks
 ~~~~~~
@@ -265,6 +324,12 @@ full                255 entries, then 20 cycles in which an insert and a removal
                     followed by a removal
 wrap                keys across 2^26 with spreads of 4,000 and 2^24, then 3,000 cycles of inserts and removals
 random              8 seeds of 40,000 cycles (below)
+generator, directed for each of 22 fills from 1 to 255 entries, of random or three-valued keys, 3,000 cycles
+                    of the request generator's pattern (below) in which every removed entry comes back
+                    with the same key, with its key plus one, with the new root's key or one above, or
+                    above every entry, or in which every other entry leaves and fresh inserts keep the
+                    fill, then the drain
+generator, random   12 seeds of 40,000 cycles of the request generator's pattern (below)
 exhaustive          a reduced heap, every sequence of 7 cycles from 10 start states (below)
 =================== ======================================================================================
 
@@ -272,6 +337,24 @@ In the random runs the occupancy follows a target that jumps now and then to emp
 level. One choice in ten goes against the target, 15 % of cycles are idle, 30 % of inserts are offered
 together with a removal, and 5 % of the inserts wanted at full are offered anyway. The key spans are 1, 4,
 2^10 and 2^24, and seeds 5 to 8 start 2^19 below the wrap.
+
+The generator runs offer a removal in every cycle, and the heap takes it in every cycle without an insert
+while entries wait. Each removed entry either leaves or comes back as an insert with a key at or above its old
+key, offered seven cycles after its removal. That is the earliest the check allows: one cycle to its grant,
+five from the grant to H5, and one in the insert register. Fresh inserts are offered from the cycle after they
+are made. An insert is always offered together with a removal, so the insert's precedence is checked in every
+insert cycle. One insert is offered a cycle, and an insert that meets another waits. Every entry removed keeps
+its heap slot reserved until it is inserted again or, when it leaves, for seven cycles, and a fresh insert is
+made only while a slot is free, so no insert meets a full heap and a refused insert is an error. All live
+keys, the waiting inserts included, stay within 2^24 of each other.
+
+In the random generator runs an entry leaves with a probability of 0.1, 0.5 or 0.9 by seed. Of those that come
+back, 80 % are offered seven cycles after the removal and the others 8 to 16 cycles after it, as when header
+traffic or the sweep holds the check back. The new key is the old key (30 %), the old key plus a random step
+within the seed's span (30 %), the new root's key or one above (20 %), or up to 2^24 above the old key (20 %).
+Fresh inserts follow an occupancy target as in the random runs, with a probability of 0.5 in a cycle below the
+target and 0.02 at or above it. When two inserts wait, the one offered is chosen at random. The key spans are
+those of the random runs, and the even seeds start 2^19 below the wrap.
 
 The reduced heap has four levels (L0 and L1 in flops, L2 values in macros, L3 leaves), a room of 22 and a
 capacity of 15. Its stages are those of the full heap: L1 plays L5 and issues the pair read at the edge at
@@ -286,33 +369,52 @@ ends with idle cycles until no operation is in flight and then the flags and con
 Results
 ~~~~~~~
 
-=========== ========= ========== ========== ========== ============ ======
-Part        Runs      Cycles     Inserts    Removals   Longest run  Time
-=========== ========= ========== ========== ========== ============ ======
-directed    1,962     1,933,931  803,548    803,548    255          28 s
-random      8         320,930    131,705    131,705    198          6 s
-exhaustive  619,944   5,290,430  2,563,245  887,503    7            46 s
-=========== ========= ========== ========== ========== ============ ======
+=================== ========= ========== ========== ========== ============ ======
+Part                Runs      Cycles     Inserts    Removals   Longest run  Time
+=================== ========= ========== ========== ========== ============ ======
+directed            1,962     1,933,931  803,548    803,548    255          27 s
+random              8         320,930    131,705    131,705    198          6 s
+generator, directed 220       690,211    310,718    310,718    252          11 s
+generator, random   12        481,929    217,491    217,491    251          11 s
+exhaustive          619,944   5,290,430  2,563,245  887,503    7            41 s
+=================== ========= ========== ========== ========== ============ ======
 
-Every check passes, in 81 s with Python 3.11.7. The longest run is the most removals in consecutive
-cycles, which is a full heap emptied in 255 cycles. The exhaustive part counts its runs in sequences and
-its cycles from each sequence's start state, although shared beginnings are simulated once.
+Every check passes, in 96 s with Python 3.11.7 (81 s before the generator runs were added). The longest
+run is the most removals in consecutive cycles, which is a full heap emptied in 255 cycles. The exhaustive
+part counts its runs in sequences and its cycles from each sequence's start state, although shared
+beginnings are simulated once. The inserts of the generator runs split as follows.
+
+=================== ========== ===================== ======== ===============================
+Part                Reinserts  Seven cycles after    Fresh    Right behind another insert
+                               the removal
+=================== ========== ===================== ======== ===============================
+generator, directed 267,268    267,268               29,510   242,742
+generator, random   115,577    79,394                101,914  126,241
+=================== ========== ===================== ======== ===============================
+
+The first table counts the inserts of the directed generator part's fills, and the second leaves them out.
 
 The model takes ``--fault`` to remove one repair. ``make model`` runs the random part with each fault and
 requires a failure with a trace, and it fails when a faulty run passes, crashes or prints no trace. The
-directed and exhaustive parts were also run with each fault, and both fail.
+directed and exhaustive parts were also run with each fault, and both fail. The random generator runs were
+run by hand with each fault, and every one of the 12 seeds fails with each. The directed generator part
+fails as well, for no-candidate-forward and no-substitution already in the fill before its pattern starts,
+and for no-merge and no-leaf-merge at the contents check after the pattern on fills of 14 and 15 entries.
 
-===================== ====================================================== ==============================
-Fault                 Change                                                 First failure, seed 1
-===================== ====================================================== ==============================
-no-candidate-forward  a removal takes a child's stored value as its          cycle 190, wrong spare
-                      candidate, whatever the operation one level below
-no-merge              L5 takes the L6 pair without the write held from       cycle 195, wrong spare
-                      the same edge
-no-leaf-merge         L6 takes the L7 pair without the write held from       cycle 207, wrong spare
-                      the same edge
-no-substitution       the L6 value register keeps the pair as L5 saw it      cycle 192, wrong spare
-===================== ====================================================== ==============================
+===================== ========================================== ================ ======================
+Fault                 Change                                     First failure,   First failure,
+                                                                 random seed 1    generator seed 1
+===================== ========================================== ================ ======================
+no-candidate-forward  a removal takes a child's stored value as  cycle 190,       cycle 35, wrong spare
+                      its candidate, whatever the operation one  wrong spare
+                      level below
+no-merge              L5 takes the L6 pair without the write     cycle 195,       cycle 54, wrong spare
+                      held from the same edge                    wrong spare
+no-leaf-merge         L6 takes the L7 pair without the write     cycle 207,       cycle 85, wrong spare
+                      held from the same edge                    wrong spare
+no-substitution       the L6 value register keeps the pair as    cycle 192,       cycle 56, wrong spare
+                      L5 saw it                                  wrong spare
+===================== ========================================== ================ ======================
 
 Finding on the L6 value register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
