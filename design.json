@@ -70,7 +70,8 @@
       "+test=review",
       "+test=random",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",
