@@ -199,13 +199,15 @@ otherwise                                      request sent for the fragments of
 The range counts as live until it is discarded or its request is sent, so an open of its message is refused
 until then. Keys are compared by the sign of their difference modulo 2^26, and a tie sends the request.
 
-Checks take free cycles one a cycle, in consecutive cycles when the free cycles are, and in the order in which
-their ranges were removed. A check's request rises on ``rtx_valid`` at the earliest seven cycles after its
+Checks take free cycles, at most one a cycle and back to back where the free cycles are, in the order in
+which their ranges were removed. A check's request rises on ``rtx_valid`` at the earliest seven cycles after its
 range is removed, and a credit whose ``cr_valid`` comes in the cycle after that ``rtx_valid`` can be reserved
 by a removal in the cycle after it, so a credit serves at most one request in nine cycles and 8 credits at
 most 8 requests in every 9 cycles. A check that sends no request returns its credit in time for a removal
-six cycles after the check's free cycle. With no header traffic and ``cr_valid`` high in every cycle, at least 0.85 checks
-are made a cycle while ranges wait in the heap.
+six cycles after the check's free cycle. With no header traffic and ``cr_valid`` high in every cycle, at least
+0.85 checks are made a cycle while ranges wait in the heap and their checks send requests. A check that
+sends its range back adds an insert, and the heap takes one operation a cycle, an insert before a
+removal, so while many ranges go back the heap sets the rate.
 
 A range is closed at the first header slot after its last trimmed header, whether or not that slot carries a
 descriptor, and its stored key is the key with which it last entered the heap. The compared ranges of a
