@@ -65,9 +65,9 @@ First review
        1,275 cycles to drain, against the requirement to pop whenever credit returns.
      - serious
      - A removal takes any cycle without an insert, and a check takes any H1 cycle without a descriptor.
-       Checks still enter H1 at least two cycles apart (T3).
+       Since release 1.2 checks also take consecutive free cycles (T3).
      - ``test=heap`` (drain of a full heap with credit in every cycle and an idle header link, measured
-       at 940 cycles for 255 ranges)
+       at 940 cycles for 255 ranges in release 1.1 and 726 in release 1.2)
    * - R7
      - A core reset alone with 8 requests outstanding. Credits returned during the reset are lost or counted
        twice, and the count exceeds ``RTX_CREDITS``.
@@ -232,12 +232,11 @@ of the document "Parapet-RXA protocol models" and at the ports in the testbench.
      - Credit in every cycle and an idle header link, with the heap removing in every cycle. Checks enter
        H1 at least two cycles apart, so requests leave at most every other cycle.
      - minor
-     - Open. A check one cycle behind another would miss the reinsert of the check ahead, which reaches an
-       insert register only at the edge that ends the later check's H4, so H5 would need one more key
-       comparison. The ingress also gives the sweep the cycle after every check, which bounds the sweep's
-       visit to every message at 2,560 cycles (interface, section Slack), and the request generator would
-       need about six in-flight places in place of four.
-     - ``test=heap`` (drain of 255 ranges with credit in every cycle, 940 cycles, limited by the checks)
+     - Fixed in release 1.2 (fifth review below). A check one cycle behind another is compared with the
+       reinsert of the check ahead as a fifth key, the sweep takes a free cycle only when it would
+       otherwise go more than ten cycles without a visit, and the request generator has eight places.
+     - ``test=rate`` (0.865 checks a cycle, sweep visits at most ten cycles apart at four header rates),
+       ``test=heap`` (back-to-back reinserts, drain of 255 ranges in 726 cycles)
    * - T4
      - The new heap adds 6,095 flops in the outline fixed at RTL freeze, which raises utilization from 50.6%
        to 68.6%. The first global route overflowed one or two vertical tracks at the south mouths of
@@ -361,3 +360,62 @@ scan shift through gated registers                              every gate has `
 Not examined in this review: the flow changes (clock tree leads, the ``ts_clk`` root delay, scan chains
 gathered by clock gate, hold repair), which run 013 records, and ``scan_en`` or ``test_mode`` high in
 simulation. The random comparison is not a proof, and no counter reached saturation by counting.
+
+Fifth review: checks at the credit rate
+---------------------------------------
+
+Release 1.2 lets checks enter H1 in consecutive free cycles (T3). Each RTL change after freeze is listed
+below with the testbench run or model that covers it. The cases beside them were worked through the
+changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Case worked through
+     - Covered by
+   * - The ingress grants a waiting check every free slot unless the sweep is due (``sweep_age`` plus
+       ``to_service`` above 10), in place of the alternating ``check_turn``.
+     - Full header rate: the sweep takes every second service slot, ten cycles apart. No header traffic:
+       the sum stays constant within a round of the wheel, so the sweep takes one cycle in ten. A sweep
+       visit in an empty header slot just before a service slot: the next visit comes at the latest ten
+       cycles after it.
+     - ``test=rate`` (sweep visits at most ten cycles apart at header rates of 100, 70, 40 and 0 %,
+       at least six apart while checks wait, free cycles equal checks plus visits), Murphi model of the
+       header pipeline (check grant, sweep bound, and two fault copies that must fail)
+   * - The admission compares a check with the reinsert of the check one cycle ahead, whose gaps are
+       formed in H4 from that check's deadline, product and horizon, and whose valid bit is its reinsert
+       decision.
+     - Both ranges' true keys raised by arrivals, the first going back above a compared key and the
+       second's true key above the first one's new key: the second goes back too and the requests leave
+       in key order. The first check clamped to the horizon: the gap is taken to the horizon.
+     - ``test=heap`` (eight back-to-back trials, each found at the ports; requests once each in key
+       order), ``test=random`` (request order against the reference model, with the key a range went
+       back with)
+   * - The request generator has eight places, one for each credit, and no test of the queue at removal.
+     - Eight credits reserved: eight places used, none free, and no removal without a free credit. A
+       place and its credit freed at the same H5 edge by a check without a request.
+     - ``test=rate``, ``test=heap`` (drain), ``test=reset_core`` (credits never above ``RTX_CREDITS``)
+   * - A credit counted in a cycle can be reserved by a removal in that cycle.
+     - No credit free and one counted: the removal takes it and the free count stays at zero. Credit
+       ignored while eight are held.
+     - ``test=rate`` (0.865 checks a cycle; the model fails a request that spends a credit returned
+       fewer than eight cycles before), ``test=reset_core``
+   * - ``behind_key`` is the floor of the place of the check in H3 (``check_place``), chosen from the
+       registers and compared with the removed key beside the places.
+     - A check one cycle behind another takes the floor of its own place, not that of the oldest place,
+       which would hold its own stored key. A removal in the check's H3 cycle joins that floor.
+     - ``test=heap``, ``test=random`` (request order against the reference model)
+   * - Not an RTL change: the insert registers with reinserts in consecutive cycles.
+     - A flush and a reinsert in one cycle leave the reinsert waiting. It keeps waiting only while every
+       later cycle brings a flush or a reinsert. After the flush no range is pending, and a header that
+       starts a new range makes no insert in its cycle, so the waiting entry leaves then, and at most one
+       entry ever waits.
+     - Heap pipeline model (reinserts seven cycles after removal with the insert first), ``test=heap``
+   * - Not an RTL change: live counts and the open flag with checks of one message back to back.
+     - A check that drops its message in H5 and a check of the same message in H4: the H5 open flag takes
+       the state write of that edge. Two retirements in consecutive cycles step the live count by one
+       each.
+     - ``test=random``, ``test=config`` (drops at the check)
+
