@@ -71,6 +71,7 @@ export SCAN_ASYNC_INPUTS = core_rst_n ts_rst_n
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
