@@ -45,3 +45,66 @@ equivalence: $(CI_ODB)
 	  { $(EQCHECK) --config placed.yaml > run.log 2>&1; status=$$?; } ; \
 	  tail -3 run.log; echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0
+
+# synthesis netlist of a build against the RTL, with the registers that the sign-off's rtl check left to
+# random cycles brought out as compare points
+#   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa] [EQ_SYNTH_NETLIST=FILE]
+BUILD ?= $(CI_REPO)/build
+SIGNOFF_DIR ?=
+EQ_SYNTH_RESULT := $(BUILD)/flow/results/asap7/$(CI_TOP)/base/1_2_yosys.v
+EQ_SYNTH_NETLIST ?= $(EQ_SYNTH_RESULT)
+EQ_SYNTH_DIR ?= $(CI_REPO)/build/equivalence_synth
+EQ_SYNTH_BUDGET_S ?= 900
+EQ_POINTS_RUN = python3 $(EQ_TOOLS)/points.py
+
+# points of release 1.1, named as the sign-off names them
+EQ_SYNTH_POINTS ?= u_bitmap.h4_missing[1] u_bitmap.h4_missing[2] u_bitmap.h4_missing[3] \
+  u_bitmap.h4_missing[4] u_bitmap.h4_missing[5] u_bitmap.h4_missing[6] \
+  u_admission.missing_digit[0][0] u_admission.missing_digit[0][1] u_admission.missing_digit[0][2] \
+  u_admission.missing_digit[1][0] u_admission.missing_digit[1][1] u_admission.missing_digit[1][2] \
+  u_admission.missing_digit[2][0] u_admission.missing_digit[2][1] u_admission.missing_digit[2][2] \
+  u_admission.missing_digit[3][0]
+EQ_POINTS_GIVEN = $(if $(SIGNOFF_DIR),--points $(SIGNOFF_DIR)/rtl/points.txt,--names $(EQ_SYNTH_POINTS))
+
+.PHONY: equivalence-synth equivalence-synth-proof
+
+# the libraries are listed when the recipe is read, so the platform is made in a run of its own first
+equivalence-synth:
+	$(CI_FLOW) platform
+	$(MAKE) --no-print-directory -f $(CI_MK) equivalence-synth-proof
+
+equivalence-synth-proof:
+	@test -f $(EQ_SYNTH_RESULT) || { echo "equivalence-synth: no synthesis netlist $(EQ_SYNTH_RESULT)"; exit 1; }
+	@test -f $(EQ_SYNTH_NETLIST) || { echo "equivalence-synth: no netlist $(EQ_SYNTH_NETLIST)"; exit 1; }
+	@test -z "$(SIGNOFF_DIR)" -o -f "$(SIGNOFF_DIR)/rtl/points.txt" || \
+	  { echo "equivalence-synth: no points.txt in $(SIGNOFF_DIR)/rtl"; exit 1; }
+	rm -rf $(EQ_SYNTH_DIR)
+	mkdir -p $(EQ_SYNTH_DIR)/in
+	@echo "equivalence-synth: inner stages of synthesis"
+	EQ_STAGES=$(EQ_SYNTH_DIR)/in/stages $(MAKE) --no-print-directory -f $(CI_REPO)/flow/Makefile synth \
+	  THREADS=$(CI_THREADS) GATESYN='$(EQ_GATESYN) $(EQ_TOOLS)/stages.tcl' \
+	  SYNTH_NETLIST=$(EQ_SYNTH_DIR)/synth/$(CI_TOP).v SYNTH_REPORTS=$(EQ_SYNTH_DIR)/synth > $(EQ_SYNTH_DIR)/stages.log 2>&1 || \
+	  { tail -20 $(EQ_SYNTH_DIR)/stages.log; exit 1; }
+	@# the stages and their register record hold only for the run that wrote the build's netlist
+	@cmp -s $(EQ_SYNTH_DIR)/synth/$(CI_TOP).v $(EQ_SYNTH_RESULT) || \
+	  { echo "equivalence-synth: synthesis of this checkout gives another netlist than $(EQ_SYNTH_RESULT)"; exit 1; }
+	@echo "equivalence-synth: reference"
+	$(EQ_GATESYN) ref --top $(CI_TOP) $(foreach lib,$(realpath $(CI_LIBS)),--lib $(lib)) --all-boxes \
+	  --findings $(EQ_SYNTH_DIR)/reference.findings --threads $(CI_THREADS) \
+	  -o $(EQ_SYNTH_DIR)/reference.v $(EQ_RTL) > $(EQ_SYNTH_DIR)/reference.log 2>&1 || \
+	  { cat $(EQ_SYNTH_DIR)/reference.log; exit 1; }
+	cp $(EQ_SYNTH_DIR)/reference.v.boxes $(EQ_SYNTH_DIR)/in/reference.v.boxes
+	@echo "equivalence-synth: compare points"
+	$(EQ_POINTS_RUN) observe $(EQ_POINTS_GIVEN) --reference $(EQ_SYNTH_DIR)/reference.v \
+	  --netlist $(EQ_SYNTH_NETLIST) --ladder $(EQ_SYNTH_DIR)/in/stages/ladder.txt \
+	  --out-reference $(EQ_SYNTH_DIR)/in/reference.v --out-netlist $(EQ_SYNTH_DIR)/in/synth.v \
+	  --map $(EQ_SYNTH_DIR)/points.tsv
+	sed -e 's|@TOP@|$(CI_TOP)|' -e 's|@THREADS@|$(CI_THREADS)|' -e 's|@BUDGET@|$(EQ_SYNTH_BUDGET_S)|' \
+	  -e "s|@LIBS@|$(EQ_LIBS)|" \
+	  $(EQ_TOOLS)/synth.yaml > $(EQ_SYNTH_DIR)/synth.yaml
+	@echo "equivalence-synth: proof of $(EQ_SYNTH_NETLIST), at most $(EQ_SYNTH_BUDGET_S) s"
+	@# a hang past the budget counts as no answer
+	@cd $$(cd $(EQ_SYNTH_DIR) && pwd -P) && start=$$(date +%s) && \
+	  { timeout $$(( $(EQ_SYNTH_BUDGET_S) + 120 )) $(EQCHECK) --config synth.yaml > run.log 2>&1; status=$$?; } ; \
+	  tail -1 run.log; echo "equivalence-synth: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  $(EQ_POINTS_RUN) verdict --map points.tsv --reference in/reference.v --report report.json --status $$status
