@@ -6,6 +6,9 @@
 #   make signoff        rebuild to GDS, the sign-off command and the project's own checks
 #   make model          the models, which CI runs too
 #   make proofs         formal proofs on two mutant survivors
+#   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR]
+#                       proofs of the registers that the sign-off left to random cycles, on the
+#                       synthesis netlist of a build
 
 SHELL := /bin/bash
 THREADS ?= 8
