@@ -70,8 +70,7 @@
       "+test=review",
       "+test=random",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=rate"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

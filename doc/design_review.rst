@@ -235,8 +235,8 @@ of the document "Parapet-RXA protocol models" and at the ports in the testbench.
      - Fixed in release 1.2 (fifth review below). A check one cycle behind another is compared with the
        reinsert of the check ahead as a fifth key, the sweep takes a free cycle only when it would
        otherwise go more than ten cycles without a visit, and the request generator has eight places.
-     - ``test=rate`` (0.865 checks a cycle, sweep visits at most ten cycles apart at four header rates),
-       ``test=heap`` (back-to-back reinserts, drain of 255 ranges in 726 cycles)
+     - ``test=heap`` (0.865 checks a cycle, sweep visits at most ten cycles apart at four header rates,
+       back-to-back reinserts, drain of 255 ranges in 726 cycles)
    * - T4
      - The new heap adds 6,095 flops in the outline fixed at RTL freeze, which raises utilization from 50.6%
        to 68.6%. The first global route overflowed one or two vertical tracks at the south mouths of
@@ -381,7 +381,7 @@ changed RTL.
        the sum stays constant within a round of the wheel, so the sweep takes one cycle in ten. A sweep
        visit in an empty header slot just before a service slot: the next visit comes at the latest ten
        cycles after it.
-     - ``test=rate`` (sweep visits at most ten cycles apart at header rates of 100, 70, 40 and 0 %,
+     - ``test=heap`` (sweep visits at most ten cycles apart at header rates of 100, 70, 40 and 0 %,
        at least six apart while checks wait, free cycles equal checks plus visits), Murphi model of the
        header pipeline (check grant, sweep bound, and two fault copies that must fail)
    * - The admission compares a check with the reinsert of the check one cycle ahead, whose gaps are
@@ -396,11 +396,11 @@ changed RTL.
    * - The request generator has eight places, one for each credit, and no test of the queue at removal.
      - Eight credits reserved: eight places used, none free, and no removal without a free credit. A
        place and its credit freed at the same H5 edge by a check without a request.
-     - ``test=rate``, ``test=heap`` (drain), ``test=reset_core`` (credits never above ``RTX_CREDITS``)
+     - ``test=heap`` (check rate and drain), ``test=reset_core`` (credits never above ``RTX_CREDITS``)
    * - A credit counted in a cycle can be reserved by a removal in that cycle.
      - No credit free and one counted: the removal takes it and the free count stays at zero. Credit
        ignored while eight are held.
-     - ``test=rate`` (0.865 checks a cycle; the model fails a request that spends a credit returned
+     - ``test=heap`` (0.865 checks a cycle; the model fails a request that spends a credit returned
        fewer than eight cycles before), ``test=reset_core``
    * - ``behind_key`` is the floor of the place of the check in H3 (``check_place``), chosen from the
        registers and compared with the removed key beside the places.
