@@ -278,16 +278,18 @@ module rxa_admission #(
   // insert registers only at the edge that ends this check's H4. The gaps to the
   // deadline are taken in H4, so H5 only compares each with the product.
   localparam int KEYS = 4;
-  localparam int AHEAD = KEYS;
 
   logic        deferred_valid;
   logic [45:0] deferred_entry;
 
   logic        key_valid [KEYS];
   logic [25:0] key_value [KEYS];
-  logic        h5_key_valid [KEYS+1];
-  logic [25:0] h5_key_gap [KEYS+1];
-  logic        h5_key_below_horizon [KEYS+1];
+  logic        h5_key_valid [KEYS];
+  logic [25:0] h5_key_gap [KEYS];
+  logic        h5_key_below_horizon [KEYS];
+  logic        h5_ahead_valid;
+  logic [25:0] h5_ahead_gap;
+  logic        h5_ahead_below_horizon;
 
   assign key_valid[0] = root_key_valid;
   assign key_value[0] = root_key;
@@ -400,17 +402,22 @@ module rxa_admission #(
   assign ahead_horizon_step = h5_horizon - h4_horizon;
 
   always_ff @(posedge clk) begin
-    h5_key_gap[AHEAD] <= clamp ? ahead_gap_clamped[25:0] : ahead_gap[25:0];
-    h5_key_below_horizon[AHEAD] <= clamp ? ahead_horizon_step[5] : ahead_to_horizon[25];
+    h5_ahead_gap <= clamp ? ahead_gap_clamped[25:0] : ahead_gap[25:0];
+    h5_ahead_below_horizon <= clamp ? ahead_horizon_step[5] : ahead_to_horizon[25];
   end
 
   // a key below the true key, modulo 2^26, sends the range back
-  for (genvar k = 0; k <= KEYS; k++) begin : g_compare
+  logic [39:0] ahead_to_latest;
+
+  for (genvar k = 0; k < KEYS; k++) begin : g_compare
     logic [39:0] to_latest;
 
     assign to_latest = prefix_add(40'(h5_product), ~40'(h5_key_gap[k]), 1'b1);
     assign key_below[k] = h5_key_valid[k] && (clamp ? h5_key_below_horizon[k] : to_latest[25]);
   end
+
+  assign ahead_to_latest = prefix_add(40'(h5_product), ~40'(h5_ahead_gap), 1'b1);
+  assign key_below[KEYS] = h5_ahead_valid && (clamp ? h5_ahead_below_horizon : ahead_to_latest[25]);
 
   assign above_key = |key_below;
 
@@ -506,7 +513,7 @@ module rxa_admission #(
   assign check_retire = is_check && !check_reinsert;
 
   always_ff @(posedge clk) begin
-    h5_key_valid[AHEAD] <= check_reinsert;
+    h5_ahead_valid <= check_reinsert;
   end
 
   assign open_accepted = (op_type[5] == OP_OPEN) && op_open_accepted[5];
