@@ -23,10 +23,14 @@ proofs:
 	done; \
 	exit $$failed
 
-# mutant 97, bit 2 of the wheel's increment stuck at 1
+# mutant 97, bit 2 of the wheel's increment stuck at 1; since release 1.2 the sweep's grant reads the
+# wheel's value, so the outputs differ and a bounded check finds where
 ingress: REPLACEMENT := ((wheel + 3'd1) | 3'b100);
 ingress: MARKER := | 3'b100
-ingress: EXPECT := PASS
+ingress: EXPECT := FAIL
+ingress: MODE := bmc
+ingress: DEPTH := 24
+ingress: REGISTER_LEMMAS := no
 
 # bit 0 stuck at 1, which stops the wheel from reaching the service slot
 ingress-bit0: REPLACEMENT := ((wheel + 3'd1) | 3'b001);
