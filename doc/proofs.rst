@@ -6,7 +6,9 @@ The draw numbers them 97 and 28 there and in run 009; run 011's draw gives the s
 numbers 97 and 29, and run 013's draws the wheel mutation again as survivor 95. Since release 1.1 a full
 counter stops its clock instead of holding through a multiplexer, so mutant 28's hold path is gone, and
 its proof now takes the same kind of mutation in the new form: counter 5 goes on counting once it is
-full.
+full. Since release 1.2 the sweep's grant reads the wheel's value, so the wheel mutation is no longer
+equivalent: its run now shows the difference by a bounded check, and the testbench kills it (``test=heap``).
+
 Each proof compares an RTL module with a copy of it that carries the mutation, and shows with
 k-induction where the two can differ at the module's ports. Each proof has a failing case beside it, a
 mutation that a test does see, so a proof that cannot fail would be noticed.
@@ -32,26 +34,27 @@ registers that the mutation keeps apart, whose relation is stated in the proof's
 (``formal/*.smtc``). The registers are listed from the miter before each run, so a register added to the
 RTL is covered without an edit. The lemmas are checked like the outputs, from reset in the base case and
 in the induction step. SymbiYosys runs the proofs with the smtbmc engine on z3, to a depth of 4 solver
-steps (two clock cycles), and the saturated run of mutant 28 as a bounded check of 8 steps.
+steps (two clock cycles), the saturated run of mutant 28 as a bounded check of 8 steps, and since release
+1.2 the wheel mutation as a bounded check of 24 steps.
 
 Results
 -------
 
 ``make proofs`` runs the five proofs in ``build/formal/`` and lists each result against the one
 expected. It fails when any result differs from the expected one. The figures below are from one run
-on the RTL of release 1.1 (commit 4a3ef50), about 4.5 minutes on one core.
+on the RTL of release 1.2, about 11 minutes on one core.
 
 =====================  ===============================================  ========  ======  =======
 proof                  mutation                                         expected  result  time, s
 =====================  ===============================================  ========  ======  =======
-ingress                97: bit 2 of ``wheel + 3'd1`` stuck at 1         pass      pass    1
+ingress                97: bit 2 of ``wheel + 3'd1`` stuck at 1         fail      fail    4
 ingress-bit0           bit 0 of ``wheel + 3'd1`` stuck at 1             fail      fail    1
-admission              28: counter 5's clock gate left open when the    pass      pass    246
+admission              28: counter 5's clock gate left open when the    pass      pass    619
                        counter is full, while counter 5 is not
                        clocked at 2^32 - 1
-admission-bit0         bit 0 of counter 5 inverted on the increment     fail      fail    10
+admission-bit0         bit 0 of counter 5 inverted on the increment     fail      fail    11
                        path
-admission-saturated    28, from counter 5 at 2^32 - 1                   fail      fail    14
+admission-saturated    28, from counter 5 at 2^32 - 1                   fail      fail    16
 =====================  ===============================================  ========  ======  =======
 
 Mutant 97
@@ -64,8 +67,12 @@ reach slot 4 in the same cycles. The proof keeps the two wheels apart. After res
 is at most 4, and the mutant's wheel is 0 where the original's is 0 and the original's with bit 2 set
 otherwise.
 
-The proof passes. Every output of ``rxa_ingress`` is the same for the original and the mutant in every
-cycle from reset under all inputs, so the mutant is equivalent and no test can kill it.
+Up to release 1.1 the proof passed: every output of ``rxa_ingress`` was the same for the original and
+the mutant in every cycle from reset under all inputs, so the mutant was equivalent. In release 1.2 the
+sweep is due when ``sweep_age`` plus ``to_service``, which is 5 less the wheel, exceeds 10, so the
+mutant's wheel values 5, 6 and 7 give other distances to the service slot. The run is now a bounded
+check of 24 steps without the register lemmas, and an output differs at step 15 (the trace was not read).
+The rate part of ``test=heap`` kills the mutant in the testbench.
 
 With bit 0 stuck at 1 instead, the wheel steps 0, 1, 3, 5, 7, 1 and never reaches the service slot.
 The base case fails at the second clock edge, on the relation of the wheels.
