@@ -22,7 +22,7 @@ proc data_pins { cells } {
 set credit_registers [cells_of {u_reqgen.credit_seen* u_reqgen.link_was_up* u_reqgen.credits_held* u_reqgen.credits\[*}]
 set place_registers [data_pins [cells_of {u_reqgen.g_place*.entry* u_reqgen.place_floor* u_reqgen.place_used*}]]
 set request_registers [data_pins [cells_of {u_reqgen.rtx_valid* u_reqgen.rtx_data*}]]
-set ahead_registers [data_pins [cells_of {u_admission.h5_key_gap\[4\]* u_admission.h5_key_below_horizon\[4\]* u_admission.h5_key_valid\[4\]*}]]
+set ahead_registers [data_pins [cells_of {u_admission.h5_ahead_*}]]
 set credit_port [get_ports cr_valid]
 set request_ports [get_ports {rtx_valid rtx_data[*] rtx_link_up}]
 
