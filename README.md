@@ -6,101 +6,101 @@ link, keeps the context and the received and trimmed bitmaps of 256 messages, ju
 against its deadline and drops those that can no longer meet it, places the payload of every full fragment
 through 128-bit placement commands to the DMA write engine, and keeps the fragments whose payload a switch
 trimmed in a pipelined min-heap of 255 ranges keyed by latest start. The request generator pops the
-least-slack range whenever the transmit scheduler returns credit and sends a 64-bit retransmit request.
+least-slack range whenever the transmit scheduler returns credit, checks it in the next free cycle of the
+header pipeline and sends a 64-bit retransmit request.
 The block is one flat level, `parapet_rxa`, closed at 850 MHz (`core_clk`, 1.176 ns) on a seven-metal
 ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 013 (try o, commit f07a16f), made by
+The picture is the final layout of run 015 (try d, layout files of commit 1866783), made by
 `make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; the placed layout with the
 macros named is in the plan's floorplan section.
 
-Release 1.1 is commit 4a3ef50. It recovers area and power from release 1.0 (commit 6352f24) without
-changing the function: clock gates on the enable-loaded register groups, storage sized to what the
-specification needs, and hold buffers removed at their causes ([runs/013-area-power.rst](runs/013-area-power.rst)).
-From a clean checkout of 4a3ef50, `make signoff` and the sign-off command with `--release` both gave
-SIGNOFF PASS ([runs/014-release.rst](runs/014-release.rst)). Later commits change documents, the formal
-proof of mutant 28, which they take to the clock-gated counters, and the read-in test of the hand-off
-views; none changes the RTL, the constraints or the layout flow.
+Release 1.2 lets the request generator's checks enter the header pipeline in consecutive free cycles, so
+that requests follow the credits instead of every other cycle, and places the input port buffers beside
+their pins, which brings the hand-off timing models within the read-in trial's bound
+([runs/015-check-rate.rst](runs/015-check-rate.rst)). The release commit and its clean-checkout run are
+named in [runs/README.rst](runs/README.rst). Release 1.1 is commit 4a3ef50 and release 1.0 commit 6352f24;
+each rebuilds from its own commit.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 013 (try o, layout built and
-the command run with `--record` at commit f07a16f), and the project's own checks pass on the same final
-DEF. Figures come from that run unless the row names another source; the outline is that of
-[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst). The release run rebuilds the same layout from a clean
-checkout ([runs/README.rst](runs/README.rst)).
+The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 015 (try d, layout built from
+commit 1866783 and the command run with `--record` at commit 28656cc, which adds proofs and documents only),
+and the project's own checks pass on the same final DEF. Figures come from that run unless the row names
+another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +40.5 ps worst slack, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +12.9 ps (SS), +6.4 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +35.2 ps worst slack, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +20.6 ps (SS), +7.4 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 22.3 ps at SS (limit 58.8 ps) | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 23.8 ps at SS (limit 58.8 ps); north ports +78.1 ps (`cr_valid`) and +48.6 ps (`rtx_data`) at SS | sign-off `slack`, `clocks`, `sdc`; `make -C flow reqgen-paths` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
-| request generator pops whenever credit returns | pops every cycle; requests at most every other cycle, limited by the checks (255 ranges drained in 940 cycles) | testbench `test=heap`, open item |
-| SLVT at most 28% of instances | 3.94% of standard cells | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 62.98% (50.6% at freeze) | sign-off `placement`, `goals`; own check |
+| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 726 cycles (940 in release 1.1) | testbench `test=heap` |
+| SLVT at most 28% of instances | 2.91% of standard cells | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 63.38% (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.05% (14.3 mV) at 64.9 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 991 or 992 flops, spread 0.10%; every chain shifts | own checks, final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.07% (14.5 mV) at 64.96 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,006 or 1,007 flops, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 49,429 cells at synthesis, 56,745 placed standard cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 49,900 cells at synthesis, 56,890 placed standard cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
 
-Against release 1.0 (run 011): placed standard cells 68,875 to 56,745, utilization 68.6% to 63.0%, power
-at TT 70.5 to 64.9 mW (clock tree 3.97 to 2.82 mW, registers 8.67 to 4.42 mW, logic 2.72 to 2.55 mW), setup
-+37.4 to +40.5 ps, hold at FF +8.8 to +6.4 ps.
+Against release 1.1 (run 013): placed standard cells 56,745 to 56,890, utilization 62.98% to 63.38%, power at
+TT 64.92 to 64.96 mW (registers 4.42 to 4.56 mW for the request generator's four new places, logic 2.55 to
+2.45 mW), setup +40.5 to +35.2 ps, hold at FF +6.4 to +7.4 ps. Against release 1.0 (run 011), release 1.1
+had cut the placed cells from 68,875 and the power from 70.5 mW.
 
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size is that
-of release 1.1, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
+of release 1.2, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
 HEAP_CAPACITY, where each unit's content is given):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 25,687 | 28,310 |
-| message tables (`u_msg_table`) | 2,305 | 11,533 | 12,216 |
-| admission (`u_admission`) | 1,351 | 5,005 | 5,436 |
-| egress (`u_egress`) | 1,421 | 3,035 | 3,297 |
-| bitmaps (`u_bitmap`) | 213 | 1,477 | 2,016 |
-| request generator (`u_reqgen`) | 350 | 1,386 | 1,485 |
-| ingress (`u_ingress`) | 290 | 562 | 1,071 |
-| placer, time synchronizer, resets, top and clock tree | 200 | 744 | 2,914 |
-| total | 15,865 | 49,429 | 56,745 |
+| heap (`u_heap`) | 9,735 | 25,513 | 28,159 |
+| message tables (`u_msg_table`) | 2,305 | 11,227 | 11,626 |
+| admission (`u_admission`) | 1,379 | 5,244 | 5,661 |
+| egress (`u_egress`) | 1,421 | 2,943 | 3,189 |
+| request generator (`u_reqgen`) | 552 | 2,120 | 2,233 |
+| bitmaps (`u_bitmap`) | 213 | 1,477 | 1,966 |
+| ingress (`u_ingress`) | 293 | 639 | 1,279 |
+| placer, time synchronizer, resets, top and clock tree | 200 | 737 | 2,777 |
+| total | 16,098 | 49,900 | 56,890 |
 
 ## Open items
 
-- Requests leave at most every other cycle with credit in every cycle, because checks enter H1 at least
-  two cycles apart: a check one cycle behind another would miss the reinsert of the check ahead, and the
-  ingress gives the deadline sweep the cycle after every check (design review T3). The heap itself takes
-  an operation in every cycle.
-- Utilization of the frozen outline is 63.0%, above the 50% at which the outline was sized at RTL freeze,
+- Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
+  nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
+  the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges with 217
+  reinserts takes 726 cycles), which the interface states.
+- Utilization of the frozen outline is 63.4%, above the 50% at which the outline was sized at RTL freeze,
   because the heap redesign after RTL freeze added a spare entry to every node. The outline stays fixed, as
   the limits require.
-- The read-in trial of the hand-off views fails its own bound on the Liberty models: on the hold of four
-  `hdr_data` pins the model reads up to 5.4 ps (SS) and 5.7 ps (FF) looser than the block, against the 5 ps
-  allowed, where the block's own hold slack at the budget is 22.9 ps and more. Every port budget is met at
-  both corners, and the integration notes ask the chip team for 6 ps of extra hold margin on `hdr_data`
-  ([doc/integration.rst](doc/integration.rst)).
-- The final global route leaves two gcell edges one track over their adjusted capacity, with free tracks,
-  near the south-west corner; detailed routing ends with no marker (run 013).
+- The final global route leaves 20 gcell edges one track over their adjusted capacity (21 tracks in all),
+  each beside free tracks, in a spot of about 12 by 10 um (x 152 to 164 um, y 80 to 90 um); detailed routing
+  ends with no marker (run 015). Release 1.1 left two such edges. With the global placer's seeds 2 and 3
+  the same settings left 2 and 19 edges, and every seed met timing through global routing (run 015).
+- The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
+  `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`). `make equivalence-synth`
+  proves all sixteen between the RTL and the synthesis netlist with the equivalence tool (run 015); the
+  final netlist was not compared for them, and the sign-off report keeps its note.
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 013: 3 (a tie between equal keys broken the other way, which the specification
+- Mutant survivors of run 015: 3 (a tie between equal keys broken the other way, which the specification
   leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the block's ports cannot show;
-  the heap's unit testbench kills both) and 95 (the ingress slot wheel, the mutation that `make proofs`
-  proves equivalent, [doc/proofs.rst](doc/proofs.rst)). The bars are met (90% of all drawn mutants, 95% of
-  the control ones).
+  the heap's unit testbench kills both). The bars are met (90% of all drawn mutants, 100% of the control
+  ones). The ingress wheel mutation, equivalent up to release 1.1, is now caught by `test=heap`.
 - The scan_en tree takes about 700 repair buffers and inverters; two tries to build it smaller failed
-  (run 013).
+  (run 013). The input buffers beside their pins take about 420 hold buffers behind them (run 015).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size;
-  the density limits of the channels and the flow settings were tried with one placement seed only.
+- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size. The
+  seeds 2 and 3 went through global routing only, with no detailed routing or sign-off.
 
 ## Using the repository
 
@@ -109,10 +109,12 @@ HEAP_CAPACITY, where each unit's content is given):
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
 | `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing fifteen mutations) |
 | `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
-| `make proofs` | formal proofs on two mutant survivors of run 011's draw, the ingress wheel mutation (survivor 95 of run 013) and counter 5 at saturation, and the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
+| `make proofs` | formal runs on two mutants: counter 5 at saturation, proven equivalent, and the ingress wheel mutation, equivalent up to release 1.1 and now shown to differ by a bounded check, with the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
 | `make -C flow placed-picture` | the placed layout with its macros named, `doc/parapet_rxa_placed.png` |
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
+| `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
+| `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
