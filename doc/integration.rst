@@ -8,10 +8,11 @@ its own resets. The block uses every layer from M1 to M7 and draws its supply fr
 ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
 its implementation in the document "Parapet-RXA plan".
 
-The views below were built by ``make handoff`` from the final layout of run 013 (commit f07a16f), which
-release 1.1 rebuilds. Power and IR drop come from the sign-off report of that layout, and the scan chains
-and utilization from the project's own checks on it. Every other figure measured on the views comes from
-the read-in trial of them (``make readin-trial``) unless a row names another source.
+The views below were built by ``make handoff`` from the final layout of run 015 (try d, layout files of
+commit 1866783), which release 1.2 rebuilds. Power and IR drop come from the sign-off report of that
+layout, and the scan chains and utilization from the project's own checks on it. Every other figure
+measured on the views comes from the read-in trial of them (``make readin-trial``) unless a row names
+another source.
 
 Hand-off folder
 ---------------
@@ -89,7 +90,7 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 1
      - 129
      - M4
-     - y 3.0 to 120.8
+     - y 3.5 to 120.8
    * - north
      - ``rtx_valid``, ``rtx_data[63:0]``, ``rtx_link_up``, ``cr_valid``
      - 1
@@ -102,10 +103,10 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 86
      - 16
      - M5
-     - x 46.8 to 174.5
+     - x 46.8 to 180.0
 
 On the south edge the clocks, resets, ``scan_en`` and ``test_mode`` lie at the west end of the span, from
-x 47.5 to 57.6, and ``ts_time`` lies from x 91.2 to 135.5. The scan pins are spread over the whole span.
+x 47.6 to 57.6, and ``ts_time`` lies from x 91.2 to 135.5. The scan pins are spread over the whole span.
 The north pins lie east of the heap macros, next to the request generator.
 
 ``hdr_data[117:0]`` and ``ts_time[63:32]`` are read by nothing inside the block, because no descriptor kind
@@ -127,11 +128,11 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 013 at 64.9 mW at TT (0.7 V) with the activity of
-the workload test, of which 55.1 mW is in the macros, so each rail carries 92.7 mA, about 0.33 mA a feed
-point. The static drop inside the block with ideal sources at the feed points is 13.9 mV on VDD and
-14.3 mV on VSS, at most 2.05% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
-grid together, because their drops add, so the chip grid may drop at most 3.1 mV (0.44%) from its own
+Here k runs from 0 to 141. Sign-off puts the power of run 015 at 64.96 mW at TT (0.7 V) with the activity
+of the workload test, of which 55.1 mW is in the macros, so each rail carries 92.8 mA, about 0.33 mA a feed
+point. The static drop inside the block with ideal sources at the feed points is 14.0 mV on VDD and
+14.5 mV on VSS, at most 2.07% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
+grid together, because their drops add, so the chip grid may drop at most 2.98 mV (0.43%) from its own
 supply to the block's feed points.
 
 Clocks
@@ -146,23 +147,23 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.176 ns 35 / 8 ps          321.1 ps      89.6 ps      180.5 ps      53.6 ps
-``ts_clk``   3.2 ns   95 / 8 ps          293.8 ps      6.3 ps       149.2 ps      4.1 ps
+``core_clk`` 1.176 ns 35 / 8 ps          331.4 ps      94.3 ps      182.9 ps      50.0 ps
+``ts_clk``   3.2 ns   95 / 8 ps          314.6 ps      5.8 ps       160.3 ps      3.5 ps
 ============ ======== ================== ============= ============ ============= ============
 
 Each macro's clock pins are driven from the level of the ``core_clk`` tree whose arrival comes nearest
 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts them. In sign-off no register on a
-port's path is clocked more than 22.3 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
-nine buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
+port's path is clocked more than 23.8 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
+ten buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
 phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
 mission-mode constraints this mean is stood for by the register nearest it,
-``u_heap.g_level[3].u_level.g_entry[2].stored_spare[11]`` for ``core_clk`` and ``u_timesync.held_time[18]``
-for ``ts_clk``. The shift constraints take ``u_heap.u_tail.g_spare[37].stored_spare[16]`` for ``core_clk``
-and ``u_timesync.sampled_time[2]`` for ``ts_clk``.
+``u_heap.g_level[4].u_level.g_entry[8].stored_value[10]`` for ``core_clk`` and ``u_timesync.held_time[7]``
+for ``ts_clk``. The shift constraints take ``u_heap.g_level[5].u_level.g_entry[17].stored_spare[17]`` for
+``core_clk`` and ``u_timesync.held_time[2]`` for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
@@ -193,13 +194,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 5 ps on ``core_clk`` and 17 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 5 ps on ``core_clk`` and 15 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 354.1 / 297.6            199.0 / 168.6
-``ts_clk``   333.9 / 288.5            168.8 / 147.1
+``core_clk`` 360.9 / 305.2            198.1 / 169.0
+``ts_clk``   353.4 / 305.2            179.2 / 156.0
 ============ ======================== ========================
 
 Resets
@@ -229,13 +230,13 @@ phase. Each flop's inverted output feeds the next flop, so a chain of an odd len
 ============ ============ =============================================================================
 Chains       Flops        Notes
 ============ ============ =============================================================================
-0            992          71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
-                          while ``ts_clk`` is low), then ``core_clk`` flops; output not inverted
-1 to 8       992          output not inverted
-9 to 15      991          output inverted
+0            1,007        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
+                          while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
+1            1,007        output inverted
+2 to 15      1,006        output not inverted
 ============ ============ =============================================================================
 
-The chains hold 15,865 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
+The chains hold 16,098 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
 
 Timing models
 -------------
@@ -251,7 +252,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,149 ps at SS, 674 ps at FF);
+  (``core_clk`` 1,150 ps at SS, 670 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -268,41 +269,32 @@ make the model tighter. Scan shift is timed from ``parapet_rxa.v``, ``parapet_rx
 In the read-in trial each model was timed in a top of two instances against the port budgets, and held
 against the block's own timing (netlist, parasitics and the kit's Liberty) with the same budgets and
 drivers. The trial allows a model to read up to 15 ps tighter than the block and at most 5 ps looser. Every
-budget was met at both corners on the 738 timed pins of the two instances. Their other 300 pins are the
-unread inputs, which have no arc. The models fail the trial's bound on looseness at both corners, on the
-hold of ``hdr_data`` alone.
+budget was met at both corners on the 738 timed pins of the two instances, and both models keep within the
+trial's bounds on every one of them. Their other 300 pins are the unread inputs, which have no arc.
 
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 76.8 ps (``cr_valid``)              231.9 ps (``cr_valid``)
-worst hold slack at a budget  13.8 ps (``hdr_data[252]``)         8.8 ps (``hdr_data[199]``)
-model tighter, at most        4.9 ps (setup of ``hdr_data[250]``) 5.2 ps (setup of ``hdr_data[255]``)
-model looser, at most         5.4 ps (hold of ``hdr_data[250]``)  5.7 ps (hold of ``hdr_data[255]``)
+worst setup slack at a budget 76.9 ps (``cr_valid``)              225.6 ps (``rtx_data[7]``)
+worst hold slack at a budget  32.6 ps (``ts_time[31]``)           9.7 ps (``ts_time[31]``)
+model tighter, at most        1.1 ps (setup of ``cr_valid``)      1.5 ps (setup of ``cr_valid``)
+model looser, at most         1.1 ps (hold of ``cr_valid``)       1.8 ps (hold of ``cr_valid``)
 ============================= =================================== ===================================
 
-The outputs agree with the block within 0.8 ps at both corners. The inputs differ more, because one setup
+The outputs agree with the block within 0.9 ps at both corners. The inputs differ more, because one setup
 or hold value of a pin stands for every register behind it.
 
-At one corner or both, the model reads the hold of the pins below more than 5 ps looser than the block,
-which is an open item of this hand-off. Every other pin is within the bound. The block's own hold slack at
-the budget is more than 52 ps on these pins at SS and more than 22 ps at FF, so the block meets hold there
-with the port budgets as given. Figures are in ps.
+A model can give the wire between an input pin and its buffer only as pin capacitance. The top's driver is
+then timed into a lumped load and the model adds the wire's delay on its own, while the block times driver
+and wire as one routed net, so an input whose buffer stands far from its pin reads looser in the model. In
+release 1.1 the buffers of ``hdr_valid`` and of ``hdr_data[255:244]`` other than bit 252 stood 50 to 79 um
+from their pins, and the models read the hold of four ``hdr_data`` pins up to 5.71 ps looser than the block
+(run 015). The flow now places every input buffer in the core row beside its pin after global placement.
+Timing repair after clock tree synthesis later rebuffered ``cr_valid``, whose buffer stands about 76 um west
+of its pin. It is the loosest pin of the models, by 1.08 ps at SS and 1.78 ps at FF on hold.
 
-================= ============ ================= ============ =================
-Pin               Looser, SS   Block slack, SS   Looser, FF   Block slack, FF
-================= ============ ================= ============ =================
-``hdr_data[245]`` 4.96         56.5              5.22         29.5
-``hdr_data[247]`` 5.19         52.5              5.33         26.8
-``hdr_data[250]`` 5.44         53.3              5.36         27.9
-``hdr_data[255]`` 5.40         52.5              5.71         22.9
-================= ============ ================= ============ =================
-
-Until the models are rebuilt within the bound, a top that times the block with its model must keep 6 ps of
-hold margin on ``hdr_data`` beyond that of its other pins, which covers the 5.71 ps at FF. The model's
-worst hold slack on ``hdr_data``, 8.8 ps at FF, leaves room for that margin. Otherwise the ``hdr_data``
-pins can be timed with ``parapet_rxa.v``, ``parapet_rxa.spef`` and ``parapet_rxa_func.sdc`` instead of
-the model.
+A top that times the block with its models no longer needs extra hold margin on ``hdr_data``, and no pin
+has to be timed from the netlist and parasitics in place of the model.
 
 Seven-metal view
 ----------------
@@ -310,8 +302,8 @@ Seven-metal view
 ``flow/platform.sh`` derives the seven-metal view from an installed ASAP7 platform of
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
-file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit by
-the release run of release 1.1 (``make check-setup``), it regenerated the view with which run 013 was laid
+file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit
+against the build of release 1.2 (``make check-setup``), it regenerated the view with which run 015 was laid
 out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
@@ -320,17 +312,20 @@ Open items
 ===================================== ========================================================================
 Item                                  State
 ===================================== ========================================================================
-request rate                          The heap takes an insert or a removal in every cycle. Requests leave at
-                                      most every other cycle, because checks enter H1 two cycles apart, so a
-                                      drain of 255 ranges with credit in every cycle takes 940 cycles
+request rate                          Requests follow the credits. With no header traffic and credit in every
+                                      cycle, 0.865 checks are made a cycle, the most that eight credits of
+                                      nine cycles each and the sweep's one cycle in ten allow. While many
+                                      checks send their ranges back, the heap's one operation a cycle sets
+                                      the rate, and a drain of 255 ranges with 217 reinserts takes 726 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           63.0% in the outline fixed at RTL freeze, which was sized for 50%
+utilization                           63.38% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 3.1 mV a rail to the feed points
-timing models                         hold of ``hdr_data`` reads up to 5.71 ps looser in the models than in
-                                      the block, against the read-in trial's bound of 5 ps, so 6 ps of extra
-                                      hold margin must be kept on them (section Timing models)
+supply                                the chip grid may drop 2.98 mV a rail to the feed points
+timing models                         Within the read-in trial's bounds at both corners, the hold of
+                                      ``cr_valid`` reading loosest (1.78 ps at FF). The delay arcs carry no
+                                      on-chip variation, so the chip must derate the instances by 5% (section
+                                      Timing models).
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
