@@ -132,7 +132,10 @@ routed net. On ``hdr_data[250]`` at SS the data reached D 5.8 ps later in the mo
 the clock through ``u_descriptor_gate``. The models' hold tables agreed within 0.5 ps with the block
 timed from ideal pins at the top's slews, so the model writer was not the cause.
 
-With the buffers beside their pins (try c and d), the read-in trial passes at both corners on try d:
+With the buffers beside their pins (try c and d), the read-in trial passes at both corners on try d. On
+try d the timing repair after the clock tree replaced the buffer of ``cr_valid`` by one about 76 um from
+its pin, and ``cr_valid`` is the loosest pin of the models, 1.08 ps (SS) and 1.78 ps (FF) on hold, within
+the bound. Whether that wire causes the 1.78 ps was not examined.
 
 ::
 
