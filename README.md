@@ -20,9 +20,11 @@ macros named is in the plan's floorplan section.
 Release 1.2 lets the request generator's checks enter the header pipeline in consecutive free cycles, so
 that requests follow the credits instead of every other cycle, and places the input port buffers beside
 their pins, which brings the hand-off timing models within the read-in trial's bound
-([runs/015-check-rate.rst](runs/015-check-rate.rst)). The release commit and its clean-checkout run are
-named in [runs/README.rst](runs/README.rst). Release 1.1 is commit 4a3ef50 and release 1.0 commit 6352f24;
-each rebuilds from its own commit.
+([runs/015-check-rate.rst](runs/015-check-rate.rst)). Release 1.2 is commit f15994a. From a clean checkout of
+it, `make signoff` and the sign-off command with `--release` both gave SIGNOFF PASS, the final DEF equal to
+run 015's byte for byte, and the hand-off folder passed its checks and the read-in trial
+([runs/016-release.rst](runs/016-release.rst)). Later commits change documents only. Release 1.1 is commit
+4a3ef50 and release 1.0 commit 6352f24; each rebuilds from its own commit.
 
 ## Targets and results
 
