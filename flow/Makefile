@@ -49,7 +49,8 @@ PICTURE := $(REPO_DIR)/build/parapet_rxa_placed.png
 ROUTED_PICTURE := $(REPO_DIR)/build/parapet_rxa_routed.png
 SHIFT_SDC_FILE := $(REPO_DIR)/constraints/shift.sdc
 STAGE_INPUTS = $(FLOW_DIR)/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
-PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl scan_stitch.tcl port_buffers.tcl)
+PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl spares.tcl spares.mk pins.tcl \
+  scan_stitch.tcl port_buffers.tcl)
 CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.tcl)
 GRT_HOOKS := $(addprefix $(FLOW_DIR)/,pre_grt.tcl post_grt.tcl slack.tcl modes.tcl)
 FINAL_HOOKS := $(addprefix $(FLOW_DIR)/,post_final.tcl slack.tcl modes.tcl)
@@ -74,7 +75,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture check-floorplan test-check-floorplan test-check-gds-layers heap-paths reqgen-paths
+  placed-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -234,6 +235,22 @@ test-check-gds-layers: $(PLATFORM_VIEW)/config.mk
 	  echo "GDS layer check gave $$status on a layout with shapes above M7, not 1"; exit 1; \
 	fi; \
 	echo "GDS layer check failed the bad layout, as it must"
+
+# The spare stage must refuse clusters that leave a point of the rows beyond the reach: on the floorplan it
+# passes with the flow's settings and fails on a grid of twice the pitch.
+include $(FLOW_DIR)/spares.mk
+SPARES_RUN = SPARES_ODB=$(RESULTS)/2_3_floorplan_tapcell.odb SPARES_TCL=$(FLOW_DIR)/spares.tcl \
+  $(LAYOUT_RUN) $(FLOW_DIR)/spares_trial.tcl
+
+test-spares: $(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spares_trial.tcl
+	mkdir -p $(GDS_TESTS)
+	$(SPARES_RUN) > $(GDS_TESTS)/spares.log 2>&1 || { tail -5 $(GDS_TESTS)/spares.log; exit 1; }
+	grep '^spares:' $(GDS_TESTS)/spares.log
+	if SPARE_PITCH=$$(( 2 * $(SPARE_PITCH) )) $(SPARES_RUN) > $(GDS_TESTS)/spares_wide.log 2>&1; then \
+	  echo "spare stage passed a grid of twice the pitch"; exit 1; \
+	fi
+	grep -E '^spares:|beyond the reach' $(GDS_TESTS)/spares_wide.log
+	echo "spare stage failed the wide grid, as it must"
 
 clean-layout:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish

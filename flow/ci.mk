@@ -99,6 +99,7 @@ ci-selftest:
 	@failed=0; \
 	$(MAKE) --no-print-directory -f $(CI_MK) test-check-flow || failed=1; \
 	$(CI_FLOW) test-check-floorplan || failed=1; \
+	$(CI_FLOW) test-spares || failed=1; \
 	exit $$failed
 
 include $(CI_REPO)/tools/equivalence.mk

@@ -61,6 +61,10 @@ export HEAP_COLUMN_X = 100
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# spare cells for metal-only changes
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
+include $(FLOW_DIR)/spares.mk
+
 # pins and scan chains
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

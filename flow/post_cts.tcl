@@ -2,6 +2,17 @@ source [file join [file dirname $::env(POST_CTS_TCL)] slack.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] modes.tcl]
 set block [ord::get_db_block]
 
+# The spare flops are sinks of the tree, which refuses a dont_touch sink, so they become dont_touch only
+# now, before any repair can resize or remove them (spares.tcl).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops set dont_touch"
+
 # Each macro's clock pins are driven by a buffer of its own, hung on the ungated register tree at the level
 # whose arrival at the macro comes nearest MACRO_CLOCK_LEAD ahead of the registers' mean. Every macro
 # input asks for 50 ps of hold, and the read paths had 100 ps and more to spare at SS (run 013).
