@@ -1,4 +1,4 @@
-# input port buffers beside their pins
+# input port buffers beside their pins, kept there through every repair
 # Global placement puts a port's buffer next to its loads, which can leave tens of microns of wire
 # between the pin and the buffer. A Liberty model of the block can only give that wire as pin
 # capacitance, and then reads the input's hold several picoseconds looser than the block, so every
@@ -35,6 +35,10 @@ foreach bterm [$block getBTerms] {
   set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - $row_height) }]
   set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
   $buffer setLocation $x $y
+  # dont_touch keeps the buffer and its wire from the pin through every later repair: no repair resizes,
+  # removes or replaces the buffer, or puts a cell between it and the pin
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
   incr moved
 }
 
