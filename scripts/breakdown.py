@@ -36,6 +36,8 @@ ADDED = [
     ("output", "repair buffers"),
     ("remap", None), ("scan_lockup_", "tie and lockup"),
 ]
+# spare cells for metal-only changes (spares.tcl), a row of their own
+SPARE_PREFIX = "spare_"
 PHYSICAL_NAMES = ("FILLER", "TAP", "PHY")
 PHYSICAL_CELLS = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7")
 ANONYMOUS = re.compile(r"^_\d+_$")
@@ -371,6 +373,10 @@ def analyse(design, library, levels=False):
         if name.startswith(PHYSICAL_NAMES):
             raise Failure(f"physical cell {name} ({cell_name}) in the netlist")
         kind = cell_kind(cell_name, cell)
+        if name.startswith(SPARE_PREFIX):
+            named[index] = "spare cells"
+            classes[index] = kind
+            continue
         unit = (levels and HEAP_PART.match(name)) or UNIT_NAME.match(name)
         if unit:
             named[index] = unit.group(1)
@@ -511,7 +517,7 @@ def section(title, level="-"):
 
 UNIT_ORDER = ["u_ingress", "u_msg_table", "u_bitmap", "u_admission", "u_placer", "u_egress", "u_heap",
               "u_reqgen", "u_timesync", "u_core_reset", "u_ts_reset", "u_core_reset_ts", "u_ts_reset_core",
-              "top", "clock tree", "shared"]
+              "top", "clock tree", "shared", "spare cells"]
 SHORT = {"flops": "flops", "clock gates": "ICG", "inverters": "INV", "muxes and logic": "logic",
          "hold buffers": "hold", "repair buffers": "repair", "clock buffers": "clock",
          "tie and lockup": "tie/lockup", "macros": "macros"}
