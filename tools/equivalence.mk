@@ -68,6 +68,19 @@ EQ_POINTS_GIVEN = $(if $(SIGNOFF_DIR),--points $(SIGNOFF_DIR)/rtl/points.txt,--n
 
 .PHONY: equivalence-synth equivalence-synth-proof
 
+# synthesis again, with its inner stages written to FOLDER/in/stages
+#   $(call eq_stages,FOLDER,TARGET)
+# the stages and their register record hold only for the run that wrote the build's netlist
+define eq_stages
+	@echo "$(2): inner stages of synthesis"
+	EQ_STAGES=$(1)/in/stages $(MAKE) --no-print-directory -f $(CI_REPO)/flow/Makefile synth \
+	  THREADS=$(CI_THREADS) GATESYN='$(EQ_GATESYN) $(EQ_TOOLS)/stages.tcl' \
+	  SYNTH_NETLIST=$(1)/synth/$(CI_TOP).v SYNTH_REPORTS=$(1)/synth > $(1)/stages.log 2>&1 || \
+	  { tail -20 $(1)/stages.log; exit 1; }
+	@cmp -s $(1)/synth/$(CI_TOP).v $(EQ_SYNTH_RESULT) || \
+	  { echo "$(2): synthesis of this checkout gives another netlist than $(EQ_SYNTH_RESULT)"; exit 1; }
+endef
+
 # the libraries are listed when the recipe is read, so the platform is made in a run of its own first
 equivalence-synth:
 	$(CI_FLOW) platform
@@ -80,14 +93,7 @@ equivalence-synth-proof:
 	  { echo "equivalence-synth: no points.txt in $(SIGNOFF_DIR)/rtl"; exit 1; }
 	rm -rf $(EQ_SYNTH_DIR)
 	mkdir -p $(EQ_SYNTH_DIR)/in
-	@echo "equivalence-synth: inner stages of synthesis"
-	EQ_STAGES=$(EQ_SYNTH_DIR)/in/stages $(MAKE) --no-print-directory -f $(CI_REPO)/flow/Makefile synth \
-	  THREADS=$(CI_THREADS) GATESYN='$(EQ_GATESYN) $(EQ_TOOLS)/stages.tcl' \
-	  SYNTH_NETLIST=$(EQ_SYNTH_DIR)/synth/$(CI_TOP).v SYNTH_REPORTS=$(EQ_SYNTH_DIR)/synth > $(EQ_SYNTH_DIR)/stages.log 2>&1 || \
-	  { tail -20 $(EQ_SYNTH_DIR)/stages.log; exit 1; }
-	@# the stages and their register record hold only for the run that wrote the build's netlist
-	@cmp -s $(EQ_SYNTH_DIR)/synth/$(CI_TOP).v $(EQ_SYNTH_RESULT) || \
-	  { echo "equivalence-synth: synthesis of this checkout gives another netlist than $(EQ_SYNTH_RESULT)"; exit 1; }
+	$(call eq_stages,$(EQ_SYNTH_DIR),equivalence-synth)
 	@echo "equivalence-synth: reference"
 	$(EQ_GATESYN) ref --top $(CI_TOP) $(foreach lib,$(realpath $(CI_LIBS)),--lib $(lib)) --all-boxes \
 	  --findings $(EQ_SYNTH_DIR)/reference.findings --threads $(CI_THREADS) \
@@ -108,3 +114,115 @@ equivalence-synth-proof:
 	  { timeout $$(( $(EQ_SYNTH_BUDGET_S) + 120 )) $(EQCHECK) --config synth.yaml > run.log 2>&1; status=$$?; } ; \
 	  tail -1 run.log; echo "equivalence-synth: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  $(EQ_POINTS_RUN) verdict --map points.tsv --reference in/reference.v --report report.json --status $$status
+
+# final netlist of a build against the RTL, with scan held in functional mode and the same compare points
+#   make equivalence-final BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa] [EQ_FINAL_ODB=FILE]
+EQ_FINAL_ODB ?= $(BUILD)/flow/results/asap7/$(CI_TOP)/base/6_final.odb
+EQ_FINAL_DIR ?= $(CI_REPO)/build/equivalence_final
+EQ_FINAL_BUDGET_S ?= 900
+
+.PHONY: equivalence-final equivalence-final-proof
+
+equivalence-final:
+	$(CI_FLOW) platform
+	$(MAKE) --no-print-directory -f $(CI_MK) equivalence-final-proof
+
+equivalence-final-proof:
+	@test -f $(EQ_SYNTH_RESULT) || { echo "equivalence-final: no synthesis netlist $(EQ_SYNTH_RESULT)"; exit 1; }
+	@test -f $(EQ_FINAL_ODB) || { echo "equivalence-final: no final database $(EQ_FINAL_ODB)"; exit 1; }
+	@test -z "$(SIGNOFF_DIR)" -o -f "$(SIGNOFF_DIR)/rtl/points.txt" || \
+	  { echo "equivalence-final: no points.txt in $(SIGNOFF_DIR)/rtl"; exit 1; }
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	$(call eq_stages,$(EQ_FINAL_DIR),equivalence-final)
+	@echo "equivalence-final: final netlist of $(EQ_FINAL_ODB)"
+	EQ_ODB=$(EQ_FINAL_ODB) EQ_NETLIST=$(EQ_FINAL_DIR)/final.v EQ_NETLIST_COPY=$(EQ_FINAL_DIR)/final_without_scan.v \
+	  EQ_SCAN_OUTPUTS=scan_out $(CI_LAYOUT_RUN) $(EQ_TOOLS)/netlist.tcl > $(EQ_FINAL_DIR)/netlist.log 2>&1 || \
+	  { cat $(EQ_FINAL_DIR)/netlist.log; exit 1; }
+	@echo "equivalence-final: reference"
+	$(EQ_GATESYN) ref --top $(CI_TOP) $(foreach lib,$(realpath $(CI_LIBS)),--lib $(lib)) --all-boxes \
+	  --remove-port scan_out --findings $(EQ_FINAL_DIR)/reference.findings --threads $(CI_THREADS) \
+	  -o $(EQ_FINAL_DIR)/reference.v $(EQ_RTL) > $(EQ_FINAL_DIR)/reference.log 2>&1 || \
+	  { cat $(EQ_FINAL_DIR)/reference.log; exit 1; }
+	cp $(EQ_FINAL_DIR)/reference.v.boxes $(EQ_FINAL_DIR)/in/reference.v.boxes
+	@echo "equivalence-final: compare points"
+	$(EQ_POINTS_RUN) --label equivalence-final observe $(EQ_POINTS_GIVEN) --reference $(EQ_FINAL_DIR)/reference.v \
+	  --netlist $(EQ_FINAL_DIR)/final_without_scan.v --ladder $(EQ_FINAL_DIR)/in/stages/ladder.txt \
+	  --out-reference $(EQ_FINAL_DIR)/in/reference.v --out-netlist $(EQ_FINAL_DIR)/in/final.v \
+	  --map $(EQ_FINAL_DIR)/points.tsv
+	sed -e 's|@TOP@|$(CI_TOP)|' -e 's|@THREADS@|$(CI_THREADS)|' -e 's|@BUDGET@|$(EQ_FINAL_BUDGET_S)|' \
+	  -e "s|@LIBS@|$(EQ_LIBS)|" \
+	  $(EQ_TOOLS)/final.yaml > $(EQ_FINAL_DIR)/final.yaml
+	@echo "equivalence-final: proof, scan_en held at 0, at most $(EQ_FINAL_BUDGET_S) s"
+	@cd $$(cd $(EQ_FINAL_DIR) && pwd -P) && start=$$(date +%s) && \
+	  { timeout $$(( $(EQ_FINAL_BUDGET_S) + 120 )) $(EQCHECK) --config final.yaml > run.log 2>&1; status=$$?; } ; \
+	  tail -1 run.log; echo "equivalence-final: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  $(EQ_POINTS_RUN) --label equivalence-final verdict --map points.tsv --reference in/reference.v \
+	  --report report.json --status $$status
+
+# equivalence-final must fail every faulty input made from a build, each for its fault, and pass the
+# build's final layout with spare cells added
+#   make test-equivalence-final BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa]
+EQ_CASES := $(CI_REPO)/tests/cases
+EQ_CASE_DIR := $(CI_REPO)/build/equivalence_final_cases
+EQ_CASE_RUN = $(MAKE) --no-print-directory -f $(CI_MK) equivalence-final-proof
+EQ_CASE_BASE := flow/results/asap7/$(CI_TOP)/base
+
+define eq_failing_case
+	if $(EQ_CASE_RUN) EQ_FINAL_DIR=$(EQ_CASE_DIR)/$(1) $(2) > $(EQ_CASE_DIR)/$(1).log 2>&1; then \
+	  echo "equivalence-final passed $(1), which holds a known fault"; exit 1; \
+	fi
+endef
+
+define eq_case_reported
+	grep -E '$(2)' $(EQ_CASE_DIR)/$(1).log || \
+	  { echo "equivalence-final failed $(1) without reporting '$(2)'"; tail -30 $(EQ_CASE_DIR)/$(1).log; exit 1; }
+endef
+
+define eq_planted_case
+	CASE_ODB=$(EQ_FINAL_ODB) CASE_OUT=$(EQ_CASE_DIR)/$(1).odb $(2) $(CI_LAYOUT_RUN) $(EQ_CASES)/$(3).tcl \
+	  > $(EQ_CASE_DIR)/$(1).plant.log 2>&1 || { cat $(EQ_CASE_DIR)/$(1).plant.log; exit 1; }
+	@grep '^case:' $(EQ_CASE_DIR)/$(1).plant.log
+endef
+
+.PHONY: test-equivalence-final test-equivalence-final-cases
+
+test-equivalence-final:
+	$(CI_FLOW) platform
+	$(MAKE) --no-print-directory -f $(CI_MK) test-equivalence-final-cases
+
+test-equivalence-final-cases:
+	@test -f $(EQ_FINAL_ODB) || { echo "test-equivalence-final: no final database $(EQ_FINAL_ODB)"; exit 1; }
+	rm -rf $(EQ_CASE_DIR)
+	mkdir -p $(EQ_CASE_DIR)
+	@echo "test-equivalence-final: a gate in the cone of u_bitmap.h4_missing[3]"
+	$(call eq_planted_case,cone_bitmap,CASE_FLOP='u_bitmap.h4_missing[3]$$_DFF_P_',final_cone_gate)
+	@$(call eq_failing_case,cone_bitmap,EQ_FINAL_ODB=$(EQ_CASE_DIR)/cone_bitmap.odb)
+	@$(call eq_case_reported,cone_bitmap,^u_bitmap\.h4_missing\[3\] .* DIFFERS$$)
+	@$(call eq_case_reported,cone_bitmap,^equivalence-final: FAIL)
+	@echo "test-equivalence-final: a gate in the cone of u_admission.missing_digit[1][1]"
+	$(call eq_planted_case,cone_digit,CASE_FLOP='u_admission.missing_digit[1][2]$$_DFF_P_',final_cone_gate)
+	@$(call eq_failing_case,cone_digit,EQ_FINAL_ODB=$(EQ_CASE_DIR)/cone_digit.odb)
+	@$(call eq_case_reported,cone_digit,^u_admission\.missing_digit\[1\]\[1\] .* DIFFERS$$)
+	@$(call eq_case_reported,cone_digit,^equivalence-final: FAIL)
+	@echo "test-equivalence-final: a budget of 5 s"
+	@$(call eq_failing_case,budget,EQ_FINAL_BUDGET_S=5)
+	@$(call eq_case_reported,budget,points proven: exit 2)
+	@echo "test-equivalence-final: a build whose synthesis netlist this checkout does not give"
+	mkdir -p $(EQ_CASE_DIR)/builds/other_synthesis/$(EQ_CASE_BASE)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQ_SYNTH_RESULT) \
+	  > $(EQ_CASE_DIR)/builds/other_synthesis/$(EQ_CASE_BASE)/1_2_yosys.v
+	@$(call eq_failing_case,other_synthesis,BUILD=$(EQ_CASE_DIR)/builds/other_synthesis EQ_FINAL_ODB=$(EQ_FINAL_ODB))
+	@$(call eq_case_reported,other_synthesis,synthesis of this checkout gives another netlist)
+	@echo "test-equivalence-final: a build without a final layout"
+	mkdir -p $(EQ_CASE_DIR)/builds/no_layout/$(EQ_CASE_BASE)
+	cp $(EQ_SYNTH_RESULT) $(EQ_CASE_DIR)/builds/no_layout/$(EQ_CASE_BASE)/1_2_yosys.v
+	@$(call eq_failing_case,no_layout,BUILD=$(EQ_CASE_DIR)/builds/no_layout \
+	  EQ_FINAL_ODB=$(EQ_CASE_DIR)/builds/no_layout/$(EQ_CASE_BASE)/6_final.odb)
+	@$(call eq_case_reported,no_layout,no final database)
+	@echo "test-equivalence-final: spare cells, which must pass"
+	$(call eq_planted_case,spares,CASE_FLOPS='u_bitmap.h4_missing[3]$$_DFF_P_$(eq_comma)u_admission.missing_digit[1][2]$$_DFF_P_',final_spares)
+	$(EQ_CASE_RUN) EQ_FINAL_DIR=$(EQ_CASE_DIR)/spares EQ_FINAL_ODB=$(EQ_CASE_DIR)/spares.odb \
+	  > $(EQ_CASE_DIR)/spares.log 2>&1 || { tail -30 $(EQ_CASE_DIR)/spares.log; exit 1; }
+	@grep '^equivalence-final: PASS' $(EQ_CASE_DIR)/spares.log
+	@echo "test-equivalence-final: every faulty input failed for its fault, and the spare cells passed"

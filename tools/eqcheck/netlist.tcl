@@ -1,4 +1,4 @@
-# the placed netlist, and a copy of it without the scan outputs, which the reference lacks
+# the netlist of a layout database, and a copy of it without the scan outputs, which the reference lacks
 read_db $::env(EQ_ODB)
 set block [ord::get_db_block]
 

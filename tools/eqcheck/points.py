@@ -6,10 +6,11 @@ import re
 import sys
 
 PORT = "eq_point_"
+label = "equivalence-synth"
 
 
 def fail(text):
-    print(f"equivalence-synth: {text}", file=sys.stderr)
+    print(f"{label}: {text}", file=sys.stderr)
     sys.exit(1)
 
 
@@ -150,8 +151,8 @@ def observe(args):
         for row in rows:
             out.write("\t".join(row) + "\n")
     for name in skipped:
-        print(f"equivalence-synth: {name} is only in the final netlist, not a point of this proof")
-    print(f"equivalence-synth: {len(rows)} points brought out as {PORT}0 to {PORT}{len(rows) - 1}")
+        print(f"{label}: {name} is only in the final netlist, not a point of this proof")
+    print(f"{label}: {len(rows)} points brought out as {PORT}0 to {PORT}{len(rows) - 1}")
 
 
 def output_bits(path):
@@ -178,7 +179,7 @@ def judge(report, status, outputs, points):
         if design["top_outputs"] != outputs:
             problems.append(f"{design['top_outputs']} outputs compared of {outputs} bits")
     compared = counts[0]["top_outputs"] if counts else 0
-    print(f"equivalence-synth: {comparison['compare_points_compared']} of {comparison['compare_points_comparable']} "
+    print(f"{label}: {comparison['compare_points_compared']} of {comparison['compare_points_comparable']} "
           f"compare points compared, and {compared} of the reference's {outputs} output bits, {points} of them "
           f"added for the points")
     return "; ".join(problems)
@@ -213,13 +214,15 @@ def verdict(args):
             result = "not proven"
         print(f"{point:36} {flop:48} {result}")
     if why:
-        print(f"equivalence-synth: FAIL, {proven} of {len(rows)} points proven: {why}")
+        print(f"{label}: FAIL, {proven} of {len(rows)} points proven: {why}")
         sys.exit(1)
-    print(f"equivalence-synth: PASS, {proven} of {len(rows)} points proven")
+    print(f"{label}: PASS, {proven} of {len(rows)} points proven")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="registers of the synthesis proof as compare points of their own")
+    global label
+    parser = argparse.ArgumentParser(description="registers of an equivalence proof as compare points of their own")
+    parser.add_argument("--label", default=label, help="the make target, which starts every message")
     commands = parser.add_subparsers(dest="command", required=True)
     points = commands.add_parser("observe")
     given = points.add_mutually_exclusive_group(required=True)
@@ -232,6 +235,7 @@ def main():
         result.add_argument("--" + option, required=True)
     result.add_argument("--status", type=int, required=True)
     args = parser.parse_args()
+    label = args.label
     observe(args) if args.command == "observe" else verdict(args)
 
 
