@@ -9,6 +9,9 @@
 #   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR]
 #                       proofs of the registers that the sign-off left to random cycles, on the
 #                       synthesis netlist of a build
+#   make equivalence-final BUILD=DIR [SIGNOFF_DIR=DIR]
+#                       the same proofs on the final netlist of a build, with scan held in
+#                       functional mode (make test-equivalence-final BUILD=DIR: on faulty copies)
 
 SHELL := /bin/bash
 THREADS ?= 8

@@ -117,6 +117,7 @@ HEAP_CAPACITY, where each unit's content is given):
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
 | `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
+| `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
