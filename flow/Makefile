@@ -75,7 +75,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths
+  placed-picture spares-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -148,6 +148,18 @@ placed-picture: $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
 	  > $(BUILD_DIR)/placed_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
 	test -s $(PLACED_PICTURE) || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
 	cp $(PLACED_PICTURE) $(REPO_DIR)/doc/parapet_rxa_placed.png
+
+# the final layout with its spare cells highlighted and its macros named, committed as doc/parapet_rxa_spares.png
+SPARES_PICTURE := $(BUILD_DIR)/spares_named.png
+
+spares-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	rm -f $(SPARES_PICTURE)
+	PICTURE_DEF=$< PICTURE_PNG=$(SPARES_PICTURE) PICTURE_RESOLUTION=0.1 PICTURE_MACRO_NAMES=1 PICTURE_HIGHLIGHT='spare_*' \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  openroad -gui -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/spares_picture.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/spares_picture.log; exit 1; }
+	test -s $(SPARES_PICTURE) || { tail -20 $(BUILD_DIR)/spares_picture.log; exit 1; }
+	cp $(SPARES_PICTURE) $(REPO_DIR)/doc/parapet_rxa_spares.png
 
 # detailed routing, its timing from extracted wires, and a picture
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS)

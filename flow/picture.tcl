@@ -45,6 +45,15 @@ if { ![info exists ::env(PICTURE_MACRO_NAMES)] } {
   }
   gui::set_display_controls "Misc/Instances/Names" visible false
 
+  # instances to stand out, such as the spare cells, over the cells alone, where the macros are dark
+  set label_color black
+  if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
+    set label_color white
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    gui::clear_selections
+  }
+
   set dbu [$block getDbUnitsPerMicron]
   set size 10
   if { [info exists ::env(PICTURE_LABEL_SIZE)] } {
@@ -61,9 +70,9 @@ if { ![info exists ::env(PICTURE_MACRO_NAMES)] } {
     set box [$inst getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    add_label -position [list $x [expr { $y + $line / 2 }]] -anchor center -color black -size $size \
+    add_label -position [list $x [expr { $y + $line / 2 }]] -anchor center -color $label_color -size $size \
       [string range $name 0 $split]
-    add_label -position [list $x [expr { $y - $line / 2 }]] -anchor center -color black -size $size \
+    add_label -position [list $x [expr { $y - $line / 2 }]] -anchor center -color $label_color -size $size \
       [string range $name [expr { $split + 1 }] end]
     incr named
   }
