@@ -419,3 +419,36 @@ changed RTL.
        each.
      - ``test=random``, ``test=config`` (drops at the check)
 
+
+Sixth review: spare cells
+-------------------------
+
+Release 1.3 adds spare cells for metal-only changes and closes two findings on the final layout of
+release 1.2. The RTL does not change. Each finding is listed with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Finding
+     - Fix
+     - Covered by
+   * - Timing repair after the clock tree replaced the input buffer of ``cr_valid`` by one about 76 um from
+       its pin, although the plan places every input buffer beside its pin.
+     - Each input buffer and the wire from its pin are dont_touch once the buffer is placed, so no later
+       repair resizes, removes or replaces the buffer.
+     - Run 017: all 192 input buffers are dont_touch on the final layout and stand at most 7.6 um from
+       their pins. The read-in trial's models read at most 0.48 ps (SS) and 0.17 ps (FF) looser than the
+       block.
+   * - The sixteen registers that the sign-off's ``rtl`` check leaves to random cycles were proven only on
+       the synthesis netlist.
+     - ``make equivalence-final`` proves them between the RTL and the final netlist, with ``scan_en`` held
+       low.
+     - Run 017: 16 of 16 proven on the final netlist with the spares. The target fails on a changed gate
+       in a point's cone, on a short budget and on a wrong or missing build.
+   * - A spare cell that a repair resizes, moves or uses would break the metal-only change that counts on
+       it.
+     - The clusters are FIRM, and the logic and tie cells and their nets are dont_touch from placement on.
+       The spare flops are dont_touch once the tree is built, before any repair.
+     - Run 017: the 1,890 spares of the final layout keep the masters and places that the spare stage gave
+       them. The metal-only change trial takes spares of that layout.
