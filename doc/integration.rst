@@ -8,8 +8,8 @@ its own resets. The block uses every layer from M1 to M7 and draws its supply fr
 ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
 its implementation in the document "Parapet-RXA plan".
 
-The views below were built by ``make handoff`` from the final layout of run 015 (try d, layout files of
-commit 1866783), which release 1.2 rebuilds. Power and IR drop come from the sign-off report of that
+The views below were built by ``make handoff`` from the final layout of run 017 (layout files of commit
+39c4e8c), which release 1.3 rebuilds. Power and IR drop come from the sign-off report of that
 layout, and the scan chains and utilization from the project's own checks on it. Every other figure
 measured on the views comes from the read-in trial of them (``make readin-trial``) unless a row names
 another source.
@@ -90,7 +90,7 @@ span that each group occupies along its edge, in um from the die's lower left co
      - 1
      - 129
      - M4
-     - y 3.5 to 120.8
+     - y 3.7 to 120.8
    * - north
      - ``rtx_valid``, ``rtx_data[63:0]``, ``rtx_link_up``, ``cr_valid``
      - 1
@@ -128,11 +128,11 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 015 at 64.96 mW at TT (0.7 V) with the activity
-of the workload test, of which 55.1 mW is in the macros, so each rail carries 92.8 mA, about 0.33 mA a feed
+Here k runs from 0 to 141. Sign-off puts the power of run 017 at 65.46 mW at TT (0.7 V) with the activity
+of the workload test, of which 55.1 mW is in the macros, so each rail carries 93.5 mA, about 0.33 mA a feed
 point. The static drop inside the block with ideal sources at the feed points is 14.0 mV on VDD and
-14.5 mV on VSS, at most 2.07% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
-grid together, because their drops add, so the chip grid may drop at most 2.98 mV (0.43%) from its own
+15.2 mV on VSS, at most 2.17% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
+grid together, because their drops add, so the chip grid may drop at most 2.29 mV (0.33%) from its own
 supply to the block's feed points.
 
 Clocks
@@ -147,23 +147,23 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.176 ns 35 / 8 ps          331.4 ps      94.3 ps      182.9 ps      50.0 ps
-``ts_clk``   3.2 ns   95 / 8 ps          314.6 ps      5.8 ps       160.3 ps      3.5 ps
+``core_clk`` 1.176 ns 35 / 8 ps          331.5 ps      71.4 ps      185.2 ps      36.4 ps
+``ts_clk``   3.2 ns   95 / 8 ps          342.5 ps      11.1 ps      175.1 ps      8.9 ps
 ============ ======== ================== ============= ============ ============= ============
 
 Each macro's clock pins are driven from the level of the ``core_clk`` tree whose arrival comes nearest
 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts them. In sign-off no register on a
-port's path is clocked more than 23.8 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
-ten buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
+port's path is clocked more than 35.2 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
+eleven buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
 phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
 mission-mode constraints this mean is stood for by the register nearest it,
-``u_heap.g_level[4].u_level.g_entry[8].stored_value[10]`` for ``core_clk`` and ``u_timesync.held_time[7]``
-for ``ts_clk``. The shift constraints take ``u_heap.g_level[5].u_level.g_entry[17].stored_spare[17]`` for
-``core_clk`` and ``u_timesync.held_time[2]`` for ``ts_clk``.
+``u_heap.u_tail.g_spare[58].stored_spare[35]`` for ``core_clk`` and ``u_timesync.held_time[3]`` for
+``ts_clk``. The shift constraints take ``u_heap.u_tail.g_spare[53].stored_spare[28]`` for ``core_clk`` and
+``u_timesync.held_time[2]`` for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
@@ -194,13 +194,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 5 ps on ``core_clk`` and 15 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 5 ps on ``core_clk`` and 2 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 360.9 / 305.2            198.1 / 169.0
-``ts_clk``   353.4 / 305.2            179.2 / 156.0
+``core_clk`` 365.9 / 311.4            203.4 / 174.6
+``ts_clk``   373.6 / 321.0            191.5 / 165.9
 ============ ======================== ========================
 
 Resets
@@ -230,13 +230,64 @@ phase. Each flop's inverted output feeds the next flop, so a chain of an odd len
 ============ ============ =============================================================================
 Chains       Flops        Notes
 ============ ============ =============================================================================
-0            1,007        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
+0            1,011        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
                           while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
-1            1,007        output inverted
-2 to 15      1,006        output not inverted
+1 to 7       1,011        output inverted
+8 to 15      1,010        output not inverted
 ============ ============ =============================================================================
 
-The chains hold 16,098 flops. Their lengths differ by 0.10%, against the 10% that the requirements allow.
+The chains hold 16,168 flops, of which 70 are the spare flops (section Spare cells). Their lengths differ by
+0.10%, against the 10% that the requirements allow.
+
+Spare cells
+-----------
+
+The block holds spare cells, so that a fault found after the base layers are made can be fixed by a change
+of metal and vias alone. There are 70 clusters of 27 RVT cells, 1,890 cells in all, each cluster in two rows
+of 5.67 um. The spares are named ``spare_NN_KIND_I`` after their cluster, function and index in the
+cluster.
+
+============= =========== ============
+Cell          Per cluster In the block
+============= =========== ============
+``INVx2``     2           140
+``BUFx4``     1           70
+``NAND2x1``   2           140
+``NOR2x1``    2           140
+``AND2x2``    1           70
+``OR2x2``     1           70
+``XNOR2x1``   1           70
+``AOI21x1``   1           70
+``OAI21x1``   1           70
+``NAND3x1``   1           70
+``AO22x1``    8           560
+``SDFHx1``    1           70
+``TIEHIx1``   1           70
+``TIELOx1``   4           280
+============= =========== ============
+
+The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within
+20 um (Manhattan) of a cluster's centre. On run 017 the flow's spare stage measured at most 19.8 um, taking
+a point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 29 clusters
+whose grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the channels between facing macros: five between the context RAM
+and the received banks, two between the L7 macros and one between the L6 macros. The plan derives the
+cluster, the reach and the grid (document "Parapet-RXA plan", section Spare cells and metal-only changes).
+
+The spares are placed FIRM and are dont_touch, so no step of the flow moved, resized or used them. Every
+input of a spare logic cell is tied low by one of its own cluster's ``TIELOx1`` cells, and no tie net leaves
+its cluster. The outputs are left open and have no net in the netlists, and the ``TIEHIx1`` is open too.
+The spare flop is clocked from the ungated ``core_clk`` tree, with its data pin tied low and its scan enable
+on ``scan_en``. The 70 spare flops are stitched into the scan chains with the other scan flops, so that a
+flop taken by a change is already scanned.
+
+A metal-only change is laid out from a release's final layout by ``make -C flow eco`` as a flow variant of
+its own, from a change list in ``eco/``. It rewires free spares near the logic it changes and routes the
+touched nets again, and every cell, placement and base layer stays as it was. The sign-off of the variant
+(``signoff/parapet_rxa_eco.toml``) holds the release's ports, pin shapes, pin order, outline, base layers,
+placement and clock tree in its frozen check. A change therefore leaves the LEF abstract, its pins and the
+outline as delivered. Only the GDS, both netlists, the SPEF and both timing models are delivered again,
+written from the variant, and the models keep the meaning given in section Timing models, so a top reads
+them in place of the release's.
 
 Timing models
 -------------
@@ -252,7 +303,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,150 ps at SS, 670 ps at FF);
+  (``core_clk`` 1,103 ps at SS, 676 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -275,13 +326,13 @@ trial's bounds on every one of them. Their other 300 pins are the unread inputs,
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 76.9 ps (``cr_valid``)              225.6 ps (``rtx_data[7]``)
-worst hold slack at a budget  32.6 ps (``ts_time[31]``)           9.7 ps (``ts_time[31]``)
-model tighter, at most        1.1 ps (setup of ``cr_valid``)      1.5 ps (setup of ``cr_valid``)
-model looser, at most         1.1 ps (hold of ``cr_valid``)       1.8 ps (hold of ``cr_valid``)
+worst setup slack at a budget 118.6 ps (``cr_valid``)             236.2 ps (``rtx_valid``)
+worst hold slack at a budget  7.3 ps (``ts_time[6]``)             2.7 ps (``ts_time[6]``)
+model tighter, at most        8.9 ps (hold of ``pl_ready``)       3.7 ps (hold of ``pl_ready``)
+model looser, at most         0.5 ps (setup of ``pl_data[51]``)   0.2 ps (setup of ``hdr_data[205]``)
 ============================= =================================== ===================================
 
-The outputs agree with the block within 0.9 ps at both corners. The inputs differ more, because one setup
+The outputs agree with the block within 0.8 ps at both corners. The inputs differ more, because one setup
 or hold value of a pin stands for every register behind it.
 
 A model can give the wire between an input pin and its buffer only as pin capacitance. The top's driver is
@@ -289,12 +340,14 @@ then timed into a lumped load and the model adds the wire's delay on its own, wh
 and wire as one routed net, so an input whose buffer stands far from its pin reads looser in the model. In
 release 1.1 the buffers of ``hdr_valid`` and of ``hdr_data[255:244]`` other than bit 252 stood 50 to 79 um
 from their pins, and the models read the hold of four ``hdr_data`` pins up to 5.71 ps looser than the block
-(run 015). The flow now places every input buffer in the core row beside its pin after global placement.
-Timing repair after clock tree synthesis later rebuffered ``cr_valid``, whose buffer stands about 76 um west
-of its pin. It is the loosest pin of the models, by 1.08 ps at SS and 1.78 ps at FF on hold.
+(run 015). In release 1.2 timing repair rebuffered ``cr_valid`` about 76 um west of its pin, and its hold read
+1.78 ps looser at FF. The flow now places every input buffer in the core row beside its pin after global
+placement and makes the buffer and its wire from the pin dont_touch, so no later repair moves or replaces
+it. All 192 input buffers of run 017 stand within 7.6 um of their pins. No input reads more than 0.32 ps
+looser in the models than in the block, and ``cr_valid`` no more than 0.10 ps.
 
-A top that times the block with its models no longer needs extra hold margin on ``hdr_data``, and no pin
-has to be timed from the netlist and parasitics in place of the model.
+A top that times the block with its models needs no extra hold margin on any pin, and no pin has to be
+timed from the netlist and parasitics in place of the model.
 
 Seven-metal view
 ----------------
@@ -303,7 +356,7 @@ Seven-metal view
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
 file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit
-against the build of release 1.2 (``make check-setup``), it regenerated the view with which run 015 was laid
+against the build of run 017 (``make check-setup``), it regenerated the view with which run 017 was laid
 out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
@@ -318,14 +371,18 @@ request rate                          Requests follow the credits. With no heade
                                       checks send their ranges back, the heap's one operation a cycle sets
                                       the rate, and a drain of 255 ranges with 217 reinserts takes 726 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           63.38% in the outline fixed at RTL freeze, which was sized for 50%
-                                      before the heap gained a spare entry per node
+utilization                           64.32% in the outline fixed at RTL freeze, which was sized for 50%
+                                      before the heap gained a spare entry per node, 0.94 points of it
+                                      in the spare cells
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 2.98 mV a rail to the feed points
-timing models                         Within the read-in trial's bounds at both corners, the hold of
-                                      ``cr_valid`` reading loosest (1.78 ps at FF). The delay arcs carry no
-                                      on-chip variation, so the chip must derate the instances by 5% (section
-                                      Timing models).
+supply                                the chip grid may drop 2.29 mV a rail to the feed points
+timing models                         Within the read-in trial's bounds at both corners, no pin reading
+                                      more than 0.48 ps looser than the block (setup of ``pl_data[51]`` at
+                                      SS). The delay arcs carry no on-chip variation, so the chip must derate
+                                      the instances by 5% (section Timing models).
+metal-only changes                    ``make handoff`` writes the views of the base layout only, so the
+                                      views of a change are not yet written by it. No testbench reaches the
+                                      spare cells, so a change rests on the sign-off of its variant.
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
