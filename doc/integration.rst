@@ -266,12 +266,13 @@ Cell          Per cluster In the block
 ``TIELOx1``   4           280
 ============= =========== ============
 
-The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within
-20 um (Manhattan) of a cluster's centre. On run 017 the flow's spare stage measured at most 19.8 um, taking
-a point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 29 clusters
-whose grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the channels between facing macros: five between the context RAM
-and the received banks, two between the L7 macros and one between the L6 macros. The plan derives the
-cluster, the reach and the grid (document "Parapet-RXA plan", section Spare cells and metal-only changes).
+The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within 20
+um (Manhattan) of a cluster's centre. On run 017 the flow's spare stage measured at most 19.8 um, taking a
+point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 29 clusters whose
+grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the
+channels between facing macros: five between the context RAM and the received banks, two between the L7
+macros and one between the L6 macros. The plan derives the cluster, the reach and the grid (document
+"Parapet-RXA plan", section Spare cells and metal-only changes).
 
 The spares are placed FIRM and are dont_touch, so no step of the flow moved, resized or used them. Every
 input of a spare logic cell is tied low by one of its own cluster's ``TIELOx1`` cells, and no tie net leaves

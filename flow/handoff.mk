@@ -4,11 +4,13 @@ SHELL := /bin/bash
 HANDOFF_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 HANDOFF_REPO := $(abspath $(dir $(HANDOFF_MK))/..)
 HANDOFF_FLOW := $(HANDOFF_REPO)/flow
-HANDOFF_DIR := $(HANDOFF_REPO)/build/handoff
+# the layout delivered: the release's base variant, or that of a metal-only change (HANDOFF_VARIANT=eco_trial)
+HANDOFF_VARIANT ?= base
+HANDOFF_DIR := $(HANDOFF_REPO)/build/handoff$(if $(filter-out base,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CELL := parapet_rxa
-HANDOFF_FINAL := $(HANDOFF_REPO)/build/flow/results/asap7/$(HANDOFF_CELL)/base/6_final
+HANDOFF_FINAL := $(HANDOFF_REPO)/build/flow/results/asap7/$(HANDOFF_CELL)/$(HANDOFF_VARIANT)/6_final
 
 include $(HANDOFF_REPO)/tools/handoff.mk
 
