@@ -264,5 +264,7 @@ test-spares: $(RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/spares.tcl $(FLOW_
 	grep -E '^spares:|beyond the reach' $(GDS_TESTS)/spares_wide.log
 	echo "spare stage failed the wide grid, as it must"
 
+include $(FLOW_DIR)/eco.mk
+
 clean-layout:
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
