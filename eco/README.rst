@@ -59,6 +59,65 @@ The stock final report and the GDS follow, as in the base flow. ``eco_summary.tx
 reports lists the cells used, the touched nets and the setup slack at SS of each touched net and moved
 pin, before and after, from the final report's extraction.
 
+Trial
+-----
+
+``eco/trial.eco`` keeps the function. It puts two spare inverters in series on ``_000335_``, which runs from
+the register ``u_admission.op_payload[4][15]`` to one load, and a spare buffer in front of two of the four
+loads of ``_010414_``, from ``u_heap.u_tail.upper_written_value[10]``. Neither net is a clock, scan or
+credit-loop net. On the release flow's final layout with spare cells, the stage took 51 s at 8 threads,
+and detailed routing ended with no violation.
+
+===============  ========  ==================  ================================
+gate             function  spare cell          distance to its cluster's centre
+===============  ========  ==================  ================================
+``pair_first``   INV       ``spare_12_inv_1``  8.7 um
+``pair_second``  INV       ``spare_12_inv_0``  14.3 um
+``far_buffer``   BUF       ``spare_47_buf_0``  16.0 um
+===============  ========  ==================  ================================
+
+The change touched seven nets: ``_000335_``, ``_010414_``, the new ``eco_pair_middle``, ``eco_pair_out``
+and ``eco_far_loads``, and the tie nets ``spare_12_tie_0`` and ``spare_47_tie_0``. Setup slack at SS, from
+the final report's extraction:
+
+========================================  ==========  =========
+net or pin                                before, ps  after, ps
+========================================  ==========  =========
+``_000335_`` and its load ``_063302_/A``  +869.7      +843.8
+``eco_pair_out``                          n/a         +843.8
+``_010414_``                              +527.9      +534.1
+``_070811_/B2``, moved to the buffer      +676.5      +622.8
+``_070811_/B3``, moved to the buffer      +679.5      +622.7
+========================================  ==========  =========
+
+``signoff run signoff/parapet_rxa_eco.toml --record --out build/signoff_eco -j 8`` passed in 23 minutes:
+
+::
+
+   PASS  frozen       22 of 22 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 483 s
+   PASS  rtl          7 of 7 items passed, 745 s
+   SIGNOFF PASS parapet_rxa_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counted 0 cells added, removed, resized or moved and 7 nets rerouted, all of them
+excepted by name. Against the release layout's own sign-off, the worst setup slack went from +49.8 to
++48.7 ps and the worst hold slack from +2.40 to +2.47 ps, and power stayed at 65.46 mW. The figures of
+this run are recorded in ``runs/signoff.csv`` under ``parapet_rxa_eco``. The DRC deck ran on 50 of the
+die's 247 windows, as it does at this size, so the deck did not necessarily see the changed wires; the
+router's checker in the ``routing`` check covers the whole die.
+
+``make -C flow eco-refusal`` on ``eco/refused.eco`` passed. The first ``XNOR2`` took the one cluster
+within the reach, and the stage refused the second:
+
+::
+
+   eco: refused line 4, 'gate match_1 XNOR2 A=hdr_data[206] B=hdr_data[212] Y=eco_match_1': the nearest
+   free spare XNOR2, spare_21_xnor2_0, lies 22.3 um from the centre (0.7, 41.5) of the gate's pins,
+   beyond the reach of 20 um
+
+Run on a copy of the trial list in place of ``eco/refused.eco``, the same target failed, as it must
+("the stage carried ..., which it must refuse").
+
 Sign-off
 --------
 
