@@ -9,7 +9,7 @@ ends of its M7 straps. Its ports and registers are specified in the document "Pa
 its implementation in the document "Parapet-RXA plan".
 
 The views below were built by ``make handoff`` from the final layout of run 017 (layout files of commit
-39c4e8c), which release 1.3 rebuilds. Power and IR drop come from the sign-off report of that
+aa9f214), which release 1.3 rebuilds. Power and IR drop come from the sign-off report of that
 layout, and the scan chains and utilization from the project's own checks on it. Every other figure
 measured on the views comes from the read-in trial of them (``make readin-trial``) unless a row names
 another source.

@@ -4,16 +4,18 @@
 Release 1.2 had no spare cells, so any fix after the base layers would have needed new base layers and a
 whole re-closure. This run places 70 clusters of spare cells over the core, keeps the input port buffers
 beside their pins through every repair, and re-closes the layout in the frozen outline. The RTL does not
-change. The whole sign-off command gave SIGNOFF PASS on the layout of commit 39c4e8c, with ``--record``
-at commit 7cbd172 (figures committed in 77c25f0), and the project's own checks passed on the same final DEF. A metal-only change that
-keeps the function was then laid out on that layout by the new stage and signed off with ``[frozen]``, and
-a change that the spares cannot carry was refused.
+change. The whole sign-off command gave SIGNOFF PASS on the layout of commit aa9f214, with ``--record`` at
+commit 7cbd172 (figures committed in 77c25f0), and the project's own checks passed on the same final DEF.
+The layout was built from the working tree, whose layout files were then committed as 39c4e8c (spares) and
+aa9f214 (input buffers), and the release run 018 rebuilt the same final DEF from a clean checkout. A
+metal-only change that keeps the function was then laid out on that layout by the new stage and signed off
+with ``[frozen]``, and a change that the spares cannot carry was refused.
 
 .. image:: ../doc/parapet_rxa_spares.png
    :width: 600
    :alt: final layout with the spare clusters highlighted
 
-The final layout of commit 39c4e8c with the spare cells highlighted in green and the macros named, made by
+The final layout of commit aa9f214 with the spare cells highlighted in green and the macros named, made by
 ``make -C flow spares-picture``.
 
 Changes
