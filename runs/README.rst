@@ -7,7 +7,7 @@ wires once routed. Overflow is that of the final global route, DRC the detailed 
 area the standard cells and macros over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-The slack and hold of runs 008, 009, 011b, 011, 012, 013, 014, 015 and 016 are sign-off's own figures, from its
+The slack and hold of runs 008, 009, 011b, 011 and 012 to 018 are sign-off's own figures, from its
 extraction at each corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
 and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
 listed as 011).
@@ -19,7 +19,9 @@ fifteen tries, a to o; the table lists the last, o, and the record lists every t
 request generator's checks take consecutive free cycles and moved the input port buffers beside their
 pins, in four tries, a to d; the table lists the last, d, whose sign-off figures are recorded in
 ``signoff.csv``. Release 1.2 is commit f15994a, whose layout is run 015's, rebuilt from a clean checkout
-by the release run 016.
+by the release run 016. Run 017 placed spare cells for metal-only changes, re-closed the layout with them
+and tried the metal-only change stage on a change that keeps the function. Release 1.3 is commit cb7e67a,
+whose layout is run 017's, rebuilt from a clean checkout by the release run 018.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -43,4 +45,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 014    4a3ef50   release           +40.5   0      +12.9 / +6.4        2 edges   0      13,816 um2, 63%   `014 <014-release.rst>`_
 015    1866783   GDS, sign-off     +35.2   0      +20.6 / +7.4        20 edges  0      13,903 um2, 63%   `015 <015-check-rate.rst>`_
 016    f15994a   release           +35.2   0      +20.6 / +7.4        20 edges  0      13,903 um2, 63%   `016 <016-release.rst>`_
+017    aa9f214   GDS, sign-off     +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `017 <017-spare-cells.rst>`_
+018    cb7e67a   release           +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `018 <018-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -13,66 +13,69 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 015 (try d, layout files of commit 1866783), made by
-`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; the placed layout with the
-macros named is in the plan's floorplan section.
+The picture is the final layout of run 017 (layout files of commit aa9f214), made by
+`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`. The placed layout with the
+macros named is in the plan's floorplan section, and the final layout with its spare cells highlighted is
+`doc/parapet_rxa_spares.png` (`make -C flow spares-picture`).
 
-Release 1.2 lets the request generator's checks enter the header pipeline in consecutive free cycles, so
-that requests follow the credits instead of every other cycle, and places the input port buffers beside
-their pins, which brings the hand-off timing models within the read-in trial's bound
-([runs/015-check-rate.rst](runs/015-check-rate.rst)). Release 1.2 is commit f15994a. From a clean checkout of
-it, `make signoff` and the sign-off command with `--release` both gave SIGNOFF PASS, the final DEF equal to
-run 015's byte for byte, and the hand-off folder passed its checks and the read-in trial
-([runs/016-release.rst](runs/016-release.rst)). Later commits change documents only. Release 1.1 is commit
-4a3ef50 and release 1.0 commit 6352f24; each rebuilds from its own commit.
+Release 1.3 adds 70 clusters of spare cells to the layout, so that a fix found after the base layers are
+made can be carried by metal and vias alone, and a scripted stage that makes such a metal-only change on
+the routed database. A trial change that keeps the function went through that stage and the whole
+sign-off command with its layout held to the release's base layers, and a change that no spare within
+reach could carry was refused ([runs/017-spare-cells.rst](runs/017-spare-cells.rst)). The input port
+buffers now stay beside their pins through every repair, and the sixteen registers that the sign-off's
+`rtl` check leaves to random cycles are proven on the final netlist too. The RTL is that of release 1.2.
+Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)). Release 1.2 is commit f15994a,
+1.1 commit 4a3ef50 and 1.0 commit 6352f24, and each rebuilds from its own commit.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 015 (try d, layout built from
-commit 1866783 and the command run with `--record` at commit 28656cc, which adds proofs and documents only),
-and the project's own checks pass on the same final DEF. Figures come from that run unless the row names
+The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 017 (layout built from
+commit aa9f214 and the command run with `--record` at commit 7cbd172, which adds no layout file), and the
+project's own checks pass on the same final DEF. Figures come from that run unless the row names
 another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +35.2 ps worst slack, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +20.6 ps (SS), +7.4 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +49.8 ps worst slack, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +7.0 ps (SS), +2.4 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 23.8 ps at SS (limit 58.8 ps); north ports +78.1 ps (`cr_valid`) and +48.6 ps (`rtx_data`) at SS | sign-off `slack`, `clocks`, `sdc`; `make -C flow reqgen-paths` |
+| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 35.2 ps at SS (limit 58.8 ps); north ports +118.4 ps (`cr_valid`) and +88.3 ps (`rtx_data`) at SS | sign-off `slack`, `clocks`, `sdc`; `make -C flow reqgen-paths` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 726 cycles (940 in release 1.1) | testbench `test=heap` |
-| SLVT at most 28% of instances | 2.91% of standard cells | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 63.38% (50.6% at freeze) | sign-off `placement`, `goals`; own check |
+| SLVT at most 28% of instances | 8.86% of standard cells | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 64.32% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.07% (14.5 mV) at 64.96 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,006 or 1,007 flops, spread 0.10%; every chain shifts | own checks, final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.17% (15.2 mV) at 65.46 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 49,900 cells at synthesis, 56,890 placed standard cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 49,900 cells at synthesis, 58,943 placed standard cells with 1,890 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
 
-Against release 1.1 (run 013): placed standard cells 56,745 to 56,890, utilization 62.98% to 63.38%, power at
-TT 64.92 to 64.96 mW (registers 4.42 to 4.56 mW for the request generator's four new places, logic 2.55 to
-2.45 mW), setup +40.5 to +35.2 ps, hold at FF +6.4 to +7.4 ps. Against release 1.0 (run 011), release 1.1
-had cut the placed cells from 68,875 and the power from 70.5 mW.
+Against release 1.2 (run 015): placed standard cells 56,890 to 58,943, of which 1,890 are spare cells, the
+project's utilization 63.38% to 64.32% (0.94 points for the spares), power at TT 64.96 to 65.46 mW
+(0.075 mW in the spares), setup +35.2 to +49.8 ps, hold +20.6 to +7.0 ps at SS and +7.4 to +2.4 ps at FF.
+The worst hold is that of `ts_time[6]`, whose input buffer stands at its pin ([runs/017-spare-cells.rst](runs/017-spare-cells.rst)).
 
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size is that
-of release 1.2, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
+of release 1.3, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
 HEAP_CAPACITY, where each unit's content is given):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 25,513 | 28,159 |
-| message tables (`u_msg_table`) | 2,305 | 11,227 | 11,626 |
-| admission (`u_admission`) | 1,379 | 5,244 | 5,661 |
-| egress (`u_egress`) | 1,421 | 2,943 | 3,189 |
-| request generator (`u_reqgen`) | 552 | 2,120 | 2,233 |
-| bitmaps (`u_bitmap`) | 213 | 1,477 | 1,966 |
-| ingress (`u_ingress`) | 293 | 639 | 1,279 |
-| placer, time synchronizer, resets, top and clock tree | 200 | 737 | 2,777 |
-| total | 16,098 | 49,900 | 56,890 |
+| heap (`u_heap`) | 9,735 | 25,513 | 28,168 |
+| message tables (`u_msg_table`) | 2,305 | 11,227 | 11,687 |
+| admission (`u_admission`) | 1,379 | 5,244 | 5,659 |
+| egress (`u_egress`) | 1,421 | 2,943 | 3,250 |
+| request generator (`u_reqgen`) | 552 | 2,120 | 2,246 |
+| bitmaps (`u_bitmap`) | 213 | 1,477 | 1,932 |
+| ingress (`u_ingress`) | 293 | 639 | 1,139 |
+| placer, time synchronizer, resets, top and clock tree | 200 | 737 | 2,950 |
+| spare cells, with 22 buffers on their scan wires | 70 | 0 | 1,912 |
+| total | 16,168 | 49,900 | 58,943 |
 
 ## Open items
 
@@ -80,29 +83,36 @@ HEAP_CAPACITY, where each unit's content is given):
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges with 217
   reinserts takes 726 cycles), which the interface states.
-- Utilization of the frozen outline is 63.4%, above the 50% at which the outline was sized at RTL freeze,
-  because the heap redesign after RTL freeze added a spare entry to every node. The outline stays fixed, as
-  the limits require.
-- The final global route leaves 20 gcell edges one track over their adjusted capacity (21 tracks in all),
-  each beside free tracks, in a spot of about 12 by 10 um (x 152 to 164 um, y 80 to 90 um); detailed routing
-  ends with no marker (run 015). Release 1.1 left two such edges. With the global placer's seeds 2 and 3
-  the same settings left 2 and 19 edges, and every seed met timing through global routing (run 015).
+- Utilization of the frozen outline is 64.32%, of which 0.94 points are spare cells, above the 50% at which
+  the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry to
+  every node. The outline stays fixed, as the limits require.
+- Hold at FF is met by 2.4 ps, on `ts_time[6]`, which global routing had left at 10.2 ps, above the repair
+  margin. Every other end keeps at least 6.6 ps (run 017).
+- The final global route leaves 29 gcell edges up to three tracks over their adjusted capacity, in a strip
+  12 um long at the core's south edge below the context RAM; detailed routing ends with no marker (run 017).
+  Release 1.2 left 20 edges one track over, elsewhere.
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
-  `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`). `make equivalence-synth`
-  proves all sixteen between the RTL and the synthesis netlist with the equivalence tool (run 015); the
-  final netlist was not compared for them, and the sign-off report keeps its note.
+  `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
+  note. `make equivalence-synth` and `make equivalence-final` prove all sixteen with the equivalence tool,
+  between the RTL and the synthesis netlist and between the RTL and the final netlist (run 017).
+- A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
+  up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
+  20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
+  cells and metal-only changes).
+- A metal-only change has been tried on a change that keeps the function only. The spares' own function is
+  reached by no testbench until a change list wires them, and a change that alters the function needs its
+  RTL patch and testbench run besides the stage (run 017).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 015: 3 (a tie between equal keys broken the other way, which the specification
+- Mutant survivors of run 017: 3 (a tie between equal keys broken the other way, which the specification
   leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the block's ports cannot show;
   the heap's unit testbench kills both). The bars are met (90% of all drawn mutants, 100% of the control
-  ones). The ingress wheel mutation, equivalent up to release 1.1, is now caught by `test=heap`.
+  ones).
 - The scan_en tree takes about 700 repair buffers and inverters; two tries to build it smaller failed
-  (run 013). The input buffers beside their pins take about 420 hold buffers behind them (run 015).
+  (run 013). The input buffers beside their pins take about 300 hold buffers behind them (run 017).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size. The
-  seeds 2 and 3 went through global routing only, with no detailed routing or sign-off.
+- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size.
 
 ## Using the repository
 
@@ -117,11 +127,14 @@ HEAP_CAPACITY, where each unit's content is given):
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
 | `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS and the slack of the touched nets ([eco/README.rst](eco/README.rst)); `signoff/parapet_rxa_eco.toml` signs off the trial's variant |
+| `make -C flow test-spares` | runs the spare-cell stage alone on the floorplan, where it passes, and on a grid of twice the pitch, where it must fail (part of `make ci`) |
+| `make -C flow spares-picture` | the final layout with its spare cells highlighted, `doc/parapet_rxa_spares.png` |
 | `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it |
 | `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
 | `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff HANDOFF_VARIANT=eco_NAME` | the same folder, `build/handoff_eco_NAME`, from a metal-only change's variant |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
@@ -147,6 +160,8 @@ design, and `signoff/parapet_rxa.toml` configures it around the locked limits in
 - [doc/models.rst](doc/models.rst): the Murphi models of the message protocol and the header pipeline, and
   the cycle-by-cycle model of the heap pipeline.
 - [doc/proofs.rst](doc/proofs.rst): formal proofs on two mutant survivors.
+- [eco/README.rst](eco/README.rst): the change lists of metal-only changes, the stage that lays them out,
+  and the trial.
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip team: outline, pins, supply,
   clocks, port budgets, resets, test, the hand-off folder and its read-in trial.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records.
