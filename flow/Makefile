@@ -34,6 +34,20 @@ SYNTH_NETLIST := $(SYNTH_REPORTS)/parapet_rxa.v
 SYNTH_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 SYNTH_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
+# A stage follows the content of its inputs, not their dates. Its stamp holds their checksums and is
+# rewritten only when these change, so that a new checkout or a save without a change redoes nothing.
+STAMPS := $(BUILD_DIR)/stamps
+stamp = $(STAMPS)/$(1).sha256
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@test -n "$(strip $(INPUTS.$*))" || { echo "stamp: no inputs listed for $*"; exit 1; }
+	@cd $(REPO_DIR) && sha256sum $(sort $(patsubst $(REPO_DIR)/%,%,$(INPUTS.$*))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include $(REPO_DIR)/tools/tools.mk
 
 # layout flow
@@ -55,7 +69,7 @@ CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.t
 GRT_HOOKS := $(addprefix $(FLOW_DIR)/,pre_grt.tcl post_grt.tcl slack.tcl modes.tcl)
 FINAL_HOOKS := $(addprefix $(FLOW_DIR)/,post_final.tcl slack.tcl modes.tcl)
 
-# Each stage is redone when its inputs change. KEEP=STAGE passes make -o for the files of that stage and
+# Each stage is redone when the content of its inputs changes. KEEP=STAGE passes make -o for the files of that stage and
 # all before it, so that a run restarts after it, for example after an edit of config.mk that only
 # concerns later stages.
 KEPT.synth := synth
@@ -79,19 +93,30 @@ STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 platform: $(PLATFORM_VIEW)/config.mk
 
-$(PLATFORM_VIEW)/config.mk: $(FLOW_DIR)/platform.sh $(FLOW_DIR)/check_platform.sh
+INPUTS.platform = $(FLOW_DIR)/platform.sh $(FLOW_DIR)/check_platform.sh
+
+$(PLATFORM_VIEW)/config.mk: $(call stamp,platform)
 	$(FLOW_DIR)/platform.sh $(PLATFORM_VIEW)
 
 synth: $(SYNTH_NETLIST)
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS)
+INPUTS.stage = $(STAGE_INPUTS)
+INPUTS.place = $(PLACE_HOOKS) $(STAGE_INPUTS)
+INPUTS.cts = $(CTS_HOOKS) $(STAGE_INPUTS)
+INPUTS.grt = $(GRT_HOOKS) $(STAGE_INPUTS)
+INPUTS.final = $(FINAL_HOOKS) $(STAGE_INPUTS)
+INPUTS.picture = $(FLOW_DIR)/picture.tcl
+INPUTS.routed_timing = $(addprefix $(FLOW_DIR)/,routed_timing.tcl slack.tcl modes.tcl)
+INPUTS.gds = $(FLOW_DIR)/gds_pins.py $(FLOW_DIR)/check_gds_layers.py
+
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamp,stage)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 floorplan: $(RESULTS)/1_synth.odb
 	$(ORFS) $(KEEP_SYNTH) floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/1_synth.odb $(PLACE_HOOKS) $(STAGE_INPUTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/1_synth.odb $(call stamp,place)
 	$(ORFS) do-floorplan do-place
 
 place:
@@ -108,7 +133,7 @@ picture: $(PICTURE)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' \
   openroad -no_splash -exit $(FLOW_DIR)/picture.tcl
 
-$(PICTURE): $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
+$(PICTURE): $(RESULTS)/3_place.def $(call stamp,picture)
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) > $(BUILD_DIR)/picture.log 2>&1
 
 # setup at the slow corner on the placed database
@@ -117,7 +142,7 @@ timing: $(RESULTS)/3_place.odb
 	  TIMING_RC=$(PLATFORM_VIEW)/setRC.tcl $(LAYOUT_RUN) $(FLOW_DIR)/timing.tcl 2>&1 | tee $(BUILD_DIR)/placed_timing.txt
 
 # clock tree, with timing repair behind it
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(STAGE_INPUTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
 
 cts:
@@ -125,7 +150,7 @@ cts:
 
 # global routing, judged on its own before detailed routing starts
 # a route without congestion writes no report, so an old one would stand
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_HOOKS) $(STAGE_INPUTS)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,grt)
 	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
@@ -133,7 +158,7 @@ grt:
 	$(STAGE_MAKE) $(RESULTS)/5_1_grt.def
 
 # the small picture of the final layout that the README shows, committed as doc/parapet_rxa_final.png
-readme-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+readme-picture: $(RESULTS)/6_final.def $(call stamp,picture)
 	PICTURE_DEF=$< PICTURE_PNG=$(REPO_DIR)/doc/parapet_rxa_final.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) \
 	  > $(BUILD_DIR)/readme_picture.log 2>&1
 
@@ -141,7 +166,7 @@ readme-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 # labels are drawn only by the GUI, which reports a failed write as a warning, so the file is checked
 PLACED_PICTURE := $(BUILD_DIR)/placed_named.png
 
-placed-picture: $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
+placed-picture: $(RESULTS)/3_place.def $(call stamp,picture)
 	rm -f $(PLACED_PICTURE)
 	PICTURE_DEF=$< PICTURE_PNG=$(PLACED_PICTURE) PICTURE_RESOLUTION=0.08 PICTURE_MACRO_NAMES=1 QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' openroad -gui -no_splash -exit $(FLOW_DIR)/picture.tcl \
@@ -152,7 +177,7 @@ placed-picture: $(RESULTS)/3_place.def $(FLOW_DIR)/picture.tcl
 # the final layout with its spare cells highlighted and its macros named, committed as doc/parapet_rxa_spares.png
 SPARES_PICTURE := $(BUILD_DIR)/spares_named.png
 
-spares-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+spares-picture: $(RESULTS)/6_final.def $(call stamp,picture)
 	rm -f $(SPARES_PICTURE)
 	PICTURE_DEF=$< PICTURE_PNG=$(SPARES_PICTURE) PICTURE_RESOLUTION=0.1 PICTURE_MACRO_NAMES=1 PICTURE_HIGHLIGHT='spare_*' \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' \
@@ -162,27 +187,27 @@ spares-picture: $(RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	cp $(SPARES_PICTURE) $(REPO_DIR)/doc/parapet_rxa_spares.png
 
 # detailed routing, its timing from extracted wires, and a picture
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,stage)
 	$(ORFS) do-5_2_route
 
 ROUTED_TIMING = $(REPORTS)/5_2_route_slack.txt
 
-$(ROUTED_TIMING): $(RESULTS)/5_2_route.odb $(addprefix $(FLOW_DIR)/,routed_timing.tcl slack.tcl modes.tcl)
+$(ROUTED_TIMING): $(RESULTS)/5_2_route.odb $(call stamp,routed_timing)
 	TIMING_ODB=$< TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_STAGE=5_2_route REPORTS_DIR=$(REPORTS) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
 	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' TIMING_FAST_LIBS='$(FAST_LIBS)' RCX_RULES=$(PLATFORM_VIEW)/rcx_patterns.rules \
 	  $(LAYOUT_RUN) $(FLOW_DIR)/routed_timing.tcl > $(LOGS)/5_2_route_timing.log 2>&1
 
-$(ROUTED_PICTURE): $(RESULTS)/5_2_route.def $(FLOW_DIR)/picture.tcl
+$(ROUTED_PICTURE): $(RESULTS)/5_2_route.def $(call stamp,picture)
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) > $(BUILD_DIR)/routed_picture.log 2>&1
 
 route:
 	$(STAGE_MAKE) $(RESULTS)/5_2_route.def $(ROUTED_TIMING) $(ROUTED_PICTURE)
 
 # filler cells, the final report with extracted timing, and the GDS with its pin shapes on drawn metal
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAGE_INPUTS)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(call stamp,stage)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_HOOKS) $(STAGE_INPUTS)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,final)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # the final report writes the DEF itself, without the routing obstructions
@@ -191,7 +216,7 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
 GDS_LAYER_MAP_LYT := $(PLATFORM_VIEW)/KLayout/asap7.lyt
 GDS_CHECK = $(PYTHON_EXE) $(FLOW_DIR)/check_gds_layers.py
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(FLOW_DIR)/gds_pins.py $(FLOW_DIR)/check_gds_layers.py
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamp,gds)
 	$(ORFS) do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_pins.py $(RESULTS)/6_1_merged.gds $@ $(GDS_LAYER_MAP_LYT)
 	$(GDS_CHECK) $@ $(GDS_LAYER_MAP_LYT)
