@@ -11,7 +11,9 @@ export PNR_TOOL := laypnr
 # synthesis
 SYNTH_EFFORT ?= high
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl | $(PLATFORM_VIEW)/config.mk
+INPUTS.synth = $(RTL_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
+
+$(SYNTH_NETLIST): $(call stamp,synth) | $(PLATFORM_VIEW)/config.mk
 	mkdir -p $(dir $@) $(SYNTH_REPORTS)
 	env SYNTH_THREADS=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_LIBS='$(SYNTH_LIBS)' \
 	  TECH_LEF=$(TECH_LEF_7M) SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_WIRE_RC=$(PLATFORM_VIEW)/setRC.tcl \
