@@ -99,7 +99,13 @@ CI
 ``.ci/run`` passed in a fresh clone of commit cb7e67a with an empty ``HOME`` in 22.6 minutes: the
 sign-off command's function checks with coverage and mutants, the flow through placement with its
 checks, the equivalence check of the placed netlist, early sign-off, the self-tests of the project's own
-checks with the spare stage's test, and the models. Later commits change documents only.
+checks with the spare stage's test, and the models.
+
+After the release, commits 93b3a7c and 21087bb make every stage of synthesis and layout depend on a stamp
+of its inputs' checksums instead of their dates. A fresh clone of 21087bb rebuilt the same final DEF,
+netlist, SPEF and synthesis netlist as the release with ``make final`` in 3.8 minutes. A second
+``make final``, and another after every file of the checkout was touched, redid nothing. CI passed at
+21087bb in 20.1 minutes. The other later commits change documents only.
 
 Open at the release
 -------------------

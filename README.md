@@ -144,7 +144,9 @@ HEAP_CAPACITY, where each unit's content is given):
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
-folder. The team's synthesis, layout, simulation and equivalence tools, their versions and the steps
+folder. Each stage of synthesis and layout is redone when the content of its inputs changes, which
+stamps of their checksums in `build/flow/stamps` follow, so a new checkout over a build folder redoes
+nothing. The team's synthesis, layout, simulation and equivalence tools, their versions and the steps
 each runs are listed in [tools/README.rst](tools/README.rst); every file that names them is in `tools/`.
 The sign-off command `signoff` (installed in /opt/signoff) is a tool the project needs: it judges the
 design, and `signoff/parapet_rxa.toml` configures it around the locked limits in
