@@ -90,7 +90,23 @@ Bits         Field      Meaning
 [133:118]    service    service estimate per missing fragment, ns
 ============ ========== ========================================================
 
-Set threshold (kind 3): bits [251:236] give the drop margin in ns (unsigned, reset value 0).
+Set threshold (kind 3):
+
+============ ============== ==================================================================
+Bits         Field          Meaning
+============ ============== ==================================================================
+[251:236]    drop margin    drop margin in ns (unsigned, reset value 0)
+[235]        drop disable   while set, no message is dropped for its slack (reset value 0)
+============ ============== ==================================================================
+
+A threshold packet sets the drop margin and drop disable together, at the same point of the pipeline, so
+every later operation is judged with both new values and every earlier one with both old values. While
+drop disable is set, a message whose slack is below the drop margin is treated as if its slack were at or
+above it: its headers are placed or join ranges, the deadline sweep passes it, and a check sends its request
+or inserts its range again, with the counters that go with each. Drops for slack (reasons 0, 1 and 2) are held
+off; drops on a full heap (reason 3) go on. Drop disable keeps no memory of a message: once it is cleared,
+the next judgement of a message whose slack is below the drop margin drops it, at a header, at the sweep or
+at a check.
 
 Read counter (kind 4): bits [251:248] give the counter index. The counter word is queued in the output FIFO
 in the order of the descriptor, after every word of earlier descriptors.
@@ -117,8 +133,10 @@ trimmed fragment, message open  trimmed bit set and the fragment joins a trimmed
                                 again after its request starts or joins a range as before
 header, message closed/dropped  ignored, counter 7
 fragment above the count        ignored, counter 7
-slack below the drop margin     state dropped, drop event; a header whose own judgement drops
-                                its message gets no placement command
+slack below the drop margin,    state dropped, drop event; a header whose own judgement drops
+drop disable clear              its message gets no placement command
+slack below the drop margin,    as for slack at or above the drop margin: no drop, no drop event
+drop disable set
 =============================== ================================================================
 
 Closed and dropped messages behave alike at the ports. Counters 0 and 1 count every fragment header and
@@ -138,7 +156,8 @@ For an open message, with ``missing`` the fragments not yet received (after the 
     latest start = deadline - missing x service
     slack = latest start - local time
 
-computed modulo 2^32 and read as a signed number. A message is dropped when slack is below the drop margin.
+computed modulo 2^32 and read as a signed number. A message is dropped when slack is below the drop margin
+and drop disable is clear (see Descriptors).
 Slack is judged at every header of the message, at the deadline sweep and at the request generator's check.
 No message is dropped while local time is stale (see Local time). Drop events carry a reason code.
 
@@ -189,8 +208,8 @@ Check                                          Outcome
 ============================================== ====================================================
 message closed or dropped                      discarded, credit returned
 every fragment of the range received           discarded, credit returned
-slack below the drop margin                    message dropped, drop event (reason 2), discarded,
-                                               credit returned
+slack below the drop margin, drop disable      message dropped, drop event (reason 2), discarded,
+clear                                          credit returned
 clamped true key above the stored key of a     inserted again with its true key, credit returned
 compared range (see below)
 otherwise                                      request sent for the fragments of the range
@@ -269,7 +288,8 @@ placement command raises ``pl_valid`` seven cycles later when the output FIFO is
 Counters
 --------
 
-Counters are 32 bits, saturate at their maximum, and are cleared by the core reset.
+Counters 0 to 10 are 32 bits, saturate at their maximum, and are cleared by the core reset. Index 11 reads
+the settings of the last threshold packet back.
 
 ===== ======================================================
 Index Counts
@@ -285,7 +305,9 @@ Index Counts
 8     retransmit requests sent
 9     unknown descriptors
 10    repairs: full fragments whose trimmed bit was set
-11-15 read as zero
+11    settings, read back: the drop margin in value bits [15:0] and drop disable in value bit [16]; bits
+      [31:17] are zero. Not a count: it does not saturate and the reset clears it with the settings
+12-15 read as zero
 ===== ======================================================
 
 Local time
@@ -315,8 +337,8 @@ the other domain. The minimum length of either reset is 32 ns.
 ================== ==================================================================================
 Reset              Effect
 ================== ==================================================================================
-``core_rst_n``     every message closed, ranges, heap, credits, counters, drop margin and output FIFO
-                   cleared; the time handshake restarts at both ends; ``hdr_ready``, ``pl_valid``,
+``core_rst_n``     every message closed, ranges, heap, credits, counters, drop margin, drop disable and
+                   output FIFO cleared; the time handshake restarts at both ends; ``hdr_ready``, ``pl_valid``,
                    ``rtx_valid`` and ``rtx_link_up`` low until local time is valid again
 ``ts_rst_n``       the time handshake restarts at both ends; the core holds its last local time, which
                    is stale until the second capture after the reset; traffic goes on
