@@ -368,11 +368,11 @@ foreach entry $assigned {
   open_for_edit $inst
   dict for { pin name } [dict get $gate pins] {
     set iterm [$inst findITerm $pin]
-    if { [dict exists $aliases $name] } {
+    if { [dict exists $aliases $name] && [$iterm isOutputSignal] } {
       dict set touched [real_name $name] 1
       continue
     }
-    join_net $iterm $name
+    join_net $iterm [real_name $name]
   }
   lappend summary [format "cell %s %s on %s, its cluster %s um from the centre of its pins (line %d)" \
     [dict get $gate name] [dict get $gate function] [$inst getName] [microns $distance] [dict get $gate line]]
