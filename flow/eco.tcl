@@ -402,7 +402,45 @@ foreach { variable option } { VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_
     lappend route_args $option $::env($variable)
   }
 }
+# The router moves wires already in the design to make way, even those named first, so every untouched
+# net is held: its wire is set aside and its shapes stand in as special wiring, which the router only
+# avoids. The wire is put back after routing, as it was.
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] in { POWER GROUND } || [dict exists $touched [$net getName]] || $wire eq "NULL" } {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $special $via [expr { [$shape xMin] - [$box xMin] }] [expr { [$shape yMin] - [$box yMin] }] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $special]
+}
+puts "eco: [llength $held] routed nets are held"
+
 detailed_route {*}$route_args
+
+foreach entry $held {
+  lassign $entry net wire special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+  $wire attach $net
+}
 
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 if { [file exists $drc_report] && [file size $drc_report] > 0 } {
