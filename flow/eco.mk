@@ -16,7 +16,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SLACK_RUN = TIMING_SLOW_LIBS='$(SLOW_LIBS)' ECO_POINTS=$(ECO_REPORTS)/eco_points.txt \
   $(LAYOUT_RUN) $(FLOW_DIR)/eco_slack.tcl
 
-.PHONY: eco eco-refusal
+.PHONY: eco eco-refusal eco-source eco-synth
 
 # The variant's folders are emptied first, so that nothing of an earlier run of the same list stands.
 eco:
@@ -67,3 +67,27 @@ eco-refusal:
 	  echo "eco-refusal: the refused change left a layout in $(ECO_REFUSED_RESULTS)"; exit 1; \
 	fi; \
 	echo "eco-refusal: the stage refused $(ECO_REFUSED), as it must"
+
+# A change of function comes with eco/NAME.patch, a patch of the RTL and testbench that is applied to a copy
+# in build/eco/NAME, so that rtl/ and tb/ keep the design whose layout the change starts from. The copy has
+# its own design.json for the sign-off command, and its own synthesis for the equivalence check.
+eco_name = $(basename $(notdir $(1)))
+ECO_NAME = $(call eco_name,$(ECO))
+ECO_PATCH = $(REPO_DIR)/eco/$(ECO_NAME).patch
+ECO_COPY = $(REPO_DIR)/build/eco/$(ECO_NAME)
+ECO_SOURCES := rtl tb design.json
+
+eco-source:
+	@test -n "$(ECO)" || { echo "eco: name the change list, as in ECO=eco/drop_disable.eco"; exit 1; }
+	@test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }
+	rm -rf $(ECO_COPY)/src $(ECO_COPY)/design.json
+	mkdir -p $(ECO_COPY)/src
+	cd $(REPO_DIR) && cp -r $(ECO_SOURCES) $(ECO_COPY)/src/
+	patch -d $(ECO_COPY)/src -p1 -F0 --no-backup-if-mismatch < $(ECO_PATCH)
+	cd $(REPO_DIR) && $(PYTHON_EXE) $(FLOW_DIR)/eco_design.py $(ECO_COPY)/src/design.json \
+	  $(patsubst $(REPO_DIR)/%,%,$(ECO_COPY)/src) > $(ECO_COPY)/design.json
+
+# synthesis of the changed RTL, in a build folder of its own
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile synth BUILD_DIR=$(ECO_COPY)/flow \
+	  RTL_FILES="$$(ls $(ECO_COPY)/src/rtl/*.sv | sort | tr '\n' ' ')"

@@ -16,7 +16,9 @@ OWN_LEFS = $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach macro,$(OWN_MACROS),$(OWN_LEF_DIR)/$(macro).lef)
 OWN_CELL_MODELS ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 OWN_MACRO_MODELS := $(foreach macro,$(OWN_MACROS),$(OWN_ROOT)/models/$(macro).v)
-OWN_RTL = $(shell cd $(OWN_ROOT) && $(OWN_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# the design whose RTL the four-state run takes: a metal-only change names the design.json of its patched copy
+OWN_DESIGN ?= design.json
+OWN_RTL = $(shell cd $(OWN_ROOT) && $(OWN_PYTHON) -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 
 OWN_LAYOUT = $(abspath $(OWN_DEF))
 OWN_NAME = $(basename $(notdir $(OWN_DEF)))
