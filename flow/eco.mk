@@ -19,7 +19,7 @@ ECO_SLACK_RUN = TIMING_SLOW_LIBS='$(SLOW_LIBS)' ECO_POINTS=$(ECO_REPORTS)/eco_po
 .PHONY: eco eco-refusal eco-source eco-synth
 
 # The variant's folders are emptied first, so that nothing of an earlier run of the same list stands.
-eco:
+eco: $(PLATFORM_VIEW)/config.mk
 	@test -n "$(ECO)" || { echo "eco: name the change list, as in ECO=eco/trial.eco"; exit 1; }
 	@test -f $(ECO_FILE) || { echo "eco: no change list $(ECO_FILE)"; exit 1; }
 	@test -f $(RESULTS)/6_final.odb || { echo "eco: no routed layout in $(RESULTS); make final first"; exit 1; }
