@@ -99,14 +99,35 @@ Bits         Field          Meaning
 [235]        drop disable   while set, no message is dropped for its slack (reset value 0)
 ============ ============== ==================================================================
 
-A threshold packet sets the drop margin and drop disable together, at the same point of the pipeline, so
-every later operation is judged with both new values and every earlier one with both old values. While
-drop disable is set, a message whose slack is below the drop margin is treated as if its slack were at or
-above it: its headers are placed or join ranges, the deadline sweep passes it, and a check sends its request
-or inserts its range again, with the counters that go with each. Drops for slack (reasons 0, 1 and 2) are held
-off; drops on a full heap (reason 3) go on. Drop disable keeps no memory of a message: once it is cleared,
-the next judgement of a message whose slack is below the drop margin drops it, at a header, at the sweep or
-at a check.
+Drop disable is new in release 1.4. Earlier releases ignore bit 235, so software written for them may leave
+it at any value: it must now write the bit as 0, and can read index 11 behind the packet to see the settings
+in force.
+
+Operations are ordered by their entry to the pipeline: descriptors in the order in which they are accepted,
+and deadline sweep visits and checks of the request generator in the free cycles that they take between
+them. A threshold packet sets the drop margin and drop disable together, so every operation that enters
+after it is judged with both new values and every earlier one with both old values. A drop event of a sweep
+visit or a check that entered before the packet can therefore leave after it. A read of index 11 behind the
+packet marks the change on the placement link: every word after the counter word comes from an operation
+judged with the new settings.
+
+While drop disable is set, a message whose slack is below the drop margin is treated as if its slack were at
+or above it: its headers are placed or join ranges, the deadline sweep passes it, and a check sends its
+request or inserts its range again, with the counters that go with each. The placement command still carries
+the true slack, which may then be below the margin or negative. Drops for slack (reasons 0, 1 and 2) are not
+made, and drops on a full heap (reason 3) go on. Drop disable keeps no memory of a message: once it is
+cleared, the next judgement of a message whose slack is below the drop margin drops it, at a header, at the
+sweep or at a check.
+
+Two limits of the modulo arithmetic can be reached only while drop disable is set, because otherwise a
+message is dropped within a sweep period of its slack falling below the margin:
+
+- Keys are compared modulo 2^26 (see Ranges and the heap), which orders them only within 2^25 ns
+  (33.5 ms). A range whose latest start lies more than 2^25 ns below the key of another range is taken as the
+  larger key, so the order of requests between such ranges is free and not that of their slack.
+- Slack is read as a signed number modulo 2^32. A message whose latest start passed more than 2^31 ns
+  (2.1 s) ago reads as having positive slack, and is not dropped when drop disable is cleared until its slack
+  reads below the margin again.
 
 Read counter (kind 4): bits [251:248] give the counter index. The counter word is queued in the output FIFO
 in the order of the descriptor, after every word of earlier descriptors.
@@ -289,7 +310,7 @@ Counters
 --------
 
 Counters 0 to 10 are 32 bits, saturate at their maximum, and are cleared by the core reset. Index 11 reads
-the settings of the last threshold packet back.
+the settings back.
 
 ===== ======================================================
 Index Counts
@@ -305,8 +326,9 @@ Index Counts
 8     retransmit requests sent
 9     unknown descriptors
 10    repairs: full fragments whose trimmed bit was set
-11    settings, read back: the drop margin in value bits [15:0] and drop disable in value bit [16]; bits
-      [31:17] are zero. Not a count: it does not saturate and the reset clears it with the settings
+11    settings in force for the operations behind the read: the drop margin in value bits [15:0] and
+      drop disable in value bit [16], with bits [31:17] zero; 0 after a core reset until a threshold packet
+      (release 1.4; earlier releases read 0)
 12-15 read as zero
 ===== ======================================================
 
