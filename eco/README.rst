@@ -10,7 +10,17 @@ it out from the base variant's final database as a flow variant of its own:
    make -C flow eco ECO=eco/trial.eco
 
 The list ``eco/NAME.eco`` gives the variant ``eco_NAME``, whose results, reports and logs stand beside
-those of ``base`` in ``build/flow``. The base variant is only read.
+those of ``base`` in ``build/flow``. The base variant is only read. The design's RTL and flow are those of
+release 1.3, so ``make final`` rebuilds that release's layout as the base variant, and ``make check-start``
+compares its synthesis netlist, final DEF, netlist and SPEF with the sums of release 1.3
+(``flow/start.sha256``). ``make test-check-start`` shows the comparison failing on a DEF with one byte
+changed.
+
+A change of function also changes the RTL and the testbench. These changes stand in ``eco/NAME.patch``,
+which ``make -C flow eco-source ECO=eco/NAME.eco`` applies to a copy of ``rtl/``, ``tb/`` and
+``design.json`` in ``build/eco/NAME``, with a ``design.json`` that names the copy. ``make -C flow eco-synth
+ECO=eco/NAME.eco`` synthesizes the copy in a build folder of its own, for the equivalence check of the
+change's sign-off.
 
 Change lists
 ------------
@@ -55,6 +65,9 @@ and writes no layout.
 
 The stage rewires the spares and the moved pins, removes the wires of every touched net and routes them
 again, incrementally in global routing and then in detailed routing, on the flow's layers and settings.
+The detailed router moves wires already in the design to make way for new ones, so during its run the wire
+of every untouched net is set aside and its shapes stand in as special wiring, which the router avoids.
+The wires are put back afterwards, and only the touched nets' wiring differs from the start.
 The stock final report and the GDS follow, as in the base flow. ``eco_summary.txt`` in the variant's
 reports lists the cells used, the touched nets and the setup slack at SS of each touched net and moved
 pin, before and after, from the final report's extraction.
@@ -65,8 +78,9 @@ Trial
 ``eco/trial.eco`` keeps the function. It puts two spare inverters in series on ``_000335_``, which runs from
 the register ``u_admission.op_payload[4][15]`` to one load, and a spare buffer in front of two of the four
 loads of ``_010414_``, from ``u_heap.u_tail.upper_written_value[10]``. Neither net is a clock, scan or
-credit-loop net. On the release flow's final layout with spare cells, the stage took 51 s at 8 threads,
-and detailed routing ended with no violation.
+credit-loop net. On the release flow's final layout with spare cells (run 017), before the stage held the
+untouched wires, the stage took 51 s at 8 threads, and detailed routing ended with no violation. The
+tables and the sign-off below are from that run.
 
 ===============  ========  ==================  ================================
 gate             function  spare cell          distance to its cluster's centre
@@ -106,6 +120,14 @@ this run are recorded in ``runs/signoff.csv`` under ``parapet_rxa_eco``. The DRC
 die's 247 windows, as it does at this size, so the deck did not necessarily see the changed wires; the
 router's checker in the ``routing`` check covers the whole die.
 
+That sign-off ran with the configuration of release 1.3 (commit cb7e67a). ``signoff/parapet_rxa_eco.toml``
+now signs off drop disable (below).
+
+With the untouched wires held, the trial takes the same three spares and its seven nets are the only
+wiring that differs from the start. The slack after the change is then +844.2 ps on ``_000335_`` and
+``eco_pair_out``, +533.0 ps on ``_010414_`` and +623.5 and +623.4 ps on the moved pins, and the final DEF is
+no longer that of run 018's trial.
+
 ``make -C flow eco-refusal`` on ``eco/refused.eco`` passed. The first ``XNOR2`` took the one cluster
 within the reach, and the stage refused the second:
 
@@ -118,11 +140,26 @@ within the reach, and the stage refused the second:
 Run on a copy of the trial list in place of ``eco/refused.eco``, the same target failed, as it must
 ("the stage carried ..., which it must refuse").
 
+Drop disable
+------------
+
+``eco/drop_disable.eco`` and ``eco/drop_disable.patch`` make release 1.4: drop disable in the set-threshold
+descriptor and the settings read at counter index 11 (document "Parapet-RXA interface"), on the base
+layers of release 1.3. The plan's section Drop disable on the base layers of release 1.3 derives every
+splice from the netlist of release 1.3, and run 019 records the layout, the spares it took and the slack of
+every changed path.
+
+::
+
+   make -C flow eco-synth eco ECO=eco/drop_disable.eco
+   make -C flow eco-picture ECO=eco/drop_disable.eco ECO_PICTURE_AREA='0 0 115 50' ECO_PICTURE_RESOLUTION=0.05
+
 Sign-off
 --------
 
 ``signoff/parapet_rxa_eco.toml`` signs off the variant that its ``variant`` entry names, with the limits
 of the release and a ``[frozen]`` section that holds the variant to the release's final layout. Its
+``design`` is the patched copy's ``design.json``, and ``files.synth`` the copy's synthesis netlist. Its
 ``except`` list names the nets that the change list touches, and changes with the list.
 
 ``make -C flow eco-refusal`` runs the stage on ``eco/refused.eco``, which needs more ``XNOR2`` spares at

@@ -16,7 +16,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SLACK_RUN = TIMING_SLOW_LIBS='$(SLOW_LIBS)' ECO_POINTS=$(ECO_REPORTS)/eco_points.txt \
   $(LAYOUT_RUN) $(FLOW_DIR)/eco_slack.tcl
 
-.PHONY: eco eco-refusal eco-source eco-synth
+.PHONY: eco eco-refusal eco-source eco-synth eco-picture test-eco-masks
 
 # The variant's folders are emptied first, so that nothing of an earlier run of the same list stands.
 eco: $(PLATFORM_VIEW)/config.mk
@@ -45,7 +45,11 @@ eco: $(PLATFORM_VIEW)/config.mk
 	  ECO_SLACK_BEFORE=$(ECO_REPORTS)/eco_slack_before.txt ECO_SLACK=$(ECO_REPORTS)/eco_slack.txt \
 	  $(ECO_SLACK_RUN) > $(ECO_LOGS)/6_eco_slack.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_slack.log; exit 1; }
 
-	{ cat $(ECO_REPORTS)/eco_changes.txt; echo; cat $(ECO_REPORTS)/eco_slack.txt; echo; \
+# masks whose shapes the change altered, against the start
+	$(PYTHON_EXE) $(REPO_DIR)/scripts/eco_masks.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(TECH_LEF_7M) \
+	  > $(ECO_REPORTS)/eco_masks.txt
+
+	{ cat $(ECO_REPORTS)/eco_changes.txt; echo; cat $(ECO_REPORTS)/eco_masks.txt; echo; cat $(ECO_REPORTS)/eco_slack.txt; echo; \
 	  sed 's/^/before: /' $(REPORTS)/6_final_slack.txt; sed 's/^/after:  /' $(ECO_REPORTS)/6_final_slack.txt; } \
 	  > $(ECO_REPORTS)/eco_summary.txt
 	cat $(ECO_REPORTS)/eco_summary.txt
@@ -91,3 +95,35 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile synth BUILD_DIR=$(ECO_COPY)/flow \
 	  RTL_FILES="$$(ls $(ECO_COPY)/src/rtl/*.sv | sort | tr '\n' ' ')"
+
+# the spares that a change took, over the cells, with the touched nets, in the part of the core that
+# ECO_PICTURE_AREA gives in microns (x0 y0 x1 y1; the whole die by default)
+ECO_PICTURE = $(ECO_REPORTS)/$(ECO_VARIANT).png
+ECO_PICTURE_AREA ?=
+ECO_PICTURE_RESOLUTION ?= 0.1
+
+eco-picture:
+	@test -s $(ECO_REPORTS)/eco_changes.txt || { echo "eco: no change laid out in $(ECO_REPORTS)"; exit 1; }
+	rm -f $(ECO_PICTURE)
+	cells=$$(grep -o ' on spare_[0-9]*_[a-z0-9]*_[0-9]*' $(ECO_REPORTS)/eco_changes.txt | cut -d' ' -f3 | tr '\n' ' '); \
+	nets=$$(sed -n 's/^nets touched ([0-9]*): //p' $(ECO_REPORTS)/eco_changes.txt); \
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_PICTURE) PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) PICTURE_MACRO_NAMES=1 \
+	  PICTURE_HIGHLIGHT="$$cells" PICTURE_NETS="$$nets" QT_QPA_PLATFORM=offscreen \
+	  $(if $(ECO_PICTURE_AREA),PICTURE_AREA='$(ECO_PICTURE_AREA)') \
+	  PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  openroad -gui -no_splash -exit $(FLOW_DIR)/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 || \
+	  { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
+	test -s $(ECO_PICTURE) || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
+	cp $(ECO_PICTURE) $(REPO_DIR)/doc/parapet_rxa_$(ECO_NAME).png
+
+# the mask report must fail on a DEF without its nets and find nothing altered between a layout and itself
+ECO_MASKS_TEST = $(BUILD_DIR)/eco_masks_test
+
+test-eco-masks: $(RESULTS)/6_final.def
+	mkdir -p $(ECO_MASKS_TEST)
+	sed '/^NETS /,/^END NETS/d' $< > $(ECO_MASKS_TEST)/no_nets.def
+	if $(PYTHON_EXE) $(REPO_DIR)/scripts/eco_masks.py $(ECO_MASKS_TEST)/no_nets.def $< $(TECH_LEF_7M) \
+	  > $(ECO_MASKS_TEST)/no_nets.log 2>&1; then echo "eco_masks read a DEF without nets"; exit 1; fi
+	grep -q 'no NETS section' $(ECO_MASKS_TEST)/no_nets.log
+	$(PYTHON_EXE) $(REPO_DIR)/scripts/eco_masks.py $< $< $(TECH_LEF_7M) | grep -q '^masks altered: none$$'
+	echo "eco_masks failed the DEF without nets and found nothing altered in the unchanged layout"

@@ -50,7 +50,14 @@ if { ![info exists ::env(PICTURE_MACRO_NAMES)] } {
   if { [info exists ::env(PICTURE_HIGHLIGHT)] } {
     set label_color white
     gui::set_display_controls "Layers/*" visible false
-    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+    if { [info exists ::env(PICTURE_NETS)] } {
+      foreach name $::env(PICTURE_NETS) {
+        select -type Net -name $name -highlight 1
+      }
+    }
     gui::clear_selections
   }
 
@@ -85,5 +92,8 @@ if { ![info exists ::env(PICTURE_MACRO_NAMES)] } {
   set margin [expr { 0.04 * max([$die dx], [$die dy]) / $dbu }]
   set area [list [expr { [$die xMin] / $dbu - $margin }] [expr { [$die yMin] / $dbu - $margin }] \
     [expr { [$die xMax] / $dbu + $margin }] [expr { [$die yMax] / $dbu + $margin }]]
+  if { [info exists ::env(PICTURE_AREA)] } {
+    set area $::env(PICTURE_AREA)
+  }
   save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 }
