@@ -1,26 +1,36 @@
 include = ["signoff/parapet_rxa.limits.toml", "signoff/feed_points.toml"]
-design = "design.json"
+design = "build/eco/drop_disable/design.json"
 patience = 3
 
-# a metal-only change on the release layout, laid out by make -C flow eco as the flow variant eco_NAME
+# release 1.4: the change of function of eco/drop_disable.eco, laid out by make -C flow eco on the base layers of
+# release 1.3 as the flow variant eco_drop_disable
 [vars]
-variant = "eco_trial"
+variant = "eco_drop_disable"
 
-# the change keeps the function, so the synthesized netlist is the release's
+# The change alters the function: the design is the copy of the RTL and testbench with eco/drop_disable.patch
+# applied (make -C flow eco-source), and equiv compares with the synthesis of that copy (make -C flow eco-synth).
 [files]
-synth = "build/flow/results/asap7/parapet_rxa/base/1_2_yosys.v"
+synth = "build/eco/drop_disable/flow/synth/parapet_rxa.v"
 def = "build/flow/results/asap7/parapet_rxa/$variant/6_final.def"
 gds = "build/flow/results/asap7/parapet_rxa/$variant/6_final.gds"
 
-# The start is the release's final DEF, because the sign-off command cannot read the flow's database. A
-# listed layer must keep every wire and via, so the nets that eco/trial.eco touches, which its
-# eco_summary.txt lists, are excepted; another change list names its own.
+# The start is release 1.3's final DEF, which make final rebuilds from the design's RTL and flow (make
+# check-start compares it with the release); the sign-off command cannot read the flow's database. Every
+# wire and via on the listed layers must stay, except on the nets that the change list touches
+# (eco_changes.txt in the variant's reports).
 [frozen]
 start = "build/flow/results/asap7/parapet_rxa/base/6_final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-except = ["_000335_", "_010414_", "eco_*", "spare_*_tie_*"]
-reason = "metal-only change on the release layout: spare cells take the new gates, and only the nets whose pins change are routed again"
+except = [
+  "_000182_", "_015316_", "_015317_", "_015318_", "_015319_", "_015320_", "_015321_", "_015322_",
+  "_015323_", "_015324_", "_015325_", "_015326_", "_015327_", "_015328_", "_015329_", "_015330_",
+  "_015331_", "_015377_", "_024140_", "_024143_", "_027224_", "_037350_", "_037363_", "_037376_",
+  "_037389_", "_037402_", "_037415_", "_037428_", "_037441_", "_037454_", "_037464_", "_037477_",
+  "_037490_", "_037503_", "_037516_", "_037529_", "_037542_", "net1143", "net3009", "net4625",
+  "net5027", "scan_chain3_54449", "eco_*", "spare_*_tie_*",
+]
+reason = "metal-only change of function on the layout of release 1.3: spare cells take the new gates, and only the nets whose pins change are routed again"
 
 [[mode]]
 name = "func"
