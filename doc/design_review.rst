@@ -452,3 +452,149 @@ release 1.2. The RTL does not change. Each finding is listed with its fix and th
        The spare flops are dont_touch once the tree is built, before any repair.
      - Run 017: the 1,890 spares of the final layout keep the masters and places that the spare stage gave
        them. The metal-only change trial takes spares of that layout.
+
+
+Seventh review: drop disable
+----------------------------
+
+Release 1.4 adds drop disable and the settings read at counter index 11 as a metal-only change of release
+1.3 (plan, section Drop disable on the base layers of release 1.3). The requirements, the interface
+document and the change were read, and concrete cases were worked through the specification and the RTL,
+cycle by cycle where the order mattered. The testbench of release 1.3 was also run on the changed RTL.
+Phases of a run are named by the label that the run prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The testbench of release 1.3 builds threshold packets on random fill, so about half of them now set
+       drop disable, and its model reads index 11 as zero. On the changed RTL 6 of its 12 runs fail
+       (config, heap, reset_ts and the three random runs).
+     - serious
+     - The testbench goes with the RTL change into the change's patch: ``desc_threshold`` clears bit 235,
+       the model keeps drop disable beside the margin and predicts index 11, and the random runs keep a
+       random bit 235, which the model now predicts.
+     - All 12 runs on the patched copy, in the sign-off's ``bench``, ``coverage`` and ``mutants``
+   * - D2
+     - Bit 235 was an ignored field, and software written for earlier releases may leave it at any value.
+       The same software now turns off every drop for slack without any sign.
+     - serious
+     - Interface, Descriptors: software must write bit 235 as 0, and can read index 11 behind the packet
+       to see the settings in force.
+     - ``test=config``, ``config: settings read back`` (index 11 behind each packet, with random fill in
+       the other bits) and ``config: drops held off by drop disable``
+   * - D3
+     - The layout is a metal-only change, but the change was first made in ``rtl/``, so ``make`` would
+       have synthesized the base layout anew with the new register.
+     - serious
+     - ``rtl/`` and ``tb/`` keep release 1.3. The change of RTL and testbench is ``eco/drop_disable.patch``,
+       which ``make -C flow eco-source`` applies to a copy for the change's sign-off.
+     - ``make check-start``: the rebuilt base equals release 1.3 byte for byte; ``frozen`` in the change's
+       sign-off
+   * - D4
+     - A spare flop has no reset. With a hold gate enabled by the threshold decode alone, drop disable
+       would survive a core reset, and index 11 would read 0x10000 after it.
+     - serious (layout)
+     - The hold gate's enable is that of ``u_margin_gate`` (threshold in H5, or ``rst``), and the new
+       value is bit 235 and not ``rst``.
+     - ``test=review``, ``review: core reset with drop disable set``, in ``gatesim`` on the final netlist;
+       ``equiv`` and ``rtl``
+   * - D5
+     - A gate on the D input of ``h5_time_ok`` acts one cycle late, so a header right behind a threshold
+       packet that sets the bit is still dropped. A gate after ``below_margin`` lies on H5's latest path.
+     - serious (layout)
+     - The gate is an ``OR2`` on the output of ``h5_time_ok`` with drop disable, both register outputs,
+       in the same cycle as the RTL.
+     - ``test=review``, ``review: threshold packets next to headers``, in ``gatesim``; ``equiv``; run 019
+       (slack of the changed paths)
+   * - D6
+     - The read-back is a 17-bit multiplexer change, one bit more than the spare plan's largest, and needs
+       18 ``AO22`` with the hold gate.
+     - minor
+     - The splices are the counter word's terms ahead of the word-kind choice; the stage placed the 18
+       ``AO22`` in four clusters within the reach.
+     - Run 019 (no refusal; slack of every changed path)
+   * - D7
+     - Once used, a spare flop drives logic, and the register of the RTL has another name.
+     - minor
+     - None to the layout: the sign-off's ``equiv`` and ``rtl`` pair the spare flop with ``drop_disable``
+       unaided.
+     - ``equiv`` and ``rtl`` in run 019
+   * - D8
+     - Keys are compared modulo 2^26. While drop disable is set an expired message keeps its ranges, so a
+       key can fall more than 2^25 ns below a fresh one, which then reads as smaller and is requested
+       first.
+     - serious (specification)
+     - Interface, Descriptors: the order of requests between ranges whose keys lie more than 2^25 ns apart
+       is free. A lower clamp of the key would keep the order, but is no metal-only change.
+     - Not covered by a test: the limit is stated, and no run holds a message for 33 ms
+   * - D9
+     - Slack is read modulo 2^32, so a message held more than 2^31 ns past its latest start reads as having
+       positive slack and is not dropped when the bit is cleared.
+     - minor
+     - Interface, Descriptors: the limit is stated.
+     - Not covered by a test: no run holds a message for 2.1 s
+   * - D10
+     - "Every later operation" is ambiguous for sweep visits and checks, which are not descriptors: a drop
+       event of a visit that entered before the packet can leave after it.
+     - minor
+     - Interface: operations are ordered by their entry to the pipeline, and a read of index 11 behind the
+       packet marks the change on the placement link.
+     - ``test=review``, ``review: threshold packets next to headers`` (no sweep or check drop between
+       packets in consecutive slots)
+   * - D11
+     - "Held off" can be read as deferred, index 11 "of the last packet" has no meaning after a reset, and
+       the placement command's slack field was not mentioned.
+     - minor
+     - Interface: drops "are not made", index 11 reads the settings in force (0 after a core reset), and
+       the command carries the true slack.
+     - ``test=config``, ``config: settings read back`` (0 after reset) and ``config: drops held off by drop
+       disable``
+
+The cases below were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Case
+     - Why it holds
+     - Covered by
+   * - Core reset while drop disable is set
+     - ``rst`` is in the margin gate's enable, and both registers take 0 in reset.
+     - ``review: core reset with drop disable set``
+   * - Time-base reset or a stopped ``ts_clk`` with the bit set
+     - Drop disable is on the core reset only. Stale time makes no drop either way, and after the second
+       capture the bit still governs.
+     - ``test=reset_ts`` (random bit 235 in its threshold packets is now predicted)
+   * - Threshold packet back to back with a header, a sweep visit or a check
+     - The register is written at the packet's own H5 edge, as the margin is, so the operation one slot
+       behind reads the new bit and the one ahead the old.
+     - ``review: threshold packets next to headers``
+   * - The bit changed while a range of a message below the margin is pending, in the heap or at the check
+     - While set, the range starts, extends, is requested or inserted again like any other. After the
+       clear, the next trimmed header or check drops the message, and a flushed range leaves as a stale
+       root.
+     - ``review: drop disable cleared with a range in the heap or at the check``, ``review: margin and
+       drop disable set together at the check``
+   * - Heap full while the bit is set
+     - ``start_range`` is taken, and ``heap_full`` drops with reason 3, counted by counter 5.
+     - ``test=heap``, ``heap: heap-full drops with drop disable set``
+   * - Counters 2, 3, 4, 5, 8 and 10 while the bit is set
+     - 2, 3 and 4 do not count, 5 counts full-heap drops, 8 the requests and 10 the repairs of messages
+       below the margin.
+     - ``config: drops held off by drop disable``, ``config: drops after drop disable is cleared``
+   * - Bit position
+     - The H1 payload holds descriptor bits 236 to 191, so ``op_payload[5][44]`` is bit 235; its register
+       exists in release 1.3's netlist.
+     - ``config: settings read back``
+   * - Scan shift and ``test_mode``
+     - The spare flop stays in its chain, whose order and length do not change. After a shift drop disable
+       holds the shifted value until a threshold packet or a core reset, as the margin does.
+     - The project's scan-shift check on the final layout of run 019
