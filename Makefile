@@ -54,9 +54,11 @@ proofs:
 platform synth place route final check-floorplan:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
-# the sign-off command's function checks, as CI runs them
+# the sign-off command's function checks, as CI runs them, on the RTL and testbench of release 1.4: the
+# patched copy that the metal-only change's sign-off reads
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+	$(MAKE) -C flow eco-source ECO=$(ECO_LIST)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 -include flow/ci.mk
 -include tools/own.mk

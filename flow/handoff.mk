@@ -40,7 +40,7 @@ HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
 # the set-up script keeps its folder, because it finds its check beside itself
 HANDOFF_SETUP := $(HANDOFF_DIR)/flow/platform.sh $(HANDOFF_DIR)/flow/check_platform.sh $(HANDOFF_DIR)/SETUP.txt
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff compare-models
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
@@ -109,3 +109,15 @@ check-handoff:
 	done; exit $${status:-0}
 
 include $(HANDOFF_FLOW)/readin.mk
+
+# a variant's timing models against those of the release's own layout, arc by arc; make handoff builds
+# the release's package first (make handoff compare-models HANDOFF_VARIANT=eco_NAME)
+HANDOFF_BASE_DIR := $(HANDOFF_REPO)/build/handoff
+
+compare-models: $(HANDOFF_MODELS)
+	@test -s $(HANDOFF_BASE_DIR)/$(HANDOFF_CELL)_SS.lib || { echo "compare-models: no models in $(HANDOFF_BASE_DIR)"; exit 1; }
+	for corner in SS FF; do \
+	  echo "== $$corner"; \
+	  python3 $(HANDOFF_REPO)/scripts/liberty_arcs.py $(HANDOFF_BASE_DIR)/$(HANDOFF_CELL)_$$corner.lib \
+	    $(HANDOFF_DIR)/$(HANDOFF_CELL)_$$corner.lib 0.5 || exit 1; \
+	done | tee $(HANDOFF_WORK)/models_against_base.txt; exit $${PIPESTATUS[0]}

@@ -5,8 +5,10 @@ SHELL := /bin/bash
 READIN_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 READIN_REPO := $(abspath $(dir $(READIN_MK))/..)
 READIN_FLOW := $(READIN_REPO)/flow
-READIN_PACKAGE ?= $(READIN_REPO)/build/handoff
-READIN_DIR ?= $(READIN_REPO)/build/readin
+# the package of the variant that make handoff built (HANDOFF_VARIANT), the release's base by default
+READIN_VARIANT := $(if $(filter-out base,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
+READIN_PACKAGE ?= $(READIN_REPO)/build/handoff$(READIN_VARIANT)
+READIN_DIR ?= $(READIN_REPO)/build/readin$(READIN_VARIANT)
 READIN_KIT_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 READIN_KIT := $(READIN_KIT_HOME)/platforms/asap7
 READIN_CELL := parapet_rxa
