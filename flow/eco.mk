@@ -16,7 +16,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SLACK_RUN = TIMING_SLOW_LIBS='$(SLOW_LIBS)' ECO_POINTS=$(ECO_REPORTS)/eco_points.txt \
   $(LAYOUT_RUN) $(FLOW_DIR)/eco_slack.tcl
 
-.PHONY: eco eco-refusal eco-source eco-synth eco-picture test-eco-masks
+.PHONY: eco eco-refusal eco-source eco-synth eco-picture test-eco-masks eco-cones test-eco-cones
 
 # The variant's folders are emptied first, so that nothing of an earlier run of the same list stands.
 eco: $(PLATFORM_VIEW)/config.mk
@@ -127,3 +127,24 @@ test-eco-masks: $(RESULTS)/6_final.def
 	grep -q 'no NETS section' $(ECO_MASKS_TEST)/no_nets.log
 	$(PYTHON_EXE) $(REPO_DIR)/scripts/eco_masks.py $< $< $(TECH_LEF_7M) | grep -q '^masks altered: none$$'
 	echo "eco_masks failed the DEF without nets and found nothing altered in the unchanged layout"
+
+# the registers that the sign-off's rtl check leaves to random cycles, against the nets that a change
+# touched (make -C flow eco-cones ECO=eco/NAME.eco CONES_POINTS=SIGNOFF_DIR/rtl/points.txt)
+CONES_POINTS ?=
+ECO_TOUCHED = $(shell sed -n 's/^nets touched ([0-9]*): //p' $(ECO_REPORTS)/eco_changes.txt 2> /dev/null)
+ECO_CONES = CONES_ODB=$(ECO_RESULTS)/6_final.odb CONES_POINTS=$(CONES_POINTS) $(LAYOUT_RUN) $(FLOW_DIR)/eco_cones.tcl
+
+eco-cones:
+	@test -s "$(CONES_POINTS)" || { echo "eco-cones: no points list $(CONES_POINTS)"; exit 1; }
+	@test -n "$(ECO_TOUCHED)" || { echo "eco-cones: no touched nets in $(ECO_REPORTS)/eco_changes.txt"; exit 1; }
+	CONES_TOUCHED='$(ECO_TOUCHED)' $(ECO_CONES) 2>&1 | tee $(ECO_REPORTS)/eco_cones.txt | grep -E '^(pass|FAIL)'; \
+	  grep -q '^pass' $(ECO_REPORTS)/eco_cones.txt
+
+# the check must fail when a touched net lies in such a cone: here the data net of u_bitmap.h4_missing[1]
+test-eco-cones:
+	@test -s "$(CONES_POINTS)" || { echo "test-eco-cones: no points list $(CONES_POINTS)"; exit 1; }
+	planted=$$(grep -A8 'u_bitmap.h4_missing\[1\]\$$_DFF' $(ECO_RESULTS)/6_final.v | grep -o '\.D([^)]*)' | head -1 | \
+	  sed 's/^\.D(\(.*\))$$/\1/'); test -n "$$planted"; \
+	CONES_TOUCHED="$(ECO_TOUCHED) $$planted" $(ECO_CONES) > $(ECO_REPORTS)/test_eco_cones.txt 2>&1; \
+	  if grep -q '^pass' $(ECO_REPORTS)/test_eco_cones.txt; then echo "eco-cones passed a touched net in a cone"; exit 1; fi
+	grep '^FAIL' $(ECO_REPORTS)/test_eco_cones.txt
