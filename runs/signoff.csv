@@ -22,7 +22,7 @@ parapet_rxa,wire_length_um,524779
 parapet_rxa_eco,bench_checks_per_kcycle,865
 parapet_rxa_eco,bench_header_latency_cycles,7
 parapet_rxa_eco,bench_headers_per_kcycle,800
-parapet_rxa_eco,bench_heap_drain_cycles,726
+parapet_rxa_eco,bench_heap_drain_cycles,725
 parapet_rxa_eco,bench_stale_discard_cycles,64
 parapet_rxa_eco,bench_sweep_gap_max_cycles,10
 parapet_rxa_eco,bench_sweep_gap_min_cycles,10
@@ -31,11 +31,11 @@ parapet_rxa_eco,core_area_um2,21937.1
 parapet_rxa_eco,die_area_um2,22595.1
 parapet_rxa_eco,excepted_endpoints,234
 parapet_rxa_eco,exceptions,9
-parapet_rxa_eco,hold_slack_ns,0.002467
+parapet_rxa_eco,hold_slack_ns,0.002399
 parapet_rxa_eco,max_delays_ns,1.176
 parapet_rxa_eco,period_ns,1.176
-parapet_rxa_eco,power_mw,65.4639
-parapet_rxa_eco,setup_slack_ns,0.048702
-parapet_rxa_eco,synth_cells,49900
-parapet_rxa_eco,timed_endpoints,83783
-parapet_rxa_eco,wire_length_um,524818
+parapet_rxa_eco,power_mw,65.475
+parapet_rxa_eco,setup_slack_ns,0.048098
+parapet_rxa_eco,synth_cells,50069
+parapet_rxa_eco,timed_endpoints,83785
+parapet_rxa_eco,wire_length_um,526688
