@@ -14,55 +14,63 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 ![final layout](doc/parapet_rxa_final.png)
 
 The picture is the final layout of run 017 (layout files of commit aa9f214), made by
-`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`. The placed layout with the
-macros named is in the plan's floorplan section, and the final layout with its spare cells highlighted is
-`doc/parapet_rxa_spares.png` (`make -C flow spares-picture`).
+`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; release 1.4 changes only
+wires and vias of it. The placed layout with the macros named is in the plan's floorplan section, the final
+layout with its spare cells highlighted is `doc/parapet_rxa_spares.png` (`make -C flow spares-picture`),
+and the spares and nets of release 1.4's change are in `doc/parapet_rxa_drop_disable.png`
+([runs/019-drop-disable.rst](runs/019-drop-disable.rst)).
 
-Release 1.3 adds 70 clusters of spare cells to the layout, so that a fix found after the base layers are
-made can be carried by metal and vias alone, and a scripted stage that makes such a metal-only change on
-the routed database. A trial change that keeps the function went through that stage and the whole
-sign-off command with its layout held to the release's base layers, and a change that no spare within
-reach could carry was refused ([runs/017-spare-cells.rst](runs/017-spare-cells.rst)). The input port
-buffers now stay beside their pins through every repair, and the sixteen registers that the sign-off's
-`rtl` check leaves to random cycles are proven on the final netlist too. The RTL is that of release 1.2.
-Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)). Release 1.2 is commit f15994a,
+Release 1.4 is a metal-only change of release 1.3. It adds drop disable, bit 235 of the set-threshold
+descriptor, which stops every drop for slack while set, and reads the drop margin and drop disable back
+at counter index 11 (document "Parapet-RXA interface", sections Descriptors and Counters). The change is
+carried by 40 of the spare cells of release 1.3 and alters the masks M1 to M6 and V1 to V5 only. Every
+cell, placement and base layer, M7, V6, the pins and the LEF abstract are those of release 1.3. The
+base layers are built by this repository's own RTL and flow, which are those of release 1.3 (commit
+cb7e67a): `make final` rebuilds release 1.3's layout and `make check-start` compares it with that
+release byte for byte. The RTL and testbench of the change stand in `eco/drop_disable.patch`, which make
+applies to a copy, and the layout change in `eco/drop_disable.eco`, laid out on that rebuilt layout
+([eco/README.rst](eco/README.rst)).
+
+Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)), release 1.2 commit f15994a,
 1.1 commit 4a3ef50 and 1.0 commit 6352f24, and each rebuilds from its own commit.
 
 ## Targets and results
 
-The design is signed off: the whole sign-off command gave SIGNOFF PASS on run 017 (layout built from
-commit aa9f214 and the command run with `--record` at commit 7cbd172, which adds no layout file), and the
-project's own checks pass on the same final DEF. Figures come from that run unless the row names
-another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
+Release 1.4 is signed off: the whole sign-off command, configured for the change by
+`signoff/parapet_rxa_eco.toml`, gave SIGNOFF PASS on the layout of run 019 (`--record` at commit 8a9f2a0),
+with `frozen` holding it to the base layers of release 1.3, `equiv` against the synthesis of the patched
+RTL and `rtl` against that RTL, and the project's own checks pass on the same final DEF. Figures come from
+that run unless the row names another source; the outline is that of
+[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +49.8 ps worst slack, 0 failing | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +48.1 ps worst slack, 0 failing; the change's own paths at least +58.0 ps in the flow's report | sign-off `slack`; `eco_summary.txt` |
 | hold at SS and FF, 8 ps uncertainty | +7.0 ps (SS), +2.4 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
 | port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 35.2 ps at SS (limit 58.8 ps); north ports +118.4 ps (`cr_valid`) and +88.3 ps (`rtx_data`) at SS | sign-off `slack`, `clocks`, `sdc`; `make -C flow reqgen-paths` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
-| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 726 cycles (940 in release 1.1) | testbench `test=heap` |
+| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 725 cycles (726 with release 1.3's testbench, 940 in release 1.1) | testbench `test=heap` |
 | SLVT at most 28% of instances | 8.86% of standard cells | own check, final DEF |
 | outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 64.32% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.17% (15.2 mV) at 65.46 mW, 55.1 mW of it in the macros | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, spread 0.10%; every chain shifts | own checks, final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.17% (15.2 mV) at 65.48 mW (65.46 mW in release 1.3), 55.1 mW of it in the macros | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, one of them now drop disable, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 49,900 cells at synthesis, 58,943 placed standard cells with 1,890 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 50,069 cells at synthesis of the patched RTL (49,900 for release 1.3), 58,943 placed standard cells with 1,890 spare cells, 40 of them used by the change (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
 
-Against release 1.2 (run 015): placed standard cells 56,890 to 58,943, of which 1,890 are spare cells, the
-project's utilization 63.38% to 64.32% (0.94 points for the spares), power at TT 64.96 to 65.46 mW
-(0.075 mW in the spares), setup +35.2 to +49.8 ps, hold +20.6 to +7.0 ps at SS and +7.4 to +2.4 ps at FF.
-The worst hold is that of `ts_time[6]`, whose input buffer stands at its pin ([runs/017-spare-cells.rst](runs/017-spare-cells.rst)).
+Against release 1.3 (run 017): setup +49.8 to +48.1 ps, hold unchanged at +7.0 ps (SS) and +2.4 ps
+(FF), power at TT 65.46 to 65.48 mW. The change's `frozen` figures are 0 cells added, removed, resized or
+moved and 99 nets rerouted, and its masks M1 to M6 and V1 to V5; the worst hold is still that of
+`ts_time[6]`, whose input buffer stands at its pin ([runs/019-drop-disable.rst](runs/019-drop-disable.rst)).
 
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size is that
-of release 1.3, in standard cells without taps and fill ([doc/plan.rst](doc/plan.rst), section Size and
-HEAP_CAPACITY, where each unit's content is given):
+of release 1.3, whose cells release 1.4 keeps, in standard cells without taps and fill
+([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, where each unit's content is given):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
@@ -81,8 +89,8 @@ HEAP_CAPACITY, where each unit's content is given):
 
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
-  the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges with 217
-  reinserts takes 726 cycles), which the interface states.
+  the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 726 cycles
+  with 217 reinserts in release 1.3's testbench and 725 in release 1.4's), which the interface states.
 - Utilization of the frozen outline is 64.32%, of which 0.94 points are spare cells, above the 50% at which
   the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry to
   every node. The outline stays fixed, as the limits require.
@@ -93,18 +101,25 @@ HEAP_CAPACITY, where each unit's content is given):
   Release 1.2 left 20 edges one track over, elsewhere.
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
-  note. `make equivalence-synth` and `make equivalence-final` prove all sixteen with the equivalence tool,
-  between the RTL and the synthesis netlist and between the RTL and the final netlist (run 017).
+  note. `make equivalence-synth` and `make equivalence-final` prove all sixteen with the equivalence tool
+  on release 1.3's synthesis and final netlists (run 017). On release 1.4's final netlist the tool found no
+  relation between the registers and ended without a result; `make -C flow eco-cones` shows instead that
+  no net of the change lies in those registers' cones, so the proof of release 1.3 covers their logic
+  (run 019).
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
-  cells and metal-only changes).
-- A metal-only change has been tried on a change that keeps the function only. The spares' own function is
-  reached by no testbench until a change list wires them, and a change that alters the function needs its
-  RTL patch and testbench run besides the stage (run 017).
+  cells and metal-only changes). Release 1.4's 17-bit read-back fitted because its splices spread over
+  the egress, and it took every buffer and inverter of the four clusters nearest the margin registers.
+- Release 1.4's change alters eleven masks (M1 to M6, V1 to V5). It was routed on the flow's layers, not
+  held to fewer masks.
+- While drop disable is set, two limits of the modulo arithmetic can be reached: the order of requests
+  between ranges whose keys lie more than 2^25 ns apart is free, and a message held more than 2^31 ns
+  past its latest start is not dropped when the bit clears. The interface states both; no test reaches
+  them (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 017: 3 (a tie between equal keys broken the other way, which the specification
+- Mutant survivors of run 019 (and of run 017): 3 (a tie between equal keys broken the other way, which the specification
   leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the block's ports cannot show;
   the heap's unit testbench kills both). The bars are met (90% of all drawn mutants, 100% of the control
   ones).
@@ -126,7 +141,11 @@ HEAP_CAPACITY, where each unit's content is given):
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
-| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS and the slack of the touched nets ([eco/README.rst](eco/README.rst)); `signoff/parapet_rxa_eco.toml` signs off the trial's variant |
+| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS, the slack of the touched nets and the masks it alters ([eco/README.rst](eco/README.rst)); `signoff/parapet_rxa_eco.toml` signs off release 1.4's variant, `eco_drop_disable` |
+| `make -C flow eco-source eco-synth ECO=eco/NAME.eco` | applies the change's patch `eco/NAME.patch` to a copy of the RTL and testbench in `build/eco/NAME`, with its own `design.json`, and synthesizes the copy |
+| `make -C flow eco-picture ECO=eco/NAME.eco` | the spares and nets of a change over the final layout, `doc/parapet_rxa_NAME.png` (`ECO_PICTURE_AREA` crops it) |
+| `make -C flow eco-cones ECO=eco/NAME.eco CONES_POINTS=...` | fails if a touched net lies in the cone of a register that the sign-off's `rtl` check left to random cycles (`test-eco-cones` shows it failing) |
+| `make check-start` | compares the rebuilt layout of release 1.3 with that release's sums (`make test-check-start` shows it failing on a changed byte) |
 | `make -C flow test-spares` | runs the spare-cell stage alone on the floorplan, where it passes, and on a grid of twice the pitch, where it must fail (part of `make ci`) |
 | `make -C flow spares-picture` | the final layout with its spare cells highlighted, `doc/parapet_rxa_spares.png` |
 | `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it |
@@ -134,13 +153,14 @@ HEAP_CAPACITY, where each unit's content is given):
 | `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff HANDOFF_VARIANT=eco_NAME` | the same folder, `build/handoff_eco_NAME`, from a metal-only change's variant |
+| `make handoff HANDOFF_VARIANT=eco_NAME` | the same folder, `build/handoff_eco_NAME`, from a metal-only change's variant, which the read-in targets below then read; `make compare-models` sets its timing models against the release's own, arc by arc |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
-| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks, and the models |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off command and the project's own checks on the final DEF |
+| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants on release 1.4's patched RTL and testbench, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks, and the models |
+| `make signoff` | release 1.4: rebuilds release 1.3's layout to GDS, checks it against that release, lays out the change, runs the whole sign-off command on the change and the project's own checks on its final DEF |
+| `make signoff-base` | the same for release 1.3's own layout, with `signoff/parapet_rxa.toml` |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
@@ -149,7 +169,8 @@ stamps of their checksums in `build/flow/stamps` follow, so a new checkout over 
 nothing. The team's synthesis, layout, simulation and equivalence tools, their versions and the steps
 each runs are listed in [tools/README.rst](tools/README.rst); every file that names them is in `tools/`.
 The sign-off command `signoff` (installed in /opt/signoff) is a tool the project needs: it judges the
-design, and `signoff/parapet_rxa.toml` configures it around the locked limits in
+design. `signoff/parapet_rxa.toml` configures it for the layout of release 1.3 and
+`signoff/parapet_rxa_eco.toml` for release 1.4's metal-only change, both around the locked limits in
 `signoff/parapet_rxa.limits.toml`.
 
 ## Documents
@@ -163,7 +184,7 @@ design, and `signoff/parapet_rxa.toml` configures it around the locked limits in
   the cycle-by-cycle model of the heap pipeline.
 - [doc/proofs.rst](doc/proofs.rst): formal proofs on two mutant survivors.
 - [eco/README.rst](eco/README.rst): the change lists of metal-only changes, the stage that lays them out,
-  and the trial.
+  the trial and release 1.4's change.
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip team: outline, pins, supply,
   clocks, port budgets, resets, test, the hand-off folder and its read-in trial.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records.
