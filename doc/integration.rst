@@ -8,16 +8,20 @@ its own resets. The block uses every layer from M1 to M7 and draws its supply fr
 ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
 its implementation in the document "Parapet-RXA plan".
 
-The views below were built by ``make handoff`` from the final layout of run 017 (layout files of commit
-aa9f214), which release 1.3 rebuilds. Power and IR drop come from the sign-off report of that
-layout, and the scan chains and utilization from the project's own checks on it. Every other figure
-measured on the views comes from the read-in trial of them (``make readin-trial``) unless a row names
-another source.
+Release 1.4 is a metal-only change of release 1.3, and its views are built by ``make handoff
+HANDOFF_VARIANT=eco_drop_disable`` from the final layout of run 019 (section Release 1.4). The figures below
+are those of release 1.3, from the final layout of run 017 (layout files of commit aa9f214), where release
+1.4 keeps them, and section Release 1.4 gives those that it changes. Power and IR drop come from the
+sign-off reports of those layouts, and the scan chains and utilization from the project's own checks on
+them. Every other figure measured on the views comes from the read-in trial of them (``make
+readin-trial``) unless a row names another source.
 
 Hand-off folder
 ---------------
 
-``make handoff`` writes the folder ``build/handoff``. It holds the files below and nothing of the kit. The
+``make handoff`` writes the folder ``build/handoff``, and ``make handoff HANDOFF_VARIANT=eco_drop_disable``
+the folder ``build/handoff_eco_drop_disable`` of release 1.4. Each holds the files below and nothing of the
+kit. The
 subfolder ``work`` holds the logs of building the folder and is not delivered.
 
 ============================ ====================================================================================
@@ -290,6 +294,42 @@ outline as delivered. Only the GDS, both netlists, the SPEF and both timing mode
 written from the variant, and the models keep the meaning given in section Timing models, so a top reads
 them in place of the release's.
 
+Release 1.4
+-----------
+
+Release 1.4 adds drop disable and the settings read at counter index 11 (document "Parapet-RXA
+interface", sections Descriptors and Counters) with 40 spare cells of release 1.3, rewired in metal and vias
+alone. It changes only the masks M1 to M6 and V1 to V5 of release 1.3; M7, V6 and every base layer keep
+each shape. The sign-off's ``frozen`` check held the ports, pin shapes, pin order, outline, placement,
+clock tree and base layers of release 1.3 (run 019).
+
+The LEF abstract is that of release 1.3 byte for byte, and every pin keeps its meaning. Software must now
+write bit 235 of a threshold packet as 0 where it does not mean to set drop disable, because release 1.3
+ignored that bit. The mission-mode SDC is that of release 1.3 byte for byte. The shift-mode SDC names
+another register as the reference pin of its port budgets, because the mean clock arrival moved, and keeps
+every value. The GDS, both netlists and the SPEF are written anew.
+
+The timing models keep the form of section Timing models, and their arcs were compared with release 1.3's
+arc by arc (``make compare-models``):
+
+====== ================ ============================== =======================================================
+Model  Arcs moved       Largest move                   Other arcs that moved most
+       over 0.5 ps
+====== ================ ============================== =======================================================
+SS     52 of 606        minimum period of ``core_clk``, setup and hold of ``hdr_data[245]`` 8.4 and 7.4 ps,
+                        1,103.1 to 1,118.0 ps          clock to ``pl_data[90]`` and ``pl_data[108]`` 7.2 and
+                                                       6.9 ps; the clock to ``scan_out[4]`` has a table of
+                                                       another size
+FF     37 of 606        setup of ``hdr_data[245]``,    hold of ``hdr_data[245]`` 2.9 ps, clock to
+                        3.4 ps                         ``pl_data[90]`` and ``pl_data[108]`` 2.7 ps
+====== ================ ============================== =======================================================
+
+The new wires run beside others and change their coupling, so arcs of ports far from the change move by a
+few ps. The read-in trial of release 1.4's folder passed with the same bounds: the models read at most
+0.48 ps (SS) and 0.16 ps (FF) looser than the block, and the worst hold at a port budget is 2.74 ps at FF
+on ``ts_time[6]``, as in release 1.3. A top that was closed on release 1.3's models must be timed again
+with release 1.4's.
+
 Timing models
 -------------
 
@@ -381,9 +421,9 @@ timing models                         Within the read-in trial's bounds at both 
                                       more than 0.48 ps looser than the block (setup of ``pl_data[51]`` at
                                       SS). The delay arcs carry no on-chip variation, so the chip must derate
                                       the instances by 5% (section Timing models).
-metal-only changes                    ``make handoff`` writes the views of the base layout only, so the
-                                      views of a change are not yet written by it. No testbench reaches the
-                                      spare cells, so a change rests on the sign-off of its variant.
+metal-only changes                    Release 1.4 took every buffer and inverter of the four spare clusters
+                                      nearest the margin registers. The spares that no change uses are
+                                      reached by no testbench.
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
