@@ -29,7 +29,8 @@ base layers are built by this repository's own RTL and flow, which are those of 
 cb7e67a): `make final` rebuilds release 1.3's layout and `make check-start` compares it with that
 release byte for byte. The RTL and testbench of the change stand in `eco/drop_disable.patch`, which make
 applies to a copy, and the layout change in `eco/drop_disable.eco`, laid out on that rebuilt layout
-([eco/README.rst](eco/README.rst)).
+([eco/README.rst](eco/README.rst)). A later release with new base layers applies the patch to `rtl/` and
+`tb/` and runs the full flow, which CI runs through placement at every landing.
 
 Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)), release 1.2 commit f15994a,
 1.1 commit 4a3ef50 and 1.0 commit 6352f24, and each rebuilds from its own commit.
