@@ -8,7 +8,7 @@ its incremental route added), DRC the detailed router's markers, and area the st
 over the core. A commit marked with + was run with edits in the
 working tree on top of it, which its record names.
 
-The slack and hold of runs 008, 009, 011b, 011 and 012 to 019 are sign-off's own figures, from its
+The slack and hold of runs 008, 009, 011b, 011 and 012 to 020 are sign-off's own figures, from its
 extraction at each corner; 011a and 011c give the flow's. Run 010 read the hand-off views of run 009 in as the chip team would
 and built no layout. Run 011 is the heap with a spare entry per node, in four tries (a to d, the last
 listed as 011).
@@ -24,7 +24,9 @@ by the release run 016. Run 017 placed spare cells for metal-only changes, re-cl
 and tried the metal-only change stage on a change that keeps the function. Release 1.3 is commit cb7e67a,
 whose layout is run 017's, rebuilt from a clean checkout by the release run 018. Run 019 laid out drop
 disable as a metal-only change of release 1.3's layout, in seven tries, a to g; the table lists the last, g,
-whose sign-off figures are recorded in ``signoff.csv`` under ``parapet_rxa_eco``.
+whose sign-off figures are recorded in ``signoff.csv`` under ``parapet_rxa_eco``. Release 1.4 is commit
+0da2622, the change of run 019 on release 1.3's layout, rebuilt from a clean checkout by the release run
+020.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -51,4 +53,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 017    aa9f214   GDS, sign-off     +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `017 <017-spare-cells.rst>`_
 018    cb7e67a   release           +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `018 <018-release.rst>`_
 019    8a9f2a0   ECO, sign-off     +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `019 <019-drop-disable.rst>`_
+020    0da2622   release           +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `020 <020-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
