@@ -36,6 +36,7 @@ Release 1.4 is commit 0da2622 ([runs/020-release.rst](runs/020-release.rst)): `m
 checkout with an empty build folder rebuilt release 1.3's layout and checked it, laid the change out and
 signed it off, and the sign-off command then passed with `--release`; CI passed at that commit. Later
 commits change documents only.
+
 Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)), release 1.2 commit f15994a,
 1.1 commit 4a3ef50 and 1.0 commit 6352f24, and each rebuilds from its own commit.
 
