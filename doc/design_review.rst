@@ -531,15 +531,19 @@ Phases of a run are named by the label that the run prints.
        key can fall more than 2^25 ns below a fresh one, which then reads as smaller and is requested
        first.
      - serious (specification)
-     - Interface, Descriptors: the order of requests between ranges whose keys lie more than 2^25 ns apart
-       is free. A lower clamp of the key would keep the order, but is no metal-only change.
-     - Not covered by a test: the limit is stated, and no run holds a message for 33 ms
+     - Interface, Descriptors: while the heap holds two ranges whose keys lie more than 2^25 ns apart, the
+       order of requests among its ranges is free, because a third range within 2^25 ns of both compares
+       ahead of either. A lower clamp of the key would keep the order, but is no metal-only change.
+     - ``test=heap``, ``heap: keys more than 2^25 ns apart with drop disable set`` (a range 20 ms behind
+       and one clamped to the horizon: each requested once with its own fields, no drop while set, the
+       first dropped by the sweep after the clear). The order of a third range between them is not run.
    * - D9
      - Slack is read modulo 2^32, so a message held more than 2^31 ns past its latest start reads as having
        positive slack and is not dropped when the bit is cleared.
      - minor
      - Interface, Descriptors: the limit is stated.
-     - Not covered by a test: no run holds a message for 2.1 s
+     - ``test=config``, ``config: slack read modulo 2^32 after drop disable`` (local time moved 3 s: no
+       drop after the clear and the message still placed; moved 1 s: dropped by the sweep)
    * - D10
      - "Every later operation" is ambiguous for sweep visits and checks, which are not descriptors: a drop
        event of a visit that entered before the packet can leave after it.

@@ -124,7 +124,9 @@ message is dropped within a sweep period of its slack falling below the margin:
 
 - Keys are compared modulo 2^26 (see Ranges and the heap), which orders them only within 2^25 ns
   (33.5 ms). A range whose latest start lies more than 2^25 ns below the key of another range is taken as the
-  larger key, so the order of requests between such ranges is free and not that of their slack.
+  larger key. While the heap holds two ranges whose keys lie more than 2^25 ns apart, the order of requests
+  among its ranges is therefore free and not that of their slack, because a third range within 2^25 ns of
+  both can be taken ahead of either.
 - Slack is read as a signed number modulo 2^32. A message whose latest start passed more than 2^31 ns
   (2.1 s) ago reads as having positive slack, and is not dropped when drop disable is cleared until its slack
   reads below the margin again.

@@ -63,10 +63,10 @@ index d9f90d2..f63e2ad 100644
  
    // output word
 diff --git a/tb/parapet_rxa_tb.sv b/tb/parapet_rxa_tb.sv
-index f121bf9..4ea77e7 100644
+index f121bf9..f58727f 100644
 --- a/tb/parapet_rxa_tb.sv
 +++ b/tb/parapet_rxa_tb.sv
-@@ -260,6 +260,35 @@ module parapet_rxa_tb;
+@@ -260,6 +260,39 @@ module parapet_rxa_tb;
    always @(posedge core_clk)
      if (pl_valid === 1'b1 && pl_ready === 1'b1 && pl_data[127:126] === 2'd3) error_events++;
  
@@ -76,6 +76,7 @@ index f121bf9..4ea77e7 100644
 +  int drops_of[256];
 +  int drop_reason_of[256];
 +  logic [35:0] counter_log[$];
++  logic [63:0] request_log[$];
 +
 +  always @(posedge core_clk) begin
 +    if (pl_valid === 1'b1 && pl_ready === 1'b1 && !$isunknown(pl_data[127:90])) begin
@@ -89,7 +90,10 @@ index f121bf9..4ea77e7 100644
 +        default: ;
 +      endcase
 +    end
-+    if (rtx_valid === 1'b1 && !$isunknown(rtx_data[63:56])) requested_of[int'(rtx_data[63:56])]++;
++    if (rtx_valid === 1'b1 && !$isunknown(rtx_data[63:56])) begin
++      requested_of[int'(rtx_data[63:56])]++;
++      request_log.push_back(rtx_data);
++    end
 +  end
 +
 +  function automatic void clear_outcomes(int m);
@@ -102,7 +106,7 @@ index f121bf9..4ea77e7 100644
    // transmit scheduler: 8 credits after the link rises, then one per taken request
    int credit_due[$];
    int sched_delay_min;
-@@ -517,7 +546,14 @@ module parapet_rxa_tb;
+@@ -517,7 +550,14 @@ module parapet_rxa_tb;
        return desc_kind(kind == 0 ? 0 : kind + 4, random_fill());
      end
      r -= gen_p_unknown;
@@ -118,7 +122,7 @@ index f121bf9..4ea77e7 100644
  
      for (int i = gen_active.size() - 1; i >= 0; i--) begin
        int m;
-@@ -616,6 +652,64 @@ module parapet_rxa_tb;
+@@ -616,6 +656,64 @@ module parapet_rxa_tb;
      end
    endtask
  
@@ -183,7 +187,7 @@ index f121bf9..4ea77e7 100644
    task automatic wait_credits_spent(int limit);
      int n;
      n = 0;
-@@ -675,6 +769,7 @@ module parapet_rxa_tb;
+@@ -675,6 +773,7 @@ module parapet_rxa_tb;
      ts_elapsed = 0;
      cycle = 0;
      bench_errors = 0;
@@ -191,7 +195,7 @@ index f121bf9..4ea77e7 100644
      error_events = 0;
      pl_mode = PL_HIGH;
      pl_high_percent = 100;
-@@ -833,6 +928,8 @@ module parapet_rxa_tb;
+@@ -833,6 +932,8 @@ module parapet_rxa_tb;
      send(desc_read(5, random_fill()));
      wait_quiet(600);
      if (model.count_lo[5] != 71) fail($sformatf("%0d heap-full drops, expected 71", model.count_lo[5]));
@@ -200,10 +204,14 @@ index f121bf9..4ea77e7 100644
  
      // drain with credit in every cycle and an idle header link
      // The ranges of one message share their true key once its full fragments are in, so each range goes
-@@ -934,6 +1031,31 @@ module parapet_rxa_tb;
+@@ -932,6 +1033,111 @@ module parapet_rxa_tb;
+     heap_reinsert_order();
+     $display("heap: back-to-back checks that both go back at cycle %0d", cycle);
      heap_reinsert_pair();
-   endtask
- 
++    $display("heap: keys more than 2^25 ns apart with drop disable set at cycle %0d", cycle);
++    heap_keys_apart();
++  endtask
++
 +  // With drop disable set, ten messages below the drop margin have their full headers placed, and each
 +  // loses its first trimmed header to the full heap (reason 3, counter 5), with counter 2 unchanged.
 +  task automatic heap_full_drop_disable();
@@ -229,10 +237,86 @@ index f121bf9..4ea77e7 100644
 +    expect_counter_moved(5, baseline[5], 10);
 +  endtask
 +
++  // With drop disable set, one range has its latest start 20 ms behind local time and another is clamped to
++  // the horizon, so their keys lie more than 2^25 ns apart and may leave in either order. One credit sends
++  // one of them and the next credit the other, and neither message is dropped until the bit is cleared.
++  task automatic heap_keys_apart();
++    int behind;
++    int ahead;
++    int first;
++    int messages[2];
++    logic [31:0] limits[2];
++    longint baseline[9];
++    spend_credits(255);
++    behind = free_message(VICTIMS);
++    ahead = free_message(behind + 1);
++    foreach (messages[i]) messages[i] = i == 0 ? behind : ahead;
++    for (int i = 2; i <= 4; i++) read_counter(i, baseline[i]);
++    read_counter(8, baseline[8]);
++    send(desc_settings(65535, 1, random_fill()));
++    foreach (messages[i]) clear_outcomes(messages[i]);
++    open_now(behind, -20000000, 0, 10);
++    open_now(ahead, 30000000, 0, 10);
++    wait_sent();
++    cycles(6);
++    limits[0] = horizon(now_ns() - 100);
++    header_now(behind, 0, 1);
++    header_now(ahead, 0, 1);
++    wait_sent();
++    limits[1] = horizon(now_ns());
++    cycles(20);
++    if (model.live_ranges(behind) != 1 || model.live_ranges(ahead) != 1) fail("bench: the two ranges not stored");
++
++    // a credit at a time
++    first = request_log.size();
++    for (int credit = 1; credit <= 2; credit++) begin
++      @(negedge core_clk);
++      sched_extra = 1;
++      cycles(100);
++      if (request_log.size() - first != credit)
++        fail($sformatf("%0d requests after %0d credits for ranges whose keys lie far apart",
++                       request_log.size() - first, credit));
++    end
++    if (request_log.size() - first == 2) begin
++      string where;
++      where = int'(request_log[first][63:56]) == behind ? "20 ms behind local time" : "at the horizon";
++      $display("heap: message %0d requested first, its key %s", int'(request_log[first][63:56]), where);
++      for (int i = first; i < first + 2; i++) begin
++        logic [63:0] r;
++        int m;
++        r = request_log[i];
++        m = int'(r[63:56]);
++        if (m != behind && m != ahead) continue;
++        if (r[55:24] != model.ctx_seq[m] || r[23:12] != '0)
++          fail($sformatf("request for message %0d: seq0 %0h, fragments %0d+%0d", m, r[55:24], int'(r[23:18]),
++                         int'(r[17:12]) + 1));
++        if (m == behind && r[11:0] != 12'((model.ctx_deadline[m] - 32'd10) >> 14))
++          fail($sformatf("request for message %0d: priority %0h, expected its latest start", m, r[11:0]));
++        if (m == ahead && r[11:0] != limits[0][25:14] && r[11:0] != limits[1][25:14])
++          fail($sformatf("request for message %0d: priority %0h, expected the horizon", m, r[11:0]));
++      end
++    end
++    foreach (messages[i])
++      if (requested_of[messages[i]] != 1 || drops_of[messages[i]] != 0 || model.st[messages[i]] != 1)
++        fail($sformatf("message %0d: %0d requests and %0d drops with drop disable set", messages[i],
++                       requested_of[messages[i]], drops_of[messages[i]]));
++    for (int i = 2; i <= 4; i++) expect_counter_moved(i, baseline[i], 0);
++    expect_counter_moved(8, baseline[8], 2);
++
++    // the sweep drops the message behind local time once the bit is cleared
++    read_counter(3, baseline[3]);
++    send(desc_threshold(0, random_fill()));
++    wait_dropped(behind, behind);
++    if (drop_reason_of[behind] != DROP_SWEEP || drops_of[ahead] != 0)
++      fail($sformatf("messages %0d and %0d: drop reasons %0d and %0d after drop disable was cleared", behind, ahead,
++                     drop_reason_of[behind], drop_reason_of[ahead]));
++    expect_counter_moved(3, baseline[3], 1);
++    sched_hold = 0;
++    cycles(200);
+   endtask
+ 
    function automatic int drain_limit(int ranges);
-     return (3 * ranges * 100 + 84) / 85 + 32;
-   endfunction
-@@ -1443,6 +1565,176 @@ module parapet_rxa_tb;
+@@ -1443,6 +1649,236 @@ module parapet_rxa_tb;
      cycles(200);
      read_counters();
      wait_quiet(300);
@@ -243,6 +327,8 @@ index f121bf9..4ea77e7 100644
 +    config_drop_hold();
 +    $display("config: drops after drop disable is cleared");
 +    config_drop_release();
++    $display("config: slack read modulo 2^32 after drop disable");
++    config_slack_wrap();
 +  endtask
 +
 +  // Counter 11 reads the drop margin in bits [15:0] and drop disable in bit 16. The random fill sets the
@@ -406,10 +492,68 @@ index f121bf9..4ea77e7 100644
 +    send(desc_threshold(0, random_fill()));
 +    sched_hold = 0;
 +    wait_quiet(200);
++  endtask
++
++  // moves the time base forward; local time follows within 30 ns
++  task automatic move_time(longint step);
++    @(negedge core_clk);
++    ts_base += step;
++    cycles(100);
++  endtask
++
++  // With drop disable set, the time base moves 3 s past the latest start of a message, so its slack reads
++  // positive modulo 2^32 and clearing the bit drops nothing. A move of 1 s leaves the slack of another
++  // message negative, and the sweep drops it once the bit is cleared.
++  localparam int WRAPPED = 112;
++  localparam int UNWRAPPED = 113;
++
++  task automatic config_slack_wrap();
++    longint baseline;
++    wait_quiet(200);
++    if (model.stored_open_ranges() != 0) fail("bench: ranges left before the time base moves");
++    read_counter(3, baseline);
++
++    // 3 s past the latest start
++    clear_outcomes(WRAPPED);
++    send(desc_settings(65535, 1, random_fill()));
++    open_now(WRAPPED, 30000, 7, 100);
++    wait_sent();
++    cycles(20);
++    move_time(64'd3000000000);
++    send(desc_settings(65535, 0, random_fill()));
++    wait_sent();
++    cycles(SWEEP_ROUND + 400);
++    if (drops_of[WRAPPED] != 0 || model.st[WRAPPED] != 1)
++      fail($sformatf("message %0d held 3 s past its latest start dropped after drop disable was cleared", WRAPPED));
++    header_now(WRAPPED, 0, 0);
++    wait_sent();
++    cycles(2);
++    wait_quiet(200);
++    if (placed_of[WRAPPED] != 1 || drops_of[WRAPPED] != 0)
++      fail($sformatf("header of message %0d held 3 s past its latest start: %0d placements, %0d drops", WRAPPED,
++                     placed_of[WRAPPED], drops_of[WRAPPED]));
++    expect_counter_moved(3, baseline, 0);
++
++    // 1 s past the latest start
++    clear_outcomes(UNWRAPPED);
++    send(desc_settings(65535, 1, random_fill()));
++    open_now(UNWRAPPED, 30000, 7, 100);
++    wait_sent();
++    cycles(20);
++    move_time(64'd1000000000);
++    send(desc_settings(65535, 0, random_fill()));
++    wait_dropped(UNWRAPPED, UNWRAPPED);
++    if (drop_reason_of[UNWRAPPED] != DROP_SWEEP)
++      fail($sformatf("message %0d held 1 s past its latest start dropped with reason %0d, expected the sweep",
++                     UNWRAPPED, drop_reason_of[UNWRAPPED]));
++    if (drops_of[WRAPPED] != 0) fail($sformatf("message %0d dropped 4 s past its latest start", WRAPPED));
++    expect_counter_moved(3, baseline, 1);
++    send(desc_threshold(0, random_fill()));
++    wait_quiet(200);
    endtask
  
    // test=heap, second part
-@@ -2016,6 +2308,223 @@ module parapet_rxa_tb;
+@@ -2016,6 +2452,223 @@ module parapet_rxa_tb;
      $display("%0d requests during 5,000 cycles at full header rate, %0d active, %0d trimmed, %0d opens", model.requests - c0, gen_active.size(), model.count_hi[1], model.count_hi[6]);
      if (model.requests - c0 < 20) fail("few requests during full header rate");
      gen_on = 0;
@@ -634,7 +778,7 @@ index f121bf9..4ea77e7 100644
  
    // test=heap, third part: check rate and sweep gaps
 diff --git a/tb/rxa_tb_model.sv b/tb/rxa_tb_model.sv
-index eb6f98b..c59b7fd 100644
+index eb6f98b..90a4b56 100644
 --- a/tb/rxa_tb_model.sv
 +++ b/tb/rxa_tb_model.sv
 @@ -36,6 +36,13 @@ module rxa_tb_model
@@ -849,14 +993,25 @@ index eb6f98b..c59b7fd 100644
      st[m] = DROPPED;
      drop_owed[m] = 0;
      case (reason)
-@@ -919,9 +990,23 @@ module rxa_tb_model
+@@ -861,6 +932,7 @@ module rxa_tb_model
+     logic [31:0] ls_high;
+     logic [25:0] key_low;
+     logic [25:0] key_high;
++    logic [31:0] ls_other;
+     bit priority_ok;
+     requests++;
+     note_event(8);
+@@ -918,10 +990,25 @@ module rxa_tb_model
+       // a range that an earlier check sent back, the check just before included, holds the key it went
        // back with, which later arrivals do not raise
        if (ranges[s].status == STORED && ranges[s].inserted <= cycle - ORDER_LEAD && !range_stale(s)) begin
-         key_high = clamp_key(latest_start(sm, missing_of(sm) + recent_receipts(sm, cycle - KEY_SEEN)), time_hi);
+-        key_high = clamp_key(latest_start(sm, missing_of(sm) + recent_receipts(sm, cycle - KEY_SEEN)), time_hi);
 -        if (signed26(key_low - key_high) > 0)
 -          fail($sformatf("request for message %0d (key %0h) ahead of message %0d fragments %0d+%0d (key %0h)",
 -                         m, key_low, sm, ranges[s].first, ranges[s].count, key_high));
-+        if (signed26(key_low - key_high) > 0) begin
++        ls_other = latest_start(sm, missing_of(sm) + recent_receipts(sm, cycle - KEY_SEEN));
++        key_high = clamp_key(ls_other, time_hi);
++        if (signed26(key_low - key_high) > 0 && !keys_apart(ls_low, time_lo, ls_other, time_hi)) begin
 +          string text;
 +          text = $sformatf("request for message %0d (key %0h) ahead of message %0d fragments %0d+%0d (key %0h)",
 +                           m, key_low, sm, ranges[s].first, ranges[s].count, key_high);
@@ -876,7 +1031,7 @@ index eb6f98b..c59b7fd 100644
        end
      end
    endfunction
-@@ -1068,6 +1153,12 @@ module rxa_tb_model
+@@ -1068,6 +1155,12 @@ module rxa_tb_model
            counter_checks.delete(i);
          end
        end
@@ -889,7 +1044,7 @@ index eb6f98b..c59b7fd 100644
        for (int i = request_checks.size() - 1; i >= 0; i--) begin
          if (cycle >= request_checks[i].due) begin
            int k;
-@@ -1094,11 +1185,13 @@ module rxa_tb_model
+@@ -1094,11 +1187,13 @@ module rxa_tb_model
      for (int m = 0; m < 256; m++) begin
        if (drop_owed[m]) fail($sformatf("no drop event for message %0d", m));
      end
@@ -905,7 +1060,7 @@ index eb6f98b..c59b7fd 100644
                         ranges[k].first, ranges[k].count));
      end
 diff --git a/tb/rxa_tb_pkg.sv b/tb/rxa_tb_pkg.sv
-index 7a870de..f7c24a4 100644
+index 7a870de..73e7d10 100644
 --- a/tb/rxa_tb_pkg.sv
 +++ b/tb/rxa_tb_pkg.sv
 @@ -51,15 +51,20 @@ package rxa_tb_pkg;
@@ -930,3 +1085,49 @@ index 7a870de..f7c24a4 100644
    function automatic logic [255:0] desc_read(int index, logic [255:0] fill);
      /* verilator no_inline_task */
      logic [255:0] d;
+@@ -140,21 +145,38 @@ package rxa_tb_pkg;
+     return value;
+   endfunction
+ 
+-  function automatic logic [25:0] horizon(longint local_time);
++  function automatic logic [31:0] horizon(longint local_time);
+     logic [63:0] t;
+     t = 64'(local_time);
+     t[19:0] = '0;
+     t = t + 64'd16777216;
+-    return t[25:0];
++    return t[31:0];
+   endfunction
+ 
++  // the latest start is clamped where it lies above the horizon modulo 2^32, as slack is read, so a
++  // latest start far behind local time keeps its own value
+   function automatic logic [25:0] clamp_key(logic [31:0] latest_start, longint local_time);
+-    logic [25:0] key;
+-    logic [25:0] limit;
+-    key = latest_start[25:0];
++    logic [31:0] limit;
+     limit = horizon(local_time);
+-    if (signed26(key - limit) > 0) key = limit;
+-    return key;
++    if (signed32(latest_start - limit) > 0) return limit[25:0];
++    return latest_start[25:0];
++  endfunction
++
++  // a key as its distance ahead of local time, before it is taken modulo 2^26
++  function automatic longint key_ahead(logic [31:0] latest_start, longint local_time);
++    logic [31:0] limit;
++    limit = horizon(local_time);
++    if (signed32(latest_start - limit) > 0) return signed32(limit - 32'(local_time));
++    return signed32(latest_start - 32'(local_time));
++  endfunction
++
++  // Keys more than 2^25 ns apart are compared wrongly modulo 2^26, so ranges with such keys may leave
++  // in either order.
++  function automatic bit keys_apart(logic [31:0] first_start, longint first_time, logic [31:0] second_start,
++                                    longint second_time);
++    longint distance;
++    distance = first_time + key_ahead(first_start, first_time) - second_time - key_ahead(second_start, second_time);
++    return distance > 64'sd33554432 || distance < -64'sd33554432;
+   endfunction
+ 
+   function automatic int popcount64(logic [63:0] value);
