@@ -10,6 +10,8 @@ applied to a copy, and the layout change is ``eco/drop_disable.eco``, laid out b
 the variant ``eco_drop_disable``. The whole sign-off command gave SIGNOFF PASS on that variant with
 ``--record`` at commit 8a9f2a0 (figures committed in 9d6b520), with ``frozen`` holding it to the base
 layers of release 1.3, ``equiv`` against the synthesis of the patched RTL and ``rtl`` against that RTL.
+The patch then gained two testbench cases of the review (D8 and D9), and the whole command with
+``--record`` passed again at commit 9f5bd6f and wrote the same figures.
 
 .. image:: ../doc/parapet_rxa_drop_disable.png
    :width: 600

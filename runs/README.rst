@@ -52,6 +52,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 016    f15994a   release           +35.2   0      +20.6 / +7.4        20 edges  0      13,903 um2, 63%   `016 <016-release.rst>`_
 017    aa9f214   GDS, sign-off     +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `017 <017-spare-cells.rst>`_
 018    cb7e67a   release           +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `018 <018-release.rst>`_
-019    8a9f2a0   ECO, sign-off     +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `019 <019-drop-disable.rst>`_
+019    9f5bd6f   ECO, sign-off     +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `019 <019-drop-disable.rst>`_
 020    0da2622   release           +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `020 <020-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

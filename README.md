@@ -43,7 +43,7 @@ Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)), re
 ## Targets and results
 
 Release 1.4 is signed off: the whole sign-off command, configured for the change by
-`signoff/parapet_rxa_eco.toml`, gave SIGNOFF PASS on the layout of run 019 (`--record` at commit 8a9f2a0),
+`signoff/parapet_rxa_eco.toml`, gave SIGNOFF PASS on the layout of run 019 (`--record` at commit 9f5bd6f),
 with `frozen` holding it to the base layers of release 1.3, `equiv` against the synthesis of the patched
 RTL and `rtl` against that RTL, and the project's own checks pass on the same final DEF. Figures come from
 that run unless the row names another source; the outline is that of
@@ -119,10 +119,11 @@ of release 1.3, whose cells release 1.4 keeps, in standard cells without taps an
   the egress, and it took every buffer and inverter of the four clusters nearest the margin registers.
 - Release 1.4's change alters eleven masks (M1 to M6, V1 to V5). It was routed on the flow's layers, not
   held to fewer masks.
-- While drop disable is set, two limits of the modulo arithmetic can be reached: the order of requests
-  between ranges whose keys lie more than 2^25 ns apart is free, and a message held more than 2^31 ns
-  past its latest start is not dropped when the bit clears. The interface states both; no test reaches
-  them (document "Parapet-RXA design review", D8 and D9).
+- While drop disable is set, two limits of the modulo arithmetic can be reached: while the heap holds
+  ranges whose keys lie more than 2^25 ns apart the order of requests is free, and a message held more
+  than 2^31 ns past its latest start is not dropped when the bit clears. The interface states both, and
+  the testbench runs each with two ranges or one message; the order of a third range between two far
+  apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
 - Mutant survivors of run 019 (and of run 017): 3 (a tie between equal keys broken the other way, which the specification
