@@ -25,7 +25,7 @@ and tried the metal-only change stage on a change that keeps the function. Relea
 whose layout is run 017's, rebuilt from a clean checkout by the release run 018. Run 019 laid out drop
 disable as a metal-only change of release 1.3's layout, in seven tries, a to g; the table lists the last, g,
 whose sign-off figures are recorded in ``signoff.csv`` under ``parapet_rxa_eco``. Release 1.4 is commit
-0da2622, the change of run 019 on release 1.3's layout, rebuilt from a clean checkout by the release run
+eb5b4d2, the change of run 019 on release 1.3's layout, rebuilt from a clean checkout by the release run
 020.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
@@ -53,5 +53,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 017    aa9f214   GDS, sign-off     +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `017 <017-spare-cells.rst>`_
 018    cb7e67a   release           +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `018 <018-release.rst>`_
 019    9f5bd6f   ECO, sign-off     +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `019 <019-drop-disable.rst>`_
-020    0da2622   release           +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `020 <020-release.rst>`_
+020    eb5b4d2   release           +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `020 <020-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -32,7 +32,7 @@ applies to a copy, and the layout change in `eco/drop_disable.eco`, laid out on 
 ([eco/README.rst](eco/README.rst)). A later release with new base layers applies the patch to `rtl/` and
 `tb/` and runs the full flow, which CI runs through placement at every landing.
 
-Release 1.4 is commit 0da2622 ([runs/020-release.rst](runs/020-release.rst)): `make signoff` from a clean
+Release 1.4 is commit eb5b4d2 ([runs/020-release.rst](runs/020-release.rst)): `make signoff` from a clean
 checkout with an empty build folder rebuilt release 1.3's layout and checked it, laid the change out and
 signed it off, and the sign-off command then passed with `--release`; CI passed at that commit. Later
 commits change documents only.
