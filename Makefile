@@ -18,6 +18,8 @@
 
 SHELL := /bin/bash
 THREADS ?= 8
+# core_clk period of the 950 MHz speed grade, as design.json gives it to every testbench run
+BENCH_PERIOD_NS := 1.052
 CONFIG := signoff/parapet_rxa.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -32,10 +34,10 @@ lint:
 	  models/AO22x1_ASAP7_75t_R.v
 
 bench:
-	$(MAKE) -f tb/bench.mk bench
+	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD_NS=$(BENCH_PERIOD_NS)
 
 bench-sim4:
-	$(MAKE) -f tb/bench.mk bench-sim4
+	$(MAKE) -f tb/bench.mk bench-sim4 BENCH_PERIOD_NS=$(BENCH_PERIOD_NS)
 
 unit-benches:
 	$(MAKE) -C tb/heap

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.052,
+      "target_ns": 1.052
     },
     {
       "port": "ts_clk",
@@ -59,18 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=backpressure",
-      "+test=heap",
-      "+test=config",
-      "+test=reset_core",
-      "+test=reset_ts",
-      "+test=reset_min",
-      "+test=review",
-      "+test=random",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=workload +period_ns=1.052",
+      "+test=latency +period_ns=1.052",
+      "+test=backpressure +period_ns=1.052",
+      "+test=heap +period_ns=1.052",
+      "+test=config +period_ns=1.052",
+      "+test=reset_core +period_ns=1.052",
+      "+test=reset_ts +period_ns=1.052",
+      "+test=reset_min +period_ns=1.052",
+      "+test=review +period_ns=1.052",
+      "+test=random +period_ns=1.052",
+      "+test=random +seed=2 +period_ns=1.052",
+      "+test=random +seed=3 +period_ns=1.052"
     ]
   },
   "spec": "doc/interface.rst",

@@ -120,10 +120,10 @@ check [expr {[get_cells u_block] ne ""}] "wrapper links with u_block"
 # one path into the block and one out of it, at each corner
 # The clock is propagated, as at a top after its tree. With an ideal clock and both corners loaded,
 # OpenSTA takes the slow view's insertion delay off the fast view's arcs as well.
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period 1052 [get_ports core_clk]
 set_propagated_clock [all_clocks]
-set_input_delay 530 -clock core_clk [get_ports hdr_valid]
-set_output_delay 530 -clock core_clk [get_ports pl_valid]
+set_input_delay 475 -clock core_clk [get_ports hdr_valid]
+set_output_delay 475 -clock core_clk [get_ports pl_valid]
 set_load 4 [get_ports pl_valid]
 foreach corner {ss ff} {
   foreach {through delay} {hdr_valid max hdr_valid min pl_valid max pl_valid min} {

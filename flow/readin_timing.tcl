@@ -44,7 +44,7 @@ if {$failures} {
 }
 
 # top constraints: each instance gets its own clock ports, as from its own branch of the chip tree
-create_clock -name core_clk -period 1176 [get_ports port*_core_clk]
+create_clock -name core_clk -period 1052 [get_ports port*_core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_clock -name ts_clk -period 3200 [get_ports port*_ts_clk]
@@ -53,8 +53,8 @@ set_clock_uncertainty -hold 8 [get_clocks ts_clk]
 set_propagated_clock [all_clocks]
 
 # the clocks are asynchronous, and their crossings inside the block are bounded as in its own constraints
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ts_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks core_clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ts_clk]
+set_max_delay 1052 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ts_clk]
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks core_clk]
 
@@ -74,9 +74,9 @@ set_case_analysis 0 [get_ports port*_test_mode]
 # block's pin. So the reference register's arrival goes onto every input delay and off every output
 # delay, late for setup and early for hold.
 set budgets {
-  hdr_valid core_clk 530 hdr_data core_clk 530 hdr_ready core_clk 530
-  pl_valid core_clk 530 pl_data core_clk 530 pl_ready core_clk 530
-  rtx_valid core_clk 765 rtx_data core_clk 765 rtx_link_up core_clk 765 cr_valid core_clk 765
+  hdr_valid core_clk 475 hdr_data core_clk 475 hdr_ready core_clk 475
+  pl_valid core_clk 475 pl_data core_clk 475 pl_ready core_clk 475
+  rtx_valid core_clk 685 rtx_data core_clk 685 rtx_link_up core_clk 685 cr_valid core_clk 685
   ts_time ts_clk 1600
 }
 foreach {base clock budget} $budgets {

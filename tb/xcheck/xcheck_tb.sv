@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD_NS = 1.176;
+  localparam real CORE_PERIOD_NS = 1.052;
   localparam real TS_PERIOD_NS = 3.2;
   localparam real RESET_NS = 32.0;
 
