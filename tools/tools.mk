@@ -30,3 +30,6 @@ export LAYOUT_CTS_ARGS := -max_skew 40
 
 # the layout tool's timing repair pads ends that already meet the hold margin unless told not to
 export LAYOUT_REPAIR_ARGS := -hold_missed_only
+
+# hold repair on the routed layout's extracted wires, at the end of detailed routing
+export POST_DETAIL_ROUTE_TCL := $(TOOLS_DIR)/routed_repair.tcl
