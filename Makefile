@@ -3,10 +3,8 @@
 #   make place          synthesis through detailed placement
 #   make final          through routing, fill and GDS
 #   make ci             what CI runs
-#   make signoff        release 1.4: release 1.3's layout rebuilt and checked, the metal-only change laid out
-#                       on it, the sign-off command and the project's own checks on the changed layout
-#   make signoff-base   the same for release 1.3's own layout
-#   make check-start    the rebuilt layout of release 1.3 against the sums of that release
+#   make signoff        the layout rebuilt to GDS, the sign-off command and the project's own checks on its
+#                       final DEF, and the metal-only change stage's trial and refusal on it
 #   make model          the models, which CI runs too
 #   make proofs         formal proofs on two mutant survivors
 #   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR]
@@ -24,7 +22,7 @@ CONFIG := signoff/parapet_rxa.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
-  check-floorplan ci ci-function signoff signoff-run signoff-base eco-release proofs
+  check-floorplan ci ci-function signoff signoff-run eco-checks proofs
 
 all: place
 
@@ -56,40 +54,31 @@ proofs:
 platform synth place route final check-floorplan:
 	$(MAKE) -C flow $@ THREADS=$(THREADS)
 
-# the sign-off command's function checks, as CI runs them, on the RTL and testbench of release 1.4: the
-# patched copy that the metal-only change's sign-off reads
+# the sign-off command's function checks, as CI runs them
 ci-function:
-	$(MAKE) -C flow eco-source ECO=$(ECO_LIST)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 -include flow/ci.mk
 -include tools/own.mk
 -include scripts/power.mk
 -include scripts/breakdown.mk
 -include flow/handoff.mk
--include flow/start.mk
 
 ci: ci-function ci-flow ci-selftest own-selftest model
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
 
-# Release 1.4 is a metal-only change of release 1.3: make final rebuilds the layout of release 1.3 from rtl/
-# and flow/, check-start compares it with that release, and the change list of eco/ is laid out on it with
-# the patched copy of the RTL and testbench that its sign-off reads.
-ECO_LIST := eco/drop_disable.eco
-ECO_CONFIG := signoff/parapet_rxa_eco.toml
-ECO_DESIGN := build/eco/drop_disable/design.json
-ECO_DEF := build/flow/results/asap7/parapet_rxa/eco_drop_disable/6_final.def
+FINAL_DEF := build/flow/results/asap7/parapet_rxa/base/6_final.def
 
-eco-release: final check-start
-	$(MAKE) -C flow eco-synth eco ECO=$(ECO_LIST) THREADS=$(THREADS)
+# The metal-only change stage runs its trial list on the final layout and must refuse the list that needs
+# more spares at one spot than its reach holds.
+eco-checks: final
+	$(MAKE) -C flow eco ECO=eco/trial.eco THREADS=$(THREADS)
+	$(MAKE) -C flow eco-refusal THREADS=$(THREADS)
 
 # the project's own checks judge the same final layout as the sign-off command
-signoff: eco-release
-	signoff run $(ECO_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks OWN_DEF=$(CURDIR)/$(ECO_DEF) OWN_DESIGN=$(ECO_DESIGN)
-
-# release 1.3 on its own layout
-signoff-base: final signoff-run
-	$(MAKE) own-checks OWN_DEF=$(CURDIR)/build/flow/results/asap7/parapet_rxa/base/6_final.def
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) own-checks OWN_DEF=$(CURDIR)/$(FINAL_DEF)
+	$(MAKE) eco-checks

@@ -68,6 +68,7 @@ PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl p
 CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.tcl)
 GRT_HOOKS := $(addprefix $(FLOW_DIR)/,pre_grt.tcl post_grt.tcl slack.tcl modes.tcl)
 FINAL_HOOKS := $(addprefix $(FLOW_DIR)/,post_final.tcl slack.tcl modes.tcl)
+ROUTE_HOOKS := $(addprefix $(FLOW_DIR)/,slack.tcl modes.tcl) $(REPO_DIR)/tools/routed_repair.tcl
 
 # Each stage is redone when the content of its inputs changes. KEEP=STAGE passes make -o for the files of that stage and
 # all before it, so that a run restarts after it, for example after an edit of config.mk that only
@@ -89,7 +90,8 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture spares-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths
+  placed-picture spares-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths \
+  path-classes
 
 platform: $(PLATFORM_VIEW)/config.mk
 
@@ -105,6 +107,7 @@ INPUTS.place = $(PLACE_HOOKS) $(STAGE_INPUTS)
 INPUTS.cts = $(CTS_HOOKS) $(STAGE_INPUTS)
 INPUTS.grt = $(GRT_HOOKS) $(STAGE_INPUTS)
 INPUTS.final = $(FINAL_HOOKS) $(STAGE_INPUTS)
+INPUTS.route = $(ROUTE_HOOKS) $(STAGE_INPUTS)
 INPUTS.picture = $(FLOW_DIR)/picture.tcl
 INPUTS.routed_timing = $(addprefix $(FLOW_DIR)/,routed_timing.tcl slack.tcl modes.tcl)
 INPUTS.gds = $(FLOW_DIR)/gds_pins.py $(FLOW_DIR)/check_gds_layers.py
@@ -187,7 +190,7 @@ spares-picture: $(RESULTS)/6_final.def $(call stamp,picture)
 	cp $(SPARES_PICTURE) $(REPO_DIR)/doc/parapet_rxa_spares.png
 
 # detailed routing, its timing from extracted wires, and a picture
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,stage)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route
 
 ROUTED_TIMING = $(REPORTS)/5_2_route_slack.txt
@@ -242,6 +245,22 @@ reqgen-paths: $(RESULTS)/6_final.odb $(FLOW_DIR)/reqgen_paths.tcl
 	  TIMING_SLOW_LIBS='$(SLOW_LIBS)' $(LAYOUT_RUN) $(FLOW_DIR)/reqgen_paths.tcl > $(REQGEN_PATHS) 2>&1 || \
 	  { tail -20 $(REQGEN_PATHS); exit 1; }
 	grep -E '^request generator paths|slack \(|^Startpoint|^Endpoint' $(REQGEN_PATHS)
+
+# worst setup slack at SS by class of path: on the placed database, or with PATH_CLASSES_STAGE=final on the
+# final layout's extracted wires
+PATH_CLASSES_STAGE ?= place
+PATH_CLASSES := $(BUILD_DIR)/path_classes_$(PATH_CLASSES_STAGE).txt
+PATH_CLASSES_ODB.place := $(RESULTS)/3_place.odb
+PATH_CLASSES_SDC.place := $(RESULTS)/3_place.sdc
+PATH_CLASSES_ODB.final := $(RESULTS)/6_final.odb
+PATH_CLASSES_SDC.final := $(RESULTS)/6_final.sdc
+PATH_CLASSES_SPEF.final := $(RESULTS)/6_final.spef
+
+path-classes: $(PATH_CLASSES_ODB.$(PATH_CLASSES_STAGE)) $(FLOW_DIR)/path_classes.tcl
+	TIMING_ODB=$< TIMING_SDC=$(PATH_CLASSES_SDC.$(PATH_CLASSES_STAGE)) TIMING_SPEF=$(PATH_CLASSES_SPEF.$(PATH_CLASSES_STAGE)) \
+	  TIMING_RC=$(PLATFORM_VIEW)/setRC.tcl TIMING_SLOW_LIBS='$(SLOW_LIBS)' $(LAYOUT_RUN) $(FLOW_DIR)/path_classes.tcl \
+	  > $(PATH_CLASSES) 2>&1 || { tail -20 $(PATH_CLASSES); exit 1; }
+	sed -n '/^class /,$$p' $(PATH_CLASSES)
 
 # floorplan and scan targets on the placed layout
 FLOORPLAN_CHECK = openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl

@@ -94,6 +94,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
+# Hold is repaired once more on the routed layout's extracted wires, to the same margin, because the
+# routing stage does not see HOLD_SLACK_MARGIN.
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Filler cells go in after detailed routing, so decaps, whose metal could crowd the wires, are left out.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
