@@ -39,3 +39,28 @@ set_io_pin_constraint -region top:$north_start-$north_end -pin_names [port_names
 set_io_pin_constraint -region bottom:$time_start-$time_end -pin_names [port_names {ts_time[*]}]
 set_io_pin_constraint -region bottom:$south_start-$time_start -pin_names [port_names {core_clk ts_clk core_rst_n ts_rst_n scan_en test_mode}]
 set_io_pin_constraint -region bottom:$south_start-$south_end -pin_names [port_names {scan_in[*] scan_out[*]}]
+
+# Each pin keeps the place it has in the abstract of releases 1.3 and 1.4, so that the chip's floorplan
+# and routes to the block stay as they are. The regions above are where those places were found.
+set positions [file join [file dirname [info script]] pin_positions.txt]
+set stream [open $positions]
+set placed {}
+foreach line [split [read $stream] "\n"] {
+  if { $line eq "" || [string index $line 0] eq "#" } {
+    continue
+  }
+  lassign $line name layer x y width height
+  if { [get_ports -quiet $name] eq "" } {
+    error "pins: $name of $positions is no port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $name 1
+}
+close $stream
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if { ![dict exists $placed $name] && $name ni {VDD VSS} } {
+    error "pins: port $name has no place in $positions"
+  }
+}
+puts "pins: [dict size $placed] pins placed as in $positions"
