@@ -12,7 +12,7 @@ Ports
 ========================= ===== ========= ======== ==========================================================
 Port                      Dir   Width     Clock    Function
 ========================= ===== ========= ======== ==========================================================
-``core_clk``              in    1                  core clock, 1.176 ns
+``core_clk``              in    1                  core clock, 1.052 ns
 ``ts_clk``                in    1                  time-base clock, 3.2 ns, asynchronous to ``core_clk``
 ``core_rst_n``            in    1                  core reset, active low, asynchronous
 ``ts_rst_n``              in    1                  time-base reset, active low, asynchronous
@@ -348,7 +348,7 @@ second capture after the reset ends.
 After ``ts_rst_n`` rises, local time keeps its last value until the first capture. That capture comes at
 most 20 ns after ``ts_rst_n`` rises, and at most 10.3 ns with ``test_mode`` high, because the time-base end
 restarts within d plus four ``ts_clk`` periods (d plus one with ``test_mode`` high) and its request then
-crosses in d plus four ``core_clk`` periods, d being the 1.176 ns bound on a path from a pin or from the
+crosses in d plus four ``core_clk`` periods, d being the 1.052 ns bound on a path from a pin or from the
 other clock. From the first capture on, local time lags ``ts_time`` by at most 30 ns again, although it is
 still stale.
 
@@ -370,6 +370,6 @@ Reset              Effect
 
 With ``test_mode`` low, a core reset reaches the time-base end of the handshake only through that end's own
 ``ts_clk`` synchronizer, and local time becomes valid only after a full round trip from there. ``hdr_ready``
-therefore rises more than 18.6 ns after ``core_rst_n`` rises, which is four ``ts_clk`` periods (two to leave
+therefore rises more than 18.0 ns after ``core_rst_n`` rises, which is four ``ts_clk`` periods (two to leave
 the synchronizer, two for the acknowledge) and five ``core_clk`` periods (two for each crossing of the
 request and one for the ``hdr_ready`` register).

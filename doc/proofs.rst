@@ -95,7 +95,7 @@ reset and without the lemmas, and compares the outputs alone. An output differs 
 step, as a counter read of index 5 after the next increment finds 2^32 - 1 in the original and 0 in the
 mutant (the trace itself was not read). A test that kills
 the mutant must therefore first count 2^32 - 1 heap-full drops, at most one a cycle, which takes at
-least 5.05 s at the core clock of 1.176 ns.
+least 4.51 s at the core clock of 1.052 ns.
 
 With bit 0 of counter 5 inverted on the increment path, the first increment after reset leaves the two
 counters apart, and the base case fails at the second clock edge on the counter's lemma.
