@@ -9,6 +9,10 @@ if { ![info exists ::all_args] } {
 # the routed database before this repair, for comparison
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_repair.odb
 
+# The routing stage sets no dont-use list, and without it the repair took the platform's barred hold
+# cells (HB1xp67), which the scan chain trace does not follow.
+set_dont_use $::env(DONT_USE_CELLS)
+
 time_both_modes $::env(RESULTS_DIR)/5_1_grt.sdc $::env(SHIFT_SDC_FILE) $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics {*}$extract_args -for_timing
