@@ -82,7 +82,7 @@ ECO_COPY = $(REPO_DIR)/build/eco/$(ECO_NAME)
 ECO_SOURCES := rtl tb design.json
 
 eco-source:
-	@test -n "$(ECO)" || { echo "eco: name the change list, as in ECO=eco/drop_disable.eco"; exit 1; }
+	@test -n "$(ECO)" || { echo "eco: name the change list, as in ECO=eco/NAME.eco"; exit 1; }
 	@test -f $(ECO_PATCH) || { echo "eco: no patch $(ECO_PATCH)"; exit 1; }
 	rm -rf $(ECO_COPY)/src $(ECO_COPY)/design.json
 	mkdir -p $(ECO_COPY)/src

@@ -26,7 +26,10 @@ whose layout is run 017's, rebuilt from a clean checkout by the release run 018.
 disable as a metal-only change of release 1.3's layout, in seven tries, a to g; the table lists the last, g,
 whose sign-off figures are recorded in ``signoff.csv`` under ``parapet_rxa_eco``. Release 1.4 is commit
 eb5b4d2, the change of run 019 on release 1.3's layout, rebuilt from a clean checkout by the release run
-020.
+020. From run 021 on, ``core_clk`` runs at 1.052 ns, the 950 MHz
+speed grade of release 2.0, and the earlier runs at 1.176 ns. Run 021 tried the new period in three
+layouts, a to c, of which the table lists a and b; c is run 022, the sign-off with ``--record`` whose
+figures ``signoff.csv`` holds under ``parapet_rxa``.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -54,4 +57,7 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 018    cb7e67a   release           +49.8   0      +7.0 / +2.4         29 edges  0      14,109 um2, 64%   `018 <018-release.rst>`_
 019    9f5bd6f   ECO, sign-off     +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `019 <019-drop-disable.rst>`_
 020    eb5b4d2   release           +48.1   0      +7.0 / +2.4         0 new     0      14,109 um2, 64%   `020 <020-release.rst>`_
+021a   767dd8d+  GDS, slack        +30.6   0      +17.6 / +5.9        1 edge    0      n/a               `021 <021-speed-grade-trial.rst>`_
+021b   dcb00a4   GDS, sign-off     +30.6   0      +17.6 / +8.5        1 edge    0      14,227 um2, 65%   `021 <021-speed-grade-trial.rst>`_
+022    21f0d91   GDS, sign-off     +27.5   0      +17.1 / +8.3        0         0      14,181 um2, 65%   `022 <022-speed-grade-signoff.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

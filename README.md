@@ -8,117 +8,107 @@ through 128-bit placement commands to the DMA write engine, and keeps the fragme
 trimmed in a pipelined min-heap of 255 ranges keyed by latest start. The request generator pops the
 least-slack range whenever the transmit scheduler returns credit, checks it in the next free cycle of the
 header pipeline and sends a 64-bit retransmit request.
-The block is one flat level, `parapet_rxa`, closed at 850 MHz (`core_clk`, 1.176 ns) on a seven-metal
+The block is one flat level, `parapet_rxa`, closed at 950 MHz (`core_clk`, 1.052 ns) on a seven-metal
 ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of run 017 (layout files of commit aa9f214), made by
-`make -C flow readme-picture` and committed as `doc/parapet_rxa_final.png`; release 1.4 changes only
-wires and vias of it. The placed layout with the macros named is in the plan's floorplan section, the final
-layout with its spare cells highlighted is `doc/parapet_rxa_spares.png` (`make -C flow spares-picture`),
-and the spares and nets of release 1.4's change are in `doc/parapet_rxa_drop_disable.png`
-([runs/019-drop-disable.rst](runs/019-drop-disable.rst)).
+The picture is the final layout of release 2.0 (run 022), made by `make -C flow readme-picture` and
+committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
+floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
+(`make -C flow spares-picture`).
 
-Release 1.4 is a metal-only change of release 1.3. It adds drop disable, bit 235 of the set-threshold
-descriptor, which stops every drop for slack while set, and reads the drop margin and drop disable back
-at counter index 11 (document "Parapet-RXA interface", sections Descriptors and Counters). The change is
-carried by 40 of the spare cells of release 1.3 and alters the masks M1 to M6 and V1 to V5 only. Every
-cell, placement and base layer, M7, V6, the pins and the LEF abstract are those of release 1.3. The
-base layers are built by this repository's own RTL and flow, which are those of release 1.3 (commit
-cb7e67a): `make final` rebuilds release 1.3's layout and `make check-start` compares it with that
-release byte for byte. The RTL and testbench of the change stand in `eco/drop_disable.patch`, which make
-applies to a copy, and the layout change in `eco/drop_disable.eco`, laid out on that rebuilt layout
-([eco/README.rst](eco/README.rst)). A later release with new base layers applies the patch to `rtl/` and
-`tb/` and runs the full flow, which CI runs through placement at every landing.
+Release 2.0 is the 950 MHz speed grade: `core_clk` at 1.052 ns and the port budgets at their share of the
+period (475 ps on the header and placement links, 685 ps on the north ports), on new base layers. The
+outline, every pin, the supply and the test structure are those of release 1.4, and the LEF abstract
+equals release 1.4's byte for byte. Drop disable and the settings read-back, which release 1.4 carried on
+spare cells, are part of the RTL (document "Parapet-RXA interface", sections Descriptors and Counters).
+`make signoff` builds release 2.0 by the full flow.
 
-Release 1.4 is commit eb5b4d2 ([runs/020-release.rst](runs/020-release.rst)): `make signoff` from a clean
-checkout with an empty build folder rebuilt release 1.3's layout and checked it, laid the change out and
-signed it off, and the sign-off command then passed with `--release`; CI passed at that commit. Later
-commits change documents only.
-
-Release 1.3 is commit cb7e67a ([runs/018-release.rst](runs/018-release.rst)), release 1.2 commit f15994a,
-1.1 commit 4a3ef50 and 1.0 commit 6352f24, and each rebuilds from its own commit.
+Releases 1.0 to 1.4 are the 850 MHz grade (`core_clk` at 1.176 ns, port budgets 530 and 765 ps), each
+signed off against that period at its own commit, from which it rebuilds: release 1.4 is commit eb5b4d2
+([runs/020-release.rst](runs/020-release.rst)), a metal-only change of release 1.3 whose change list,
+patch and sign-off configuration stand at that commit ([runs/019-drop-disable.rst](runs/019-drop-disable.rst)),
+release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commit 6352f24.
 
 ## Targets and results
 
-Release 1.4 is signed off: the whole sign-off command, configured for the change by
-`signoff/parapet_rxa_eco.toml`, gave SIGNOFF PASS on the layout of run 019 (`--record` at commit 9f5bd6f),
-with `frozen` holding it to the base layers of release 1.3, `equiv` against the synthesis of the patched
-RTL and `rtl` against that RTL, and the project's own checks pass on the same final DEF. Figures come from
+Release 2.0 is signed off: the whole sign-off command gave SIGNOFF PASS on the layout of run 022 with
+`--record` at commit 21f0d91, and the project's own checks pass on the same final DEF. Figures come from
 that run unless the row names another source; the outline is that of
 [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
-| target (requirements) | measured | source |
+| target (specification's limits) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,176 ps, 35 ps uncertainty, 5% OCV | +48.1 ps worst slack, 0 failing; the change's own paths at least +58.0 ps in the flow's report | sign-off `slack`; `eco_summary.txt` |
-| hold at SS and FF, 8 ps uncertainty | +7.0 ps (SS), +2.4 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +27.5 ps worst slack, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +17.1 ps (SS), +8.3 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 530 ps, north ports 765 ps, ts_time 1.6 ns | met, port skew 35.2 ps at SS (limit 58.8 ps); north ports +118.4 ps (`cr_valid`) and +88.3 ps (`rtx_data`) at SS | sign-off `slack`, `clocks`, `sdc`; `make -C flow reqgen-paths` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 27.4 ps at SS (limit 52.6 ps); worst output path `rtx_data[33]` +63.0 ps at SS | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
-| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 725 cycles (726 with release 1.3's testbench, 940 in release 1.1) | testbench `test=heap` |
-| SLVT at most 28% of instances | 8.86% of standard cells | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 64.32% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
+| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 725 cycles | testbench `test=heap` |
+| SLVT at most 28% of instances | 11.04% of standard cells | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.13% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.17% (15.2 mV) at 65.48 mW (65.46 mW in release 1.3), 55.1 mW of it in the macros | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, one of them now drop disable, spread 0.10%; every chain shifts | own checks, final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.44% (17.1 mV, VSS) and 2.18% (VDD) at 71.85 mW, 59.7 mW of it in the macros (estimates) | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 50,069 cells at synthesis of the patched RTL (49,900 for release 1.3), 58,943 placed standard cells with 1,890 spare cells, 40 of them used by the change (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement` |
+| about 48,000 instances plus nine macros | 51,416 cells at synthesis, 61,092 placed standard cells with 1,903 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement`; `make breakdown` |
 
-Against release 1.3 (run 017): setup +49.8 to +48.1 ps, hold unchanged at +7.0 ps (SS) and +2.4 ps
-(FF), power at TT 65.46 to 65.48 mW. The change's `frozen` figures are 0 cells added, removed, resized or
-moved and 99 nets rerouted, and its masks M1 to M6 and V1 to V5; the worst hold is still that of
-`ts_time[6]`, whose input buffer stands at its pin ([runs/019-drop-disable.rst](runs/019-drop-disable.rst)).
+Against release 1.4 (run 019, at 1.176 ns): setup +48.1 to +27.5 ps, hold +7.0 to +17.1 ps (SS) and +2.4 to
++8.3 ps (FF), power at TT 65.48 to 71.85 mW, cells at synthesis 50,069 to 51,416 and placed 58,943 to
+61,092, utilization 64.32% to 65.13%, SLVT share 8.86% to 11.04%. The trial at 1.052 ns met timing in
+every class of path at placement, so no pipeline or logic change was needed; the work went into the pins,
+which stay where release 1.4's abstract has them, and a hold repair on the routed layout's extracted
+wires ([runs/021-speed-grade-trial.rst](runs/021-speed-grade-trial.rst),
+[runs/022-speed-grade-signoff.rst](runs/022-speed-grade-signoff.rst)).
 
 ## Planned size
 
-The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size is that
-of release 1.3, whose cells release 1.4 keeps, in standard cells without taps and fill
-([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, where each unit's content is given):
+The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size, in
+standard cells without taps and fill, is that of release 2.0 from `make breakdown` on run 022
+([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, gives each unit's content):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 25,513 | 28,168 |
-| message tables (`u_msg_table`) | 2,305 | 11,227 | 11,687 |
-| admission (`u_admission`) | 1,379 | 5,244 | 5,659 |
-| egress (`u_egress`) | 1,421 | 2,943 | 3,250 |
-| request generator (`u_reqgen`) | 552 | 2,120 | 2,246 |
-| bitmaps (`u_bitmap`) | 213 | 1,477 | 1,932 |
-| ingress (`u_ingress`) | 293 | 639 | 1,139 |
-| placer, time synchronizer, resets, top and clock tree | 200 | 737 | 2,950 |
-| spare cells, with 22 buffers on their scan wires | 70 | 0 | 1,912 |
-| total | 16,168 | 49,900 | 58,943 |
+| heap (`u_heap`) | 9,735 | 26,331 | 29,392 |
+| message tables (`u_msg_table`) | 2,305 | 11,721 | 12,366 |
+| admission (`u_admission`) | 1,380 | 5,403 | 5,776 |
+| egress (`u_egress`) | 1,421 | 2,948 | 3,112 |
+| request generator (`u_reqgen`) | 552 | 2,153 | 2,252 |
+| bitmaps (`u_bitmap`) | 213 | 1,470 | 2,024 |
+| ingress (`u_ingress`) | 293 | 637 | 1,337 |
+| placer, time synchronizer, resets, top and clock tree | 200 | 753 | 2,930 |
+| spare cells, with their scan wires' buffers | 70 | 0 | 1,903 |
+| total | 16,169 | 51,416 | 61,092 |
 
 ## Open items
 
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
-  the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 726 cycles
-  with 217 reinserts in release 1.3's testbench and 725 in release 1.4's), which the interface states.
-- Utilization of the frozen outline is 64.32%, of which 0.94 points are spare cells, above the 50% at which
-  the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry to
-  every node. The outline stays fixed, as the limits require.
-- Hold at FF is met by 2.4 ps, on `ts_time[6]`, which global routing had left at 10.2 ps, above the repair
-  margin. Every other end keeps at least 6.6 ps (run 017).
-- The final global route leaves 29 gcell edges up to three tracks over their adjusted capacity, in a strip
-  12 um long at the core's south edge below the context RAM; detailed routing ends with no marker (run 017).
-  Release 1.2 left 20 edges one track over, elsewhere.
+  the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
+  which the interface states.
+- Utilization of the frozen outline is 65.13%, of which about a point is spare cells, above the 50% at
+  which the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry
+  to every node. The outline stays fixed, as the limits require.
+- Static IR drop on VSS is 2.44% against the limit of 2.5%, at `clkmacro_0`, the strong buffer that drives
+  a macro's clock pins, and it rests on the macros' estimated power (59.7 mW). Power rose with the clock
+  from 65.48 to 71.85 mW, so the grid has little left for a faster grade or a larger macro estimate.
+- Hold at FF is met by 8.3 ps, on a scan path (`u_egress.pl_valid` into the scan input of
+  `u_ingress.h0_valid`). The routed repair aims at 10 ps on the flow's extraction, and sign-off's reads
+  1.8 ps less after fill. The `ts_time` inputs keep at least 12.3 ps.
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
-  note. `make equivalence-synth` and `make equivalence-final` prove all sixteen with the equivalence tool
-  on release 1.3's synthesis and final netlists (run 017). On release 1.4's final netlist the tool found no
-  relation between the registers and ended without a result; `make -C flow eco-cones` shows instead that
-  no net of the change lies in those registers' cones, so the proof of release 1.3 covers their logic
-  (run 019).
+  note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
+  netlist (run 022).
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
-  cells and metal-only changes). Release 1.4's 17-bit read-back fitted because its splices spread over
-  the egress, and it took every buffer and inverter of the four clusters nearest the margin registers.
-- Release 1.4's change alters eleven masks (M1 to M6, V1 to V5). It was routed on the flow's layers, not
-  held to fewer masks.
+  cells and metal-only changes). Those distances were measured on release 1.3's spare grid, which release
+  2.0 keeps; they were not measured again.
+- `eco-refusal` needs a routed layout, so it runs in `make signoff` and not in CI; `test-spares` runs in
+  CI.
 - While drop disable is set, two limits of the modulo arithmetic can be reached: while the heap holds
   ranges whose keys lie more than 2^25 ns apart the order of requests is free, and a message held more
   than 2^31 ns past its latest start is not dropped when the bit clears. The interface states both, and
@@ -126,15 +116,16 @@ of release 1.3, whose cells release 1.4 keeps, in standard cells without taps an
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 019 (and of run 017): 3 (a tie between equal keys broken the other way, which the specification
-  leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the block's ports cannot show;
-  the heap's unit testbench kills both). The bars are met (90% of all drawn mutants, 100% of the control
-  ones).
-- The scan_en tree takes about 700 repair buffers and inverters; two tries to build it smaller failed
-  (run 013). The input buffers beside their pins take about 300 hold buffers behind them (run 017).
+- Mutant survivors of run 022 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
+  which the specification leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the
+  block's ports cannot show; the heap's unit testbench kills both). The bars are met (90% of all drawn
+  mutants, 100% of the control ones).
+- The scan_en tree takes several hundred repair buffers and inverters; two tries to build it smaller
+  failed (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- Not run: the DRC deck ran on 50 of the die's 247 windows, as the sign-off command does at this size.
+- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size; two more
+  draws with other seeds ran on release 2.0's layout (see the release run).
 
 ## Using the repository
 
@@ -148,14 +139,14 @@ of release 1.3, whose cells release 1.4 keeps, in standard cells without taps an
 | `make place`, `make final` | synthesis through placement, or through routing, fill and GDS |
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
-| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS, the slack of the touched nets and the masks it alters ([eco/README.rst](eco/README.rst)); `signoff/parapet_rxa_eco.toml` signs off release 1.4's variant, `eco_drop_disable` |
+| `make -C flow path-classes` | the worst setup slack at SS and the endpoints within 50 ps by class of path (`scan_en`, ports, credit loop and request path, heap, admission, tables and bitmaps) on the placed database, or with `PATH_CLASSES_STAGE=final` on the final layout |
+| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS, the slack of the touched nets and the masks it alters ([eco/README.rst](eco/README.rst)); `make signoff` lays out `eco/trial.eco` |
 | `make -C flow eco-source eco-synth ECO=eco/NAME.eco` | applies the change's patch `eco/NAME.patch` to a copy of the RTL and testbench in `build/eco/NAME`, with its own `design.json`, and synthesizes the copy |
 | `make -C flow eco-picture ECO=eco/NAME.eco` | the spares and nets of a change over the final layout, `doc/parapet_rxa_NAME.png` (`ECO_PICTURE_AREA` crops it) |
 | `make -C flow eco-cones ECO=eco/NAME.eco CONES_POINTS=...` | fails if a touched net lies in the cone of a register that the sign-off's `rtl` check left to random cycles (`test-eco-cones` shows it failing) |
-| `make check-start` | compares the rebuilt layout of release 1.3 with that release's sums (`make test-check-start` shows it failing on a changed byte) |
 | `make -C flow test-spares` | runs the spare-cell stage alone on the floorplan, where it passes, and on a grid of twice the pitch, where it must fail (part of `make ci`) |
 | `make -C flow spares-picture` | the final layout with its spare cells highlighted, `doc/parapet_rxa_spares.png` |
-| `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it |
+| `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it (needs a final layout, so `make signoff` runs it, not CI) |
 | `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
 | `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
@@ -165,9 +156,8 @@ of release 1.3, whose cells release 1.4 keeps, in standard cells without taps an
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
-| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants on release 1.4's patched RTL and testbench, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks, and the models |
-| `make signoff` | release 1.4: rebuilds release 1.3's layout to GDS, checks it against that release, lays out the change, runs the whole sign-off command on the change and the project's own checks on its final DEF |
-| `make signoff-base` | the same for release 1.3's own layout, with `signoff/parapet_rxa.toml` |
+| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), and the models |
+| `make signoff` | rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF, then lays out `eco/trial.eco` and runs `eco-refusal` on it |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
@@ -176,8 +166,7 @@ stamps of their checksums in `build/flow/stamps` follow, so a new checkout over 
 nothing. The team's synthesis, layout, simulation and equivalence tools, their versions and the steps
 each runs are listed in [tools/README.rst](tools/README.rst); every file that names them is in `tools/`.
 The sign-off command `signoff` (installed in /opt/signoff) is a tool the project needs: it judges the
-design. `signoff/parapet_rxa.toml` configures it for the layout of release 1.3 and
-`signoff/parapet_rxa_eco.toml` for release 1.4's metal-only change, both around the locked limits in
+design. `signoff/parapet_rxa.toml` configures it around the locked limits in
 `signoff/parapet_rxa.limits.toml`.
 
 ## Documents
@@ -191,7 +180,7 @@ design. `signoff/parapet_rxa.toml` configures it for the layout of release 1.3 a
   the cycle-by-cycle model of the heap pipeline.
 - [doc/proofs.rst](doc/proofs.rst): formal proofs on two mutant survivors.
 - [eco/README.rst](eco/README.rst): the change lists of metal-only changes, the stage that lays them out,
-  the trial and release 1.4's change.
+  the trial, and where release 1.4's change stands.
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip team: outline, pins, supply,
   clocks, port budgets, resets, test, the hand-off folder and its read-in trial.
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records.
