@@ -3,25 +3,23 @@ Parapet-RXA integration notes
 
 Parapet-RXA is delivered to the chip as a hard block, ``parapet_rxa``, of 183.924 x 122.850 um on the
 seven-metal ASAP7 view. The NIC has two 800GbE ports and places one instance of the block for each port.
-Each instance takes its own ``core_clk`` at 850 MHz and ``ts_clk`` at 312.5 MHz from the NIC time base, and
-its own resets. The block uses every layer from M1 to M7 and draws its supply from the chip grid at the
-ends of its M7 straps. Its ports and registers are specified in the document "Parapet-RXA interface", and
-its implementation in the document "Parapet-RXA plan".
+Each instance takes its own ``core_clk`` at 950 MHz (1.052 ns) and ``ts_clk`` at 312.5 MHz from the NIC time
+base, and its own resets. Releases 1.0 to 1.4 were the 850 MHz grade, with ``core_clk`` at 1.176 ns. The
+block uses every layer from M1 to M7 and draws its supply from the chip grid at the ends of its M7 straps.
+Its ports and registers are specified in the document "Parapet-RXA interface", and its implementation in
+the document "Parapet-RXA plan".
 
-Release 1.4 is a metal-only change of release 1.3, and its views are built by ``make handoff
-HANDOFF_VARIANT=eco_drop_disable`` from the final layout of run 019 (section Release 1.4). The figures below
-are those of release 1.3, from the final layout of run 017 (layout files of commit aa9f214), where release
-1.4 keeps them, and section Release 1.4 gives those that it changes. Power and IR drop come from the
-sign-off reports of those layouts, and the scan chains and utilization from the project's own checks on
-them. Every other figure measured on the views comes from the read-in trial of them (``make
-readin-trial``) unless a row names another source.
+The figures below are those of release 2.0, from the final layout of run 022, whose views ``make handoff``
+builds (section Release 2.0). Power and IR drop come from the sign-off report of that layout, and the scan
+chains and utilization from the project's own checks on it. Every other figure measured on the views comes
+from the read-in trial of them (``make readin-trial``) unless a row names another source. Section Release
+1.4 keeps the record of the last release of the 850 MHz grade.
 
 Hand-off folder
 ---------------
 
-``make handoff`` writes the folder ``build/handoff``, and ``make handoff HANDOFF_VARIANT=eco_drop_disable``
-the folder ``build/handoff_eco_drop_disable`` of release 1.4. Each holds the files below and nothing of the
-kit. The
+``make handoff`` writes the folder ``build/handoff``, and ``make handoff HANDOFF_VARIANT=eco_NAME`` the folder
+``build/handoff_eco_NAME`` of a metal-only change. Each holds the files below and nothing of the kit. The
 subfolder ``work`` holds the logs of building the folder and is not delivered.
 
 ============================ ====================================================================================
@@ -132,12 +130,12 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 017 at 65.46 mW at TT (0.7 V) with the activity
-of the workload test, of which 55.1 mW is in the macros, so each rail carries 93.5 mA, about 0.33 mA a feed
-point. The static drop inside the block with ideal sources at the feed points is 14.0 mV on VDD and
-15.2 mV on VSS, at most 2.17% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the chip
-grid together, because their drops add, so the chip grid may drop at most 2.29 mV (0.33%) from its own
-supply to the block's feed points.
+Here k runs from 0 to 141. Sign-off puts the power of run 022 at 71.85 mW at TT (0.7 V) with the activity
+of the workload test at 1.052 ns, of which 59.7 mW is in the macros, so each rail carries 102.6 mA, about
+0.36 mA a feed point. The static drop inside the block with ideal sources at the feed points is 15.3 mV on
+VDD and 17.1 mV on VSS, at most 2.44% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the
+chip grid together, because their drops add, so the chip grid may drop at most 0.39 mV (0.06%) on VSS and
+2.21 mV (0.32%) on VDD from its own supply to the block's feed points.
 
 Clocks
 ------
@@ -151,26 +149,27 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.176 ns 35 / 8 ps          331.5 ps      71.4 ps      185.2 ps      36.4 ps
-``ts_clk``   3.2 ns   95 / 8 ps          342.5 ps      11.1 ps      175.1 ps      8.9 ps
+``core_clk`` 1.052 ns 35 / 8 ps          328.9 ps      72.4 ps      178.5 ps      40.2 ps
+``ts_clk``   3.2 ns   95 / 8 ps          320.9 ps      7.7 ps       163.8 ps      4.3 ps
 ============ ======== ================== ============= ============ ============= ============
 
 Each macro's clock pins are driven from the level of the ``core_clk`` tree whose arrival comes nearest
 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts them. In sign-off no register on a
-port's path is clocked more than 35.2 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
-eleven buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
+port's path is clocked more than 27.4 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
+nine buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
 phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
 mission-mode constraints this mean is stood for by the register nearest it,
-``u_heap.u_tail.g_spare[58].stored_spare[35]`` for ``core_clk`` and ``u_timesync.held_time[3]`` for
-``ts_clk``. The shift constraints take ``u_heap.u_tail.g_spare[53].stored_spare[28]`` for ``core_clk`` and
-``u_timesync.held_time[2]`` for ``ts_clk``.
+``u_heap.g_level[2].u_level.g_entry[0].stored_spare[0]`` for ``core_clk`` and
+``u_timesync.sampled_time[13]`` for ``ts_clk``. The shift constraints take
+``u_heap.g_level[5].u_level.g_entry[2].stored_value[19]`` for ``core_clk`` and ``u_timesync.sampled_time[7]``
+for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
-clock to the other is bounded to one ``core_clk`` period (1,176 ps) without clock latency and has no hold
+clock to the other is bounded to one ``core_clk`` period (1,052 ps) without clock latency and has no hold
 check. In scan shift both clocks run at 100 MHz in phase.
 
 Port budgets
@@ -182,13 +181,13 @@ mean clock arrival. For hold the outside delay may not fall below zero.
 ================================================= ====== ============ ====================================
 Ports                                             Edge   Clock        Outside the block
 ================================================= ====== ============ ====================================
-``hdr_valid``, ``hdr_data``, ``hdr_ready``        west   ``core_clk`` 530
-``pl_valid``, ``pl_data``, ``pl_ready``           east   ``core_clk`` 530
-``rtx_valid``, ``rtx_data``, ``rtx_link_up``,     north  ``core_clk`` 765
-``cr_valid``
+``hdr_valid``, ``hdr_data``, ``hdr_ready``        west   ``core_clk`` 475
+``pl_valid``, ``pl_data``, ``pl_ready``           east   ``core_clk`` 475
+``rtx_valid``, ``rtx_data``, ``rtx_link_up``      north  ``core_clk`` 685
+``cr_valid``                                      north  ``core_clk`` 685
 ``ts_time``                                       south  ``ts_clk``   1,600
 ``core_rst_n``, ``ts_rst_n``                      south  none         asynchronous
-``scan_en``                                       south  ``core_clk`` 530, held high through shift
+``scan_en``                                       south  ``core_clk`` 475, held high through shift
 ``scan_in``, ``scan_out``                         south  ``core_clk`` 3,000 in shift at 10 ns
 ================================================= ====== ============ ====================================
 
@@ -198,13 +197,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 5 ps on ``core_clk`` and 2 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 5 ps on ``core_clk`` and 11 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 365.9 / 311.4            203.4 / 174.6
-``ts_clk``   373.6 / 321.0            191.5 / 165.9
+``core_clk`` 360.1 / 306.1            196.5 / 168.4
+``ts_clk``   356.2 / 308.1            181.3 / 158.2
 ============ ======================== ========================
 
 Resets
@@ -236,11 +235,11 @@ Chains       Flops        Notes
 ============ ============ =============================================================================
 0            1,011        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
                           while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
-1 to 7       1,011        output inverted
-8 to 15      1,010        output not inverted
+1 to 8       1,011        output inverted
+9 to 15      1,010        output not inverted
 ============ ============ =============================================================================
 
-The chains hold 16,168 flops, of which 70 are the spare flops (section Spare cells). Their lengths differ by
+The chains hold 16,169 flops, of which 70 are the spare flops (section Spare cells). Their lengths differ by
 0.10%, against the 10% that the requirements allow.
 
 Spare cells
@@ -271,7 +270,7 @@ Cell          Per cluster In the block
 ============= =========== ============
 
 The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within 20
-um (Manhattan) of a cluster's centre. On run 017 the flow's spare stage measured at most 19.8 um, taking a
+um (Manhattan) of a cluster's centre. On run 022 the flow's spare stage measured at most 19.8 um, taking a
 point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 29 clusters whose
 grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the
 channels between facing macros: five between the context RAM and the received banks, two between the L7
@@ -293,6 +292,68 @@ placement and clock tree in its frozen check. A change therefore leaves the LEF 
 outline as delivered. Only the GDS, both netlists, the SPEF and both timing models are delivered again,
 written from the variant, and the models keep the meaning given in section Timing models, so a top reads
 them in place of the release's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 950 MHz grade. Drop disable and the settings read at counter index 11, which release 1.4
+carried on spare cells, are part of its RTL, and the block was laid out anew on new base layers at the new
+period (run 022). The block's function is that of release 1.4, drop disable included, and software sees no
+change from release 1.4.
+
+``core_clk`` runs at 1.052 ns, against 1.176 ns in releases 1.0 to 1.4, and ``ts_clk`` keeps 3.2 ns. Inside
+the block, the paths between the clocks and from the raw resets are bounded to the new period. The budgets
+outside the block change with the period:
+
+=========================================================== ====== ============= =============
+Ports                                                       Edge   Release 1.4   Release 2.0
+=========================================================== ====== ============= =============
+``hdr_valid``, ``hdr_data``, ``hdr_ready``                  west   530 ps        475 ps
+``pl_valid``, ``pl_data``, ``pl_ready``                     east   530 ps        475 ps
+``rtx_valid``, ``rtx_data``, ``rtx_link_up``, ``cr_valid``  north  765 ps        685 ps
+``scan_en`` in mission mode                                 south  530 ps        475 ps
+``ts_time``                                                 south  1,600 ps      1,600 ps
+``scan_in``, ``scan_out`` in shift                          south  3,000 ps      3,000 ps
+=========================================================== ====== ============= =============
+
+The mission-mode SDC differs from release 1.4's only in the period, the bound of the crossings and raw
+resets, these budgets and the reference registers. The shift-mode SDC differs only in its reference
+registers. The clock trees, their insertion delays and the reference arrivals are those of the new layout
+(sections Clocks and Port budgets), and the chip's tree must balance each instance against them again. The
+block draws more power at the new clock, and its own supply drop leaves the chip grid less than the
+2.29 mV of run 017 (section Supply). The GDS, both netlists, the SPEF and both timing models are written
+anew.
+
+The timing models keep the form of section Timing models, and their arcs were compared with release 1.4's
+arc by arc, as ``make compare-models`` does. The table gives each arc's move at the smallest clock slew and
+load of its tables, with medians over every arc of a kind:
+
+====== ============= =============================== ===================================================
+Model  Arcs moved    Largest move of a delay or      Other moves
+       over 0.5 ps   check
+====== ============= =============================== ===================================================
+SS     606 of 606    setup of ``ts_time[24]``,       clock to output +31 ps as a median (``pl_data[54]``
+                     -200.7 to -41.0 ps              563.1 to 626.1 ps), setup +14 ps, hold -6 ps;
+                                                     minimum period of ``core_clk`` 1,118.0 to 1,033.9 ps
+FF     605 of 606    clock to ``scan_out[1]``,       clock to output +14 ps as a median (``pl_data[54]``
+                     314.7 to 248.6 ps               306.6 to 340.8 ps), setup +13 ps, hold -11 ps;
+                                                     minimum period of ``core_clk`` 675.9 to 663.3 ps
+====== ============= =============================== ===================================================
+
+The only arc that moved less than 0.5 ps is the setup of ``hdr_data[253]`` at FF. Output slews at the
+smallest load moved by up to 124.2 ps at SS and 114.6 ps at FF (``pl_data[101]``). The load index of an
+output's tables begins at the pin's own capacitance, which moved by up to 21.1 fF (``pl_data[100]``), and
+158 arcs at SS and 157 at FF have tables of another size. The comparison's largest change over whole tables
+(271.0 ps at SS and 338.2 ps at FF) therefore sets values at different loads against each other and is not
+the move of an arc. A top that was closed on release 1.4's models must be timed again at the new period
+with release 2.0's models.
+
+The outline, every pin (layer, place and size) and the LEF abstract are kept, and the abstract equals
+release 1.4's byte for byte. The supply straps and their 568 feed points are kept. So is the test
+structure: 16 scan chains from ``scan_in`` to ``scan_out``, ``scan_en`` and ``test_mode``, and shift at
+100 MHz with both clocks in phase. The chains hold one flop more than before, and chain 8 now holds 1,011
+flops and inverts its output (section Test). The set-up script of the seven-metal view and ``SETUP.txt``
+are those of release 1.4.
 
 Release 1.4
 -----------
@@ -316,9 +377,9 @@ arc by arc (``make compare-models``):
 Model  Arcs moved       Largest move                   Other arcs that moved most
        over 0.5 ps
 ====== ================ ============================== =======================================================
-SS     52 of 606        minimum period of ``core_clk``, setup and hold of ``hdr_data[245]`` 8.4 and 7.4 ps,
-                        1,103.1 to 1,118.0 ps          clock to ``pl_data[90]`` and ``pl_data[108]`` 7.2 and
-                                                       6.9 ps; the clock to ``scan_out[4]`` has a table of
+SS     52 of 606        minimum period of              setup and hold of ``hdr_data[245]`` 8.4 and 7.4 ps,
+                        ``core_clk``, 1,103.1 to       clock to ``pl_data[90]`` and ``pl_data[108]`` 7.2 and
+                        1,118.0 ps                     6.9 ps; the clock to ``scan_out[4]`` has a table of
                                                        another size
 FF     37 of 606        setup of ``hdr_data[245]``,    hold of ``hdr_data[245]`` 2.9 ps, clock to
                         3.4 ps                         ``pl_data[90]`` and ``pl_data[108]`` 2.7 ps
@@ -344,7 +405,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,103 ps at SS, 676 ps at FF);
+  (``core_clk`` 1,034 ps at SS, 663 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -353,8 +414,9 @@ macros. The delay arcs do not, so the chip must derate the instances by 5% as an
 about 5% short at SS. The macros' Liberty views in the kit are typical only, so every figure that passes a
 macro is an estimate, which the 10% derate covers.
 
-A model leaves out the shift mode, any arc on ``scan_in`` and ``scan_out``, hold on the reset pins (false in
-the block's constraints), power, and path exceptions given with ``-through`` or ``-to``. The last can only
+A model leaves out the shift mode, hold on the reset pins (false in the block's constraints), power, and
+path exceptions given with ``-through`` or ``-to``. The arcs on ``scan_in`` and ``scan_out`` are those of
+mission mode, where the scan ports have the 475 ps budget of the south edge. The last can only
 make the model tighter. Scan shift is timed from ``parapet_rxa.v``, ``parapet_rxa.spef`` and
 ``parapet_rxa_shift.sdc``.
 
@@ -367,14 +429,14 @@ trial's bounds on every one of them. Their other 300 pins are the unread inputs,
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 118.6 ps (``cr_valid``)             236.2 ps (``rtx_valid``)
-worst hold slack at a budget  7.3 ps (``ts_time[6]``)             2.7 ps (``ts_time[6]``)
-model tighter, at most        8.9 ps (hold of ``pl_ready``)       3.7 ps (hold of ``pl_ready``)
-model looser, at most         0.5 ps (setup of ``pl_data[51]``)   0.2 ps (setup of ``hdr_data[205]``)
+worst setup slack at a budget 51.7 ps (``rtx_data[45]``)          192.0 ps (``rtx_data[53]``)
+worst hold slack at a budget  33.5 ps (``ts_time[16]``)           12.0 ps (``ts_time[16]``)
+model tighter, at most        0.9 ps (hold of ``rtx_data[49]``)   0.6 ps (hold of ``ts_time[4]``)
+model looser, at most         0.6 ps (setup of ``ts_time[3]``)    0.7 ps (hold of ``hdr_data[212]``)
 ============================= =================================== ===================================
 
-The outputs agree with the block within 0.8 ps at both corners. The inputs differ more, because one setup
-or hold value of a pin stands for every register behind it.
+The outputs agree with the block within 0.9 ps at SS and 0.4 ps at FF, and the inputs within 0.8 ps and
+0.7 ps.
 
 A model can give the wire between an input pin and its buffer only as pin capacitance. The top's driver is
 then timed into a lumped load and the model adds the wire's delay on its own, while the block times driver
@@ -384,8 +446,9 @@ from their pins, and the models read the hold of four ``hdr_data`` pins up to 5.
 (run 015). In release 1.2 timing repair rebuffered ``cr_valid`` about 76 um west of its pin, and its hold read
 1.78 ps looser at FF. The flow now places every input buffer in the core row beside its pin after global
 placement and makes the buffer and its wire from the pin dont_touch, so no later repair moves or replaces
-it. All 192 input buffers of run 017 stand within 7.6 um of their pins. No input reads more than 0.32 ps
-looser in the models than in the block, and ``cr_valid`` no more than 0.10 ps.
+it. In release 1.3 all 192 input buffers stood within 7.6 um of their pins (run 017). Their distance was not
+measured again on run 022. In release 2.0 no input reads more than 0.67 ps looser in the models than in the
+block (hold of ``hdr_data[212]`` at FF), and ``cr_valid`` no more than 0.10 ps.
 
 A top that times the block with its models needs no extra hold margin on any pin, and no pin has to be
 timed from the netlist and parasitics in place of the model.
@@ -397,7 +460,7 @@ Seven-metal view
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
 file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit
-against the build of run 017 (``make check-setup``), it regenerated the view with which run 017 was laid
+against the build of run 022 (``make check-setup``), it regenerated the view with which run 022 was laid
 out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
@@ -412,18 +475,18 @@ request rate                          Requests follow the credits. With no heade
                                       checks send their ranges back, the heap's one operation a cycle sets
                                       the rate, and a drain of 255 ranges with 217 reinserts takes 726 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           64.32% in the outline fixed at RTL freeze, which was sized for 50%
+utilization                           65.13% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node, 0.94 points of it
                                       in the spare cells
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 2.29 mV a rail to the feed points
+supply                                the chip grid may drop 0.39 mV on VSS and 2.21 mV on VDD to the feed
+                                      points
 timing models                         Within the read-in trial's bounds at both corners, no pin reading
-                                      more than 0.48 ps looser than the block (setup of ``pl_data[51]`` at
-                                      SS). The delay arcs carry no on-chip variation, so the chip must derate
+                                      more than 0.67 ps looser than the block (hold of ``hdr_data[212]`` at
+                                      FF). The delay arcs carry no on-chip variation, so the chip must derate
                                       the instances by 5% (section Timing models).
-metal-only changes                    Release 1.4 took every buffer and inverter of the four spare clusters
-                                      nearest the margin registers. The spares that no change uses are
-                                      reached by no testbench.
+metal-only changes                    Release 2.0 uses no spare cell, because drop disable is in its RTL,
+                                      so all 70 clusters are free. The spares are reached by no testbench.
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
