@@ -164,6 +164,58 @@ foreach first $placed {
   }
 }
 
+# Rows that run through the gap between two stacked macros lose their part inside it. The grid's M5 straps
+# stop at the macros, so the rails there are fed from the gap's ends alone, and the tree's buffers and a
+# macro clock driver that sat in the gap drew the worst IR drop of the die (17.1 mV on VSS, run 022).
+proc cut_rows_across { x_low x_high y_low y_high } {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high } {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr { ($x_low - $x0) / $pitch }]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr { $x0 + (($x_high - $x0 + $pitch - 1) / $pitch) * $pitch }]
+    set east_sites [expr { ($x1 - $east_x) / $pitch }]
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
+set cut 0
+foreach first $placed {
+  foreach second $placed {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a yMax] >= [$b yMin] || [$b yMin] - [$a yMax] >= $narrow } {
+      continue
+    }
+    set x_low [expr { max([$a xMin], [$b xMin]) }]
+    set x_high [expr { min([$a xMax], [$b xMax]) }]
+    if { $x_low >= $x_high } {
+      continue
+    }
+    cut_rows_across $x_low $x_high [$a yMax] [$b yMin]
+    puts "macros: rows cut in the gap between [$first getName] and [$second getName]"
+    incr cut
+  }
+}
+if { $cut == 0 } {
+  error "macros: no gap between stacked macros was found"
+}
+
 # the read data of both received banks meets in the channel logic west of them, and its wires filled the
 # channel's vertical tracks across the gap between the banks; cells there are held to half density so that
 # the wires spread, and the strip stops four sites short of the halo, where the rows' end caps stand
