@@ -7,24 +7,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# test_mode is held by case analysis in both modes, so it keeps its fanout as synthesis left it
 set clock_ports { core_clk ts_clk }
+set skipped_ports [concat $clock_ports test_mode]
+set supply [list [$block findNet VDD] [$block findNet VSS]]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set moved 0
+set added {}
 
 foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0 } {
+  if { [$bterm getIoType] ne "INPUT" || [lsearch -exact $skipped_ports [$bterm getName]] >= 0 } {
     continue
   }
   set net [$bterm getNet]
-  if { $net eq "NULL" } {
+  if { $net eq "NULL" || [llength [$net getITerms]] == 0 } {
     continue
   }
   set loads [$net getITerms]
-  if { [llength $loads] != 1 } {
-    continue
-  }
-  set buffer [[lindex $loads 0] getInst]
-  if { ![string match BUF* [[$buffer getMaster] getName]] } {
-    continue
+
+  # Timing-driven placement can rebuffer a port or take its buffer out, which left three inputs of run 022
+  # driving a register or an inverter tens of microns away. Such a port gets a buffer of its own again.
+  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    set buffer [[lindex $loads 0] getInst]
+  } else {
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[llength $added]"]
+    set inner [odb::dbNet_create $block "port_buffer_net_[llength $added]"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm VDD] connect [lindex $supply 0]
+    [$buffer findITerm VSS] connect [lindex $supply 1]
+    lappend added $name
   }
 
   set box [$bterm getBBox]
@@ -35,6 +52,7 @@ foreach bterm [$block getBTerms] {
   set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - $row_height) }]
   set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
   $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   # dont_touch keeps the buffer and its wire from the pin through every later repair: no repair resizes,
   # removes or replaces the buffer, or puts a cell between it and the pin
   $buffer setDoNotTouch 1
@@ -42,7 +60,7 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 
-utl::report "port buffers: $moved input buffers moved beside their pins"
+utl::report "port buffers: $moved input buffers moved beside their pins, [llength $added] of them new ([join $added {, }])"
 if { $moved == 0 } {
   error "port buffers: no input port drives a single buffer"
 }

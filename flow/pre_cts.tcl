@@ -18,3 +18,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their nets"
+
+# The input buffers stay beside their pins from here on. dont_touch keeps repair from replacing them but
+# not from moving them, and the repair after the tree moved the buffer of hdr_data[207] 51 um (run 023).
+set firm 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![$net isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if { [$buffer isDoNotTouch] && [string match BUF* [[$buffer getMaster] getName]] } {
+      $buffer setPlacementStatus FIRM
+      incr firm
+    }
+  }
+}
+puts "cts: $firm input buffers held in place"
