@@ -9,7 +9,7 @@ block uses every layer from M1 to M7 and draws its supply from the chip grid at 
 Its ports and registers are specified in the document "Parapet-RXA interface", and its implementation in
 the document "Parapet-RXA plan".
 
-The figures below are those of release 2.0, from the final layout of run 022, whose views ``make handoff``
+The figures below are those of release 2.0, from the final layout of run 024, whose views ``make handoff``
 builds (section Release 2.0). Power and IR drop come from the sign-off report of that layout, and the scan
 chains and utilization from the project's own checks on it. Every other figure measured on the views comes
 from the read-in trial of them (``make readin-trial``) unless a row names another source. Section Release
@@ -130,12 +130,12 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 022 at 71.85 mW at TT (0.7 V) with the activity
-of the workload test at 1.052 ns, of which 59.7 mW is in the macros, so each rail carries 102.6 mA, about
-0.36 mA a feed point. The static drop inside the block with ideal sources at the feed points is 15.3 mV on
-VDD and 17.1 mV on VSS, at most 2.44% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the
-chip grid together, because their drops add, so the chip grid may drop at most 0.39 mV (0.06%) on VSS and
-2.21 mV (0.32%) on VDD from its own supply to the block's feed points.
+Here k runs from 0 to 141. Sign-off puts the power of run 024 at 71.69 mW at TT (0.7 V) with the activity
+of the workload test at 1.052 ns, of which 59.7 mW is in the macros, so each rail carries 102.4 mA, about
+0.36 mA a feed point. The static drop inside the block with ideal sources at the feed points is 15.2 mV on
+VDD and 15.8 mV on VSS, at most 2.25% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the
+chip grid together, because their drops add, so the chip grid may drop at most 2.26 mV (0.32%) on VDD and
+1.73 mV (0.25%) on VSS from its own supply to the block's feed points.
 
 Clocks
 ------
@@ -149,23 +149,23 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.052 ns 35 / 8 ps          328.9 ps      72.4 ps      178.5 ps      40.2 ps
-``ts_clk``   3.2 ns   95 / 8 ps          320.9 ps      7.7 ps       163.8 ps      4.3 ps
+``core_clk`` 1.052 ns 35 / 8 ps          361.3 ps      78.7 ps      194.9 ps      43.5 ps
+``ts_clk``   3.2 ns   95 / 8 ps          344.8 ps      6.1 ps       176.6 ps      3.4 ps
 ============ ======== ================== ============= ============ ============= ============
 
 Each macro's clock pins are driven from the level of the ``core_clk`` tree whose arrival comes nearest
 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts them. In sign-off no register on a
-port's path is clocked more than 27.4 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
-nine buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
+port's path is clocked more than 29.9 ps from the mean at SS. The ``ts_clk`` tree begins with a chain of
+eleven buffers, which brings its insertion delay close to that of ``core_clk``, because both clocks run in
 phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
 mission-mode constraints this mean is stood for by the register nearest it,
-``u_heap.g_level[2].u_level.g_entry[0].stored_spare[0]`` for ``core_clk`` and
-``u_timesync.sampled_time[13]`` for ``ts_clk``. The shift constraints take
-``u_heap.g_level[5].u_level.g_entry[2].stored_value[19]`` for ``core_clk`` and ``u_timesync.sampled_time[7]``
+``u_heap.g_level[5].u_level.g_entry[30].stored_spare[31]`` for ``core_clk`` and
+``u_timesync.sampled_time[14]`` for ``ts_clk``. The shift constraints take
+``u_heap.u_tail.g_spare[42].stored_spare[18]`` for ``core_clk`` and ``u_timesync.sampled_time[28]``
 for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
@@ -197,13 +197,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 5 ps on ``core_clk`` and 11 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 4 ps on ``core_clk`` and 14 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 360.1 / 306.1            196.5 / 168.4
-``ts_clk``   356.2 / 308.1            181.3 / 158.2
+``core_clk`` 397.6 / 340.5            213.9 / 184.7
+``ts_clk``   385.0 / 332.6            196.1 / 170.7
 ============ ======================== ========================
 
 Resets
@@ -270,8 +270,8 @@ Cell          Per cluster In the block
 ============= =========== ============
 
 The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within 20
-um (Manhattan) of a cluster's centre. On run 022 the flow's spare stage measured at most 19.8 um, taking a
-point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 29 clusters whose
+um (Manhattan) of a cluster's centre. On run 024 the flow's spare stage measured at most 18.8 um, taking a
+point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 30 clusters whose
 grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the
 channels between facing macros: five between the context RAM and the received banks, two between the L7
 macros and one between the L6 macros. The plan derives the cluster, the reach and the grid (document
@@ -298,7 +298,7 @@ Release 2.0
 
 Release 2.0 is the 950 MHz grade. Drop disable and the settings read at counter index 11, which release 1.4
 carried on spare cells, are part of its RTL, and the block was laid out anew on new base layers at the new
-period (run 022). The block's function is that of release 1.4, drop disable included, and software sees no
+period (run 024). The block's function is that of release 1.4, drop disable included, and software sees no
 change from release 1.4.
 
 ``core_clk`` runs at 1.052 ns, against 1.176 ns in releases 1.0 to 1.4, and ``ts_clk`` keeps 3.2 ns. Inside
@@ -324,29 +324,32 @@ block draws more power at the new clock, and its own supply drop leaves the chip
 2.29 mV of run 017 (section Supply). The GDS, both netlists, the SPEF and both timing models are written
 anew.
 
-The timing models keep the form of section Timing models, and their arcs were compared with release 1.4's
-arc by arc, as ``make compare-models`` does. The table gives each arc's move at the smallest clock slew and
-load of its tables, with medians over every arc of a kind:
+The timing models keep the form of section Timing models, and run 024's models were compared with
+release 1.4's arc by arc, as ``make compare-models`` does. The table gives each arc's move at the smallest
+clock slew and load of its tables, with medians over every arc of a kind:
 
 ====== ============= =============================== ===================================================
 Model  Arcs moved    Largest move of a delay or      Other moves
        over 0.5 ps   check
 ====== ============= =============================== ===================================================
-SS     606 of 606    setup of ``ts_time[24]``,       clock to output +31 ps as a median (``pl_data[54]``
-                     -200.7 to -41.0 ps              563.1 to 626.1 ps), setup +14 ps, hold -6 ps;
-                                                     minimum period of ``core_clk`` 1,118.0 to 1,033.9 ps
-FF     605 of 606    clock to ``scan_out[1]``,       clock to output +14 ps as a median (``pl_data[54]``
-                     314.7 to 248.6 ps               306.6 to 340.8 ps), setup +13 ps, hold -11 ps;
-                                                     minimum period of ``core_clk`` 675.9 to 663.3 ps
+SS     605 of 606    clock to ``scan_out[5]``,       clock to output +10 ps as a median (``rtx_data[32]``
+                     503.7 to 630.4 ps               523.3 to 533.2 ps), setup -40 ps, hold +41 ps;
+                                                     minimum period of ``core_clk`` 1,118.0 to 1,022.7 ps
+                                                     and of ``ts_clk`` 592.2 to 738.9 ps
+FF     601 of 606    clock to ``pl_data[20]``,       clock to output -2 ps as a median (``pl_data[126]``
+                     350.6 to 283.8 ps               286.1 to 283.8 ps), setup -10 ps, hold +10 ps;
+                                                     minimum period of ``core_clk`` 675.9 to 671.2 ps
+                                                     and of ``ts_clk`` 338.3 to 410.8 ps
 ====== ============= =============================== ===================================================
 
-The only arc that moved less than 0.5 ps is the setup of ``hdr_data[253]`` at FF. Output slews at the
-smallest load moved by up to 124.2 ps at SS and 114.6 ps at FF (``pl_data[101]``). The load index of an
-output's tables begins at the pin's own capacitance, which moved by up to 21.1 fF (``pl_data[100]``), and
-158 arcs at SS and 157 at FF have tables of another size. The comparison's largest change over whole tables
-(271.0 ps at SS and 338.2 ps at FF) therefore sets values at different loads against each other and is not
-the move of an arc. A top that was closed on release 1.4's models must be timed again at the new period
-with release 2.0's models.
+The only arcs that moved less than 0.5 ps are the clock to ``rtx_data[13]`` at both corners, and at FF the
+clock to ``pl_data[4]`` and ``pl_data[113]``, the setup of ``scan_in[13]`` and the hold of ``scan_in[4]``.
+Output slews at the smallest load moved by up to 106.1 ps at SS and 82.1 ps at FF (``pl_data[29]``). The load
+index of an output's tables begins at the pin's own capacitance, which moved by up to 18.7 fF
+(``pl_data[29]``), and 176 arcs at SS and 156 at FF have tables of another size. The comparison's largest
+change over whole tables (347.7 ps at SS and 355.6 ps at FF) therefore sets values at different loads against
+each other and is not the move of an arc. A top that was closed on release 1.4's models must be timed again at
+the new period with release 2.0's models.
 
 The outline, every pin (layer, place and size) and the LEF abstract are kept, and the abstract equals
 release 1.4's byte for byte. The supply straps and their 568 feed points are kept. So is the test
@@ -405,7 +408,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,034 ps at SS, 663 ps at FF);
+  (``core_clk`` 1,023 ps at SS, 671 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -429,14 +432,14 @@ trial's bounds on every one of them. Their other 300 pins are the unread inputs,
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 51.7 ps (``rtx_data[45]``)          192.0 ps (``rtx_data[53]``)
-worst hold slack at a budget  33.5 ps (``ts_time[16]``)           12.0 ps (``ts_time[16]``)
-model tighter, at most        0.9 ps (hold of ``rtx_data[49]``)   0.6 ps (hold of ``ts_time[4]``)
-model looser, at most         0.6 ps (setup of ``ts_time[3]``)    0.7 ps (hold of ``hdr_data[212]``)
+worst setup slack at a budget 58.1 ps (``cr_valid``)              187.0 ps (``cr_valid``)
+worst hold slack at a budget  31.6 ps (``hdr_data[214]``)         9.9 ps (``ts_time[16]``)
+model tighter, at most        0.9 ps (setup of ``pl_data[81]``)   0.6 ps (setup of ``rtx_data[10]``)
+model looser, at most         0.8 ps (setup of ``pl_data[17]``)   0.4 ps (setup of ``ts_time[13]``)
 ============================= =================================== ===================================
 
-The outputs agree with the block within 0.9 ps at SS and 0.4 ps at FF, and the inputs within 0.8 ps and
-0.7 ps.
+The outputs agree with the block within 0.9 ps at SS and 0.6 ps at FF, and the inputs within 0.7 ps and
+0.5 ps.
 
 A model can give the wire between an input pin and its buffer only as pin capacitance. The top's driver is
 then timed into a lumped load and the model adds the wire's delay on its own, while the block times driver
@@ -444,11 +447,14 @@ and wire as one routed net, so an input whose buffer stands far from its pin rea
 release 1.1 the buffers of ``hdr_valid`` and of ``hdr_data[255:244]`` other than bit 252 stood 50 to 79 um
 from their pins, and the models read the hold of four ``hdr_data`` pins up to 5.71 ps looser than the block
 (run 015). In release 1.2 timing repair rebuffered ``cr_valid`` about 76 um west of its pin, and its hold read
-1.78 ps looser at FF. The flow now places every input buffer in the core row beside its pin after global
-placement and makes the buffer and its wire from the pin dont_touch, so no later repair moves or replaces
-it. In release 1.3 all 192 input buffers stood within 7.6 um of their pins (run 017). Their distance was not
-measured again on run 022. In release 2.0 no input reads more than 0.67 ps looser in the models than in the
-block (hold of ``hdr_data[212]`` at FF), and ``cr_valid`` no more than 0.10 ps.
+1.78 ps looser at FF. Since then the flow places every input buffer in the core row beside its pin after
+global placement and makes the buffer and its wire from the pin dont_touch, so no repair replaces it. In
+release 1.3 all 192 input buffers stood within 7.6 um of their pins (run 017). For release 2.0 the flow also
+gives a buffer of its own to any input that drives anything but one buffer, and holds the input buffers in
+place from the clock tree stage on, because dont_touch does not keep a cell from being moved. On the final
+layout of run 024 all 192 input buffers stand within 3.3 um of their pins, measured from the final DEF. No
+pin reads more than 0.77 ps looser in the models than in the block (setup of ``pl_data[17]`` at SS), and
+``cr_valid`` no more than 0.1 ps.
 
 A top that times the block with its models needs no extra hold margin on any pin, and no pin has to be
 timed from the netlist and parasitics in place of the model.
@@ -460,7 +466,7 @@ Seven-metal view
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
 file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit
-against the build of run 022 (``make check-setup``), it regenerated the view with which run 022 was laid
+against the build of run 024 (``make check-setup``), it regenerated the view with which run 024 was laid
 out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
@@ -475,15 +481,15 @@ request rate                          Requests follow the credits. With no heade
                                       checks send their ranges back, the heap's one operation a cycle sets
                                       the rate, and a drain of 255 ranges with 217 reinserts takes 726 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           65.13% in the outline fixed at RTL freeze, which was sized for 50%
+utilization                           65.36% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node, 0.94 points of it
                                       in the spare cells
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                the chip grid may drop 0.39 mV on VSS and 2.21 mV on VDD to the feed
+supply                                the chip grid may drop 2.26 mV on VDD and 1.73 mV on VSS to the feed
                                       points
 timing models                         Within the read-in trial's bounds at both corners, no pin reading
-                                      more than 0.67 ps looser than the block (hold of ``hdr_data[212]`` at
-                                      FF). The delay arcs carry no on-chip variation, so the chip must derate
+                                      more than 0.77 ps looser than the block (setup of ``pl_data[17]`` at
+                                      SS). The delay arcs carry no on-chip variation, so the chip must derate
                                       the instances by 5% (section Timing models).
 metal-only changes                    Release 2.0 uses no spare cell, because drop disable is in its RTL,
                                       so all 70 clusters are free. The spares are reached by no testbench.

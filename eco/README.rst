@@ -76,35 +76,35 @@ Trial
 the register ``u_admission.op_payload[4][15]`` to one logic load, and a spare buffer in front of the two
 logic loads of ``_010414_``, from ``u_heap.u_tail.upper_written_value[10]``. Neither net is a clock or
 credit-loop net, and each keeps its scan load. ``make signoff`` lays it out on the final layout and runs
-``make -C flow eco-refusal``. On the layout of release 2.0 (run 022) it took these spares:
+``make -C flow eco-refusal``. On the layout of release 2.0 (run 024) it took these spares:
 
 ===============  ========  ==================  ================================
 gate             function  spare cell          distance to its cluster's centre
 ===============  ========  ==================  ================================
-``pair_first``   INV       ``spare_20_inv_1``  9.9 um
-``pair_second``  INV       ``spare_20_inv_0``  5.5 um
-``far_buffer``   BUF       ``spare_57_buf_0``  2.6 um
+``pair_first``   INV       ``spare_16_inv_0``  7.2 um
+``pair_second``  INV       ``spare_16_inv_1``  8.9 um
+``far_buffer``   BUF       ``spare_47_buf_0``  15.5 um
 ===============  ========  ==================  ================================
 
 The change touched seven nets: ``_000335_``, ``_010414_``, the new ``eco_pair_middle``, ``eco_pair_out``
-and ``eco_far_loads``, and the tie nets ``spare_20_tie_0`` and ``spare_57_tie_0``. It altered the masks M1
-to M5 and V1 to V4. Setup slack at SS, from the final report's extraction:
+and ``eco_far_loads``, and the tie nets ``spare_16_tie_0`` and ``spare_47_tie_0``. It altered the masks M1
+to M6 and V1 to V5. Setup slack at SS, from the final report's extraction:
 
 =============================================  ==========  =========
 net or pin                                     before, ps  after, ps
 =============================================  ==========  =========
-``_000335_`` and its load ``_066544_/A``       +845.5      +792.6
-``_010414_`` and ``_060140_/A``                +513.6      +500.3
-``_060141_/A2``, moved to the buffer           +553.4      +538.7
+``_000335_`` and its load ``_066544_/A``       +819.1      +793.8
+``_010414_`` and ``_060141_/A2``               +545.7      +490.0
+``_060140_/A``, moved to the buffer            +565.1      +513.7
 =============================================  ==========  =========
 
-``make -C flow eco-refusal`` on ``eco/refused.eco`` passed. The first two ``XNOR2`` gates took the
-clusters within the reach, and the stage refused the third:
+``make -C flow eco-refusal`` on ``eco/refused.eco`` passed. The first ``XNOR2`` took the one cluster within
+the reach, and the stage refused the second:
 
 ::
 
-   eco: refused line 5, 'gate match_2 XNOR2 A=hdr_data[207] B=hdr_data[213] Y=eco_match_2': the nearest
-   free spare XNOR2, spare_21_xnor2_0, lies 21.1 um from the centre (0.7, 42.7) of the gate's pins,
+   eco: refused line 4, 'gate match_1 XNOR2 A=hdr_data[206] B=hdr_data[212] Y=eco_match_1': the nearest
+   free spare XNOR2, spare_21_xnor2_0, lies 22.2 um from the centre (0.9, 41.4) of the gate's pins,
    beyond the reach of 20 um
 
 The trial was not signed off on release 2.0's layout. Release 1.3's trial passed the whole sign-off

@@ -35,13 +35,13 @@ enable of a counter's clock gate in the admission (``u_admission.g_counter[5].u_
 Tries
 -----
 
-=====  ==========================================================  ===========  ===========  ===========
-try    change                                                      setup SS     hold SS      hold FF
-=====  ==========================================================  ===========  ===========  ===========
-a      first layout at 1.052 ns (commit 767dd8d)                  +30.6        +17.6        +5.9
-b      hold repaired again on the routed layout's extracted wires  +30.6        +17.6        +8.5
-c      every pin kept where the abstract of release 1.4 has it     see run 022
-=====  ==========================================================  ===========  ===========  ===========
+=====  ===========================================================  ===========  ===========  ===========
+try    change                                                       setup SS     hold SS      hold FF
+=====  ===========================================================  ===========  ===========  ===========
+a      first layout at 1.052 ns (commit 767dd8d)                    +30.6        +17.6        +5.9
+b      hold repaired again on the routed layout's extracted wires   +30.6        +17.6        +8.5
+c      every pin kept where the abstract of release 1.4 has it      see run 022
+=====  ===========================================================  ===========  ===========  ===========
 
 Slack is sign-off's, in ps (``--only slack,electrical,clocks`` for a, the whole command for b).
 

@@ -121,3 +121,13 @@ Hand-off and metal-only stage
 ``make -k handoff check-handoff readin-trial check-setup test-readin`` passed on this build. The LEF
 abstract equals release 1.4's byte for byte. The metal-only change stage laid ``eco/trial.eco`` out on
 three spares within 9.9 um, and ``eco-refusal`` passed (document "Metal-only changes", section Trial).
+
+Rebuilt from a clean checkout
+-----------------------------
+
+A clean checkout of commit 7463546 (this record's figures committed) with an empty build folder ran
+``make signoff THREADS=8`` in 30.9 minutes and ended with exit 0: SIGNOFF PASS with ``record`` 22 of 22,
+the project's own checks 5 of 5, the trial change laid out and ``eco-refusal`` passed. ``--release`` was not
+run on it, because the worst IR drop, at 2.44%, left the chip grid 0.39 mV of the limit, and run 023 changed
+the floorplan at its cause. Run 023 also found input buffers away from their pins, which this layout has
+too (``input677`` of ``hdr_data[212]`` 38.1 um from its pin), and run 024 is release 2.0's layout.

@@ -28,8 +28,10 @@ whose sign-off figures are recorded in ``signoff.csv`` under ``parapet_rxa_eco``
 eb5b4d2, the change of run 019 on release 1.3's layout, rebuilt from a clean checkout by the release run
 020. From run 021 on, ``core_clk`` runs at 1.052 ns, the 950 MHz
 speed grade of release 2.0, and the earlier runs at 1.176 ns. Run 021 tried the new period in three
-layouts, a to c, of which the table lists a and b; c is run 022, the sign-off with ``--record`` whose
-figures ``signoff.csv`` holds under ``parapet_rxa``.
+layouts, a to c, of which the table lists a and b; c is run 022, signed off with ``--record``. Run 023
+cut the rows between the stacked bitmap banks, where the worst IR drop was, and run 024 gave every data
+input its buffer beside the pin again. Run 024 is release 2.0's layout, and ``signoff.csv`` holds its
+figures under ``parapet_rxa``.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -60,4 +62,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 021a   767dd8d+  GDS, slack        +30.6   0      +17.6 / +5.9        1 edge    0      n/a               `021 <021-speed-grade-trial.rst>`_
 021b   dcb00a4   GDS, sign-off     +30.6   0      +17.6 / +8.5        1 edge    0      14,227 um2, 65%   `021 <021-speed-grade-trial.rst>`_
 022    21f0d91   GDS, sign-off     +27.5   0      +17.1 / +8.3        0         0      14,181 um2, 65%   `022 <022-speed-grade-signoff.rst>`_
+023    96b3ae3   GDS, sign-off     +30.8   0      n/a / +8.5          0         0      14,260 um2, 65%   `023 <023-bank-gap-rows.rst>`_
+024    5714939   GDS, sign-off     +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `024 <024-speed-grade-release-layout.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

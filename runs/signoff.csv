@@ -6,19 +6,19 @@ parapet_rxa,bench_heap_drain_cycles,725
 parapet_rxa,bench_stale_discard_cycles,64
 parapet_rxa,bench_sweep_gap_max_cycles,10
 parapet_rxa,bench_sweep_gap_min_cycles,10
-parapet_rxa,cell_area_um2,10980.9
+parapet_rxa,cell_area_um2,11031.4
 parapet_rxa,core_area_um2,21937.1
 parapet_rxa,die_area_um2,22595.1
 parapet_rxa,excepted_endpoints,234
 parapet_rxa,exceptions,9
-parapet_rxa,hold_slack_ns,0.008332
+parapet_rxa,hold_slack_ns,0.008477
 parapet_rxa,max_delays_ns,1.052
 parapet_rxa,period_ns,1.052
-parapet_rxa,power_mw,71.8468
-parapet_rxa,setup_slack_ns,0.027523
+parapet_rxa,power_mw,71.6922
+parapet_rxa,setup_slack_ns,0.034796
 parapet_rxa,synth_cells,51416
 parapet_rxa,timed_endpoints,83788
-parapet_rxa,wire_length_um,537661
+parapet_rxa,wire_length_um,539431
 parapet_rxa_eco,bench_checks_per_kcycle,865
 parapet_rxa_eco,bench_header_latency_cycles,7
 parapet_rxa_eco,bench_headers_per_kcycle,800

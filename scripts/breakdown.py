@@ -23,8 +23,8 @@ POWER_CLASS = {"flops": "registers", "tie and lockup": "logic", "clock gates": "
 
 # Instance names that the layout flow gives to the cells it adds. The resizer names hold, rebuffer,
 # load_slew, split, wire, max_cap, max_length, repeater, fanout and the port buffers (input, output),
-# the tree builder clkbuf and clkload, the flow's own hooks clkmacro and clkdelay (post_cts.tcl) and
-# scan_lockup (scan_stitch.tcl), and setup repair remap for the logic it rebuilds. A remapped cell keeps
+# the tree builder clkbuf and clkload, the flow's own hooks clkmacro and clkdelay (post_cts.tcl),
+# port_buffer (port_buffers.tcl) and scan_lockup (scan_stitch.tcl), and setup repair remap for the logic it rebuilds. A remapped cell keeps
 # the class of its cell type.
 ADDED = [
     ("clkbuf_", "clock buffers"), ("clkload", "clock buffers"), ("clkmacro_", "clock buffers"),
@@ -33,7 +33,7 @@ ADDED = [
     ("rebuffer", "repair buffers"), ("load_slew", "repair buffers"), ("split", "repair buffers"),
     ("wire", "repair buffers"), ("max_cap", "repair buffers"), ("max_length", "repair buffers"),
     ("repeater", "repair buffers"), ("fanout", "repair buffers"), ("input", "repair buffers"),
-    ("output", "repair buffers"),
+    ("output", "repair buffers"), ("port_buffer_", "repair buffers"),
     ("remap", None), ("scan_lockup_", "tie and lockup"),
 ]
 # spare cells for metal-only changes (spares.tcl), a row of their own

@@ -13,7 +13,7 @@ ASAP7 view (M1 to M7) with nine SRAM macros.
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of release 2.0 (run 022), made by `make -C flow readme-picture` and
+The picture is the final layout of release 2.0 (run 024), made by `make -C flow readme-picture` and
 committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
 (`make -C flow spares-picture`).
@@ -33,55 +33,56 @@ release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commi
 
 ## Targets and results
 
-Release 2.0 is signed off: the whole sign-off command gave SIGNOFF PASS on the layout of run 022 with
-`--record` at commit 21f0d91, and the project's own checks pass on the same final DEF. Figures come from
+Release 2.0 is signed off: the whole sign-off command gave SIGNOFF PASS on the layout of run 024 with
+`--record` at commit 5714939, and the project's own checks pass on the same final DEF. Figures come from
 that run unless the row names another source; the outline is that of
 [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
 | target (specification's limits) | measured | source |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +27.5 ps worst slack, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +17.1 ps (SS), +8.3 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps worst slack, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 27.4 ps at SS (limit 52.6 ps); worst output path `rtx_data[33]` +63.0 ps at SS | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps); worst output path `rtx_link_up` +79.7 ps at SS; every input buffer within 3.3 um of its pin | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 725 cycles | testbench `test=heap` |
-| SLVT at most 28% of instances | 11.04% of standard cells | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.13% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
+| SLVT at most 28% of instances | 15.44% of standard cells | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.44% (17.1 mV, VSS) and 2.18% (VDD) at 71.85 mW, 59.7 mW of it in the macros (estimates) | sign-off `ir`, `power` |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS) and 2.18% (VDD) at 71.69 mW, 59.7 mW of it in the macros (estimates) | sign-off `ir`, `power` |
 | 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, spread 0.10%; every chain shifts | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 51,416 cells at synthesis, 61,092 placed standard cells with 1,903 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement`; `make breakdown` |
+| about 48,000 instances plus nine macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement`; `make breakdown` |
 
-Against release 1.4 (run 019, at 1.176 ns): setup +48.1 to +27.5 ps, hold +7.0 to +17.1 ps (SS) and +2.4 to
-+8.3 ps (FF), power at TT 65.48 to 71.85 mW, cells at synthesis 50,069 to 51,416 and placed 58,943 to
-61,092, utilization 64.32% to 65.13%, SLVT share 8.86% to 11.04%. The trial at 1.052 ns met timing in
-every class of path at placement, so no pipeline or logic change was needed; the work went into the pins,
-which stay where release 1.4's abstract has them, and a hold repair on the routed layout's extracted
-wires ([runs/021-speed-grade-trial.rst](runs/021-speed-grade-trial.rst),
-[runs/022-speed-grade-signoff.rst](runs/022-speed-grade-signoff.rst)).
+Against release 1.4 (run 019, at 1.176 ns): setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps (SS) and +2.4 to
++8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis 50,069 to 51,416 and
+placed 58,943 to 61,747, utilization 64.32% to 65.36%, SLVT share 8.86% to 15.44%. The trial at 1.052 ns
+met timing in every class of path at placement, so no pipeline or logic change was needed. The work went
+into the pins, which stay where release 1.4's abstract has them, a hold repair on the routed layout's
+extracted wires, the rows between the stacked bitmap banks, where the worst IR drop was, and the input
+buffers, which stand beside their pins again ([runs/021-speed-grade-trial.rst](runs/021-speed-grade-trial.rst)
+to [runs/024-speed-grade-release-layout.rst](runs/024-speed-grade-release-layout.rst)).
 
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size, in
-standard cells without taps and fill, is that of release 2.0 from `make breakdown` on run 022
+standard cells without taps and fill, is that of release 2.0 from `make breakdown` on run 024
 ([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, gives each unit's content):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 26,331 | 29,392 |
-| message tables (`u_msg_table`) | 2,305 | 11,721 | 12,366 |
-| admission (`u_admission`) | 1,380 | 5,403 | 5,776 |
-| egress (`u_egress`) | 1,421 | 2,948 | 3,112 |
-| request generator (`u_reqgen`) | 552 | 2,153 | 2,252 |
-| bitmaps (`u_bitmap`) | 213 | 1,470 | 2,024 |
-| ingress (`u_ingress`) | 293 | 637 | 1,337 |
-| placer, time synchronizer, resets, top and clock tree | 200 | 753 | 2,930 |
-| spare cells, with their scan wires' buffers | 70 | 0 | 1,903 |
-| total | 16,169 | 51,416 | 61,092 |
+| heap (`u_heap`) | 9,735 | 26,331 | 30,161 |
+| message tables (`u_msg_table`) | 2,305 | 11,721 | 12,144 |
+| admission (`u_admission`) | 1,380 | 5,403 | 5,935 |
+| egress (`u_egress`) | 1,421 | 2,948 | 3,148 |
+| request generator (`u_reqgen`) | 552 | 2,153 | 2,294 |
+| bitmaps (`u_bitmap`) | 213 | 1,470 | 1,924 |
+| ingress (`u_ingress`) | 293 | 637 | 1,128 |
+| placer, time synchronizer, resets, top and clock tree | 200 | 753 | 3,068 |
+| spare cells, with their scan wires' buffers | 70 | 0 | 1,945 |
+| total | 16,169 | 51,416 | 61,747 |
 
 ## Open items
 
@@ -89,19 +90,24 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
   which the interface states.
-- Utilization of the frozen outline is 65.13%, of which about a point is spare cells, above the 50% at
+- Utilization of the frozen outline is 65.36%, of which about a point is spare cells, above the 50% at
   which the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry
   to every node. The outline stays fixed, as the limits require.
-- Static IR drop on VSS is 2.44% against the limit of 2.5%, at `clkmacro_0`, the strong buffer that drives
-  a macro's clock pins, and it rests on the macros' estimated power (59.7 mW). Power rose with the clock
-  from 65.48 to 71.85 mW, so the grid has little left for a faster grade or a larger macro estimate.
-- Hold at FF is met by 8.3 ps, on a scan path (`u_egress.pl_valid` into the scan input of
-  `u_ingress.h0_valid`). The routed repair aims at 10 ps on the flow's extraction, and sign-off's reads
-  1.8 ps less after fill. The `ts_time` inputs keep at least 12.3 ps.
+- Static IR drop is 2.25% on VSS and 2.18% on VDD against the limit of 2.5%, and rests on the macros'
+  estimated power (59.7 mW of 71.69 mW). The chip grid may drop 1.7 mV (VSS) and 2.3 mV (VDD) from its
+  supply to the feed points. Most of the block's drop comes from feeding the M7 straps at their ends alone,
+  as the requirements place the feed points; a faster grade or a larger macro estimate needs more M7.
+- Hold at FF is met by 8.5 ps, on a scan path (`u_admission.deferred_entry[2]` into the scan input of
+  `h4_deadline[2]`), and by 8.5 to 8.8 ps on the context macro's write data. The routed repair aims at
+  10 ps on the flow's extraction, and sign-off's reads about 1.7 ps less after fill. The `ts_time` inputs
+  keep at least 10.3 ps.
+- Global routing of release 2.0 leaves 4 gcell edges on M6 one track over their adjusted capacity, at the
+  south edge below the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29; all have free
+  tracks, and detailed routing ends with no marker (run 024).
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
   note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
-  netlist (run 022).
+  netlist (run 024).
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
@@ -116,7 +122,7 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 022 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
+- Mutant survivors of run 024 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
   which the specification leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the
   block's ports cannot show; the heap's unit testbench kills both). The bars are met (90% of all drawn
   mutants, 100% of the control ones).
@@ -124,8 +130,9 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   failed (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size; two more
-  draws with other seeds ran on release 2.0's layout (see the release run).
+- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. With two
+  more draws on release 2.0's layout (`--seed 2` and `--seed 3`) the three draws covered 113 of the 247
+  windows, with no marker beyond a stock block's (run 024).
 
 ## Using the repository
 
