@@ -100,8 +100,11 @@ Routing
 
 Global routing ended with 4 gcell edges on M6 one track over their adjusted capacity, all with free
 tracks, at the south edge of the core below the context RAM (x from 25.7 to 37.6 um, y below 2.9 um).
-This is where release 1.3 left 29 edges. Runs 022 and 023, on the same floorplan, ended with none. The
-strip was not analysed further than its place and count. Detailed routing ended with no marker.
+This is where release 1.3 left 29 edges. Two of the edges lie at the context RAM's south-west corner,
+between the die's edge and the core (y below 0.57 um), and carry 27 nets where 26 tracks are left, among
+them ``scan_out[1]``. The wires between the logic west of the RAM and the south pins east of it pass
+there. The other two, with 4 nets on 3 tracks, lie over the RAM's south edge. Runs 022 and 023, on the
+same floorplan, ended with none. Detailed routing ended with no marker.
 
 The DRC deck ran on 50 of the die's 247 windows in the sign-off run, and on 50 more in each of two runs
 with ``--seed 2`` and ``--seed 3`` (``signoff run --only drc``, each with its own ``--out``). No run found a

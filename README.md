@@ -43,7 +43,7 @@ that run unless the row names another source; the outline is that of
 | setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps worst slack, 0 failing | sign-off `slack` |
 | hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps); worst output path `rtx_link_up` +79.7 ps at SS; every input buffer within 3.3 um of its pin | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps); worst output path `rtx_link_up` +79.7 ps at SS; every input buffer within 3.3 um of its pin | sign-off `slack`, `clocks`, `sdc`; final DEF (run 024) |
 | header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
@@ -101,9 +101,10 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   `h4_deadline[2]`), and by 8.5 to 8.8 ps on the context macro's write data. The routed repair aims at
   10 ps on the flow's extraction, and sign-off's reads about 1.7 ps less after fill. The `ts_time` inputs
   keep at least 10.3 ps.
-- Global routing of release 2.0 leaves 4 gcell edges on M6 one track over their adjusted capacity, at the
-  south edge below the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29; all have free
-  tracks, and detailed routing ends with no marker (run 024).
+- Global routing of release 2.0 leaves 4 gcell edges one track over their adjusted capacity, at the
+  south edge by the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29. The wires between
+  the logic west of the RAM and the south pins east of it pass there (`scan_out[1]` among them). All
+  have free tracks, and detailed routing ends with no marker (run 024).
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
   note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
