@@ -31,7 +31,8 @@ speed grade of release 2.0, and the earlier runs at 1.176 ns. Run 021 tried the 
 layouts, a to c, of which the table lists a and b; c is run 022, signed off with ``--record``. Run 023
 cut the rows between the stacked bitmap banks, where the worst IR drop was, and run 024 gave every data
 input its buffer beside the pin again. Run 024 is release 2.0's layout, and ``signoff.csv`` holds its
-figures under ``parapet_rxa``.
+figures under ``parapet_rxa``. Release 2.0 is commit 4ccd9db, whose layout is run 024's, rebuilt from a
+clean checkout by the release run 025.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -64,4 +65,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 022    21f0d91   GDS, sign-off     +27.5   0      +17.1 / +8.3        0         0      14,181 um2, 65%   `022 <022-speed-grade-signoff.rst>`_
 023    96b3ae3   GDS, sign-off     +30.8   0      n/a / +8.5          0         0      14,260 um2, 65%   `023 <023-bank-gap-rows.rst>`_
 024    5714939   GDS, sign-off     +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `024 <024-speed-grade-release-layout.rst>`_
+025    4ccd9db   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `025 <025-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -25,6 +25,11 @@ equals release 1.4's byte for byte. Drop disable and the settings read-back, whi
 spare cells, are part of the RTL (document "Parapet-RXA interface", sections Descriptors and Counters).
 `make signoff` builds release 2.0 by the full flow.
 
+Release 2.0 is commit 4ccd9db ([runs/025-release.rst](runs/025-release.rst)): `make signoff` from a clean
+checkout with an empty build folder rebuilt run 024's layout byte for byte and gave SIGNOFF PASS, the
+project's own checks passed, and the sign-off command then passed with `--release`; CI passed at that
+commit. Later commits change documents only.
+
 Releases 1.0 to 1.4 are the 850 MHz grade (`core_clk` at 1.176 ns, port budgets 530 and 765 ps), each
 signed off against that period at its own commit, from which it rebuilds: release 1.4 is commit eb5b4d2
 ([runs/020-release.rst](runs/020-release.rst)), a metal-only change of release 1.3 whose change list,
