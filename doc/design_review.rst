@@ -602,3 +602,44 @@ The cases below were worked through and hold.
      - The spare flop stays in its chain, whose order and length do not change. After a shift drop disable
        holds the shifted value until a threshold packet or a core reset, as the margin does.
      - The project's scan-shift check on the final layout of run 019
+
+Release 1.4's open findings on release 2.0
+------------------------------------------
+
+Four findings of release 1.4's layout were left open and closed, or stated, on release 2.0's new base
+layers. The 950 MHz grade changed no unit's architecture, so it had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hold at FF was met by 2.4 ps on ``ts_time[6]``, because the routed wire came out shorter than the
+       global route had estimated, after the repair had left 10.2 ps. The first layout at 1.052 ns lost
+       4 ps at FF the same way (+10.1 to +5.8 ps in the flow's extraction).
+     - minor
+     - Hold is repaired once more at the end of detailed routing on extracted wires, to the same margin,
+       with the flow's dont-use list.
+     - Runs 021 and 024: +8.5 ps at FF in sign-off, ``ts_time`` at least +10.3 ps.
+   * - R2
+     - Global routing left 29 gcell edges over their adjusted capacity below the context RAM.
+     - minor
+     - None beyond the floorplan of release 2.0; the count and place are stated.
+     - Run 024: 4 edges, one track over each, at the RAM's south-west corner and south edge, with free
+       tracks; detailed routing without a marker.
+   * - R3
+     - The sixteen points that ``rtl`` leaves to random cycles were not proven on release 1.4's final
+       netlist.
+     - minor
+     - Drop disable is synthesized with the rest of the RTL, and the proof runs on the final netlist.
+     - Run 024: ``make equivalence-final``, 16 of 16 proven.
+   * - R4
+     - The DRC deck sampled 50 of the die's 247 windows.
+     - minor
+     - Two more draws with other seeds on the release layout.
+     - Run 024: 113 windows in three draws, no marker beyond a stock block's.
