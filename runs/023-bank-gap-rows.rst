@@ -33,9 +33,8 @@ global route, edges over capacity          0                 0
 =========================================  ================  ================
 
 Hold at SS of this run was not kept: the next sign-off run emptied its folder before it was copied.
-The worst drop now lies at the gap's west mouth (``clkmacro_0`` at 54.2 um), and the rest of the die's
-centre reads 15 mV and more, set by feeding the M7 straps at their ends alone. The chip grid keeps 1.5 mV
-on each rail.
+The worst drop now lies at the gap's west mouth (``clkmacro_0`` at 54.2 um), and the other nodes near it
+lie around the bitmap banks, whose macros draw the most current. The chip grid keeps 1.5 mV on each rail.
 
 Input buffers
 -------------

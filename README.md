@@ -100,8 +100,8 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   to every node. The outline stays fixed, as the limits require.
 - Static IR drop is 2.25% on VSS and 2.18% on VDD against the limit of 2.5%, and rests on the macros'
   estimated power (59.7 mW of 71.69 mW). The chip grid may drop 1.7 mV (VSS) and 2.3 mV (VDD) from its
-  supply to the feed points. Most of the block's drop comes from feeding the M7 straps at their ends alone,
-  as the requirements place the feed points; a faster grade or a larger macro estimate needs more M7.
+  supply to the feed points. Every node above 13 mV lies around the four bitmap banks, whose macros draw
+  the most current, so a faster grade or a larger macro estimate needs more strap over them (run 024).
 - Hold at FF is met by 8.5 ps, on a scan path (`u_admission.deferred_entry[2]` into the scan input of
   `h4_deadline[2]`), and by 8.5 to 8.8 ps on the context macro's write data. The routed repair aims at
   10 ps on the flow's extraction, and sign-off's reads about 1.7 ps less after fill. The `ts_time` inputs
