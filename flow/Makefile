@@ -90,7 +90,7 @@ KEEP_FLAGS = $(foreach stage,$(KEPT.$(KEEP)),$(foreach file,$(FILES.$(stage)),-o
 STAGE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(KEEP_FLAGS)
 
 .PHONY: platform synth floorplan place defs picture readme-picture timing cts grt route final clean-layout \
-  placed-picture spares-picture check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths \
+  placed-picture spares-picture spare-distances check-floorplan test-check-floorplan test-check-gds-layers test-spares heap-paths reqgen-paths \
   path-classes
 
 platform: $(PLATFORM_VIEW)/config.mk
@@ -179,6 +179,10 @@ placed-picture: $(RESULTS)/3_place.def $(call stamp,picture)
 
 # the final layout with its spare cells highlighted and its macros named, committed as doc/parapet_rxa_spares.png
 SPARES_PICTURE := $(BUILD_DIR)/spares_named.png
+
+# the nearest and second nearest spare cluster from the points of the final layout's rows
+spare-distances: $(RESULTS)/6_final.def
+	python3 -B $(REPO_DIR)/scripts/spare_second.py $<
 
 spares-picture: $(RESULTS)/6_final.def $(call stamp,picture)
 	rm -f $(SPARES_PICTURE)

@@ -117,8 +117,10 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
-  cells and metal-only changes). Those distances were measured on release 1.3's spare grid, which release
-  2.0 keeps; they were not measured again.
+  cells and metal-only changes). `make -C flow spare-distances` measured them on release 2.0's final
+  layout (run 024), whose rows between the stacked bitmap banks moved some clusters off release 1.3's
+  places: the same 26.7 and 34.8 um as on release 1.3's, and the nearest cluster within 18.8 um of every
+  point (19.8 on release 1.3's).
 - `eco-refusal` needs a routed layout, so it runs in `make signoff` and not in CI; `test-spares` runs in
   CI.
 - While drop disable is set, two limits of the modulo arithmetic can be reached: while the heap holds
@@ -159,6 +161,7 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 | `make -C flow eco-cones ECO=eco/NAME.eco CONES_POINTS=...` | fails if a touched net lies in the cone of a register that the sign-off's `rtl` check left to random cycles (`test-eco-cones` shows it failing) |
 | `make -C flow test-spares` | runs the spare-cell stage alone on the floorplan, where it passes, and on a grid of twice the pitch, where it must fail (part of `make ci`) |
 | `make -C flow spares-picture` | the final layout with its spare cells highlighted, `doc/parapet_rxa_spares.png` |
+| `make -C flow spare-distances` | the farthest that a point of the final layout's rows lies from its nearest and from its second nearest spare cluster |
 | `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it (needs a final layout, so `make signoff` runs it, not CI) |
 | `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
 | `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
