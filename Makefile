@@ -3,8 +3,10 @@
 #   make place          synthesis through detailed placement
 #   make final          through routing, fill and GDS
 #   make ci             what CI runs
-#   make signoff        the layout rebuilt to GDS, the sign-off command and the project's own checks on its
-#                       final DEF, and the metal-only change stage's trial and refusal on it
+#   make signoff        both designs: for each, the layout rebuilt to GDS, the sign-off command and the
+#                       project's own checks on its final DEF; for the base also the check that its layout is
+#                       release 2.0's byte for byte, and the metal-only change stage's trial and refusal
+#   CONFIGURATION=parapet_rxa_ctx64 selects the derivative for the other targets (flow/configuration.mk)
 #   make model          the models, which CI runs too
 #   make proofs         formal proofs on two mutant survivors
 #   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR]
@@ -18,24 +20,28 @@ SHELL := /bin/bash
 THREADS ?= 8
 # core_clk period of the 950 MHz speed grade, as design.json gives it to every testbench run
 BENCH_PERIOD_NS := 1.052
-CONFIG := signoff/parapet_rxa.toml
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+include flow/configuration.mk
+CONFIG := signoff/$(CONFIGURATION).toml
+RTL_FILES := $(CONFIGURATION_RTL)
 
 .PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
-  check-floorplan ci ci-function signoff signoff-run eco-checks proofs
+  check-floorplan ci ci-function signoff signoff-one signoff-run check-base test-check-base eco-checks proofs
 
 all: place
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module parapet_rxa $(RTL_FILES) models/fakeram_256x128.v \
-	  models/fakeregfile_128x64.v models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+	verilator --lint-only -Wall -Wno-fatal --top-module parapet_rxa $(RTL_FILES) \
+	  $(foreach macro,$(CONFIGURATION_MACROS),models/$(macro).v) models/ICGx1_ASAP7_75t_R.v \
 	  models/AO22x1_ASAP7_75t_R.v
 
+# the configuration's RTL and build folder, which for the base are the bench's own defaults
+BENCH_CONFIGURATION = RTL_FILES_BENCH='$(RTL_FILES)' BENCH_BUILD=$(CONFIGURATION_BUILD)/tb
+
 bench:
-	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD_NS=$(BENCH_PERIOD_NS)
+	$(MAKE) -f tb/bench.mk bench BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) $(BENCH_CONFIGURATION)
 
 bench-sim4:
-	$(MAKE) -f tb/bench.mk bench-sim4 BENCH_PERIOD_NS=$(BENCH_PERIOD_NS)
+	$(MAKE) -f tb/bench.mk bench-sim4 BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) $(BENCH_CONFIGURATION)
 
 unit-benches:
 	$(MAKE) -C tb/heap
@@ -69,7 +75,7 @@ ci: ci-function ci-flow ci-selftest own-selftest model
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
 
-FINAL_DEF := build/flow/results/asap7/parapet_rxa/base/6_final.def
+FINAL_DEF := $(patsubst $(CURDIR)/%,%,$(CONFIGURATION_BUILD))/flow/results/asap7/parapet_rxa/base/6_final.def
 
 # The metal-only change stage runs its trial list on the final layout and must refuse the list that needs
 # more spares at one spot than its reach holds.
@@ -77,8 +83,25 @@ eco-checks: final
 	$(MAKE) -C flow eco ECO=eco/trial.eco THREADS=$(THREADS)
 	$(MAKE) -C flow eco-refusal THREADS=$(THREADS)
 
+# The base's layout must be release 2.0's byte for byte: its synthesis netlist, final DEF, final netlist and
+# SPEF against the checksums of run 024's files (scripts/base_sums.sh; test-check-base sees it fail on one
+# changed byte).
+BASE_SUMS := flow/release20.sha256
+
+check-base:
+	scripts/base_sums.sh check $(BASE_SUMS)
+
+test-check-base:
+	scripts/base_sums.sh test $(BASE_SUMS) build/test-check-base
+
 # the project's own checks judge the same final layout as the sign-off command
-signoff: final
+signoff-one: final
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) own-checks OWN_DEF=$(CURDIR)/$(FINAL_DEF)
-	$(MAKE) eco-checks
+
+# both designs, the base first
+signoff:
+	$(MAKE) CONFIGURATION=parapet_rxa signoff-one
+	$(MAKE) CONFIGURATION=parapet_rxa check-base test-check-base
+	$(MAKE) CONFIGURATION=parapet_rxa eco-checks
+	$(MAKE) CONFIGURATION=parapet_rxa_ctx64 signoff-one

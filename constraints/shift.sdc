@@ -18,8 +18,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memory macros have a typical view only, so they carry twice the derate
-set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_32x46 */fakeregfile_64x64}]
+# the memory macros have a typical view only, so they carry twice the derate; fakeram_256x* is the context
+# memory's macro in either configuration, one 256x128 or two 256x64
+set macro_cells [get_lib_cells {*/fakeram_256x* */fakeregfile_128x64 */fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 

@@ -3,20 +3,21 @@ SHELL := /bin/bash
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR := $(abspath $(FLOW_DIR)/..)
-BUILD_DIR := $(REPO_DIR)/build/flow
+include $(FLOW_DIR)/configuration.mk
+BUILD_DIR := $(CONFIGURATION_BUILD)/flow
 PLATFORM_VIEW := $(REPO_DIR)/build/platform/asap7_7m
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 PYTHON_EXE ?= python3
 DESIGN_NAME := parapet_rxa
 
-RTL_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+RTL_FILES ?= $(sort $(addprefix $(REPO_DIR)/,$(CONFIGURATION_RTL)))
 SDC_FILE := $(REPO_DIR)/constraints/func.sdc
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 
 # cells: DFFHQx4 and DFFLQx4 have no scan twin
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-MACRO_NAMES := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+MACRO_NAMES := $(CONFIGURATION_MACROS)
 LIB_DIR := $(PLATFORM_VIEW)/lib/NLDM
 SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 # the kit links its newer FF tables under the older name as well
@@ -54,15 +55,15 @@ include $(REPO_DIR)/tools/tools.mk
 RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(BUILD_DIR)/reports/asap7/$(DESIGN_NAME)/base
 LOGS := $(BUILD_DIR)/logs/asap7/$(DESIGN_NAME)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIGURATION_FLOW) \
   WORK_HOME=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
-PICTURE := $(REPO_DIR)/build/parapet_rxa_placed.png
-ROUTED_PICTURE := $(REPO_DIR)/build/parapet_rxa_routed.png
+PICTURE := $(CONFIGURATION_BUILD)/parapet_rxa_placed.png
+ROUTED_PICTURE := $(CONFIGURATION_BUILD)/parapet_rxa_routed.png
 SHIFT_SDC_FILE := $(REPO_DIR)/constraints/shift.sdc
-STAGE_INPUTS = $(FLOW_DIR)/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+STAGE_INPUTS = $(CONFIGURATION_FLOW_FILES) $(SDC_FILE) $(SHIFT_SDC_FILE)
 PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl spares.tcl spares.mk pins.tcl pin_positions.txt \
   scan_stitch.tcl port_buffers.tcl)
 CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.tcl)
@@ -97,7 +98,15 @@ platform: $(PLATFORM_VIEW)/config.mk
 
 INPUTS.platform = $(FLOW_DIR)/platform.sh $(FLOW_DIR)/check_platform.sh
 
-$(PLATFORM_VIEW)/config.mk: $(call stamp,platform)
+# both configurations share the view, and its stamp stands with the base's stamps
+PLATFORM_STAMP := $(REPO_DIR)/build/flow/stamps/platform.sha256
+
+$(PLATFORM_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@cd $(REPO_DIR) && sha256sum $(sort $(patsubst $(REPO_DIR)/%,%,$(INPUTS.platform))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PLATFORM_VIEW)/config.mk: $(PLATFORM_STAMP)
 	$(FLOW_DIR)/platform.sh $(PLATFORM_VIEW)
 
 synth: $(SYNTH_NETLIST)
@@ -160,12 +169,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,grt)
 grt:
 	$(STAGE_MAKE) $(RESULTS)/5_1_grt.def
 
-# the small picture of the final layout that the README shows, committed as doc/parapet_rxa_final.png
+# the small picture of the final layout that the README shows, committed as doc/CONFIGURATION_final.png
 readme-picture: $(RESULTS)/6_final.def $(call stamp,picture)
-	PICTURE_DEF=$< PICTURE_PNG=$(REPO_DIR)/doc/parapet_rxa_final.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) \
+	PICTURE_DEF=$< PICTURE_PNG=$(REPO_DIR)/doc/$(CONFIGURATION)_final.png PICTURE_RESOLUTION=0.25 $(PICTURE_RUN) \
 	  > $(BUILD_DIR)/readme_picture.log 2>&1
 
-# the placed layout with its macros named and its pins marked, committed as doc/parapet_rxa_placed.png
+# the placed layout with its macros named and its pins marked, committed as doc/CONFIGURATION_placed.png
 # labels are drawn only by the GUI, which reports a failed write as a warning, so the file is checked
 PLACED_PICTURE := $(BUILD_DIR)/placed_named.png
 
@@ -175,7 +184,7 @@ placed-picture: $(RESULTS)/3_place.def $(call stamp,picture)
 	  PICTURE_LEFS='$(TECH_LEF_7M) $(CELL_LEFS) $(MACRO_LEFS)' openroad -gui -no_splash -exit $(FLOW_DIR)/picture.tcl \
 	  > $(BUILD_DIR)/placed_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
 	test -s $(PLACED_PICTURE) || { tail -20 $(BUILD_DIR)/placed_picture.log; exit 1; }
-	cp $(PLACED_PICTURE) $(REPO_DIR)/doc/parapet_rxa_placed.png
+	cp $(PLACED_PICTURE) $(REPO_DIR)/doc/$(CONFIGURATION)_placed.png
 
 # the final layout with its spare cells highlighted and its macros named, committed as doc/parapet_rxa_spares.png
 SPARES_PICTURE := $(BUILD_DIR)/spares_named.png

@@ -239,6 +239,7 @@ if { [llength $wrong_side] > 0 } {
 # macros: orientation facing their logic, on the placement grid, and kept clear by their halos
 set facing {
   fakeram_256x128 * east
+  fakeram_256x64 * east
   fakeregfile_128x64 *rcv* west
   fakeregfile_128x64 *trim* east
   fakeregfile_64x64 *even* east

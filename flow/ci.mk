@@ -3,10 +3,11 @@
 SHELL := /bin/bash
 CI_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 CI_REPO := $(abspath $(dir $(CI_MK))/..)
-CI_BUILD := $(CI_REPO)/build/ci
+include $(CI_REPO)/flow/configuration.mk
+CI_BUILD := $(CONFIGURATION_BUILD)/ci
 CI_THREADS ?= 4
 CI_TOP := parapet_rxa
-CI_RESULTS := $(CI_REPO)/build/flow/results/asap7/$(CI_TOP)/base
+CI_RESULTS := $(CONFIGURATION_BUILD)/flow/results/asap7/$(CI_TOP)/base
 CI_ODB := $(CI_RESULTS)/3_place.odb
 CI_DEF := $(CI_RESULTS)/3_place.def
 CI_SDCS := $(CI_REPO)/constraints/func.sdc $(CI_REPO)/constraints/shift.sdc
@@ -14,7 +15,7 @@ CI_FLOW = $(MAKE) --no-print-directory -C $(CI_REPO)/flow THREADS=$(CI_THREADS)
 
 # slow corner, standard cells first so that their units hold
 CI_LIB_DIR := $(CI_REPO)/build/platform/asap7_7m/lib/NLDM
-CI_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+CI_MACROS := $(CONFIGURATION_MACROS)
 CI_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(CI_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,$(CI_MACROS),$(CI_LIB_DIR)/$(macro).lib)
 
@@ -57,7 +58,8 @@ ci-floorplan: $(CI_ODB)
 	$(CI_FLOW) check-floorplan
 
 early-signoff: $(CI_ODB)
-	cd $(CI_REPO) && signoff run signoff/$(CI_TOP).toml -j $(CI_THREADS) --early $(CI_DEF) --out build/signoff/early
+	cd $(CI_REPO) && signoff run signoff/$(CONFIGURATION).toml -j $(CI_THREADS) --early $(CI_DEF) \
+	  --out $(patsubst $(CI_REPO)/%,%,$(CONFIGURATION_BUILD))/signoff/early
 
 # the flow check must fail each faulty input, and name the fault that was planted in it
 CI_CASES := $(CI_REPO)/tests/cases

@@ -4,20 +4,21 @@ SHELL := /bin/bash
 HANDOFF_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 HANDOFF_REPO := $(abspath $(dir $(HANDOFF_MK))/..)
 HANDOFF_FLOW := $(HANDOFF_REPO)/flow
+include $(HANDOFF_FLOW)/configuration.mk
 # the layout delivered: the release's base variant, or that of a metal-only change (HANDOFF_VARIANT=eco_trial)
 HANDOFF_VARIANT ?= base
-HANDOFF_DIR := $(HANDOFF_REPO)/build/handoff$(if $(filter-out base,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
+HANDOFF_DIR := $(CONFIGURATION_BUILD)/handoff$(if $(filter-out base,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CELL := parapet_rxa
-HANDOFF_FINAL := $(HANDOFF_REPO)/build/flow/results/asap7/$(HANDOFF_CELL)/$(HANDOFF_VARIANT)/6_final
+HANDOFF_FINAL := $(CONFIGURATION_BUILD)/flow/results/asap7/$(HANDOFF_CELL)/$(HANDOFF_VARIANT)/6_final
 
 include $(HANDOFF_REPO)/tools/handoff.mk
 
 # libraries of each corner, standard cells first so that their units hold
 HANDOFF_PLATFORM := $(HANDOFF_REPO)/build/platform/asap7_7m
 HANDOFF_LIB_DIR := $(HANDOFF_PLATFORM)/lib/NLDM
-HANDOFF_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+HANDOFF_MACROS := $(CONFIGURATION_MACROS)
 HANDOFF_MACRO_LIBS = $(foreach macro,$(HANDOFF_MACROS),$(HANDOFF_LIB_DIR)/$(macro).lib)
 HANDOFF_LIBS.SS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(HANDOFF_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(HANDOFF_MACRO_LIBS)
@@ -110,8 +111,9 @@ check-handoff:
 
 include $(HANDOFF_FLOW)/readin.mk
 
-# a variant's timing models against those of the release's own layout, arc by arc; make handoff builds
-# the release's package first (make handoff compare-models HANDOFF_VARIANT=eco_NAME)
+# a variant's or the derivative's timing models against those of the base's own layout, arc by arc; make
+# handoff builds the base's package first (make handoff compare-models HANDOFF_VARIANT=eco_NAME, or
+# CONFIGURATION=parapet_rxa_ctx64)
 HANDOFF_BASE_DIR := $(HANDOFF_REPO)/build/handoff
 
 compare-models: $(HANDOFF_MODELS)

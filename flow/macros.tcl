@@ -90,11 +90,17 @@ proc expect { what list count } {
 }
 
 set context [macros fakeram_256x128 *]
+set halves [macros fakeram_256x64 *]
 set received [macros fakeregfile_128x64 *rcv*]
 set trimmed [macros fakeregfile_128x64 *trim*]
 set level6 [macros fakeregfile_32x46 *]
 set level7 [macros fakeregfile_64x64 *]
-expect "context macro" $context 1
+if { [llength $halves] == 0 } {
+  expect "context macro" $context 1
+} else {
+  expect "context macro of 256x128" $context 0
+  expect "context halves" $halves 2
+}
 expect "received banks" $received 2
 expect "trimmed banks" $trimmed 2
 expect "level-6 macros" $level6 2
@@ -102,12 +108,36 @@ expect "level-7 macros" $level7 2
 
 # memory column: the context macro on the south edge, pins east into the channel that holds H1 to H3
 set x $::env(MEMORY_COLUMN_X)
-set x [expr { [put $context $x 0 MY] + $channel }]
+if { [llength $halves] == 0 } {
+  set x [expr { [put $context $x 0 MY] + $channel }]
+  set context_low 0
+  set context_high [height_of $context]
+} else {
+  # The context in two halves, stacked in the column with their pins east into the same channel: the lower
+  # half a passage above the south edge, for the west band's wires to the south pins, and the upper half a
+  # passage above it, for the ingress's address and write data to the pins on the halves' east side.
+  lassign [lsort -command { apply { { a b } {
+    expr { [string match $::env(CONTEXT_LOWER_HALF) [$b getName]] - [string match $::env(CONTEXT_LOWER_HALF) [$a getName]] }
+  } } } $halves] lower upper
+  if { ![string match $::env(CONTEXT_LOWER_HALF) [$lower getName]] || [string match $::env(CONTEXT_LOWER_HALF) [$upper getName]] } {
+    error "macros: CONTEXT_LOWER_HALF $::env(CONTEXT_LOWER_HALF) must name one of the two halves"
+  }
+  put $lower $x $::env(CONTEXT_SOUTH_PASSAGE) MY
+  set context_low [expr { double([lindex [$lower getLocation] 1]) / $dbu - $core_y }]
+  set y [expr { $context_low + [height_of $lower] + $::env(CONTEXT_HALF_PASSAGE) }]
+  set x [expr { [put $upper $x $y MY] + $channel }]
+  set context_high [expr { double([lindex [$upper getLocation] 1]) / $dbu - $core_y + [height_of $upper] }]
+  set context [list $lower $upper]
+}
 
 # received banks face the context macro across the channel, stacked and centred on it
 set bank_height [height_of [lindex $received 0]]
 set stack_height [expr { 2 * $bank_height + $stack_gap }]
-set y [expr { ([height_of $context] - $stack_height) / 2 }]
+if { [llength $halves] == 0 } {
+  set y [expr { ([height_of $context] - $stack_height) / 2 }]
+} else {
+  set y [expr { ($context_low + $context_high - $stack_height) / 2 }]
+}
 foreach bank $received {
   set east [put $bank $x $y R0]
   set y [expr { double([lindex [$bank getLocation] 1]) / $dbu - $core_y + $bank_height + $stack_gap }]
@@ -116,7 +146,11 @@ foreach bank $received {
 # trimmed banks back to back with them, pins east towards the centre, a site apart: snapped to the site
 # grid alone, their obstructions would stand 10 nm from the received banks', under the metal spacing
 set x [expr { $east + $site_width }]
-set y [expr { ([height_of $context] - $stack_height) / 2 }]
+if { [llength $halves] == 0 } {
+  set y [expr { ([height_of $context] - $stack_height) / 2 }]
+} else {
+  set y [expr { ($context_low + $context_high - $stack_height) / 2 }]
+}
 foreach bank $trimmed {
   put $bank $x $y MY
   set y [expr { double([lindex [$bank getLocation] 1]) / $dbu - $core_y + $bank_height + $stack_gap }]
@@ -219,11 +253,16 @@ if { $cut == 0 } {
 # the read data of both received banks meets in the channel logic west of them, and its wires filled the
 # channel's vertical tracks across the gap between the banks; cells there are held to half density so that
 # the wires spread, and the strip stops four sites short of the halo, where the rows' end caps stand
-set bank [[lindex $received 1] getBBox]
-set strip_east [expr { [$bank xMin] - $halo_dbu - 4 * $touching }]
-set blockage [odb::dbBlockage_create $block [expr { $strip_east - round(4.0 * $dbu) }] \
-  [expr { [$bank yMin] - round(17.5 * $dbu) }] $strip_east [expr { [$bank yMin] + round(7.5 * $dbu) }]]
-$blockage setMaxDensity 50
+# With the context in two halves, the passage between them lies west of the gap between the banks, so the
+# channel's logic spreads west into it; the strip is left out there, where the passage's full rows put a
+# column of taps under it.
+if { [llength $halves] == 0 } {
+  set bank [[lindex $received 1] getBBox]
+  set strip_east [expr { [$bank xMin] - $halo_dbu - 4 * $touching }]
+  set blockage [odb::dbBlockage_create $block [expr { $strip_east - round(4.0 * $dbu) }] \
+    [expr { [$bank yMin] - round(17.5 * $dbu) }] $strip_east [expr { [$bank yMin] + round(7.5 * $dbu) }]]
+  $blockage setMaxDensity 50
+}
 
 # Each heap level's read and write data leave the channel between its even and odd macro at the south
 # mouth, and the first placement overflowed the vertical tracks by one or two at the odd macro's lower

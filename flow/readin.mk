@@ -5,10 +5,11 @@ SHELL := /bin/bash
 READIN_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 READIN_REPO := $(abspath $(dir $(READIN_MK))/..)
 READIN_FLOW := $(READIN_REPO)/flow
+include $(READIN_FLOW)/configuration.mk
 # the package of the variant that make handoff built (HANDOFF_VARIANT), the release's base by default
 READIN_VARIANT := $(if $(filter-out base,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
-READIN_PACKAGE ?= $(READIN_REPO)/build/handoff$(READIN_VARIANT)
-READIN_DIR ?= $(READIN_REPO)/build/readin$(READIN_VARIANT)
+READIN_PACKAGE ?= $(CONFIGURATION_BUILD)/handoff$(READIN_VARIANT)
+READIN_DIR ?= $(CONFIGURATION_BUILD)/readin$(READIN_VARIANT)
 READIN_KIT_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 READIN_KIT := $(READIN_KIT_HOME)/platforms/asap7
 READIN_CELL := parapet_rxa
@@ -26,8 +27,7 @@ READIN_VIEW = $(READIN_DIR)/asap7_7m
 READIN_LIB_DIR = $(READIN_VIEW)/lib/NLDM
 READIN_CELL_LIBS.SS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(READIN_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 READIN_CELL_LIBS.FF = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(READIN_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
-READIN_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64, \
-  $(READIN_LIB_DIR)/$(macro).lib)
+READIN_MACRO_LIBS = $(foreach macro,$(CONFIGURATION_MACROS),$(READIN_LIB_DIR)/$(macro).lib)
 READIN_CELL_LEFS = $(foreach vt,R L SL,$(READIN_VIEW)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 READIN_TOP = $(READIN_DIR)/$(READIN_CELL)_pair.v
 
@@ -97,7 +97,7 @@ readin-gds:
 # the set-up script from the clean kit, against the kit and against the view that the flow used
 READIN_SETUP_DIR = $(READIN_DIR)/setup
 READIN_FLOW_VIEW := $(READIN_REPO)/build/platform/asap7_7m
-READIN_ROUTED_GDS := $(READIN_REPO)/build/flow/results/asap7/$(READIN_CELL)/base/6_final.gds
+READIN_ROUTED_GDS := $(CONFIGURATION_BUILD)/flow/results/asap7/$(READIN_CELL)/base/6_final.gds
 
 check-setup:
 	rm -rf $(READIN_SETUP_DIR)

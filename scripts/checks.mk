@@ -2,22 +2,23 @@
 # that OWN_DEF names (the placed one by default) and on the RTL; own-selftest runs each on its faulty input
 
 OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(OWN_ROOT)/flow/configuration.mk
 OWN_SCRIPTS := $(OWN_ROOT)/scripts
-OWN_BUILD := $(OWN_ROOT)/build/own
+OWN_BUILD := $(CONFIGURATION_BUILD)/own
 OWN_CASES := $(OWN_ROOT)/tests/cases
-OWN_RESULTS := $(OWN_ROOT)/build/flow/results/asap7/parapet_rxa/base
+OWN_RESULTS := $(CONFIGURATION_BUILD)/flow/results/asap7/parapet_rxa/base
 OWN_DEF ?= $(OWN_RESULTS)/3_place.def
 OWN_PYTHON ?= python3 -B
 
 OWN_LEF_DIR := $(OWN_ROOT)/build/platform/asap7_7m/lef
-OWN_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+OWN_MACROS := $(CONFIGURATION_MACROS)
 OWN_LEFS = $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(OWN_MACROS),$(OWN_LEF_DIR)/$(macro).lef)
 OWN_CELL_MODELS ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 OWN_MACRO_MODELS := $(foreach macro,$(OWN_MACROS),$(OWN_ROOT)/models/$(macro).v)
 # the design whose RTL the four-state run takes: a metal-only change names the design.json of its patched copy
-OWN_DESIGN ?= design.json
+OWN_DESIGN ?= $(CONFIGURATION_DESIGN)
 OWN_RTL = $(shell cd $(OWN_ROOT) && $(OWN_PYTHON) -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 
 OWN_LAYOUT = $(abspath $(OWN_DEF))

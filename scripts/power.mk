@@ -1,8 +1,9 @@
 # feed points of the IR analysis, taken from the final layout's M7 straps
 
 POWER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FEED_DEF ?= $(POWER_ROOT)/build/flow/results/asap7/parapet_rxa/base/6_final.def
-POWER_CONFIG ?= signoff/parapet_rxa.toml
+include $(POWER_ROOT)/flow/configuration.mk
+FEED_DEF ?= $(CONFIGURATION_BUILD)/flow/results/asap7/parapet_rxa/base/6_final.def
+POWER_CONFIG ?= signoff/$(CONFIGURATION).toml
 POWER_THREADS ?= $(or $(THREADS),8)
 
 .PHONY: feed-points ir
@@ -14,4 +15,5 @@ signoff-run: feed-points
 
 # power, static drop and the grid check alone
 ir: feed-points
-	cd $(POWER_ROOT) && signoff run $(POWER_CONFIG) --only power,ir,grid -j $(POWER_THREADS) --out build/signoff/ir
+	cd $(POWER_ROOT) && signoff run $(POWER_CONFIG) --only power,ir,grid -j $(POWER_THREADS) \
+	  --out $(patsubst $(POWER_ROOT)/%,%,$(CONFIGURATION_BUILD))/signoff/ir

@@ -1,0 +1,15 @@
+# Layout settings of the derivative parapet_rxa_ctx64, on top of the base's: the message context in two
+# fakeram_256x64 halves instead of one fakeram_256x128. Outline, pins, grid and every other setting are
+# the base's.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/ctx64/flow/synth/parapet_rxa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+MACRO_NAMES = fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+
+# The two halves stack in the memory column, pins east (flow/macros.tcl); the plan, section "Floorplan of
+# the derivative", derives the passages. The lower half is the placer's.
+export CONTEXT_LOWER_HALF = *u_placer_half*
+export CONTEXT_SOUTH_PASSAGE = 12
+export CONTEXT_HALF_PASSAGE = 12
