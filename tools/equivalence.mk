@@ -7,7 +7,7 @@ CI_LAYOUT_RUN ?= laypnr -no_splash -exit
 EQ_TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eqcheck
 EQ_DIR := $(CI_BUILD)/eqcheck
 EQ_BUDGET_S ?= 300
-EQ_RTL = $(sort $(wildcard $(CI_REPO)/rtl/*.sv))
+EQ_RTL = $(sort $(addprefix $(CI_REPO)/,$(CONFIGURATION_RTL)))
 eq_empty :=
 eq_space := $(eq_empty) $(eq_empty)
 eq_comma := ,
@@ -49,11 +49,11 @@ equivalence: $(CI_ODB)
 # synthesis netlist of a build against the RTL, with the registers that the sign-off's rtl check left to
 # random cycles brought out as compare points
 #   make equivalence-synth BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa] [EQ_SYNTH_NETLIST=FILE]
-BUILD ?= $(CI_REPO)/build
+BUILD ?= $(CONFIGURATION_BUILD)
 SIGNOFF_DIR ?=
 EQ_SYNTH_RESULT := $(BUILD)/flow/results/asap7/$(CI_TOP)/base/1_2_yosys.v
 EQ_SYNTH_NETLIST ?= $(EQ_SYNTH_RESULT)
-EQ_SYNTH_DIR ?= $(CI_REPO)/build/equivalence_synth
+EQ_SYNTH_DIR ?= $(CONFIGURATION_BUILD)/equivalence_synth
 EQ_SYNTH_BUDGET_S ?= 900
 EQ_POINTS_RUN = python3 $(EQ_TOOLS)/points.py
 
@@ -118,7 +118,7 @@ equivalence-synth-proof:
 # final netlist of a build against the RTL, with scan held in functional mode and the same compare points
 #   make equivalence-final BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa] [EQ_FINAL_ODB=FILE]
 EQ_FINAL_ODB ?= $(BUILD)/flow/results/asap7/$(CI_TOP)/base/6_final.odb
-EQ_FINAL_DIR ?= $(CI_REPO)/build/equivalence_final
+EQ_FINAL_DIR ?= $(CONFIGURATION_BUILD)/equivalence_final
 EQ_FINAL_BUDGET_S ?= 900
 
 .PHONY: equivalence-final equivalence-final-proof
@@ -164,7 +164,7 @@ equivalence-final-proof:
 # build's final layout with spare cells added
 #   make test-equivalence-final BUILD=DIR [SIGNOFF_DIR=DIR/signoff/parapet_rxa]
 EQ_CASES := $(CI_REPO)/tests/cases
-EQ_CASE_DIR := $(CI_REPO)/build/equivalence_final_cases
+EQ_CASE_DIR := $(CONFIGURATION_BUILD)/equivalence_final_cases
 EQ_CASE_RUN = $(MAKE) --no-print-directory -f $(CI_MK) equivalence-final-proof
 EQ_CASE_BASE := flow/results/asap7/$(CI_TOP)/base
 
