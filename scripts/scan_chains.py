@@ -9,7 +9,8 @@ from netlist import NetlistError, read_netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 LOCKUP = re.compile(r"^D[LH]Lx\d+_")
 BUFFER = re.compile(r"^(BUF|HB)\w*x\d")
-INVERTER = re.compile(r"^INVx")
+# the layout's timing repair may size an inverter up to the kit's clock inverter
+INVERTER = re.compile(r"^(INV|CKINVDC)x")
 
 # input and output pin of each kind of cell a chain passes, and whether it inverts
 STAGES = [(SCAN_FLOP, "SI", "QN", True), (LOCKUP, "D", "Q", False),
