@@ -25,7 +25,7 @@ CONFIG := signoff/$(CONFIGURATION).toml
 RTL_FILES := $(CONFIGURATION_RTL)
 
 .PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
-  check-floorplan ci ci-function signoff signoff-one signoff-run check-base test-check-base eco-checks proofs
+  context-bench test-context-bench check-floorplan ci ci-function signoff signoff-one signoff-run check-base test-check-base eco-checks proofs
 
 all: place
 
@@ -43,13 +43,36 @@ bench:
 bench-sim4:
 	$(MAKE) -f tb/bench.mk bench-sim4 BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) $(BENCH_CONFIGURATION)
 
-unit-benches:
+unit-benches: context-bench
 	$(MAKE) -C tb/heap
 	mkdir -p build/timesync
 	verilator --binary --timing -Mdir build/timesync --top-module rxa_timesync_tb tb/timesync/rxa_timesync_tb.sv \
 	  rtl/rxa_timesync.sv rtl/rxa_sync.sv rtl/rxa_reset_sync.sv
 	build/timesync/Vrxa_timesync_tb | tee build/timesync/run.log
 	grep -q '^BENCH PASS' build/timesync/run.log
+
+# the context memory's wrapper of each design against a reference row array, and the bench on a copy
+# of the derivative's wrapper with two bits of the service estimate swapped, which it must fail
+CONTEXT_BENCH = verilator --binary --timing -Wno-fatal -Mdir build/context/$(1) --top-module rxa_context_tb \
+	  tb/context/rxa_context_tb.sv $(2) > build/context/$(1).build.log 2>&1 && \
+	  build/context/$(1)/Vrxa_context_tb > build/context/$(1).log 2>&1; \
+	  grep -v '^- ' build/context/$(1).log
+
+context-bench:
+	mkdir -p build/context
+	$(call CONTEXT_BENCH,base,rtl/rxa_sram_sp256x128.sv models/fakeram_256x128.v)
+	grep -q '^BENCH PASS' build/context/base.log
+	$(call CONTEXT_BENCH,ctx64,rtl/ctx64/rxa_sram_sp256x128.sv models/fakeram_256x64.v)
+	grep -q '^BENCH PASS' build/context/ctx64.log
+
+test-context-bench:
+	mkdir -p build/context
+	sed 's/\.wd_in   ({write_data\[125:110\],/.wd_in   ({write_data[124], write_data[125], write_data[123:110],/' \
+	  rtl/ctx64/rxa_sram_sp256x128.sv > build/context/swapped.sv
+	! cmp -s rtl/ctx64/rxa_sram_sp256x128.sv build/context/swapped.sv
+	$(call CONTEXT_BENCH,swapped,build/context/swapped.sv models/fakeram_256x64.v)
+	grep -q '^BENCH FAIL' build/context/swapped.log
+	@echo "context bench failed the wrapper with two bits swapped, as it must"
 
 model:
 	$(MAKE) -C model
@@ -70,7 +93,7 @@ ci-function:
 -include scripts/breakdown.mk
 -include flow/handoff.mk
 
-ci: ci-function ci-flow ci-selftest own-selftest model
+ci: ci-function ci-flow ci-selftest own-selftest context-bench test-context-bench ci-ctx64-and-model
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)

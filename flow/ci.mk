@@ -22,7 +22,8 @@ CI_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(CI_LIB_DIR)/asap7sc7p5t_
 CI_CHECK = CHECK_LIBS='$(CI_LIBS)' $(CI_LAYOUT_RUN) $(CI_REPO)/flow/check_flow.tcl
 CI_STEPS := check-flow ci-floorplan equivalence early-signoff
 
-.PHONY: ci-flow ci-selftest ci-place check-flow ci-floorplan early-signoff test-check-flow
+.PHONY: ci-flow ci-selftest ci-place check-flow ci-floorplan early-signoff test-check-flow \
+  ci-synth ci-ctx64 ci-ctx64-steps ci-ctx64-and-model ci-ctx64-beside-model
 
 # every step runs, even after one has failed, so that a run lists all that is wrong
 ci-flow:
@@ -44,6 +45,9 @@ ci-flow:
 	cat $(CI_BUILD)/ci-flow.txt; \
 	exit $$failed
 
+ci-synth:
+	$(CI_FLOW) synth
+
 ci-place:
 	$(CI_FLOW) place
 
@@ -60,6 +64,56 @@ ci-floorplan: $(CI_ODB)
 early-signoff: $(CI_ODB)
 	cd $(CI_REPO) && signoff run signoff/$(CONFIGURATION).toml -j $(CI_THREADS) --early $(CI_DEF) \
 	  --out $(patsubst $(CI_REPO)/%,%,$(CONFIGURATION_BUILD))/signoff/early
+
+# The derivative: its synthesis and placement, the flow and floorplan checks, the proof of its placed
+# netlist against its RTL, and the sign-off command's early checks on its placed DEF, which judge its taps
+# as well. The steps after
+# placement run even after one has failed; without a placed layout they count as failed. A step that
+# runs past its limit fails.
+CI_CTX64 := parapet_rxa_ctx64
+CI_CTX64_STEPS := ci-synth ci-place check-flow ci-floorplan equivalence early-signoff
+CI_STEP_LIMIT_S ?= 1800
+
+ci-ctx64:
+	@$(MAKE) --no-print-directory -f $(CI_MK) CONFIGURATION=$(CI_CTX64) ci-ctx64-steps
+
+ci-ctx64-steps:
+	mkdir -p $(CI_BUILD)
+	@start=$$(date +%s); failed=0; missing=; : > $(CI_BUILD)/ci-ctx64.txt; \
+	for step in $(CI_CTX64_STEPS); do \
+	  begin=$$(date +%s); note=; \
+	  if [ -n "$$missing" ]; then \
+	    result=FAIL; note="not run: $$missing failed"; \
+	  else \
+	    timeout -k 60 $(CI_STEP_LIMIT_S) $(MAKE) --no-print-directory -f $(CI_MK) $$step; status=$$?; \
+	    if [ $$status = 0 ]; then result=pass; else result=FAIL; fi; \
+	    [ $$status = 124 -o $$status = 137 ] && note="stopped after $(CI_STEP_LIMIT_S) s"; \
+	    case $$step:$$result in ci-synth:FAIL|ci-place:FAIL) missing=$$step;; esac; \
+	  fi; \
+	  [ $$result = pass ] || failed=1; \
+	  printf '%-16s %-4s  %4d s  %s\n' $$step $$result $$(( $$(date +%s) - begin )) "$$note" >> $(CI_BUILD)/ci-ctx64.txt; \
+	done; \
+	printf '%-16s %-4s  %4d s  %s\n' ci-ctx64 $$( [ $$failed = 0 ] && echo pass || echo FAIL ) \
+	  $$(( $$(date +%s) - start )) $(CONFIGURATION) >> $(CI_BUILD)/ci-ctx64.txt; \
+	cat $(CI_BUILD)/ci-ctx64.txt; \
+	exit $$failed
+
+# CI runs the derivative's part beside the models, which use two cores, so that the two parts together use
+# six. The derivative's output goes to its own log, printed once the models are done.
+ci-ctx64-and-model:
+	@$(MAKE) --no-print-directory -f $(CI_MK) CONFIGURATION=$(CI_CTX64) ci-ctx64-beside-model
+
+ci-ctx64-beside-model:
+	@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/ci-ctx64.txt; \
+	echo "ci-ctx64: $(CONFIGURATION) runs beside the models, its output in $(CI_BUILD)/ci-ctx64.log"; \
+	$(MAKE) --no-print-directory -f $(CI_MK) ci-ctx64-steps > $(CI_BUILD)/ci-ctx64.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory -C $(CI_REPO) CONFIGURATION=parapet_rxa model; model=$$?; \
+	wait $$part; derivative=$$?; \
+	echo "ci-ctx64: output of $(CONFIGURATION)"; \
+	cat $(CI_BUILD)/ci-ctx64.log; \
+	test -s $(CI_BUILD)/ci-ctx64.txt || echo "ci-ctx64 FAIL: no summary, exit $$derivative"; \
+	[ $$model = 0 ] || echo "model FAIL: exit $$model"; \
+	test $$model = 0 -a $$derivative = 0
 
 # the flow check must fail each faulty input, and name the fault that was planted in it
 CI_CASES := $(CI_REPO)/tests/cases
