@@ -643,3 +643,143 @@ layers. The 950 MHz grade changed no unit's architecture, so it had no review of
      - minor
      - Two more draws with other seeds on the release layout.
      - Run 024: 113 windows in three draws, no marker beyond a stock block's.
+
+Eighth review: the context in two 256x64 macros
+-----------------------------------------------
+
+The derivative ``parapet_rxa_ctx64`` (plan, section The derivative parapet_rxa_ctx64) stores the message
+context in two ``fakeram_256x64`` macros behind a second ``rxa_sram_sp256x128`` and changes the memory column
+of the floorplan. The requirements, the plan's sections Memories, Floorplan, Power grid and IR drop, Timing
+and The derivative parapet_rxa_ctx64, the new wrapper, the units that write and read the context, the
+floorplan, pin and grid scripts, the limits of both designs and the kit's LEF and Liberty views of the macro
+were read. Every field of the context word was worked by hand through the write packing of
+``rxa_msg_table``, the wrapper and its readers. The derivative's first layout, which has no run record yet,
+was queried up to its clock tree for macro, register and pin positions, grid shapes and timing at SS and FF
+with estimated wires, and the project's floorplan check was run on its placed DEF. The sign-off command was
+not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative takes release 2.0's slot with the same feed points, and the integration notes
+       (section Supply) leave the chip grid 1.73 mV on VSS above the block's own 15.8 mV. The sign-off's
+       power adds each macro's figure of the limits to the power of its Liberty view, and the view of
+       ``fakeram_256x64`` has the clock-pin energy (1.345 pJ an edge) and leakage (128.9 uW) of
+       ``fakeram_256x128``, about 2.7 mW at 1.052 ns. The context memory therefore counts
+       2 x (1.5 + 2.7) = 8.4 mW against 3.0 + 2.7 = 5.7 mW, and the block about 74.4 mW against 71.69 mW
+       (the same count gives release 2.0's 59.7 mW of macro power to within 0.1 mW). Scaled by the current,
+       the block's drop comes to about 16.4 mV on VSS, and with the chip grid's 1.73 mV to about 18.1 mV,
+       above the 17.5 mV. The plan gives only the split of the 3 mW.
+     - serious
+     - The plan states the derivative's power, and its drop is measured on its final layout. The
+       integration notes give the derivative's chip grid what is left of 17.5 mV after that drop, and say
+       that it can be less than release 2.0's allowance. If the chip grid cannot take less, the grid over
+       the memory column and the bitmap banks gets more M5 strap until the block's drop is back at 15.8 mV.
+       The locked limits stay as they are.
+     - Run 026: 74.39 mW, and a drop of 16.7 mV (2.38%, VDD) and 16.6 mV (VSS) in sign-off's ``ir``. The
+       integration notes give the chip grid 0.8 and 0.9 mV (section Derivative parapet_rxa_ctx64). No
+       strap was added, so this stays open for a chip grid laid out to release 2.0's allowance.
+   * - D2
+     - Word bits 125 and 124 (service estimate bits 15 and 14, bits 63 and 62 of the upper half) are never
+       one in the testbench, whose opens give service estimates of at most 8,319, and bits 127 and 126 are
+       written zero and never read. ``rtl``, ``equiv`` and ``make equivalence-final`` compare each design's
+       netlist with its own RTL and keep the macros as boxes, so none of them compares the two wrappers. A
+       slip in the upper service bits of the new wrapper would pass the derivative's testbench and
+       equivalence checks, and a mutant there would survive.
+     - minor
+     - The block testbench is locked for the derivative as it stands, so the wrapper has a testbench of its
+       own (``tb/context``): every word bit at one and at zero in every row, then 200,000 cycles of random
+       enables, writes, addresses and words against a reference row array, read before write at the same
+       edge. It runs on the wrappers of both designs.
+     - ``make context-bench`` (150,918 reads compared, none differs, in each design);
+       ``make test-context-bench`` fails a copy with service bits 15 and 14 swapped (73,899 reads differ)
+   * - D3
+     - CI's part for the derivative (``ci-ctx64``) synthesizes and places it, proves its placed netlist
+       and runs the early sign-off, but runs neither the flow check (``check-flow``) nor the floorplan check
+       (``ci-floorplan``) that the base's part runs, and no testbench run takes the two-half wrapper. A
+       landing that turns a half the wrong way, breaks a halo or a chain in the derivative, or breaks the
+       wrapper's function passes CI and fails first in ``make signoff``.
+     - minor
+     - ``CI_CTX64_STEPS`` takes ``check-flow`` and ``ci-floorplan`` as well, and CI runs the derivative's
+       ``bench`` (``signoff run signoff/parapet_rxa_ctx64.toml --only lock,design,bench``).
+     - ``make ci``: the derivative's part runs ``check-flow`` and ``ci-floorplan`` as well, and
+       ``context-bench`` and ``test-context-bench`` take the wrapper (finding D2). The block testbench on
+       the derivative runs in ``make signoff``, not in CI.
+   * - D4
+     - The plan calls the order of the halves free for the bitmap's range check because the check sits
+       halfway between them. The read pins of each half lie in its lower 18.2 um, so the count pins of the
+       lower half (``rd_out[61:56]``) stand at y 29.2 to 30.6 um of the die, about 29 um below the gap
+       between the received banks (59.5 to 64.8 um), while the upper half's read pins begin at 67.0 um.
+     - note
+     - The reason is restated. The order is free because the count path has ample slack, +432.7 ps at SS
+       from the lower half to ``u_bitmap.h3_write`` on the first layout's clock-tree database with
+       estimated wires (+693.5 ps for the upper half's reads). No layout change.
+     - Run 026: class ``tables_bitmaps`` above 50 ps on the placed and on the final layout
+   * - D5
+     - The plan says that the write data registers (``h1_context``, ``h1_payload``) are placed next to the
+       halves' pins. In the first placed layout 72 of the 80 ``h1_context`` and 26 of the 46
+       ``h1_payload`` registers lie west of the memory column (``h1_context`` at a mean x of 22.0 um), so
+       the write data crosses the column through the passages or over the halves on M6, as in release 2.0.
+     - note
+     - The plan's sentence is corrected. No layout change, since the first layout's global route ends
+       without overflow.
+     - Run 026: the global route ends without overflow
+   * - D6
+     - ``flow/pins.tcl`` takes the start of the south pins from a macro within eight rows of the south
+       edge. The derivative has none, so the south regions start at 4 um and the one for ``ts_time``
+       becomes 62.6 to 121.3 um, while the ``ts_time`` pins lie at 91.2 to 135.5 um. It does no harm now,
+       because every pin is placed from ``flow/pin_positions.txt`` before the pin placer runs, and the pin
+       placer placed none. All 557 pins of the first placed DEF stand where the list puts them.
+     - note
+     - The regions start at the east edge of the memory column, found from the context macros by their
+       masters whatever their height, so that they hold the listed pins in both designs.
+     - ``flow/pins.tcl`` takes the context macros by master. The base rebuilt release 2.0's layout byte
+       for byte with it (``make check-base``), and so did the derivative its layout of run 026;
+       ``check-floorplan`` passes on both
+   * - D7
+     - The plan ("The block has nine kit SRAM macros", and in section Memories "The nine macros cover
+       3,200 um2" and the instance name ``u_macro``) and the README ("nine SRAM macros") describe the
+       base alone. The derivative has ten macros of the same 3,200 um2, named ``u_admission_half`` and
+       ``u_placer_half``, and departs from the requirements' context memory of one 256x128 single-port
+       macro, which the plan implies but does not state. The wrapper's comment says that each half holds
+       the fields of the units that read them, but the lower half holds the bitmap's fragment count and
+       the admission's sequence bits 31:16.
+     - note
+     - The plan's section The derivative parapet_rxa_ctx64 states the ten macros, their names and the
+       departure from the requirements' memory list, and the README gets the derivative's row of targets
+       once it is signed off. The wrapper's comment names the fields without that claim.
+     - The plan, section The derivative parapet_rxa_ctx64, and the README
+   * - D8
+     - The first layout's global route ends without overflow, and release 2.0's four edges at the
+       south-west corner of the 256x128 macro are gone. Its tightest area is (45.6, 52.4) to (47.9, 54.7)
+       um at 104% of what detailed routing can fill, 3 to 5 um east of the lower half's address, enable,
+       write and clock pins (y 51.1 to 54.6 um), where the ten nets shared by both halves arrive and the
+       middle passage opens into the channel. The half-density strip is left out on the strength of this
+       one placement, and run 009 saw such spots move with small changes of placement.
+     - note
+     - None now. If detailed routing leaves a marker there, a half-density strip is tried at that corner
+       of the lower half.
+     - Run 026: detailed routing ends with no marker, and sign-off's ``routing`` and ``drc`` pass
+
+These cases were worked through and hold. Each field reaches the same word bits through the write packing,
+the halves and the read reassembly (base, sequence bits 31:16, count and spare bits at bits 39:0, 55:40,
+61:56 and 63:62 of the lower half, deadline, sequence bits 15:0 and service estimate at bits 31:0, 47:32
+and 63:48 of the upper one), and a simulation of both wrappers with the project's macro models over
+200,000 cycles of random enables, writes and words gave no difference, while it found a swap of bits
+127:126 with 125:124 planted in a copy. Both halves take the one enable and write strobe and return the old
+word on a write at the same edge, as the 256x128 model does. The sequence cut is that of
+``h4_sequence_low`` and ``h4_sequence_high``. On the first clock-tree database each half hangs on a clock
+buffer of its own, and its inputs keep at least +249.6 ps of setup at SS and +10.6 ps of hold at FF with
+nine hold buffers. Every passage has core M5 straps with vias down to the rails and up to M6, each half
+has M5 straps every 2.16 um, and the 142 M7 straps a rail are those of the feed points. The floorplan
+check passes on the placed DEF (ten macros facing as planned, halos clear, 16 chains of 1,010 to 1,011
+flops, utilization 63.4%). Not examined: routed timing, detailed routing, the spare clusters' reach and
+the metal-only change stage on the derivative, its hand-off views and their models against the base's,
+its testbench, four-state and scan-shift runs, and timing in ``shift``.

@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
 set north_start [expr { $heap_east + 4 }]
 set north_end [expr { $die_width - 4 }]
 
-# the south pins keep clear of the context macro on the south edge
+# the south pins keep clear of the context macros in the memory column
 set context_east 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMin] - [[$block getCoreArea] yMin] < $edge_reach } {
+  if { [[$inst getMaster] isBlock] && [string match fakeram_256x* [[$inst getMaster] getName]] } {
     set context_east [expr { max($context_east, double([[$inst getBBox] xMax]) / $dbu) }]
   }
 }

@@ -1,9 +1,8 @@
-// Single-port context memory of 256 x 128 bits built of two 256 x 64 macros that share the address, the
-// enable and the write strobe. Each half holds the fields of the units that read them (the plan, section
-// "The context in two halves"):
+// Two 256 x 64 macros share the address, the enable and the write strobe. The admission half holds the
+// operands of the admission's H3 arithmetic, and the placer half the rest of the word:
 //   admission half: deadline [71:40], first sequence number bits 15:0 [87:72], service estimate [125:110]
 //   placer half:    host buffer base [39:0], first sequence number bits 31:16 [103:88], fragment count
-//                   [109:104], and the two spare bits [127:126]
+//                   [109:104], spare bits [127:126]
 module rxa_sram_sp256x128 (
   input  logic         clk,
   input  logic         enable,
