@@ -358,6 +358,149 @@ structure: 16 scan chains from ``scan_in`` to ``scan_out``, ``scan_en`` and ``te
 flops and inverts its output (section Test). The set-up script of the seven-metal view and ``SETUP.txt``
 are those of release 1.4.
 
+Derivative parapet_rxa_ctx64
+----------------------------
+
+The derivative ``parapet_rxa_ctx64`` is release 2.0 with its message context in two ``fakeram_256x64``
+macros, ``u_msg_table.u_ctx_ram.u_admission_half`` and ``u_msg_table.u_ctx_ram.u_placer_half``, in place of
+the one ``fakeram_256x128`` (document "Parapet-RXA plan", section The derivative parapet_rxa_ctx64). Its
+function, ports, clocks and test structure are those of release 2.0. It was laid out anew on release 2.0's
+floorplan, in which only the memory column differs. The figures in this section come from the derivative's
+layout of run 026.
+
+``make handoff CONFIGURATION=parapet_rxa_ctx64`` writes the folder ``build/ctx64/handoff`` with the files of
+section Hand-off folder under the same names, and the checks and the read-in trial take the same variable.
+The cell is ``parapet_rxa`` and the model libraries are ``parapet_rxa_SS`` and ``parapet_rxa_FF``, as in
+release 2.0, so a chip holds one design or the other, never both. ``make check-handoff`` and all ten stages
+of the read-in trial passed on the folder, and ``make test-readin`` saw the trial and the set-up check fail
+on each faulty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Files
+     - Against release 2.0
+   * - ``parapet_rxa.lef``
+     - equal byte for byte
+   * - ``flow/platform.sh``, ``flow/check_platform.sh``, ``SETUP.txt``
+     - equal byte for byte
+   * - ``parapet_rxa_func.sdc``, ``parapet_rxa_shift.sdc``
+     - the same clocks, budgets, modes and exceptions, with other reference registers and the context
+       macro's name in the macros' derate
+   * - ``parapet_rxa.gds``, ``parapet_rxa.v``, ``parapet_rxa_pg.v``, ``parapet_rxa.spef``
+     - written from the derivative's layout
+   * - ``parapet_rxa_SS.lib``, ``parapet_rxa_FF.lib``
+     - written from the derivative's layout, every arc moved
+
+``make compare-abstract`` sets the abstract against release 2.0's part by part and finds every part equal:
+the outline (``CLASS BLOCK``, 183.924 x 122.850 um, no ``ORIGIN``, ``SYMMETRY`` or ``SITE``), the 557 signal
+pins (388 on M4 and 169 on M5), and ``VDD`` and ``VSS`` with 426 rectangles each on M7. The obstruction is
+one rectangle over the whole die on each layer from M1 to M7 and on the six threshold-voltage layers, so the
+macros inside do not show in the abstract. The M7 straps and their 568 feed points are therefore kept, and
+the read-in trial found every pin shape and label of the GDS where the abstract has it. The feed points of section Supply are
+those of release 2.0.
+
+The derivative draws more and drops more than release 2.0, so the chip grid keeps less of the 17.5 mV. Each
+half's Liberty power is that of the 256 x 128 macro, and sign-off adds the 1.5 mW that the limits give each
+half, so the context memory counts about 8.4 mW against 5.7 mW:
+
+================================================= =================== ===================
+Figure                                            Release 2.0         Derivative
+================================================= =================== ===================
+power at TT, workload test at 1.052 ns            71.69 mW            74.39 mW
+of it in the macros                               59.7 mW             62.4 mW
+static drop in the block, VDD                     15.2 mV             16.7 mV
+static drop in the block, VSS                     15.8 mV             16.6 mV
+chip grid's drop to the feed points, at most, VDD 2.26 mV (0.32%)     0.8 mV (0.11%)
+chip grid's drop to the feed points, at most, VSS 1.73 mV (0.25%)     0.9 mV (0.13%)
+================================================= =================== ===================
+
+The worst VDD node lies at the lower received bank, and the worst VSS node at the macro clock driver at the
+north-east corner of the lower half (45.4, 55.1 um). A chip grid that was laid out to drop up to release
+2.0's allowance must be checked against the derivative's smaller one.
+
+Both SDCs keep release 2.0's budgets (section Port budgets). Their reference registers follow the new clock
+trees, and the late and early arrivals at them are:
+
+============ ===== ========================================================== ============== ==============
+Clock        Mode  Reference register                                         SS, ps         FF, ps
+============ ===== ========================================================== ============== ==============
+``core_clk`` func  ``u_heap.g_level[5].u_level.g_entry[1].stored_spare[4]``   380.7 / 326.3  200.9 / 173.0
+``ts_clk``   func  ``u_timesync.sampled_time[1]``                             391.7 / 337.5  206.2 / 179.1
+``core_clk`` shift ``u_heap.g_level[1].u_level.stage_entry[11]``
+``ts_clk``   shift ``u_timesync.sampled_time[17]``
+============ ===== ========================================================== ============== ==============
+
+The arrivals count from the input of the port's driver, as in section Port budgets. The first cell of the
+``core_clk`` tree stands about 20 um east and 54 um north of the pin, where release 2.0's stood beside it.
+The pin's capacitance in the models is therefore about 11 fF against 2 fF, and at SS the edge reaches that
+cell about 25 ps after the driver's input, against 4 ps. The trees, measured as in section Clocks:
+
+============ ============ ============= ============ ============= ============
+Clock        Layout       Insertion     Skew         Insertion     Skew
+                          at SS         at SS        at FF         at FF
+============ ============ ============= ============ ============= ============
+``core_clk`` release 2.0  361.3 ps      78.7 ps      194.9 ps      43.5 ps
+``core_clk`` derivative   325.3 ps      74.7 ps      171.3 ps      34.7 ps
+``ts_clk``   release 2.0  344.8 ps      6.1 ps       176.6 ps      3.4 ps
+``ts_clk``   derivative   360.2 ps      9.0 ps       190.3 ps      6.4 ps
+============ ============ ============= ============ ============= ============
+
+The scan chains keep their number and lengths: chains 0 to 8 hold 1,011 flops and invert their output,
+chains 9 to 15 hold 1,010. The 71 ``ts_clk`` flops and the lockup latch (``scan_lockup_3``) now stand at the
+head of chain 3 instead of chain 0, so a test program must take them from chain 3.
+
+Each timing model holds 606 arcs, as release 2.0's does. 602 are in both. The other four are the setup and
+hold of ``scan_in[0]``, now against ``core_clk``, and of ``scan_in[3]``, now against ``ts_clk``. Measured as
+in section Release 2.0, at the smallest clock slew and load, every one of the 602 moved by more than 0.5 ps
+at both corners:
+
+====== ============================= ============================= ===============================
+Model  Largest moves of a delay      Largest moves of a check      Medians
+====== ============================= ============================= ===============================
+SS     clock to ``scan_out[6]``      setup of ``hdr_data[255]``    clock to output -37 ps, setup
+       623.1 to 484.0 ps, to         -29.9 to -149.9 ps, hold of   +39 ps, hold -47 ps
+       ``scan_out[8]`` 508.4 to      ``hdr_data[255]`` 123.9 to
+       626.5 ps, to ``pl_data[89]``  217.2 ps
+       524.7 to 606.5 ps
+FF     clock to ``scan_out[8]``      hold of ``pl_ready`` 136.0    clock to output -19 ps, setup
+       264.6 to 341.5 ps, to         to 87.2 ps, setup of          +18 ps, hold -22 ps
+       ``rtx_data[8]`` 311.1 to      ``hdr_data[255]`` -40.6 to
+       238.4 ps                      -89.4 ps
+====== ============================= ============================= ===============================
+
+The minimum period of ``core_clk`` went from 1,022.7 to 995.6 ps at SS and from 671.2 to 648.8 ps at FF, and
+that of ``ts_clk`` from 738.9 to 538.0 ps and from 410.8 to 318.5 ps. Output slews at the smallest load
+moved by up to 108.8 ps at SS and 72.0 ps at FF (``pl_data[55]``), whose pin capacitance fell by 19.2 fF.
+179 arcs at SS and 171 at FF have tables of another size, so the change over whole tables that
+``make compare-models`` reports (548.6 ps at SS and 568.4 ps at FF) sets values at different loads against
+each other.
+
+In the read-in trial every budget was met at both corners on the 738 timed pins of the two instances, and
+both models keep within the trial's bounds (section Timing models):
+
+============================= =================================== ===================================
+Result                        SS                                  FF
+============================= =================================== ===================================
+worst setup slack at a budget 124.5 ps (``pl_ready``)             224.6 ps (``rtx_data[44]``)
+worst hold slack at a budget  32.4 ps (``cr_valid``)              12.1 ps (``ts_time[31]``)
+model tighter, at most        10.5 ps (hold of ``pl_ready``)      7.0 ps (hold of ``pl_ready``)
+model looser, at most         3.0 ps (hold of ``pl_data[86]``)    2.7 ps (hold of ``rtx_data[16]``)
+============================= =================================== ===================================
+
+The models agree with the block less closely than release 2.0's, whose pins all agreed within 0.9 ps. Of the
+369 timed pins of an instance, 337 read 1 to 3 ps looser in one check and about as much tighter in the
+other, as a difference of about 3 ps in the clock's arrival would make them. The long wire from the
+``core_clk`` pin to the tree's first cell is the likely source, because a model gives that wire only as pin
+capacitance. A top that closes hold at a pin of the derivative with less than 3 ps of slack must time that
+pin from the netlist and parasitics.
+
+A chip laid out for release 2.0 takes the derivative with no change to its floorplan, its routes to the
+pins or its supply grid. It takes the new GDS, both netlists, the SPEF, both timing models and both SDCs,
+balances its clock tree against the new insertion delays and times the top again with the new models and
+reference arrivals.
+
 Release 1.4
 -----------
 

@@ -41,7 +41,7 @@ HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
 # the set-up script keeps its folder, because it finds its check beside itself
 HANDOFF_SETUP := $(HANDOFF_DIR)/flow/platform.sh $(HANDOFF_DIR)/flow/check_platform.sh $(HANDOFF_DIR)/SETUP.txt
 
-.PHONY: handoff check-handoff compare-models
+.PHONY: handoff check-handoff compare-models compare-abstract test-compare-abstract
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
@@ -123,3 +123,24 @@ compare-models: $(HANDOFF_MODELS)
 	  python3 $(HANDOFF_REPO)/scripts/liberty_arcs.py $(HANDOFF_BASE_DIR)/$(HANDOFF_CELL)_$$corner.lib \
 	    $(HANDOFF_DIR)/$(HANDOFF_CELL)_$$corner.lib 0.5 || exit 1; \
 	done | tee $(HANDOFF_WORK)/models_against_base.txt; exit $${PIPESTATUS[0]}
+
+# the abstract against the base's, part by part, failing if the outline or a pin differs
+compare-abstract: $(HANDOFF_LEF)
+	@test -s $(HANDOFF_BASE_DIR)/$(HANDOFF_CELL).lef || { echo "compare-abstract: no abstract in $(HANDOFF_BASE_DIR)"; exit 1; }
+	mkdir -p $(HANDOFF_WORK)
+	python3 $(HANDOFF_REPO)/scripts/lef_compare.py $(HANDOFF_BASE_DIR)/$(HANDOFF_CELL).lef $(HANDOFF_LEF) \
+	  | tee $(HANDOFF_WORK)/abstract_against_base.txt; exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a copy of the abstract with hdr_valid moved north by one M4 track (0.048 um),
+# with exit status 1 and that pin named, so that a comparison that cannot run does not count.
+HANDOFF_ABSTRACT_TEST := $(HANDOFF_WORK)/abstract_test
+
+test-compare-abstract: $(HANDOFF_LEF)
+	mkdir -p $(HANDOFF_ABSTRACT_TEST)
+	python3 $(HANDOFF_REPO)/tests/cases/abstract_bad.py $(HANDOFF_LEF) $(HANDOFF_ABSTRACT_TEST)/moved_pin.lef hdr_valid 0.048
+	@python3 $(HANDOFF_REPO)/scripts/lef_compare.py $(HANDOFF_LEF) $(HANDOFF_ABSTRACT_TEST)/moved_pin.lef \
+	  > $(HANDOFF_ABSTRACT_TEST)/moved_pin.log; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^differs: pin hdr_valid:' $(HANDOFF_ABSTRACT_TEST)/moved_pin.log; then \
+	  echo "test-compare-abstract: FAIL, exit status $$status on the moved pin"; cat $(HANDOFF_ABSTRACT_TEST)/moved_pin.log; exit 1; \
+	fi; \
+	echo "test-compare-abstract: pass, the comparison failed: $$(grep '^differs' $(HANDOFF_ABSTRACT_TEST)/moved_pin.log)"
