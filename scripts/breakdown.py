@@ -12,8 +12,8 @@ LIB_DIR = "platform/asap7_7m/lib/NLDM"
 SYNTH_NETLIST = "flow/synth/parapet_rxa.v"
 SYNTH_RESULTS = "flow/synth/results.txt"
 FINAL_DIR = "flow/results/asap7/parapet_rxa/base"
-POWER_TABLE = "signoff/parapet_rxa/power/instances.tsv"
-SIGNOFF_REPORT = "signoff/parapet_rxa/report.json"
+POWER_TABLE = "power/instances.tsv"
+SIGNOFF_REPORT = "report.json"
 
 CLASSES = ["flops", "clock gates", "inverters", "muxes and logic", "hold buffers", "repair buffers",
            "clock buffers", "tie and lockup", "macros"]
@@ -62,8 +62,8 @@ LIB_ITEM = re.compile(r'\b(cell|pin|bus|pg_pin)\s*\(\s*"?([^")\s]+)"?\s*\)'
                       r'|\b(ff|latch|statetable)\s*\(')
 
 
-def read_liberty(build):
-    folder = build / LIB_DIR
+def read_liberty(platform):
+    folder = platform / LIB_DIR
     if not folder.is_dir():
         raise Failure(f"no Liberty folder {folder}")
     paths = sorted(p for p in folder.iterdir() if "_TT_" in p.name and p.name.startswith("asap7sc7p5t"))
@@ -795,6 +795,10 @@ def report_decided(stage, decided, clock_tree):
 def main():
     parser = argparse.ArgumentParser(description="cells, area and power of a build by unit and class")
     parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--platform", type=Path,
+                        help="folder that holds platform/, the build folder by default")
+    parser.add_argument("--signoff", type=Path,
+                        help="the sign-off command's folder for the design, BUILD/signoff/parapet_rxa by default")
     parser.add_argument("--synth-only", action="store_true")
     parser.add_argument("--placed-cells", type=int,
                         help="placed standard cells to hold the layout to, instead of the sign-off report's")
@@ -803,7 +807,8 @@ def main():
     timings = {}
     build = args.build
 
-    library = read_liberty(build)
+    signoff = args.signoff or build / "signoff/parapet_rxa"
+    library = read_liberty(args.platform or build)
     timings["liberty"] = time.time()
 
     synth = synthesis(build, library, timings)
@@ -816,14 +821,14 @@ def main():
         final_levels = analyse(final_design, library, levels=True)[1]
         components = read_def_components(build / FINAL_DIR / "6_final.def")
         report = None
-        report_path = build / SIGNOFF_REPORT
+        report_path = signoff / SIGNOFF_REPORT
         if args.placed_cells is None:
             if not report_path.is_file():
                 raise Failure(f"no sign-off report {report_path} for the placed cell count")
             report = json.loads(report_path.read_text()).get("figures", {})
             if "placed_cells" not in report:
                 raise Failure(f"{report_path}: no placed_cells figure")
-        power = read_power(build / POWER_TABLE, final_design, final_result[0], final_result[1])
+        power = read_power(signoff / POWER_TABLE, final_design, final_result[0], final_result[1])
         final = (final_design, final_result, final_levels, components, report, power)
         timings["final"] = time.time()
 
