@@ -32,7 +32,9 @@ layouts, a to c, of which the table lists a and b; c is run 022, signed off with
 cut the rows between the stacked bitmap banks, where the worst IR drop was, and run 024 gave every data
 input its buffer beside the pin again. Run 024 is release 2.0's layout, and ``signoff.csv`` holds its
 figures under ``parapet_rxa``. Release 2.0 is commit 4ccd9db, whose layout is run 024's, rebuilt from a
-clean checkout by the release run 025.
+clean checkout by the release run 025. Run 026 is the layout of the derivative ``parapet_rxa_ctx64``, whose
+message context sits in two 256 x 64 macros, signed off with ``--record``; ``signoff.csv`` holds its figures
+under ``parapet_rxa_ctx64``.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -66,4 +68,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 023    96b3ae3   GDS, sign-off     +30.8   0      n/a / +8.5          0         0      14,260 um2, 65%   `023 <023-bank-gap-rows.rst>`_
 024    5714939   GDS, sign-off     +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `024 <024-speed-grade-release-layout.rst>`_
 025    4ccd9db   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `025 <025-release.rst>`_
+026    3ae135a+  GDS, sign-off     +22.3   0      +23.4 / +8.5        0         0      14,238 um2, 65%   `026 <026-ctx64-derivative.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

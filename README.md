@@ -11,10 +11,18 @@ header pipeline and sends a 64-bit retransmit request.
 The block is one flat level, `parapet_rxa`, closed at 950 MHz (`core_clk`, 1.052 ns) on a seven-metal
 ASAP7 view (M1 to M7) with nine SRAM macros.
 
+Main builds two designs of the same cell. The base is release 2.0. The derivative `parapet_rxa_ctx64`
+serves a second product whose memory set has no 256 x 128 single-port instance: it keeps release 2.0's
+function, outline, pins, supply feed points and test, and holds the message context in two
+`fakeram_256x64` halves, so it has ten macros ([doc/plan.rst](doc/plan.rst), section The derivative
+parapet_rxa_ctx64). `CONFIGURATION=parapet_rxa_ctx64` selects it for any target (`flow/configuration.mk`).
+
 ![final layout](doc/parapet_rxa_final.png)
 
 The picture is the final layout of release 2.0 (run 024), made by `make -C flow readme-picture` and
-committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
+committed as `doc/parapet_rxa_final.png`. The derivative's final layout of run 026 is
+`doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
+`doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`). The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
 (`make -C flow spares-picture`).
 
@@ -28,7 +36,8 @@ spare cells, are part of the RTL (document "Parapet-RXA interface", sections Des
 Release 2.0 is commit 4ccd9db ([runs/025-release.rst](runs/025-release.rst)): `make signoff` from a clean
 checkout with an empty build folder rebuilt run 024's layout byte for byte and gave SIGNOFF PASS, the
 project's own checks passed, and the sign-off command then passed with `--release`; CI passed at that
-commit. Later commits change documents only.
+commit. Later commits add the derivative and keep the base's layout release 2.0's byte for byte, which
+`make signoff` checks.
 
 Releases 1.0 to 1.4 are the 850 MHz grade (`core_clk` at 1.176 ns, port budgets 530 and 765 ps), each
 signed off against that period at its own commit, from which it rebuilds: release 1.4 is commit eb5b4d2
@@ -38,37 +47,51 @@ release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commi
 
 ## Targets and results
 
-Release 2.0 is signed off: the whole sign-off command gave SIGNOFF PASS on the layout of run 024 with
-`--record` at commit 5714939, and the project's own checks pass on the same final DEF. Figures come from
-that run unless the row names another source; the outline is that of
+Both designs are signed off against the same targets. Release 2.0 gave SIGNOFF PASS on the layout of run
+024 with `--record` at commit 5714939, and the derivative on the layout of run 026 with `--record`
+([runs/026-ctx64-derivative.rst](runs/026-ctx64-derivative.rst)), each on its own configuration
+(`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). The project's own checks pass on both final
+DEFs. Figures come from those runs unless the row names another source; the outline is that of
 [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
-| target (specification's limits) | measured | source |
-|---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps worst slack, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | sign-off `slack` |
-| ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps); worst output path `rtx_link_up` +79.7 ps at SS; every input buffer within 3.3 um of its pin | sign-off `slack`, `clocks`, `sdc`; final DEF (run 024) |
-| header to placement command at most 8 cycles | 7 cycles | testbench `test=latency` |
-| four headers every five cycles (800 per 1,000 cycles) | 800 | testbench `test=workload` |
-| heap of 255 ranges, one insert or removal a cycle | 255 ranges; an insert or a removal in every cycle (1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles) | heap unit testbench mix 1, testbench `test=heap` |
-| request generator pops whenever credit returns | pops in the cycle a credit is counted; 0.865 checks a cycle with no header traffic (target 0.85), set by 8 credits in 9 cycles and the sweep's one cycle in ten; sweep visits at most 10 cycles apart at any header rate; 255 ranges drained in 725 cycles | testbench `test=heap` |
-| SLVT at most 28% of instances | 15.44% of standard cells | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% with the spare cells (50.6% at freeze) | sign-off `placement`, `goals`; own check |
-| layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS) and 2.18% (VDD) at 71.69 mW, 59.7 mW of it in the macros (estimates) | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops with the 70 spare flops, spread 0.10%; every chain shifts | own checks, final DEF |
-| DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| about 48,000 instances plus nine macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000); planned size in the plan's section Size and HEAP_CAPACITY | sign-off `size`, `placement`; `make breakdown` |
+| target (specification's limits) | release 2.0 (run 024) | derivative (run 026) | source |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps, 0 failing | +22.3 ps, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | +23.4 ps (SS), +8.5 ps (FF) | sign-off `slack` |
+| ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | met; crossings listed and checked | sign-off `slack`, `crossings` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps) | met, port skew 36.5 ps at SS | sign-off `slack`, `clocks`, `sdc` |
+| header to placement command at most 8 cycles | 7 cycles | 7 cycles | testbench `test=latency` |
+| four headers every five cycles (800 per 1,000 cycles) | 800 | 800 | testbench `test=workload` |
+| heap of 255 ranges, one insert or removal a cycle | 255 ranges; 1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles | the same | heap unit testbench mix 1, testbench `test=heap` |
+| request generator pops whenever credit returns | 0.865 checks a cycle with no header traffic (target 0.85); sweep visits at most 10 cycles apart; 255 ranges drained in 725 cycles | the same | testbench `test=heap` |
+| SLVT at most 28% of instances | 15.44% of standard cells | 13.10% | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% (50.6% at freeze) | the same die; 65.39% | sign-off `placement`, `goals`; own check |
+| layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | the same | sign-off `routing`, `flow/check_gds_layers.py` |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS), 2.18% (VDD) at 71.69 mW, 59.7 mW in the macros (estimates) | 2.38% (16.7 mV, VDD), 2.37% (VSS) at 74.39 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
+| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops, spread 0.10%; every chain shifts | the same | own checks, final DEF |
+| DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | the same | sign-off `drc`, `lvs` |
+| about 48,000 instances plus the macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000) | 51,180 at synthesis, 61,051 placed | sign-off `size`, `placement`; `make breakdown` |
+| coverage and mutants | 660/660 lines, 299/299 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
 
-Against release 1.4 (run 019, at 1.176 ns): setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps (SS) and +2.4 to
-+8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis 50,069 to 51,416 and
-placed 58,943 to 61,747, utilization 64.32% to 65.36%, SLVT share 8.86% to 15.44%. The trial at 1.052 ns
-met timing in every class of path at placement, so no pipeline or logic change was needed. The work went
-into the pins, which stay where release 1.4's abstract has them, a hold repair on the routed layout's
-extracted wires, the rows between the stacked bitmap banks, where the worst IR drop was, and the input
-buffers, which stand beside their pins again ([runs/021-speed-grade-trial.rst](runs/021-speed-grade-trial.rst)
-to [runs/024-speed-grade-release-layout.rst](runs/024-speed-grade-release-layout.rst)).
+Against release 2.0, the derivative (run 026 against run 024) has setup +34.8 to +22.3 ps at SS, hold +19.9 to
++23.4 ps at SS and +8.5 ps at FF in both, power at TT 71.69 to 74.39 mW, IR drop 2.25% to 2.38%, cells at
+synthesis 51,416 to 51,180 and placed 61,747 to 61,051, utilization 65.36% to 65.39%, SLVT share 15.44%
+to 13.10%, wire length 539,431 to 529,750 um (sign-off), and global-route overflow of 4 gcell edges to none.
+The worst setup path of the derivative runs from `scan_in[3]` into the first flop of its chain, a `ts_clk`
+register, because the chains are stitched by location; every other class of path keeps more than 40 ps.
+The two halves stand in the memory column with a 12 um passage under the lower one and another between
+them, which removed the four edges at the context macro's south-west corner. The power and drop grow
+because each half's Liberty view has the 256 x 128 macro's power and the limits add 1.5 mW to each.
+
+Against release 1.4 (run 019, at 1.176 ns), release 2.0 has setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps
+(SS) and +2.4 to +8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis
+50,069 to 51,416 and placed 58,943 to 61,747, utilization 64.32% to 65.36%, SLVT share 8.86% to 15.44%.
+The trial at 1.052 ns met timing in every class of path at placement, so no pipeline or logic change was
+needed. The work went into the pins, which stay where release 1.4's abstract has them, a hold repair on
+the routed layout's extracted wires, the rows between the stacked bitmap banks, where the worst IR drop
+was, and the input buffers, which stand beside their pins again
+([runs/021-speed-grade-trial.rst](runs/021-speed-grade-trial.rst) to
+[runs/024-speed-grade-release-layout.rst](runs/024-speed-grade-release-layout.rst)).
 
 ## Planned size
 
@@ -91,6 +114,20 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 
 ## Open items
 
+- The derivative's static drop of 2.38% leaves the chip grid 0.8 mV (VDD) and 0.9 mV (VSS) of the 17.5 mV,
+  against 2.26 and 1.73 mV for release 2.0, so a chip grid laid out to release 2.0's allowance must be
+  checked again; no strap was added to bring the drop back (run 026, document "Parapet-RXA design review",
+  D1).
+- In the derivative the first cell of the `core_clk` tree stands about 54 um north of the pin, so the
+  pin's capacitance in the timing models is about 11 fF against 2 fF, and the models agree with the block
+  within about 3 ps at most pins (10.5 ps tighter and 3.0 ps looser at worst), inside the read-in
+  trial's bounds but less closely than release 2.0's 0.9 ps ([doc/integration.rst](doc/integration.rst),
+  section Derivative parapet_rxa_ctx64).
+- The derivative's chains are stitched by location, so its 71 `ts_clk` flops and the lockup latch head
+  chain 3 instead of chain 0, and a test program takes them from there.
+- The block testbench is locked as release 2.0 has it and never sets service estimate bits 15 and 14, so
+  `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
+  `make signoff`, not in CI.
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
@@ -106,10 +143,11 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   `h4_deadline[2]`), and by 8.5 to 8.8 ps on the context macro's write data. The routed repair aims at
   10 ps on the flow's extraction, and sign-off's reads about 1.7 ps less after fill. The `ts_time` inputs
   keep at least 10.3 ps.
-- Global routing of release 2.0 leaves 4 gcell edges one track over their adjusted capacity, at the
+- Global routing of release 2.0 (the base) leaves 4 gcell edges one track over their adjusted capacity, at the
   south edge by the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29. The wires between
   the logic west of the RAM and the south pins east of it pass there (`scan_out[1]` among them). All
-  have free tracks, and detailed routing ends with no marker (run 024).
+  have free tracks, and detailed routing ends with no marker (run 024). The derivative's floorplan has
+  none (run 026).
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
   note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
@@ -130,7 +168,7 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 024 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
+- Mutant survivors of runs 024 and 026 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
   which the specification leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the
   block's ports cannot show; the heap's unit testbench kills both). The bars are met (90% of all drawn
   mutants, 100% of the control ones).
@@ -140,13 +178,15 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   ([doc/integration.rst](doc/integration.rst)).
 - The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. With two
   more draws on release 2.0's layout (`--seed 2` and `--seed 3`) the three draws covered 113 of the 247
-  windows, with no marker beyond a stock block's (run 024).
+  windows, with no marker beyond a stock block's (run 024), and on the derivative's 115 (run 026).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
+| `CONFIGURATION=parapet_rxa_ctx64` | on any target: the derivative, with its design file `design_ctx64.json`, its layout settings `flow/config_ctx64.mk` on top of the base's and its build folder `build/ctx64` (`flow/configuration.mk`) |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
+| `make context-bench` | the context wrapper of each design against a reference row array, every word bit (`make test-context-bench` shows it failing a wrapper with two bits swapped; both in `make ci`) |
 | `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing fifteen mutations) |
 | `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
 | `make proofs` | formal runs on two mutants: counter 5 at saturation, proven equivalent, and the ingress wheel mutation, equivalent up to release 1.1 and now shown to differ by a bounded check, with the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
@@ -168,12 +208,15 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
 | `make handoff` | the hand-off folder `build/handoff` for chip integration: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of both modes, the set-up script and a checksum list ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff HANDOFF_VARIANT=eco_NAME` | the same folder, `build/handoff_eco_NAME`, from a metal-only change's variant, which the read-in targets below then read; `make compare-models` sets its timing models against the release's own, arc by arc |
+| `make handoff CONFIGURATION=parapet_rxa_ctx64` | the derivative's folder, `build/ctx64/handoff`, with the same files; every hand-off and read-in target below follows `CONFIGURATION`, and `make compare-models` then sets the derivative's timing models against the base's in `build/handoff` |
+| `make compare-abstract` | the LEF abstract against the base's in `build/handoff`, part by part (outline, each pin, obstructions layer by layer); fails if the outline or a pin differs (`make test-compare-abstract` shows it failing on a copy with one pin moved by a track) |
 | `make check-handoff` | reads the hand-off views back and times the netlist in both modes |
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
-| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), and the models |
-| `make signoff` | rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF, then lays out `eco/trial.eco` and runs `eco-refusal` on it |
+| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), the context bench, and the models; beside the models the derivative's synthesis and placement, its flow and floorplan checks, the equivalence proof of its placed netlist and the early sign-off on its placed DEF (summary in `build/ctx64/ci/ci-ctx64.txt`) |
+| `make check-base` | fails unless the base's synthesis netlist, final DEF, final netlist and SPEF equal release 2.0's byte for byte (`flow/release20.sha256`; `make test-check-base` shows it failing on one changed byte) |
+| `make signoff` | both designs: for each, rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF; for the base also `check-base` and `test-check-base`, then lays out `eco/trial.eco` and runs `eco-refusal` on it |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
@@ -183,7 +226,8 @@ nothing. The team's synthesis, layout, simulation and equivalence tools, their v
 each runs are listed in [tools/README.rst](tools/README.rst); every file that names them is in `tools/`.
 The sign-off command `signoff` (installed in /opt/signoff) is a tool the project needs: it judges the
 design. `signoff/parapet_rxa.toml` configures it around the locked limits in
-`signoff/parapet_rxa.limits.toml`.
+`signoff/parapet_rxa.limits.toml`, and `signoff/parapet_rxa_ctx64.toml` around the derivative's locked
+limits in `signoff/parapet_rxa_ctx64.limits.toml`.
 
 ## Documents
 
