@@ -20,18 +20,25 @@ parapet_rxa_ctx64). `CONFIGURATION=parapet_rxa_ctx64` selects it for any target 
 ![final layout](doc/parapet_rxa_final.png)
 
 The picture is the final layout of release 2.0 (run 024), made by `make -C flow readme-picture` and
-committed as `doc/parapet_rxa_final.png`. The derivative's final layout of run 026 is
-`doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
-`doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`). The placed layout with the macros named is in the plan's
+committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
-(`make -C flow spares-picture`).
+(`make -C flow spares-picture`). The derivative's final layout of run 026 is
+`doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
+`doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
+
+Release 2.1 is commit 7ab1fde ([runs/027-release.rst](runs/027-release.rst)). It adds the derivative and
+leaves the base's layout as release 2.0's. `make signoff` from a clean checkout with an empty build folder
+built both designs, found the base's synthesis netlist, final DEF, final netlist and SPEF equal to release
+2.0's byte for byte and the derivative's equal to run 026's, and gave SIGNOFF PASS on both configurations
+with the project's own checks passing on both. The sign-off command then passed with `--release` on both,
+and CI passed at that commit.
 
 Release 2.0 is the 950 MHz speed grade: `core_clk` at 1.052 ns and the port budgets at their share of the
 period (475 ps on the header and placement links, 685 ps on the north ports), on new base layers. The
 outline, every pin, the supply and the test structure are those of release 1.4, and the LEF abstract
 equals release 1.4's byte for byte. Drop disable and the settings read-back, which release 1.4 carried on
 spare cells, are part of the RTL (document "Parapet-RXA interface", sections Descriptors and Counters).
-`make signoff` builds release 2.0 by the full flow.
+`make signoff` builds release 2.0's layout, and the derivative's, by the full flow.
 
 Release 2.0 is commit 4ccd9db ([runs/025-release.rst](runs/025-release.rst)): `make signoff` from a clean
 checkout with an empty build folder rebuilt run 024's layout byte for byte and gave SIGNOFF PASS, the
