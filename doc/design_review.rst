@@ -684,8 +684,10 @@ not run.
        the memory column and the bitmap banks gets more M5 strap until the block's drop is back at 15.8 mV.
        The locked limits stay as they are.
      - Run 026: 74.39 mW, and a drop of 16.7 mV (2.38%, VDD) and 16.6 mV (VSS) in sign-off's ``ir``. The
-       integration notes give the chip grid 0.8 and 0.9 mV (section Derivative parapet_rxa_ctx64). No
-       strap was added, so this stays open for a chip grid laid out to release 2.0's allowance.
+       integration notes give the chip grid 0.8 and 0.9 mV (section Derivative parapet_rxa_ctx64). Run
+       028 put the banks back at release 2.0's place and read 2.47% on VDD at the lower half's clock
+       driver, so it was not adopted. No strap was added, so this stays open for a chip grid laid out to
+       release 2.0's allowance.
    * - D2
      - Word bits 125 and 124 (service estimate bits 15 and 14, bits 63 and 62 of the upper half) are never
        one in the testbench, whose opens give service estimates of at most 8,319, and bits 127 and 126 are

@@ -35,7 +35,8 @@ figures under ``parapet_rxa``. Release 2.0 is commit 4ccd9db, whose layout is ru
 clean checkout by the release run 025. Run 026 is the layout of the derivative ``parapet_rxa_ctx64``, whose
 message context sits in two 256 x 64 macros, signed off with ``--record``; ``signoff.csv`` holds its figures
 under ``parapet_rxa_ctx64``. Release 2.1 is commit 7ab1fde, which holds both designs, the base's layout
-run 024's and the derivative's run 026's, rebuilt from a clean checkout by the release run 027.
+run 024's and the derivative's run 026's, rebuilt from a clean checkout by the release run 027. Run 028 tried the derivative's banks at release
+2.0's place for the static drop and was not adopted.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -72,4 +73,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 026    3ae135a+  GDS, sign-off     +22.3   0      +23.4 / +8.5        0         0      14,238 um2, 65%   `026 <026-ctx64-derivative.rst>`_
 027    7ab1fde   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `027 <027-release.rst>`_
 027    7ab1fde   release, ctx64    +22.3   0      +23.4 / +8.5        0         0      14,238 um2, 65%   `027 <027-release.rst>`_
+028    94cf1ff+  GDS, IR only      n/a     n/a    n/a                 0         0      n/a               `028 <028-ctx64-bank-place.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -123,8 +123,9 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 
 - The derivative's static drop of 2.38% leaves the chip grid 0.8 mV (VDD) and 0.9 mV (VSS) of the 17.5 mV,
   against 2.26 and 1.73 mV for release 2.0, so a chip grid laid out to release 2.0's allowance must be
-  checked again; no strap was added to bring the drop back (run 026, document "Parapet-RXA design review",
-  D1).
+  checked again (run 026, document "Parapet-RXA design review", D1). The worst nodes are the macro clock
+  drivers at mid-height, by the lower half's control pins and the banks; the banks at release 2.0's place
+  made VDD worse, 2.47% (run 028, not adopted). No strap was added.
 - In the derivative the first cell of the `core_clk` tree stands about 54 um north of the pin, so the
   pin's capacitance in the timing models is about 11 fF against 2 fF, and the models agree with the block
   within about 3 ps at most pins (10.5 ps tighter and 3.0 ps looser at worst), inside the read-in
