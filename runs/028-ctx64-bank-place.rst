@@ -31,4 +31,6 @@ drivers' currents overlap. The banks' place therefore does not set the drop; the
 mid-height do, together with the 2.7 mW more that the two halves' views and limits draw. Run 028 was not
 adopted, the derivative keeps run 026's layout, and the chip grid's smaller allowance stays open. Turning
 the lower half over (R180) would bring its control pins and clock driver to the south passage, near the
-feed points; that was not tried.
+feed points. That was not tried, because in run 026 nodes at the banks already read 16.4 to 16.7 mV on
+both rails, so it could not bring the drop back to release 2.0's 15.2 and 15.8 mV; that needs more grid
+over the memory column or less macro power.
