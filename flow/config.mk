@@ -48,6 +48,8 @@ export HOLD_BUFFERS_PER_MACRO_INPUT = 5
 export MACRO_CLOCK_LEAD = 25
 # ps by which the clock gates of registers that capture input ports lead it (post_cts.tcl)
 export PORT_CAPTURE_LEAD = 20
+# um from the core_clk pin beyond which the tree's first cell gets a buffer beside the pin (post_cts.tcl)
+export CLOCK_ROOT_DISTANCE = 10
 
 # macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -60,6 +62,7 @@ export HEAP_COLUMN_X = 100
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_M6_PITCH = 5.76
 
 # spare cells for metal-only changes
 export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
@@ -69,6 +72,8 @@ include $(FLOW_DIR)/spares.mk
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
+# chain that the ts_clk flops and the lockup latch head
+export SCAN_TS_CHAIN = 0
 export SCAN_ASYNC_INPUTS = core_rst_n ts_rst_n
 
 # placement

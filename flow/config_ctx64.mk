@@ -13,3 +13,7 @@ MACRO_NAMES = fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64
 export CONTEXT_LOWER_HALF = *u_placer_half*
 export CONTEXT_SOUTH_PASSAGE = 12
 export CONTEXT_HALF_PASSAGE = 12
+
+# M6 straps twice as dense as the base's: the halves' current stands at mid-height, and the straps spread
+# it sideways to the M7 straps beside the memory column
+export PDN_M6_PITCH = 2.88

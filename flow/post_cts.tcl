@@ -13,6 +13,48 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $spare_flops spare flops set dont_touch"
 
+# The tree's first cell goes beside the core_clk pin, through a buffer where the tree builder placed it
+# far away. Otherwise the port drives the wire to it, which the block's models can only give as pin
+# capacitance: 11 fF for a first cell 74 um away, 2 fF for release 2.0's beside the pin.
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm core_clk]
+set clock_port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set first_cells [$clock_port_net getITerms]
+set far 0
+foreach iterm $first_cells {
+  set box [[$iterm getInst] getBBox]
+  set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+  puts [format "cts: %s stands %.1f um from the core_clk pin" [[$iterm getInst] getName] [expr { double($distance) / $dbu }]]
+  if { $distance > $::env(CLOCK_ROOT_DISTANCE) * $dbu } {
+    set far 1
+  }
+}
+set clock_root ""
+if { $far } {
+  set clock_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx10_ASAP7_75t_R] clkroot_core_clk]
+  set root_net [odb::dbNet_create $block clkroot_net_core_clk]
+  $root_net setSigType CLOCK
+  foreach iterm $first_cells {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$clock_root findITerm A] connect $clock_port_net
+  [$clock_root findITerm Y] connect $root_net
+  set core [$block getCoreArea]
+  set width [[$clock_root getMaster] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr { min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+  set y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - $row_height) }]
+  set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
+  $clock_root setLocation $x $y
+  $clock_root setPlacementStatus PLACED
+  $clock_root setDoNotTouch 1
+  puts "cts: clkroot_core_clk put beside the core_clk pin, ahead of [llength $first_cells] first cells"
+}
+
 # Each macro's clock pins are driven by a buffer of its own, hung on the ungated register tree at the level
 # whose arrival at the macro comes nearest MACRO_CLOCK_LEAD ahead of the registers' mean. Every macro
 # input asks for 50 ps of hold, and the read paths had 100 ps and more to spare at SS (run 013).
@@ -291,6 +333,9 @@ report_stage_slack 4_cts_before_repair
 repair_timing_helper {*}$::env(LAYOUT_REPAIR_ARGS)
 detailed_placement
 check_placement
+if { $clock_root ne "" } {
+  $clock_root setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold

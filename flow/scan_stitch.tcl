@@ -105,25 +105,22 @@ if { $total < $chain_count } {
   error "scan: $total scan flops for $chain_count chains"
 }
 
-# even shares; the ts_clk flops head the chain whose strip holds their centre
+# even shares
 set sizes {}
 for { set k 0 } { $k < $chain_count } { incr k } {
   lappend sizes [expr { $total / $chain_count + ($k < $total % $chain_count) }]
 }
 set core_list [lsort -integer -index 1 $core_list]
-set crossing 0
-if { [llength $ts_list] > 0 } {
-  set centre_x [expr { [tcl::mathop::+ {*}[lmap entry $ts_list { lindex $entry 1 }]] / [llength $ts_list] }]
-  set west_of 0
-  foreach entry $core_list {
-    if { [lindex $entry 1] < $centre_x } {
-      incr west_of
-    }
-  }
-  set crossing [expr { min($chain_count - 1, $west_of / [lindex $sizes 0]) }]
-  if { [llength $ts_list] >= [lindex $sizes $crossing] } {
-    error "scan: [llength $ts_list] ts_clk flops do not fit one chain of [lindex $sizes $crossing]"
-  }
+
+# The ts_clk flops head the chain that the settings name. Taken from their place here, before the pins
+# are placed, the chain followed wherever this placement left the domain (chain 3 in one layout, 0 in
+# another).
+set crossing $::env(SCAN_TS_CHAIN)
+if { $crossing < 0 || $crossing >= $chain_count } {
+  error "scan: SCAN_TS_CHAIN $crossing is not a chain of 0 to [expr { $chain_count - 1 }]"
+}
+if { [llength $ts_list] >= [lindex $sizes $crossing] } {
+  error "scan: [llength $ts_list] ts_clk flops do not fit one chain of [lindex $sizes $crossing]"
 }
 
 # each chain is a strip of the die: north along its west half, back south along its east half
