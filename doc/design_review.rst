@@ -785,3 +785,138 @@ check passes on the placed DEF (ten macros facing as planned, halos clear, 16 ch
 flops, utilization 63.4%). Not examined: routed timing, detailed routing, the spare clusters' reach and
 the metal-only change stage on the derivative, its hand-off views and their models against the base's,
 its testbench, four-state and scan-shift runs, and timing in ``shift``.
+
+Ninth review: the derivative as a drop-in
+-----------------------------------------
+
+The plan's subsection Drop-in figures (release 2.2) of section The derivative parapet_rxa_ctx64 was
+reviewed against the requirements (power, IR, clocks, scan, interface and hand-off), run 026's databases
+and sign-off outputs of the derivative and release 2.0's, the hand-off models of both, the integration
+notes (section Derivative parapet_rxa_ctx64), and the flow changes that implement the three fixes
+(``flow/pdn.tcl``, ``flow/post_cts.tcl``, ``flow/scan_stitch.tcl``, ``flow/config.mk`` and
+``flow/config_ctx64.mk`` at commit 2ee9583). The first placements were queried for the ``ts_clk`` flops and
+the chain strips, the clock-tree and final databases for the first cells of both clock trees and the cells
+beside the pins, and the sign-off timing of the paths from the scan ports. The grid solver's logs of the
+plan's experiments were read. Two experiments were run on run 026's databases. The first put a ``BUFx10``
+beside the ``core_clk`` pin on the final database and timed it at SS and FF with estimated wires before and
+after. The second rebuilt the grid on the clock-tree database at 5.76 and 2.88 um and ran the global router
+with the flow's layer adjustments on each. The layout flow, the sign-off command, DRC on the new grid and
+``make check-base`` were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The targets hold the ``core_clk`` pin's capacitance and its edge to the first cell, but not the
+       tree's insertion delay, which differs more. The models' ``max_clock_tree_path`` of ``core_clk``
+       at the smallest slew is 394.0 ps at SS and 212.9 ps at FF in release 2.0, against 354.5 and
+       190.5 ps in the derivative (``min_clock_tree_path`` 305.2 against 273.2 ps at SS). Sign-off's mean
+       arrival is 364.6 against 347.7 ps at SS. With a ``BUFx10`` beside the pin on run 026's final
+       database, the mean arrival with estimated wires went from 402.5 to 409.9 ps at SS and from 213.8
+       to 222.0 ps at FF. The fix therefore closes about 7 of the 39.5 ps at SS, and a chip tree balanced
+       for release 2.0's block clocks the derivative's registers some 30 ps early.
+     - serious
+     - The targets also hold the models' ``core_clk`` clock-tree path against release 2.0's, with a
+       stated tolerance. If the derivative cannot meet it, the integration notes give the difference as
+       a change that the chip's tree must take. Delay added at the root would also cost the paths of E3.
+     - To be measured on the derivative's final layout (``make compare-models`` against release 2.0)
+   * - E2
+     - ``ts_clk`` is a fourth figure that differs, and the plan does not list it. Its pin capacitance is
+       6.30 fF at SS and 6.37 fF at FF in release 2.0, against 2.01 and 2.08 fF. Its
+       ``max_clock_tree_path`` is 343.4 against 364.0 ps at SS and 178.0 against 192.9 ps at FF. The
+       post-tree delay chain stands where the tree builder put the ``ts_clk`` root, which was 34.1 um
+       from the pin in release 2.0 (``clkdelay_ts_10`` at 78.3, 3.7 um) and 12.0 um in the derivative
+       (``clkdelay_ts_9`` at 57.6, 2.3 um). The cause is the one that the plan finds for ``core_clk``.
+     - minor
+     - The plan lists the ``ts_clk`` pin among the drop-in figures. Its capacitance and clock-tree path
+       either get targets as in E1 or are stated in the integration notes as a difference.
+     - To be measured on the derivative's final layout
+   * - E3
+     - The clock fix makes the target "setup no worse than run 026's" unreachable on the derivative's
+       worst path. Paths from ``core_clk`` ports into ``ts_clk`` flops are bounded by
+       ``set_max_delay 1052 -ignore_clock_latency`` (``constraints/func.sdc``, line 79). The port's input
+       delay counts from the ``core_clk`` reference register, which moves later with the new buffer,
+       but the bound does not move. Run 026's worst setup at SS is such a path (``scan_in[3]`` into
+       ``u_timesync.held_time[7]``, +22.3 ps), and so is release 2.0's (``scan_en`` into
+       ``u_timesync.sampled_time[24]`` SE, +34.8 ps). In the buffer experiment, with estimated wires, the
+       first path lost 2.8 ps at SS and 9.1 ps at FF, and ``scan_en`` into ``sampled_time[24]`` lost 2.8
+       ps at SS. With ``SCAN_TS_CHAIN = 0`` the same path starts at ``scan_in[0]``, whose pin is 0.29 um
+       from ``scan_in[3]``.
+     - minor
+     - The target for these paths is the sign-off limit, and the plan states the expected loss. Their
+       slack is read on the final layout.
+     - To be measured on the derivative's final layout (func at SS, ``scan_in[0]`` and ``scan_en`` into
+       ``ts_clk`` flops)
+   * - E4
+     - The extra straps take 30.1% of M6's derated resources in the global router (367,108 to 256,541).
+       On run 026's clock-tree database the router then moved M6 demand from 128,182 to 92,404. M4's
+       usage rose from 42.4% to 46.7% and M2's from 24.8% to 28.3%. The first routes' overflow grew from
+       13,959 tracks on 5,675 edges to 18,790 tracks on 9,370 edges. The route ended with 2 gcell edges
+       one track over on M4, against 1 on the unchanged grid, and the tightest area moved to (54.7, 44.5)
+       to (57.0, 46.7) um at 105%. The plan's estimate of a third holds, but most of the displaced wire
+       goes to M4, which also carries the header bus and the heap's buses.
+     - minor
+     - No change before the run. The run record gives overflow and usage by layer, and a global route
+       over capacity on M4 sends the grid to the 3.84 um pitch first.
+     - To be measured on the derivative's final layout (global route log, detailed routing markers)
+   * - E5
+     - At 2.88 um the grid generator removes four VDD via stacks between M5 and M6, 6 cuts each, at
+       y 57.128 um and x 28.572, 33.972, 39.372 and 44.772 um. They lie where the new VDD strap crosses
+       the north halo edge of the lower half. This happened on the clock-tree database and in the plan's
+       solver run on the routed one. Run 026's grid removed none (release 2.0's left out four VSS stacks
+       at y 88.232 um over its context macro). On the new grid the worst VDD node moves
+       to ``clkmacro_9`` (45.41, 54.81 um), 2.3 um below the last of those stacks. The plan's 14.3 mV
+       already includes the loss, but neither the plan nor the targets mention it.
+     - minor
+     - The plan states the four removed stacks. The floorplan log of the derivative's run is read for
+       them, and DRC is read at that edge.
+     - To be measured on the derivative's final layout (sign-off ``drc`` and ``ir``)
+   * - E6
+     - The place that ``flow/post_cts.tcl`` gives ``clkroot_core_clk`` (first row, x about 57.0 um) was
+       taken in run 026. The ``ts_clk`` root ``clkbuf_0_ts_clk`` stood at (58.27, 1.08) um, its ten
+       ``clkdelay_ts`` buffers within 56.38 to 58.37 and 1.08 to 2.16 um, and the input buffer ``input741``,
+       FIRM, at (56.92, 1.08) um. Detailed placement must move the new buffer or those of ``ts_clk``,
+       and both clock roots then leave from the same few sites.
+     - note
+     - None. The run record gives the buffer's distance from the pin after legalization.
+     - To be measured on the derivative's final layout
+   * - E7
+     - The integration notes (section Derivative parapet_rxa_ctx64) and the README say that the
+       ``ts_clk`` flops and ``scan_lockup_3`` head chain 3 and that ``scan_in[3]`` is timed against
+       ``ts_clk``. With ``SCAN_TS_CHAIN = 0`` these become ``scan_lockup_0`` and ``scan_in[0]``, as in
+       release 2.0. The plan puts release 2.0's first ``core_clk`` cell 4 um from the pin in its cause and
+       5 um in its fix. The flow measures 4.96 um (``clkbuf_0_core_clk`` centred at 53.73, 1.22 um, the
+       pin at 57.52, 0.04 um), which leaves 5 um to ``CLOCK_ROOT_DISTANCE``.
+     - note
+     - The integration notes and the README follow the derivative's next layout, and the plan gives
+       4.96 um in both places.
+     - The run record of the derivative's next layout
+
+These cases were worked through and hold. Sign-off's drop of 16.7 mV on VDD is at
+``u_bitmap.u_rcv_bank0.u_macro`` (58.99, 42.86 um), and of 16.6 mV on VSS at a filler beside
+``clkmacro_9`` (45.31, 55.08 um), which draws 17.0 uW. The solver logs give every figure of both tables in the
+plan (the row "M1 to M3" made M1, M2 and V1 to V3 ideal, and M3 holds no grid). M6 covers 18.9% of its
+layer at 5.76 um and 37.8% at 2.88 um. Every release 2.0 strap stays, and the base's grid reads 5.76 from
+``flow/config.mk``. The abstract's obstruction covers each layer whole and its power pins are the M7
+straps, so the abstract does not see M6, and the two designs' abstracts are equal byte for byte today. In
+the derivative the ``core_clk`` port drives ``clkbuf_0_core_clk`` (``BUFx12`` at 77.92, 54.41 um, 74.8 um
+away), and sign-off gives the port's edge 24.0 ps against 3.1 ps. The models give 10.89 fF against
+1.84 fF. With the buffer, the pin's load came to 1.3 to 1.8 fF with estimated wires, within the 1 fF
+target, and the base takes no buffer. The first placements put the ``ts_clk`` flops at x 1.8 to 6.8 um
+(centre 3.9, 84.9 um, chain 0's strip below 7.8 um) and at x 30.2 to 56.3 um (centre 46.2, 120.3 um,
+chain 3's strip from 30.1 to 51.9 um), as the plan says, and release 2.0 reached chain 0 by location.
+The chain lengths (nine of 1,011 flops and seven of 1,010) do not depend on which chain the ``ts_clk``
+flops head, and the lockup latch does not invert, so length and output inversion stay release 2.0's.
+Chain 0 then runs as in release 2.0, from ``scan_in[0]`` through the domain and the latch back to the
+west strip. There its head path had +69.1 ps of setup in func at SS and +16.3 ps of hold in shift at SS.
+In run 026 the head path of chain 3 had +50.7 ps of hold at SS and +19.9 ps at FF in shift, and the later
+``core_clk`` launch after the fix adds to that. Not examined: a layout of the derivative with the three
+fixes, its routed timing, DRC of the new straps and vias, the ``ts_clk`` delay chain that the post-tree
+step builds after the later ``core_clk`` tree, crosstalk between the two clock roots, the memory column's
+power (38.0 against 34.7 mW), which was not derived again, and the base's rebuild with these flow changes.

@@ -63,6 +63,7 @@ export HEAP_COLUMN_X = 100
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PDN_M6_PITCH = 5.76
+export PDN_M6_OFFSET = 0.513
 
 # spare cells for metal-only changes
 export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl

@@ -17,3 +17,6 @@ export CONTEXT_HALF_PASSAGE = 12
 # M6 straps twice as dense as the base's: the halves' current stands at mid-height, and the straps spread
 # it sideways to the M7 straps beside the memory column
 export PDN_M6_PITCH = 2.88
+# at the base's offset one new strap meets the lower half's halo edge, where the grid builder drops four
+# of its via stacks down to M5
+export PDN_M6_OFFSET = 0.873

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # of the width for each rail. M6 and M7 take no strap wider than 0.544, so M7 gets its share from a pitch
 # of 1.28, the tightest on its tracks that the wide-wire spacing allows.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.4 -extend_to_boundary
 
 # vias; V6 cuts need a pitch of 78 nm, wider than the via generator's own
