@@ -64,8 +64,8 @@ PICTURE := $(CONFIGURATION_BUILD)/parapet_rxa_placed.png
 ROUTED_PICTURE := $(CONFIGURATION_BUILD)/parapet_rxa_routed.png
 SHIFT_SDC_FILE := $(REPO_DIR)/constraints/shift.sdc
 STAGE_INPUTS = $(CONFIGURATION_FLOW_FILES) $(SDC_FILE) $(SHIFT_SDC_FILE)
-PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl spares.tcl spares.mk pins.tcl pin_positions.txt \
-  scan_stitch.tcl port_buffers.tcl)
+PLACE_HOOKS := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pdn_trim.tcl spares.tcl spares.mk pins.tcl \
+  pin_positions.txt scan_stitch.tcl port_buffers.tcl)
 CTS_HOOKS := $(addprefix $(FLOW_DIR)/,pre_cts.tcl post_cts.tcl slack.tcl modes.tcl)
 GRT_HOOKS := $(addprefix $(FLOW_DIR)/,pre_grt.tcl post_grt.tcl slack.tcl modes.tcl)
 FINAL_HOOKS := $(addprefix $(FLOW_DIR)/,post_final.tcl slack.tcl modes.tcl)

@@ -59,6 +59,8 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_CHANNEL = 12
 export MEMORY_COLUMN_X = 25
 export HEAP_COLUMN_X = 100
+# um from the heap's macros to the north edge of the core
+export HEAP_NORTH_PASSAGE = 0
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -20,3 +20,18 @@ export PDN_M6_PITCH = 2.88
 # at the base's offset one new strap meets the lower half's halo edge, where the grid builder drops four
 # of its via stacks down to M5
 export PDN_M6_OFFSET = 0.873
+# every other strap stops at x 95 um, short of the heap's macros (pdn_trim.tcl, then the spare cells)
+export PDN_M6_TRIM_X = 95
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
+
+# The request generator sits by the upper half here, and its rtx_data bus runs east to the north pins over
+# the heap's macros. A passage of 3.24 um above them, eight rows below their place in the base, takes the
+# bus off the gcells beside their corners.
+export HEAP_NORTH_PASSAGE = 3.24
+# the received banks' M5 straps half a pitch further from their pin face (pdn.tcl)
+export PDN_BANK_M5_OFFSET = 1.38
+
+# Hold is padded to 14 ps on the routed layout instead of the base's 10 ps. The ends that run 029's layout
+# left shortest at SS (18.5 ps) were those nearest the margin at FF, and 10 ps at FF left them under the
+# 23.4 ps of release 2.1's derivative.
+export ROUTED_HOLD_SLACK_MARGIN = 14

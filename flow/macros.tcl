@@ -156,11 +156,13 @@ foreach bank $trimmed {
   set y [expr { double([lindex [$bank getLocation] 1]) / $dbu - $core_y + $bank_height + $stack_gap }]
 }
 
-# heap: each level's even and odd macros against the north edge, pins facing each other across the level logic
+# heap: each level's even and odd macros against the north edge, or HEAP_NORTH_PASSAGE below it, pins facing
+# each other across the level logic
 set x $::env(HEAP_COLUMN_X)
+set north_passage $::env(HEAP_NORTH_PASSAGE)
 foreach pair [list $level7 $level6] {
   lassign [lsort -command { apply { { a b } { expr { [string match *odd* [$a getName]] - [string match *odd* [$b getName]] } } } } $pair] even odd
-  set top [expr { $core_top - $core_y }]
+  set top [expr { $core_top - $core_y - $north_passage }]
   set x [expr { [put $even $x [expr { $top - [height_of $even] }] MY] + $channel }]
   set x [expr { [put $odd $x [expr { $top - [height_of $odd] }] R0] + $stack_gap }]
 }
@@ -248,6 +250,15 @@ foreach first $placed {
 }
 if { $cut == 0 } {
   error "macros: no gap between stacked macros was found"
+}
+
+# a passage above the heap's macros holds no rows, so that the wires along the north edge keep its tracks
+if { $north_passage > 0 } {
+  foreach inst [concat $level7 $level6] {
+    set box [$inst getBBox]
+    cut_rows_across [expr { [$box xMin] - $halo_dbu }] [expr { [$box xMax] + $halo_dbu }] [$box yMax] [$core yMax]
+  }
+  puts "macros: heap macros $north_passage um below the north edge, rows above them cut"
 }
 
 # the read data of both received banks meets in the channel logic west of them, and its wires filled the

@@ -26,6 +26,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macros draw 5 to 6 mW each through their M4 stripes, and one 6 to 8 um wide meets only one core M5
 # strap a rail. So each macro has M5 straps of its own every 2.16 um, joined to the M6 straps.
+# The received banks' pins face west, where the first of these straps stood 0.2 um from the pin face and
+# left the pin wires four M5 tracks at the banks' corners. The derivative moves the banks' straps east.
+if { [info exists ::env(PDN_BANK_M5_OFFSET)] } {
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset $::env(PDN_BANK_M5_OFFSET)
+  add_pdn_connect -grid banks -layers {M4 M5}
+  add_pdn_connect -grid banks -layers {M5 M6}
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3

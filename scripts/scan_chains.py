@@ -90,6 +90,7 @@ def main():
         length = 0
         inverted = False
         where = "scan_in"
+        lockup_after = []
         while True:
             found = next_elements(net, sinks, assigns, instances, outputs)
             if len(found) != 1:
@@ -102,7 +103,8 @@ def main():
                 if outputs[element] == k:
                     lengths.append(length)
                     lines.append(f"{k} {length} {int(inverted)}")
-                    print(f"chain {k:2d}: {length} flops, {'inverting' if inverted else 'not inverting'}")
+                    latches = "".join(f", lockup latch after flop {n}" for n in lockup_after)
+                    print(f"chain {k:2d}: {length} flops, {'inverting' if inverted else 'not inverting'}{latches}")
                 else:
                     misses.append(f"chain {k} from scan_in[{k}] ends at {element}")
                 break
@@ -117,6 +119,7 @@ def main():
                 net = (pins.get("QN") or [None])[0]
             else:
                 lockups += 1
+                lockup_after.append(length)
                 net = (pins.get("Q") or [None])[0]
             if net is None:
                 misses.append(f"chain {k}: {where} has no output net")
