@@ -364,9 +364,11 @@ Derivative parapet_rxa_ctx64
 The derivative ``parapet_rxa_ctx64`` is release 2.0 with its message context in two ``fakeram_256x64``
 macros, ``u_msg_table.u_ctx_ram.u_admission_half`` and ``u_msg_table.u_ctx_ram.u_placer_half``, in place of
 the one ``fakeram_256x128`` (document "Parapet-RXA plan", section The derivative parapet_rxa_ctx64). Its
-function, ports, clocks and test structure are those of release 2.0. It was laid out anew on release 2.0's
-floorplan, in which only the memory column differs. The figures in this section come from the derivative's
-layout of run 026.
+function, ports, clocks and test structure are those of release 2.0, and from release 2.2 on it also takes
+release 2.0's slot with release 2.0's supply allowance, clock pin and chain map. It is laid out anew on
+release 2.0's floorplan, in which the memory column, the heap's macros (eight rows lower) and the M5 and M6
+straps below M7 differ. The figures in this section come from the derivative's layout of run 029 and its
+hand-off folder, and those of release 2.1's derivative from run 026.
 
 ``make handoff CONFIGURATION=parapet_rxa_ctx64`` writes the folder ``build/ctx64/handoff`` with the files of
 section Hand-off folder under the same names, and the checks and the read-in trial take the same variable.
@@ -391,91 +393,88 @@ on each faulty view.
    * - ``parapet_rxa.gds``, ``parapet_rxa.v``, ``parapet_rxa_pg.v``, ``parapet_rxa.spef``
      - written from the derivative's layout
    * - ``parapet_rxa_SS.lib``, ``parapet_rxa_FF.lib``
-     - written from the derivative's layout, every arc moved
+     - written from the derivative's layout, the same 606 arcs
 
 ``make compare-abstract`` sets the abstract against release 2.0's part by part and finds every part equal:
 the outline (``CLASS BLOCK``, 183.924 x 122.850 um, no ``ORIGIN``, ``SYMMETRY`` or ``SITE``), the 557 signal
 pins (388 on M4 and 169 on M5), and ``VDD`` and ``VSS`` with 426 rectangles each on M7. The obstruction is
 one rectangle over the whole die on each layer from M1 to M7 and on the six threshold-voltage layers, so the
-macros inside do not show in the abstract. The M7 straps and their 568 feed points are therefore kept, and
-the read-in trial found every pin shape and label of the GDS where the abstract has it. The feed points of section Supply are
-those of release 2.0.
+macros and the straps below M7 do not show in the abstract. The M7 straps and their 568 feed points are
+release 2.0's, and the read-in trial found every pin shape and label of the GDS where the abstract has it.
 
-The derivative draws more and drops more than release 2.0, so the chip grid keeps less of the 17.5 mV. Each
-half's Liberty power is that of the 256 x 128 macro, and sign-off adds the 1.5 mW that the limits give each
-half, so the context memory counts about 8.4 mW against 5.7 mW:
+Supply
+~~~~~~
 
-================================================= =================== ===================
-Figure                                            Release 2.0         Derivative
-================================================= =================== ===================
-power at TT, workload test at 1.052 ns            71.69 mW            74.39 mW
-of it in the macros                               59.7 mW             62.4 mW
-static drop in the block, VDD                     15.2 mV             16.7 mV
-static drop in the block, VSS                     15.8 mV             16.6 mV
-chip grid's drop to the feed points, at most, VDD 2.26 mV (0.32%)     0.8 mV (0.11%)
-chip grid's drop to the feed points, at most, VSS 1.73 mV (0.25%)     0.9 mV (0.13%)
-================================================= =================== ===================
+Each half's Liberty power is that of the 256 x 128 macro, and sign-off adds the 1.5 mW that the limits give
+each half, so the context memory counts about 8.4 mW against 5.7 mW and the derivative draws more than
+release 2.0. M6 straps every 2.88 um over the west half of the block, instead of 5.76 um, spread the memory
+column's current to more of the M7 straps, so the block's own drop is below release 2.0's on both rails and
+the chip grid keeps release 2.0's allowance:
 
-The worst VDD node lies at the lower received bank, and the worst VSS node at the macro clock driver at the
-north-east corner of the lower half (45.4, 55.1 um). A chip grid that was laid out to drop up to release
-2.0's allowance must be checked against the derivative's smaller one.
+================================================= ============ ============== ==============
+Figure                                            Release 2.0  Derivative,    Derivative,
+                                                               release 2.1    release 2.2
+================================================= ============ ============== ==============
+power at TT, workload test at 1.052 ns            71.69 mW     74.39 mW       POWER_MW
+static drop in the block, VDD                     15.2 mV      16.7 mV        DROP_VDD
+static drop in the block, VSS                     15.8 mV      16.6 mV        DROP_VSS
+chip grid's drop to the feed points, at most, VDD 2.26 mV      0.8 mV         2.26 mV
+chip grid's drop to the feed points, at most, VSS 1.73 mV      0.9 mV         1.73 mV
+================================================= ============ ============== ==============
 
-Both SDCs keep release 2.0's budgets (section Port budgets). Their reference registers follow the new clock
-trees, and the late and early arrivals at them are:
+A chip grid laid out for release 2.0 therefore takes the derivative as it is.
 
-============ ===== ========================================================== ============== ==============
-Clock        Mode  Reference register                                         SS, ps         FF, ps
-============ ===== ========================================================== ============== ==============
-``core_clk`` func  ``u_heap.g_level[5].u_level.g_entry[1].stored_spare[4]``   380.7 / 326.3  200.9 / 173.0
-``ts_clk``   func  ``u_timesync.sampled_time[1]``                             391.7 / 337.5  206.2 / 179.1
-``core_clk`` shift ``u_heap.g_level[1].u_level.stage_entry[11]``
-``ts_clk``   shift ``u_timesync.sampled_time[17]``
-============ ===== ========================================================== ============== ==============
+Clocks and reference registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arrivals count from the input of the port's driver, as in section Port budgets. The first cell of the
-``core_clk`` tree stands about 20 um east and 54 um north of the pin, where release 2.0's stood beside it.
-The pin's capacitance in the models is therefore about 11 fF against 2 fF, and at SS the edge reaches that
-cell about 25 ps after the driver's input, against 4 ps. The trees, measured as in section Clocks:
+The first cell of the ``core_clk`` tree stands beside the pin, as in release 2.0. The tree builder put it
+69 um away, and the layout puts a ``BUFx10`` (``clkroot_core_clk``) into the row beside the pin ahead of it.
+The ``ts_clk`` tree begins where the tree builder put its root, further from the pin than in release 2.0.
+The figures come from the models and from the read-in trial's timing of the package's netlist and
+parasitics; the insertion delay and skew are measured as in section Clocks, and the arrival at the first
+cell counts from the input of the port's driver:
 
-============ ============ ============= ============ ============= ============
-Clock        Layout       Insertion     Skew         Insertion     Skew
-                          at SS         at SS        at FF         at FF
-============ ============ ============= ============ ============= ============
-``core_clk`` release 2.0  361.3 ps      78.7 ps      194.9 ps      43.5 ps
-``core_clk`` derivative   325.3 ps      74.7 ps      171.3 ps      34.7 ps
-``ts_clk``   release 2.0  344.8 ps      6.1 ps       176.6 ps      3.4 ps
-``ts_clk``   derivative   360.2 ps      9.0 ps       190.3 ps      6.4 ps
-============ ============ ============= ============ ============= ============
+==================================================== ============ ============== ==============
+Figure, SS / FF                                      Release 2.0  Derivative,    Derivative,
+                                                                  release 2.1    release 2.2
+==================================================== ============ ============== ==============
+``core_clk`` pin capacitance in the models           1.84 / 2.05  10.89 / 11.11  1.29 / 1.51 fF
+``core_clk`` arrival at the tree's first cell        3.7 / 1.9    25.3 / 13.5    2.5 / 1.4 ps
+``core_clk`` insertion delay                         361.3 / 194.9 325.3 / 171.3 361.9 / 196.2 ps
+``core_clk`` skew                                    78.7 / 43.5  74.7 / 34.7    54.9 / 33.5 ps
+``core_clk`` clock tree path in the models, late     394.0 / 212.9 354.5 / 190.5 386.9 / 214.1 ps
+``ts_clk`` pin capacitance in the models             6.30 / 6.37  2.01 / 2.08    12.65 / 12.72 fF
+``ts_clk`` arrival at the tree's first cell          13.9 / 6.8   4.2 / 2.1      29.3 / 15.3 ps
+``ts_clk`` insertion delay                           344.8 / 176.6 360.2 / 190.3 330.4 / 168.3 ps
+``ts_clk`` skew                                      6.1 / 3.4    9.0 / 6.4      4.1 / 3.2 ps
+==================================================== ============ ============== ==============
 
-The scan chains keep their number and lengths: chains 0 to 8 hold 1,011 flops and invert their output,
-chains 9 to 15 hold 1,010. The 71 ``ts_clk`` flops and the lockup latch (``scan_lockup_3``) now stand at the
-head of chain 3 instead of chain 0, so a test program must take them from chain 3.
+Counted from the input of the port's driver, the mean arrival at the registers is within 1.1 ps of release
+2.0's on both clocks at both corners (``core_clk`` 364.4 against 365.0 ps at SS and 197.6 against 196.8 ps at
+FF, ``ts_clk`` 359.7 against 358.6 ps and 183.7 against 183.4 ps), so the chip's tree balances the derivative
+as it balances release 2.0. The ``ts_clk`` pin takes 6.3 fF more.
+Both SDCs keep release 2.0's budgets (section Port budgets). Their reference registers follow the new trees:
+``u_heap.g_level[4].u_level.g_entry[5].stored_value[14]`` and ``u_timesync.held_time[21]`` in mission mode,
+``u_heap.g_level[5].u_level.g_entry[3].stored_spare[18]`` and ``u_timesync.held_time[28]`` in shift.
 
-Each timing model holds 606 arcs, as release 2.0's does. 602 are in both. The other four are the setup and
-hold of ``scan_in[0]``, now against ``core_clk``, and of ``scan_in[3]``, now against ``ts_clk``. Measured as
-in section Release 2.0, at the smallest clock slew and load, every one of the 602 moved by more than 0.5 ps
-at both corners:
+Scan chains
+~~~~~~~~~~~
 
-====== ============================= ============================= ===============================
-Model  Largest moves of a delay      Largest moves of a check      Medians
-====== ============================= ============================= ===============================
-SS     clock to ``scan_out[6]``      setup of ``hdr_data[255]``    clock to output -37 ps, setup
-       623.1 to 484.0 ps, to         -29.9 to -149.9 ps, hold of   +39 ps, hold -47 ps
-       ``scan_out[8]`` 508.4 to      ``hdr_data[255]`` 123.9 to
-       626.5 ps, to ``pl_data[89]``  217.2 ps
-       524.7 to 606.5 ps
-FF     clock to ``scan_out[8]``      hold of ``pl_ready`` 136.0    clock to output -19 ps, setup
-       264.6 to 341.5 ps, to         to 87.2 ps, setup of          +18 ps, hold -22 ps
-       ``rtx_data[8]`` 311.1 to      ``hdr_data[255]`` -40.6 to
-       238.4 ps                      -89.4 ps
-====== ============================= ============================= ===============================
+The chains are those of release 2.0: sixteen chains, chains 0 to 8 of 1,011 flops with an inverted output
+and chains 9 to 15 of 1,010 with a true one, and the 71 ``ts_clk`` flops at the head of chain 0, followed by
+the lockup latch ``scan_lockup_0`` after the 71st flop. The order of the ``core_clk`` flops within the chains
+follows the derivative's placement, so a test program takes the chain map and the patterns from the
+derivative's netlist, as for any new layout.
 
-The minimum period of ``core_clk`` went from 1,022.7 to 995.6 ps at SS and from 671.2 to 648.8 ps at FF, and
-that of ``ts_clk`` from 738.9 to 538.0 ps and from 410.8 to 318.5 ps. Output slews at the smallest load
-moved by up to 108.8 ps at SS and 72.0 ps at FF (``pl_data[55]``), whose pin capacitance fell by 19.2 fF.
-179 arcs at SS and 171 at FF have tables of another size, so the change over whole tables that
-``make compare-models`` reports (548.6 ps at SS and 568.4 ps at FF) sets values at different loads against
-each other.
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds release 2.0's 606 arcs, the setup and hold of ``scan_in[0]`` against ``ts_clk`` and of
+``scan_in[3]`` against ``core_clk`` among them, as in release 2.0. ``make compare-models`` found 572 arcs at
+SS and 552 at FF moved by more than 0.5 ps against release 2.0 over their whole tables, and the largest
+change of a pin's capacitance 15.0 fF (``pl_data[55]``). Against release 2.1's derivative, 602 arcs are in
+both models, and the setup and hold of ``scan_in[0]`` and ``scan_in[3]`` take their clocks back from each
+other, as the chain map does.
 
 In the read-in trial every budget was met at both corners on the 738 timed pins of the two instances, and
 both models keep within the trial's bounds (section Timing models):
@@ -483,23 +482,20 @@ both models keep within the trial's bounds (section Timing models):
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 124.5 ps (``pl_ready``)             224.6 ps (``rtx_data[44]``)
-worst hold slack at a budget  32.4 ps (``cr_valid``)              12.1 ps (``ts_time[31]``)
-model tighter, at most        10.5 ps (hold of ``pl_ready``)      7.0 ps (hold of ``pl_ready``)
-model looser, at most         3.0 ps (hold of ``pl_data[86]``)    2.7 ps (hold of ``rtx_data[16]``)
+worst setup slack at a budget 74.6 ps (``cr_valid``)              205.0 ps (``cr_valid``)
+worst hold slack at a budget  34.8 ps (``ts_time[15]``)           11.4 ps (``ts_time[15]``)
+model tighter, at most        3.7 ps (hold of ``ts_time[25]``)    3.2 ps (hold of ``ts_time[26]``)
+model looser, at most         3.2 ps (setup of ``ts_time[9]``)    2.9 ps (setup of ``ts_time[23]``)
 ============================= =================================== ===================================
 
-The models agree with the block less closely than release 2.0's, whose pins all agreed within 0.9 ps. Of the
-369 timed pins of an instance, 337 read 1 to 3 ps looser in one check and about as much tighter in the
-other, as a difference of about 3 ps in the clock's arrival would make them. The long wire from the
-``core_clk`` pin to the tree's first cell is the likely source, because a model gives that wire only as pin
-capacitance. A top that closes hold at a pin of the derivative with less than 3 ps of slack must time that
-pin from the netlist and parasitics.
+Release 2.1's derivative read up to 10.5 ps tighter (hold of ``pl_ready``) and release 2.0 within 0.9 ps.
+The pins that now differ most are the ``ts_time`` inputs, whose clock pin carries the wire to a first cell
+far from it, which a model gives only as pin capacitance. A top that closes hold at a ``ts_time`` pin of the
+derivative with less than 4 ps of slack must time that pin from the netlist and parasitics.
 
 A chip laid out for release 2.0 takes the derivative with no change to its floorplan, its routes to the
-pins or its supply grid. It takes the new GDS, both netlists, the SPEF, both timing models and both SDCs,
-balances its clock tree against the new insertion delays and times the top again with the new models and
-reference arrivals.
+pins, its supply grid or its test program's chain map. It takes the new GDS, both netlists, the SPEF, both
+timing models and both SDCs, and times the top again with the new models and reference arrivals.
 
 Release 1.4
 -----------

@@ -26,19 +26,19 @@ parapet_rxa_ctx64,bench_heap_drain_cycles,725
 parapet_rxa_ctx64,bench_stale_discard_cycles,64
 parapet_rxa_ctx64,bench_sweep_gap_max_cycles,10
 parapet_rxa_ctx64,bench_sweep_gap_min_cycles,10
-parapet_rxa_ctx64,cell_area_um2,11037.1
+parapet_rxa_ctx64,cell_area_um2,11050.5
 parapet_rxa_ctx64,core_area_um2,21937.1
 parapet_rxa_ctx64,die_area_um2,22595.1
 parapet_rxa_ctx64,excepted_endpoints,234
 parapet_rxa_ctx64,exceptions,9
-parapet_rxa_ctx64,hold_slack_ns,0.008505
+parapet_rxa_ctx64,hold_slack_ns,0.012817
 parapet_rxa_ctx64,max_delays_ns,1.052
 parapet_rxa_ctx64,period_ns,1.052
-parapet_rxa_ctx64,power_mw,74.3936
-parapet_rxa_ctx64,setup_slack_ns,0.02234
+parapet_rxa_ctx64,power_mw,74.4555
+parapet_rxa_ctx64,setup_slack_ns,0.033444
 parapet_rxa_ctx64,synth_cells,51180
 parapet_rxa_ctx64,timed_endpoints,83808
-parapet_rxa_ctx64,wire_length_um,529750
+parapet_rxa_ctx64,wire_length_um,539347
 parapet_rxa_eco,bench_checks_per_kcycle,865
 parapet_rxa_eco,bench_header_latency_cycles,7
 parapet_rxa_eco,bench_headers_per_kcycle,800

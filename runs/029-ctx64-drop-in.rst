@@ -1,0 +1,72 @@
+029: the derivative as a drop-in for release 2.0's slot
+=======================================================
+
+Release 2.1's derivative (run 026) left the chip grid less supply allowance than release 2.0, put the first
+cell of the ``core_clk`` tree 74 um from its pin, and stitched its ``ts_clk`` flops at the head of chain 3.
+The causes, read from run 026's database, and the fixes are in the plan (document "Parapet-RXA plan",
+section Drop-in figures (release 2.2)); the ninth review (document "Parapet-RXA design review") read them
+before the first layout. This run is the derivative's layouts with the fixes, from commit 0bbe015 with the
+working-tree edits that later commits hold, each built by ``make -C flow CONFIGURATION=parapet_rxa_ctx64
+final`` at ``THREADS=8``, or stopped after global routing (``grt``). The base rebuilt release 2.0's four
+files byte for byte with every flow change (``make check-base``).
+
+Layouts
+-------
+
+Each layout kept the chain map by setting and the clock step of the plan. Overflow is the final global
+route's gcell edges over capacity, each one track over with free tracks; the drop is sign-off's ``ir``.
+
+====  ==============================================================  ==========  ============  ===============
+try   change against the try before                                   overflow    setup, flow   drop VDD / VSS
+====  ==============================================================  ==========  ============  ===============
+1     M6 every 2.88 um over the whole width, offset 0.873 um          18          +46.4 ps      14.2 / 13.9 mV
+2     every second M6 strap stops at x 95 um                          6           +43.7 ps      14.9 / 14.2 mV
+3     the east kept as run 026's grid (two sets of M6 straps)         14          global route  not run
+4     memory macros' M5 0.408 um every 1.08 um, M6 extras to x 70     8           global route  not run
+5     run 026's grid, with only the chain map and clock step          7           global route  not run
+6     try 2, the router given 100 iterations                          6           global route  not run
+7     try 2, placement density 0.56                                   6           global route  not run
+8     try 2, heap macros 1.08 um lower                                18          global route  not run
+9     try 2, heap macros 2.16 um lower                                6           global route  not run
+10    try 2, heap macros 3.24 um lower                                1           +22.4 ps      not run
+11    try 10, received banks' M5 straps 1.08 um east                  0           +31.5 ps      14.0 / 14.1 mV
+12    try 11, routed hold margin 14 ps                                0           +31.5 ps      see below
+====  ==============================================================  ==========  ============  ===============
+
+Try 1 met the drop with room, but its global route ended with 18 edges over, around the heap's level-6
+macros and east of them. Try 2 gave the heap and the logic east of x 95 um the base's M6 density again and
+left 6 edges, all at the north-west corner of ``u_heap.u_l6_odd.u_macro`` in the band above the heap's
+macros, on M2, M4 and M6. The nets over them are the 64 ``rtx_data`` outputs and ``rtx_valid``: the
+request generator's registers stand at (55.2, 104.5) um on average, beside the upper half, against (39.6,
+38.5) um in release 2.0, and the bus runs east above the heap to the pins at x 162 to 168 um.
+
+Tries 3 to 5 showed that the overflow does not follow the grid alone. With the east exactly run 026's
+grid, with the extra straps narrowed to the memory column, and with run 026's grid unchanged, the global
+route still ended with 7 to 14 edges, east of the heap at (158.5, 71.8) to (169.9, 106.0) um, where the
+placement had moved. The chain map alone changes the first placement's nets, and so every placement after
+it. Tries 6 and 7 changed nothing: the router stopped on its own after 7 of the 100 iterations, and the
+placer raised a density of 0.56 to the 0.60 that the free area allows (GPL-0302). Tries 8 and 9 did not
+move both pairs of heap macros, because the macro script's search for M4 tracks moved them back by up to
+seven rows. Try 10 moved both pairs eight rows lower and cut the rows above them, and left one M5 edge at
+the south-west corner of ``u_bitmap.u_rcv_bank1.u_macro`` (capacity 4, usage 5), where the bank's first
+macro strap stands 0.2 um from its pin face, as in run 007. Try 11 moved the banks' straps 1.08 um east and
+ended global routing with no edge over capacity:
+
+::
+
+   M6              309983        124873           40.28%             0 /  0 /  0
+   Total          2430930        931486           38.32%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (34.2, 59.3) (36.5, 61.6) um: 104% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+Sign-off's ``slack`` on try 11 read setup +32.7 ps at SS, and hold +18.5 ps at SS and +9.4 ps at FF. Hold at
+SS was below run 026's +23.4 ps, at ``u_msg_table.g_live[229].count[0]`` and one more end, both near the
+routed repair's 10 ps at FF. Try 12 pads hold to 14 ps on the routed layout; the repair put in 240 hold
+buffers at 254 ends, and the global route, which runs before it, is try 11's. Sign-off's ``slack`` then
+read:
+
+::
+
+   func SS setup +33.4 ps, hold +28.6 ps; func FF hold +12.8 ps
+   shift SS hold +28.6 ps; shift FF hold +12.8 ps
+
+Try 12 is the derivative's layout of release 2.2.
