@@ -415,9 +415,9 @@ the chip grid keeps release 2.0's allowance:
 Figure                                            Release 2.0  Derivative,    Derivative,
                                                                release 2.1    release 2.2
 ================================================= ============ ============== ==============
-power at TT, workload test at 1.052 ns            71.69 mW     74.39 mW       POWER_MW
-static drop in the block, VDD                     15.2 mV      16.7 mV        DROP_VDD
-static drop in the block, VSS                     15.8 mV      16.6 mV        DROP_VSS
+power at TT, workload test at 1.052 ns            71.69 mW     74.39 mW       74.46 mW
+static drop in the block, VDD                     15.2 mV      16.7 mV        14.0 mV
+static drop in the block, VSS                     15.8 mV      16.6 mV        14.1 mV
 chip grid's drop to the feed points, at most, VDD 2.26 mV      0.8 mV         2.26 mV
 chip grid's drop to the feed points, at most, VSS 1.73 mV      0.9 mV         1.73 mV
 ================================================= ============ ============== ==============
