@@ -825,7 +825,10 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - The targets also hold the models' ``core_clk`` clock-tree path against release 2.0's, with a
        stated tolerance. If the derivative cannot meet it, the integration notes give the difference as
        a change that the chip's tree must take. Delay added at the root would also cost the paths of E3.
-     - To be measured on the derivative's final layout (``make compare-models`` against release 2.0)
+     - Run 029: on the final layout the tree builder put its first cell 69.2 um away and the buffer went
+       in. The models' late clock-tree path is 386.9 ps at SS and 214.1 ps at FF against 394.0 and 212.9
+       ps, and the registers' mean arrival from the port's driver is within 1.1 ps of release 2.0's on both
+       clocks (integration notes, section Derivative parapet_rxa_ctx64)
    * - E2
      - ``ts_clk`` is a fourth figure that differs, and the plan does not list it. Its pin capacitance is
        6.30 fF at SS and 6.37 fF at FF in release 2.0, against 2.01 and 2.08 fF. Its
@@ -836,7 +839,9 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - minor
      - The plan lists the ``ts_clk`` pin among the drop-in figures. Its capacitance and clock-tree path
        either get targets as in E1 or are stated in the integration notes as a difference.
-     - To be measured on the derivative's final layout
+     - Run 029: the ``ts_clk`` pin carries 12.65 / 12.72 fF at SS / FF against 6.30 / 6.37 fF, its first
+       cell is reached 29.3 ps after the driver's input at SS against 13.9 ps, and the insertion delay is
+       330.4 ps against 344.8 ps. The integration notes state it, and the README keeps it open
    * - E3
      - The clock fix makes the target "setup no worse than run 026's" unreachable on the derivative's
        worst path. Paths from ``core_clk`` ports into ``ts_clk`` flops are bounded by
@@ -851,8 +856,9 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - minor
      - The target for these paths is the sign-off limit, and the plan states the expected loss. Their
        slack is read on the final layout.
-     - To be measured on the derivative's final layout (func at SS, ``scan_in[0]`` and ``scan_en`` into
-       ``ts_clk`` flops)
+     - Run 029: the worst setup at SS is ``scan_en`` into ``u_timesync.sampled_time[8]``, +33.4 ps, against
+       +22.3 ps on run 026 and +34.8 ps in release 2.0; no path from ``scan_in[0]`` is among the ten worst
+       of sign-off's report, the tenth at +97.5 ps
    * - E4
      - The extra straps take 30.1% of M6's derated resources in the global router (367,108 to 256,541).
        On run 026's clock-tree database the router then moved M6 demand from 128,182 to 92,404. M4's
@@ -864,7 +870,9 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - minor
      - No change before the run. The run record gives overflow and usage by layer, and a global route
        over capacity on M4 sends the grid to the 3.84 um pitch first.
-     - To be measured on the derivative's final layout (global route log, detailed routing markers)
+     - Run 029: the whole-width straps left 18 edges over capacity; with every second strap stopping at x
+       95 um, the heap macros eight rows lower and the banks' M5 straps moved, global routing ends with none.
+       M6 carries 40.3% of its capacity, M4 44.8%. Detailed routing ended with no marker
    * - E5
      - At 2.88 um the grid generator removes four VDD via stacks between M5 and M6, 6 cuts each, at
        y 57.128 um and x 28.572, 33.972, 39.372 and 44.772 um. They lie where the new VDD strap crosses
@@ -876,7 +884,9 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - minor
      - The plan states the four removed stacks. The floorplan log of the derivative's run is read for
        them, and DRC is read at that edge.
-     - To be measured on the derivative's final layout (sign-off ``drc`` and ``ir``)
+     - Run 029: the straps' offset is 0.873 um, and the grid builder removed no via stack (no PDN-0195
+       warning). Sign-off's ``ir`` reads 14.0 mV on VDD and 14.1 mV on VSS, and its ``drc`` and the
+       further draws found no marker beyond a stock block's
    * - E6
      - The place that ``flow/post_cts.tcl`` gives ``clkroot_core_clk`` (first row, x about 57.0 um) was
        taken in run 026. The ``ts_clk`` root ``clkbuf_0_ts_clk`` stood at (58.27, 1.08) um, its ten
@@ -885,7 +895,7 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
        and both clock roots then leave from the same few sites.
      - note
      - None. The run record gives the buffer's distance from the pin after legalization.
-     - To be measured on the derivative's final layout
+     - Run 029: ``clkroot_core_clk`` stands at (57.13, 1.08) um, beside the pin at x 57.5 um
    * - E7
      - The integration notes (section Derivative parapet_rxa_ctx64) and the README say that the
        ``ts_clk`` flops and ``scan_lockup_3`` head chain 3 and that ``scan_in[3]`` is timed against
@@ -896,7 +906,8 @@ with the flow's layer adjustments on each. The layout flow, the sign-off command
      - note
      - The integration notes and the README follow the derivative's next layout, and the plan gives
        4.96 um in both places.
-     - The run record of the derivative's next layout
+     - The integration notes and the README give chain 0, ``scan_lockup_0`` and ``scan_in[0]`` (run 029),
+       and the plan gives 4.96 um
 
 These cases were worked through and hold. Sign-off's drop of 16.7 mV on VDD is at
 ``u_bitmap.u_rcv_bank0.u_macro`` (58.99, 42.86 um), and of 16.6 mV on VSS at a filler beside

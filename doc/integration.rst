@@ -434,20 +434,20 @@ The figures come from the models and from the read-in trial's timing of the pack
 parasitics; the insertion delay and skew are measured as in section Clocks, and the arrival at the first
 cell counts from the input of the port's driver:
 
-==================================================== ============ ============== ==============
-Figure, SS / FF                                      Release 2.0  Derivative,    Derivative,
-                                                                  release 2.1    release 2.2
-==================================================== ============ ============== ==============
-``core_clk`` pin capacitance in the models           1.84 / 2.05  10.89 / 11.11  1.29 / 1.51 fF
-``core_clk`` arrival at the tree's first cell        3.7 / 1.9    25.3 / 13.5    2.5 / 1.4 ps
-``core_clk`` insertion delay                         361.3 / 194.9 325.3 / 171.3 361.9 / 196.2 ps
-``core_clk`` skew                                    78.7 / 43.5  74.7 / 34.7    54.9 / 33.5 ps
-``core_clk`` clock tree path in the models, late     394.0 / 212.9 354.5 / 190.5 386.9 / 214.1 ps
-``ts_clk`` pin capacitance in the models             6.30 / 6.37  2.01 / 2.08    12.65 / 12.72 fF
-``ts_clk`` arrival at the tree's first cell          13.9 / 6.8   4.2 / 2.1      29.3 / 15.3 ps
-``ts_clk`` insertion delay                           344.8 / 176.6 360.2 / 190.3 330.4 / 168.3 ps
-``ts_clk`` skew                                      6.1 / 3.4    9.0 / 6.4      4.1 / 3.2 ps
-==================================================== ============ ============== ==============
+==================================================== =============== =============== =================
+Figure, SS / FF                                      Release 2.0     Derivative,     Derivative,
+                                                                     release 2.1     release 2.2
+==================================================== =============== =============== =================
+``core_clk`` pin capacitance in the models           1.84 / 2.05     10.89 / 11.11   1.29 / 1.51 fF
+``core_clk`` arrival at the tree's first cell        3.7 / 1.9       25.3 / 13.5     2.5 / 1.4 ps
+``core_clk`` insertion delay                         361.3 / 194.9   325.3 / 171.3   361.9 / 196.2 ps
+``core_clk`` skew                                    78.7 / 43.5     74.7 / 34.7     54.9 / 33.5 ps
+``core_clk`` clock tree path in the models, late     394.0 / 212.9   354.5 / 190.5   386.9 / 214.1 ps
+``ts_clk`` pin capacitance in the models             6.30 / 6.37     2.01 / 2.08     12.65 / 12.72 fF
+``ts_clk`` arrival at the tree's first cell          13.9 / 6.8      4.2 / 2.1       29.3 / 15.3 ps
+``ts_clk`` insertion delay                           344.8 / 176.6   360.2 / 190.3   330.4 / 168.3 ps
+``ts_clk`` skew                                      6.1 / 3.4       9.0 / 6.4       4.1 / 3.2 ps
+==================================================== =============== =============== =================
 
 Counted from the input of the port's driver, the mean arrival at the registers is within 1.1 ps of release
 2.0's on both clocks at both corners (``core_clk`` 364.4 against 365.0 ps at SS and 197.6 against 196.8 ps at

@@ -70,3 +70,56 @@ read:
    shift SS hold +28.6 ps; shift FF hold +12.8 ps
 
 Try 12 is the derivative's layout of release 2.2.
+
+Sign-off
+--------
+
+The whole sign-off command signed try 12 off with ``--record`` at commit d143ff3 (``-j 8``), which wrote
+its 20 figures into ``runs/signoff.csv``:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS parapet_rxa_ctx64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-slvt         pass  slvt_share_pct 14.34 PASS
+   own-utilization  pass  utilization_pct 65.46 PASS
+   own-scan-chains  pass  scan_chains 16 PASS;scan_length_spread_pct 0.10 PASS
+   own-scan-shift   pass  scan_shift_chains 16 PASS
+   own-xcheck       pass  xcheck_unknown_cycles 0 PASS
+
+Sign-off's ``ir`` reads 14.0 mV on VDD at the macro clock driver ``clkmacro_2`` (74.2, 58.1 um) and 14.1 mV
+(2.02%) on VSS at ``clkmacro_9`` (45.4, 54.5 um), at 74.46 mW, of which 62.4 mW in the macros. The scan
+chain tracer reads chain 0 with 1,011 flops and its lockup latch after the 71st, and the other chains'
+lengths and output inversions equal release 2.0's. ``make equivalence-final CONFIGURATION=parapet_rxa_ctx64``
+proved the 17 points that sign-off's ``rtl`` check left to random cycles (seven bits of
+``u_bitmap.h4_missing`` this time, against six) on the final netlist. Coverage is 100% of lines and
+branches, and mutants 27 of 30 and 20 of 20 control, with the survivors 3, 17 and 20 of runs 024 and 026.
+``make context-bench`` compared 150,918 reads with none different.
+
+The hand-off folder passed ``make check-handoff``, all ten stages of the read-in trial, ``check-setup``
+and ``test-readin``. ``make compare-abstract`` found the abstract equal to release 2.0's, and
+``test-compare-abstract`` saw it fail on a pin moved by a track. The models' clock pins, trees and
+timing against release 2.0's and release 2.1's derivative are in the integration notes (section
+Derivative parapet_rxa_ctx64).
+
+=============================================  =====================  =====================  =====================
+figure                                         release 2.0 (run 024)  run 026                run 029
+=============================================  =====================  =====================  =====================
+setup at SS                                    +34.8 ps               +22.3 ps               +33.4 ps
+hold at SS / FF                                +19.9 / +8.5 ps        +23.4 / +8.5 ps        +28.6 / +12.8 ps
+static drop, VDD / VSS                         15.2 / 15.8 mV         16.7 / 16.6 mV         14.0 / 14.1 mV
+power at TT                                    71.69 mW               74.39 mW               74.46 mW
+``core_clk`` pin, SS model                     1.84 fF                10.89 fF               1.29 fF
+``ts_clk`` flops and lockup latch              chain 0                chain 3                chain 0
+global route, gcell edges over capacity        4                      0                      0
+placed standard cells, taps and fill aside     61,747                 61,051                 61,398
+utilization of the frozen outline              65.36%                 65.39%                 65.46%
+SLVT share of standard cells                   15.44%                 13.10%                 14.34%
+wire length (sign-off)                         539,431 um             529,750 um             539,347 um
+=============================================  =====================  =====================  =====================
+
+Utilization is 0.07 points above run 026's, with the routed repair's 240 hold buffers among the new cells.
+The other figures of the plan's targets are met.

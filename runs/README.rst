@@ -36,7 +36,10 @@ clean checkout by the release run 025. Run 026 is the layout of the derivative `
 message context sits in two 256 x 64 macros, signed off with ``--record``; ``signoff.csv`` holds its figures
 under ``parapet_rxa_ctx64``. Release 2.1 is commit 7ab1fde, which holds both designs, the base's layout
 run 024's and the derivative's run 026's, rebuilt from a clean checkout by the release run 027. Run 028 tried the derivative's banks at release
-2.0's place for the static drop and was not adopted.
+2.0's place for the static drop and was not adopted. Run 029 made the derivative a drop-in for release
+2.0's slot, with release 2.0's supply allowance, clock pin and chain map, in twelve tries; the table lists
+the last, whose figures ``signoff.csv`` now holds under ``parapet_rxa_ctx64``, and the record lists every
+try.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -74,4 +77,5 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 027    7ab1fde   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `027 <027-release.rst>`_
 027    7ab1fde   release, ctx64    +22.3   0      +23.4 / +8.5        0         0      14,238 um2, 65%   `027 <027-release.rst>`_
 028    94cf1ff+  GDS, IR only      n/a     n/a    n/a                 0         0      n/a               `028 <028-ctx64-bank-place.rst>`_
+029    d143ff3   GDS, sign-off     +33.4   0      +28.6 / +12.8       0         0      14,251 um2, 65%   `029 <029-ctx64-drop-in.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

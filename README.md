@@ -15,14 +15,17 @@ Main builds two designs of the same cell. The base is release 2.0. The derivativ
 serves a second product whose memory set has no 256 x 128 single-port instance: it keeps release 2.0's
 function, outline, pins, supply feed points and test, and holds the message context in two
 `fakeram_256x64` halves, so it has ten macros ([doc/plan.rst](doc/plan.rst), section The derivative
-parapet_rxa_ctx64). `CONFIGURATION=parapet_rxa_ctx64` selects it for any target (`flow/configuration.mk`).
+parapet_rxa_ctx64). From release 2.2 on it also leaves the chip grid release 2.0's supply allowance, has its
+`core_clk` tree's first cell beside the pin and keeps release 2.0's chain map, so a chip laid out for
+release 2.0's slot takes it as it is. `CONFIGURATION=parapet_rxa_ctx64` selects it for any target
+(`flow/configuration.mk`).
 
 ![final layout](doc/parapet_rxa_final.png)
 
 The picture is the final layout of release 2.0 (run 024), made by `make -C flow readme-picture` and
 committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
-(`make -C flow spares-picture`). The derivative's final layout of run 026 is
+(`make -C flow spares-picture`). The derivative's final layout of run 029 is
 `doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
 `doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
 
@@ -55,40 +58,45 @@ release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commi
 ## Targets and results
 
 Both designs are signed off against the same targets. Release 2.0 gave SIGNOFF PASS on the layout of run
-024 with `--record` at commit 5714939, and the derivative on the layout of run 026 with `--record`
-([runs/026-ctx64-derivative.rst](runs/026-ctx64-derivative.rst)), each on its own configuration
+024 with `--record` at commit 5714939, and the derivative on the layout of run 029 with `--record` at commit
+d143ff3 ([runs/029-ctx64-drop-in.rst](runs/029-ctx64-drop-in.rst)), each on its own configuration
 (`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). The project's own checks pass on both final
 DEFs. Figures come from those runs unless the row names another source; the outline is that of
 [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
-| target (specification's limits) | release 2.0 (run 024) | derivative (run 026) | source |
+| target (specification's limits) | release 2.0 (run 024) | derivative (run 029) | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps, 0 failing | +22.3 ps, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | +23.4 ps (SS), +8.5 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps, 0 failing | +33.4 ps, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | +28.6 ps (SS), +12.8 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps) | met, port skew 36.5 ps at SS | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps) | met, port skew 21.8 ps at SS | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; 1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles | the same | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | 0.865 checks a cycle with no header traffic (target 0.85); sweep visits at most 10 cycles apart; 255 ranges drained in 725 cycles | the same | testbench `test=heap` |
-| SLVT at most 28% of instances | 15.44% of standard cells | 13.10% | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% (50.6% at freeze) | the same die; 65.39% | sign-off `placement`, `goals`; own check |
+| SLVT at most 28% of instances | 15.44% of standard cells | 14.34% | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% (50.6% at freeze) | the same die; 65.46% | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | the same | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS), 2.18% (VDD) at 71.69 mW, 59.7 mW in the macros (estimates) | 2.38% (16.7 mV, VDD), 2.37% (VSS) at 74.39 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS), 2.18% (VDD) at 71.69 mW, 59.7 mW in the macros (estimates) | 2.02% (14.1 mV, VSS), 2.00% (VDD) at 74.46 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
 | 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops, spread 0.10%; every chain shifts | the same | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | the same | sign-off `drc`, `lvs` |
-| about 48,000 instances plus the macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000) | 51,180 at synthesis, 61,051 placed | sign-off `size`, `placement`; `make breakdown` |
+| about 48,000 instances plus the macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000) | 51,180 at synthesis, 61,398 placed | sign-off `size`, `placement`; `make breakdown` |
 | coverage and mutants | 660/660 lines, 299/299 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
 
-Against release 2.0, the derivative (run 026 against run 024) has setup +34.8 to +22.3 ps at SS, hold +19.9 to
-+23.4 ps at SS and +8.5 ps at FF in both, power at TT 71.69 to 74.39 mW, IR drop 2.25% to 2.38%, cells at
-synthesis 51,416 to 51,180 and placed 61,747 to 61,051, utilization 65.36% to 65.39%, SLVT share 15.44%
-to 13.10%, wire length 539,431 to 529,750 um (sign-off), and global-route overflow of 4 gcell edges to none.
-The worst setup path of the derivative runs from `scan_in[3]` into the first flop of its chain, a `ts_clk`
-register, because the chains are stitched by location; every other class of path keeps more than 40 ps.
+Against release 2.0, the derivative (run 029 against run 024) has setup +34.8 to +33.4 ps at SS, hold +19.9 to
++28.6 ps at SS and +8.5 to +12.8 ps at FF, power at TT 71.69 to 74.46 mW, IR drop 2.25% to 2.02%, cells at
+synthesis 51,416 to 51,180 and placed 61,747 to 61,398, utilization 65.36% to 65.46%, SLVT share 15.44%
+to 14.34%, wire length 539,431 to 539,347 um (sign-off), and global-route overflow of 4 gcell edges to none.
 The two halves stand in the memory column with a 12 um passage under the lower one and another between
-them, which removed the four edges at the context macro's south-west corner. The power and drop grow
-because each half's Liberty view has the 256 x 128 macro's power and the limits add 1.5 mW to each.
+them, which removed the four edges at the context macro's south-west corner. The halves' views and limits
+draw 2.7 mW more than the one macro, and M6 straps every 2.88 um over the west of the block spread the
+memory column's current, so the block drops less than release 2.0 and the chip grid keeps release 2.0's
+allowance. The `core_clk` pin carries 1.3 fF in the SS model against 1.8 fF, the registers' mean clock
+arrival from the port's driver is within 1.1 ps of release 2.0's on both clocks, and the 71 `ts_clk` flops
+and the lockup latch head chain 0, as in release 2.0. Against release 2.1's derivative (run 026), setup
+rose from +22.3 to +33.4 ps and hold from +23.4 / +8.5 to +28.6 / +12.8 ps, the drop fell from 16.7 to
+14.1 mV, and utilization rose from 65.39% to 65.46%, the routed repair's 240 hold buffers among the new cells
+([doc/integration.rst](doc/integration.rst), section Derivative parapet_rxa_ctx64).
 
 Against release 1.4 (run 019, at 1.176 ns), release 2.0 has setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps
 (SS) and +2.4 to +8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis
@@ -121,18 +129,18 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 
 ## Open items
 
-- The derivative's static drop of 2.38% leaves the chip grid 0.8 mV (VDD) and 0.9 mV (VSS) of the 17.5 mV,
-  against 2.26 and 1.73 mV for release 2.0, so a chip grid laid out to release 2.0's allowance must be
-  checked again (run 026, document "Parapet-RXA design review", D1). The worst nodes are the macro clock
-  drivers at mid-height, by the lower half's control pins and the banks; the banks at release 2.0's place
-  made VDD worse, 2.47% (run 028, not adopted). No strap was added.
-- In the derivative the first cell of the `core_clk` tree stands about 54 um north of the pin, so the
-  pin's capacitance in the timing models is about 11 fF against 2 fF, and the models agree with the block
-  within about 3 ps at most pins (10.5 ps tighter and 3.0 ps looser at worst), inside the read-in
-  trial's bounds but less closely than release 2.0's 0.9 ps ([doc/integration.rst](doc/integration.rst),
-  section Derivative parapet_rxa_ctx64).
-- The derivative's chains are stitched by location, so its 71 `ts_clk` flops and the lockup latch head
-  chain 3 instead of chain 0, and a test program takes them from there.
+- The derivative's `ts_clk` tree keeps the tree builder's root, whose first cell the edge reaches 29.3 ps
+  after the port driver's input at SS against 13.9 ps in release 2.0, so the pin carries 12.6 fF in the
+  models against 6.3 fF. The registers' mean arrival from the driver is within 1.1 ps of release 2.0's, but
+  the models of the `ts_time` inputs read up to 3.7 ps tighter and 3.2 ps looser than the block in the
+  read-in trial (release 2.0: 0.9 ps). The step that holds the `core_clk` root at its pin is not applied to
+  `ts_clk`, because the base's own `ts_clk` root stands 34 um from its pin and the base must stay release
+  2.0's layout (design review, E2; run 029).
+- The derivative's global route ends with no gcell edge over capacity only with its heap macros eight rows
+  lower than the base's and the received banks' M5 straps moved: with the new chain map alone, on run
+  026's grid, it left 7 edges, and the layouts between left 1 to 18, at places that moved from layout to
+  layout (run 029).
+- The derivative's DRC draws cover the windows that the sign-off command draws at all; see the last item.
 - The block testbench is locked as release 2.0 has it and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
@@ -159,7 +167,8 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
   note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
-  netlist (run 024).
+  netlist (run 024). On the derivative's layout of run 029 the check left seventeen (seven bits of
+  `u_bitmap.h4_missing`), and `make equivalence-final` proved all seventeen on its final netlist.
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
@@ -176,7 +185,7 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of runs 024 and 026 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
+- Mutant survivors of runs 024, 026 and 029 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
   which the specification leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the
   block's ports cannot show; the heap's unit testbench kills both). The bars are met (90% of all drawn
   mutants, 100% of the control ones).
