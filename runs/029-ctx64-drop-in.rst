@@ -123,3 +123,41 @@ wire length (sign-off)                         539,431 um             529,750 um
 
 Utilization is 0.07 points above run 026's, with the routed repair's 240 hold buffers among the new cells.
 The other figures of the plan's targets are met.
+
+DRC draws
+---------
+
+The M6 straps changed over the west of the die up to x 95 um, the banks' M5 straps and the heap's macros
+moved, and every window's cells and wires came out of a new placement, so the windows over the changed grid
+are nearly all 247. The sign-off run drew its own 50 windows, and fifteen more runs of ``signoff run
+signoff/parapet_rxa_ctx64.toml --only drc --seed N``, each with its own ``--out``, drew seeds 1, 5, 10, 12,
+17, 20, 24, 30, 34, 39, 43, 48, 57, 60 and 61. The seeds were picked so that together they draw every tile that
+any of 68 seeds drew: the 68 were first started on the same layout and stopped as soon as the command had
+written its 50 window files, whose tiles ``scripts/drc_windows.py`` named, and a full draw later took the
+same tiles as its start had. Only the sixteen full runs count. None found a marker beyond a stock
+block's (111,968 to 124,243 markers in the 14 to 16 rules that stock blocks break).
+
+The sixteen draws covered 230 of the 247 tiles (19 columns by 13 rows, north at the top; each figure is
+the number of draws that took the tile):
+
+::
+
+     12    2   2   1   2   7   4   5   3   6   5   1   3   1   .   1   4   4   1   1
+     11    3   4   5   2   2   2   3   1   4   5   1   2   1   .   1   5   1   6   6
+     10    4   3   1   .   1   2   1   1   4   5   1   3   1   2   3   4   2   3   5
+      9    1   4   1   .   2   2   .   3   4   5   3   2   4   2   5   6   5   8   3
+      8    2   6   2   .   4   2   .   2   6   2   1   4   8   1   4   6   3   4   3
+      7    3   4   6   .   2   2   .   1   6   2   5   4   6   8   4   1   5   4   4
+      6    4   5   1   3   3   7   .   3   3   3   3   2   9   3   2   2   4   6   4
+      5    3   3   1   .   1   2   .   4   5   2   4   5   4   4   4   7   3   7   6
+      4    3   2   2   .   2   2   .   5   6   5   3   4   3   4   1   5   4   5   5
+      3    3   5   1   .   2   3   .   2   6   4   6   5   2   7   4   7   3   4   2
+      2    1   6   3   .   1   1   2   2   5   3   4   6   2   6   5   8   5   3   3
+      1    4   5   2   1   1   3   2   5   1   5   7   6   4   5   4   1   6   4   1
+      0    2   5   6   4   3   2   5   3   2   4   3   4   4   6   3   2   4   5   1
+           0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18
+
+No draw, and none of the 68 seeds started, took the other 17 tiles: the 15 that lie wholly over the context
+halves (column 3) and the received and trimmed banks (column 6), and two over the heap's ``u_l7_odd`` and
+``u_l6_even`` macros and the blocked gap between them, whose rows are cut (13, 11 and 12). Their straps are
+those of the macro grids and the M6 straps over them; the deck did not run on them.

@@ -29,6 +29,12 @@ floorplan section, and the final layout with its spare cells highlighted is `doc
 `doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
 `doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
 
+Release 2.2 is commit f3c84f2 ([runs/030-release.rst](runs/030-release.rst)). It makes the derivative a
+drop-in for release 2.0's slot (run 029) and leaves the base's layout as release 2.0's. `make signoff` from a
+clean checkout with an empty build folder built both designs, found the base's synthesis netlist, final
+DEF, final netlist and SPEF equal to release 2.0's byte for byte, and gave SIGNOFF PASS on both
+configurations with the project's own checks passing on both. RELEASE_TAIL
+
 Release 2.1 is commit 7ab1fde ([runs/027-release.rst](runs/027-release.rst)). It adds the derivative and
 leaves the base's layout as release 2.0's. `make signoff` from a clean checkout with an empty build folder
 built both designs, found the base's synthesis netlist, final DEF, final netlist and SPEF equal to release
@@ -140,7 +146,6 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   lower than the base's and the received banks' M5 straps moved: with the new chain map alone, on run
   026's grid, it left 7 edges, and the layouts between left 1 to 18, at places that moved from layout to
   layout (run 029).
-- The derivative's DRC draws cover the windows that the sign-off command draws at all; see the last item.
 - The block testbench is locked as release 2.0 has it and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
@@ -195,7 +200,10 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   ([doc/integration.rst](doc/integration.rst)).
 - The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. With two
   more draws on release 2.0's layout (`--seed 2` and `--seed 3`) the three draws covered 113 of the 247
-  windows, with no marker beyond a stock block's (run 024), and on the derivative's 115 (run 026).
+  windows, with no marker beyond a stock block's (run 024). On the derivative's layout of run 029, sixteen
+  draws covered 230 windows with no marker beyond a stock block's; the other 17, wholly over the context
+  halves, the bitmap banks or two heap macros and the blocked gap between them, were taken by none of 68
+  seeds, so the deck never ran on them.
 
 ## Using the repository
 
