@@ -39,7 +39,8 @@ run 024's and the derivative's run 026's, rebuilt from a clean checkout by the r
 2.0's place for the static drop and was not adopted. Run 029 made the derivative a drop-in for release
 2.0's slot, with release 2.0's supply allowance, clock pin and chain map, in twelve tries; the table lists
 the last, whose figures ``signoff.csv`` now holds under ``parapet_rxa_ctx64``, and the record lists every
-try.
+try. Release 2.2 is commit f3c84f2, which holds the base's layout of run 024 and the derivative's of run
+029, rebuilt from a clean checkout by the release run 030.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -78,4 +79,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 027    7ab1fde   release, ctx64    +22.3   0      +23.4 / +8.5        0         0      14,238 um2, 65%   `027 <027-release.rst>`_
 028    94cf1ff+  GDS, IR only      n/a     n/a    n/a                 0         0      n/a               `028 <028-ctx64-bank-place.rst>`_
 029    d143ff3   GDS, sign-off     +33.4   0      +28.6 / +12.8       0         0      14,251 um2, 65%   `029 <029-ctx64-drop-in.rst>`_
+030    f3c84f2   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `030 <030-release.rst>`_
+030    f3c84f2   release, ctx64    +33.4   0      +28.6 / +12.8       0         0      14,251 um2, 65%   `030 <030-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -33,7 +33,8 @@ Release 2.2 is commit f3c84f2 ([runs/030-release.rst](runs/030-release.rst)). It
 drop-in for release 2.0's slot (run 029) and leaves the base's layout as release 2.0's. `make signoff` from a
 clean checkout with an empty build folder built both designs, found the base's synthesis netlist, final
 DEF, final netlist and SPEF equal to release 2.0's byte for byte, and gave SIGNOFF PASS on both
-configurations with the project's own checks passing on both. RELEASE_TAIL
+configurations with the project's own checks passing on both. The sign-off command then passed with
+`--release` on both, and CI passed at a later commit that changes documents only.
 
 Release 2.1 is commit 7ab1fde ([runs/027-release.rst](runs/027-release.rst)). It adds the derivative and
 leaves the base's layout as release 2.0's. `make signoff` from a clean checkout with an empty build folder
