@@ -1,6 +1,6 @@
 # Layout settings of the derivative parapet_rxa_ctx64, on top of the base's: the message context in two
-# fakeram_256x64 halves instead of one fakeram_256x128. Outline, pins, grid and every other setting are
-# the base's.
+# fakeram_256x64 halves instead of one fakeram_256x128. Outline, pins, the M7 straps and every setting
+# not given below are the base's.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SYNTH_NETLIST_FILES = $(REPO_DIR)/build/ctx64/flow/synth/parapet_rxa.v
