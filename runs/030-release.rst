@@ -75,6 +75,8 @@ project's checkout, whose final DEF, netlist and SPEF the release build equals b
 CI
 --
 
-CI passed in a clean clone with an empty HOME at commit 4dcfbf5, which changes documents and run records
-only against f3c84f2. It took 30.6 minutes beside the release run and the DRC draws, against 19.7 to 22.0
-minutes on a quieter machine for release 2.1; the derivative's part took 734 s of it.
+CI passed in a clean clone with an empty HOME at commit 4dcfbf5 (30.6 minutes, beside the release run and
+the DRC draws) and again at 7242f71 (24.2 minutes, its first seven beside the derivative's ``--release``
+run), both of which change documents and run records only against f3c84f2. Release 2.1's CI took 19.7 to
+22.0 minutes on a quieter machine. The derivative's part took 734 and 477 s, beside the models. Commit
+0fe95a2 corrects the header comment of ``flow/config_ctx64.mk`` and changes no setting.

@@ -34,7 +34,8 @@ drop-in for release 2.0's slot (run 029) and leaves the base's layout as release
 clean checkout with an empty build folder built both designs, found the base's synthesis netlist, final
 DEF, final netlist and SPEF equal to release 2.0's byte for byte, and gave SIGNOFF PASS on both
 configurations with the project's own checks passing on both. The sign-off command then passed with
-`--release` on both, and CI passed at a later commit that changes documents only.
+`--release` on both, and CI passed at commits 4dcfbf5 and 7242f71, which change documents and run records
+only.
 
 Release 2.1 is commit 7ab1fde ([runs/027-release.rst](runs/027-release.rst)). It adds the derivative and
 leaves the base's layout as release 2.0's. `make signoff` from a clean checkout with an empty build folder
@@ -168,8 +169,8 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 - Global routing of release 2.0 (the base) leaves 4 gcell edges one track over their adjusted capacity, at the
   south edge by the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29. The wires between
   the logic west of the RAM and the south pins east of it pass there (`scan_out[1]` among them). All
-  have free tracks, and detailed routing ends with no marker (run 024). The derivative's floorplan has
-  none (run 026).
+  have free tracks, and detailed routing ends with no marker (run 024). The derivative's layout has none
+  (runs 026 and 029).
 - The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
   `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
   note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
