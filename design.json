@@ -4,6 +4,7 @@
     "rtl/rxa_sync.sv",
     "rtl/rxa_reset_sync.sv",
     "rtl/rxa_reset_bypass.sv",
+    "rtl/rxa_reset_clear.sv",
     "rtl/rxa_clock_gate.sv",
     "rtl/rxa_sram_sp256x128.sv",
     "rtl/rxa_sram_2p128x64.sv",

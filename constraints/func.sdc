@@ -67,7 +67,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ts_outside 0 [get_ports ts_rst_n]
 set reset_ports [get_ports {core_rst_n ts_rst_n}]
-# the raw resets are asynchronous and are sampled by two-flop reset synchronizers in both clock domains, so they get a bound of one core_clk period instead of a budget
+# the raw resets are asynchronous, sampled by two-flop reset synchronizers in both clock domains, and core_rst_n also sets the two flops of the output clear, so they get a bound of one core_clk period instead of a budget
 set_max_delay 1052 -ignore_clock_latency -from $reset_ports
 # no hold check applies to an asynchronous reset, whose release the synchronizers retime
 set_false_path -hold -from $reset_ports

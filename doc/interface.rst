@@ -363,7 +363,8 @@ Reset              Effect
 ================== ==================================================================================
 ``core_rst_n``     every message closed, ranges, heap, credits, counters, drop margin, drop disable and
                    output FIFO cleared; the time handshake restarts at both ends; ``hdr_ready``, ``pl_valid``,
-                   ``rtx_valid`` and ``rtx_link_up`` low until local time is valid again
+                   ``rtx_valid`` and ``rtx_link_up`` low from the assertion, without waiting for a clock edge,
+                   until local time is valid again
 ``ts_rst_n``       the time handshake restarts at both ends; the core holds its last local time, which
                    is stale until the second capture after the reset; traffic goes on
 ================== ==================================================================================

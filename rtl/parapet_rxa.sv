@@ -38,6 +38,8 @@ module parapet_rxa #(
   logic core_rst_ts;
   logic ts_rst;
   logic ts_rst_core;
+  logic core_clear_sync;
+  logic core_clear;
 
   rxa_reset_sync u_core_reset (
     .clk      (core_clk),
@@ -63,12 +65,26 @@ module parapet_rxa #(
     .rst      (ts_rst_core_sync)
   );
 
+  // the clear of the transfer outputs: asserted by the raw reset at once, released with the core reset
+  rxa_reset_clear u_core_clear (
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n),
+    .clear    (core_clear_sync)
+  );
+
   // under test each reset comes straight from its pin, so the tester controls it
   rxa_reset_bypass u_core_bypass (
     .test_mode  (test_mode),
     .rst_n_in   (core_rst_n),
     .rst_synced (core_rst_sync),
     .rst        (core_rst)
+  );
+
+  rxa_reset_bypass u_core_clear_bypass (
+    .test_mode  (test_mode),
+    .rst_n_in   (core_rst_n),
+    .rst_synced (core_clear_sync),
+    .rst        (core_clear)
   );
 
   rxa_reset_bypass u_core_ts_bypass (
@@ -198,6 +214,7 @@ module parapet_rxa #(
   ) u_ingress (
     .clk            (core_clk),
     .rst            (core_rst),
+    .clear          (core_clear),
     .scan_en        (scan_en),
     .hdr_valid      (hdr_valid),
     .hdr_data       (hdr_data),
@@ -353,6 +370,7 @@ module parapet_rxa #(
   ) u_egress (
     .clk        (core_clk),
     .rst        (core_rst),
+    .clear      (core_clear),
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_data  (word_data),
@@ -386,6 +404,7 @@ module parapet_rxa #(
   rxa_reqgen u_reqgen (
     .clk               (core_clk),
     .rst               (core_rst),
+    .clear             (core_clear),
     .scan_en           (scan_en),
     .cr_valid          (cr_valid),
     .time_valid        (time_valid),

@@ -3,6 +3,7 @@ module rxa_egress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,
   input  logic         scan_en,
 
   input  logic         word_valid,
@@ -38,8 +39,9 @@ module rxa_egress #(
   assign pop = output_free && !fifo_empty;
   assign push = word_valid && !(output_free && fifo_empty);
 
-  always_ff @(posedge clk) begin
-    if (rst)
+  // cleared from the assertion of the core reset
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)
       pl_valid <= 1'b0;
     else if (output_free)
       pl_valid <= !fifo_empty || word_valid;

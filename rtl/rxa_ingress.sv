@@ -3,6 +3,7 @@ module rxa_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,
   input  logic         scan_en,
 
   input  logic         hdr_valid,
@@ -124,9 +125,9 @@ module rxa_ingress #(
       sweep_age <= sweep_age + 4'd1;
   end
 
-  // link ready
-  always_ff @(posedge clk) begin
-    if (rst)
+  // link ready, cleared from the assertion of the core reset
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)
       hdr_ready <= 1'b0;
     else
       hdr_ready <= time_valid

@@ -1,6 +1,7 @@
 module rxa_reqgen (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,
   input  logic         scan_en,
 
   input  logic         cr_valid,
@@ -80,15 +81,19 @@ module rxa_reqgen (
     end
   end
 
-  // link up after local time is valid
+  // link up after local time is valid, cleared from the assertion of the core reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       link_count <= 5'd0;
-      rtx_link_up <= 1'b0;
-    end else if (time_valid && !rtx_link_up) begin
+    else if (time_valid && !rtx_link_up)
       link_count <= link_count + 5'd1;
+  end
+
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)
+      rtx_link_up <= 1'b0;
+    else if (time_valid && !rtx_link_up)
       rtx_link_up <= (link_count == LINK_DELAY - 5'd1);
-    end
   end
 
   // next root
@@ -326,8 +331,9 @@ module rxa_reqgen (
   assign check_range = {place_entry[next_check][5:0], place_entry[next_check][11:6]};
 
   // request
-  always_ff @(posedge clk) begin
-    if (rst)
+  // cleared from the assertion of the core reset
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear)
       rtx_valid <= 1'b0;
     else
       rtx_valid <= request_send;

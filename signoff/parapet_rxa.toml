@@ -42,7 +42,7 @@ reason = "scan flops are swapped after the floorplan and the 16 chains are stitc
 scheme = "reset"
 from = ["core_rst_n", "ts_rst_n"]
 modes = ["func"]
-reason = "raw resets, each sampled by two-flop reset synchronizers in both clock domains"
+reason = "raw resets, each sampled by two-flop reset synchronizers in both clock domains, and core_rst_n also sets the two flops of the output clear, which release in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
