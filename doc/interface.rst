@@ -182,7 +182,8 @@ For an open message, with ``missing`` the fragments not yet received (after the 
 computed modulo 2^32 and read as a signed number. A message is dropped when slack is below the drop margin
 and drop disable is clear (see Descriptors).
 Slack is judged at every header of the message, at the deadline sweep and at the request generator's check.
-No message is dropped while local time is stale (see Local time). Drop events carry a reason code.
+Drop events carry a reason code. No message is dropped for its slack (reasons 0 to 2) while local time is
+stale (see Local time). Drops on a full heap go on.
 
 The deadline sweep visits message numbers 0 to 255 in turn, one in each free cycle, which is a cycle in
 which the header pipeline holds no descriptor, that no check of the request generator takes. A waiting check
@@ -203,7 +204,8 @@ inserted, as 26 bits of local time, clamped to at most the horizon (local time w
 plus 2^24). Keys are compared modulo 2^26, and ranges of equal keys leave in any order. A heap slot is reserved when a
 range starts, so the heap counts as full when its entries, the pending range and the ranges in the request
 generator's check fill ``HEAP_CAPACITY``. A trimmed header that starts a range while the heap is full is lost,
-and its message is dropped with a drop event (reason 3).
+and its message is dropped with a drop event (reason 3). A header whose slack drops its message starts no
+range, so its drop has reason 0 even while the heap is full.
 
 The heap takes one operation in every cycle. An insert is taken in any cycle, and a removal in any cycle
 without an insert.
@@ -214,8 +216,8 @@ Request generator
 The credit count starts at zero at reset. Each cycle with ``cr_valid`` high adds one credit. Credits held,
 reserved for ranges under check and spent on requests not yet returned never add up to more than 8
 (``RTX_CREDITS``), so the scheduler never returns more than it was sent. Credits that arrive while
-``rtx_link_up`` is low are ignored.
-``rtx_link_up`` rises 16 cycles after local time first becomes valid after a core reset, and the transmit
+``rtx_link_up`` is low are ignored. After a core reset, ``rtx_link_up`` rises at the 15th edge after the one
+at which ``hdr_ready`` first rises (the 14th when the service slot delays ``hdr_ready``), and the transmit
 scheduler then grants 8 credits.
 
 With a credit free and the heap not empty, the root range is removed and a credit reserved. A root whose
@@ -306,7 +308,8 @@ Counter word: [125:122] index, [121:90] value, [89:0] zero.
 Error event: [125:118] message, [117:115] code (0 open refused), [114:0] zero.
 
 A header is accepted at the clock edge at which ``hdr_valid`` and ``hdr_ready`` are both high, and its
-placement command raises ``pl_valid`` seven cycles later when the output FIFO is empty. The limit is eight.
+placement command raises ``pl_valid`` at the sixth edge after that one when the output FIFO is empty, so the
+DMA write engine can take it at the seventh. The limit is the eighth.
 
 Counters
 --------
@@ -319,7 +322,7 @@ Index Counts
 ===== ======================================================
 0     fragment headers accepted
 1     trimmed headers
-2     drops at a header
+2     drops for slack at a header (reason 0)
 3     drops by the deadline sweep
 4     drops by the request generator's check
 5     drops on a full heap
@@ -341,9 +344,9 @@ Local time
 handshake. Local time in ``core_clk`` is refreshed at least every 30 ns and lags ``ts_time`` by at most 30 ns
 while ``ts_clk`` runs. Time is valid once a full round trip of the handshake has completed after a reset.
 A refresh is a capture that completes a round trip. After 64 ``core_clk`` cycles without a refresh local
-time is stale: it holds its last value and no message is dropped until the next refresh. Either reset makes
-it stale at once (within 4 ``core_clk`` cycles of the reset reaching the core), and it stays stale until the
-second capture after the reset ends.
+time is stale: it holds its last value and no message is dropped for its slack until the next refresh (see
+Slack). Either reset makes it stale at once (within 4 ``core_clk`` cycles of the reset reaching the core),
+and it stays stale until the second capture after the reset ends.
 
 After ``ts_rst_n`` rises, local time keeps its last value until the first capture. That capture comes at
 most 20 ns after ``ts_rst_n`` rises, and at most 10.3 ns with ``test_mode`` high, because the time-base end
