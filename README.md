@@ -222,14 +222,14 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 | `make -C flow heap-paths` | the heap's worst setup paths at SS on the final layout |
 | `make -C flow reqgen-paths` | the credit loop's and the check's worst setup paths at SS on the final layout, with the north ports against their budgets |
 | `make -C flow path-classes` | the worst setup slack at SS and the endpoints within 50 ps by class of path (`scan_en`, ports, credit loop and request path, heap, admission, tables and bitmaps) on the placed database, or with `PATH_CLASSES_STAGE=final` on the final layout |
-| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS, the slack of the touched nets and the masks it alters ([eco/README.rst](eco/README.rst)); `make signoff` lays out `eco/trial.eco` |
+| `make -C flow eco ECO=eco/NAME.eco` | lays a metal-only change list out on the spare cells as the flow variant `eco_NAME`, with its final report, GDS, the slack of the touched nets and the masks it alters ([eco/README.rst](eco/README.rst)); `make eco-checks` lays out `eco/trial.eco` and runs `eco-refusal`, on release 2.0's layout, up to commit f3c84f2 |
 | `make -C flow eco-source eco-synth ECO=eco/NAME.eco` | applies the change's patch `eco/NAME.patch` to a copy of the RTL and testbench in `build/eco/NAME`, with its own `design.json`, and synthesizes the copy |
 | `make -C flow eco-picture ECO=eco/NAME.eco` | the spares and nets of a change over the final layout, `doc/parapet_rxa_NAME.png` (`ECO_PICTURE_AREA` crops it) |
 | `make -C flow eco-cones ECO=eco/NAME.eco CONES_POINTS=...` | fails if a touched net lies in the cone of a register that the sign-off's `rtl` check left to random cycles (`test-eco-cones` shows it failing) |
 | `make -C flow test-spares` | runs the spare-cell stage alone on the floorplan, where it passes, and on a grid of twice the pitch, where it must fail (part of `make ci`) |
 | `make -C flow spares-picture` | the final layout with its spare cells highlighted, `doc/parapet_rxa_spares.png` |
 | `make -C flow spare-distances` | the farthest that a point of the final layout's rows lies from its nearest and from its second nearest spare cluster |
-| `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it (needs a final layout, so `make signoff` runs it, not CI) |
+| `make -C flow eco-refusal` | runs the change stage on `eco/refused.eco`, which needs more spares at one spot than lie within the reach, and passes only if the stage refuses it (on release 2.0's final layout, up to commit f3c84f2; outside `make signoff` and CI since the core reset's output clear) |
 | `make equivalence-synth BUILD=...` | proves the registers that the sign-off's `rtl` check leaves to random cycles between the RTL and the synthesis netlist (`SIGNOFF_DIR=` names the sign-off folder whose list to take) |
 | `make equivalence-final BUILD=...` | the same proofs between the RTL and the final netlist, with scan held in functional mode (`make test-equivalence-final BUILD=...` shows them failing on faulty copies of the build and passing with spare cells added) |
 | `make breakdown` | cells and area by unit and class at synthesis and on the final layout, and power at TT, into `build/breakdown.rst` (needs a sign-off run's power report) |
@@ -242,8 +242,8 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
 | `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), the context bench, and the models; beside the models the derivative's synthesis and placement, its flow and floorplan checks, the equivalence proof of its placed netlist and the early sign-off on its placed DEF (summary in `build/ctx64/ci/ci-ctx64.txt`) |
-| `make check-base` | fails unless the base's synthesis netlist, final DEF, final netlist and SPEF equal release 2.0's byte for byte (`flow/release20.sha256`; `make test-check-base` shows it failing on one changed byte) |
-| `make signoff` | both designs: for each, rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF; for the base also `check-base` and `test-check-base`, then lays out `eco/trial.eco` and runs `eco-refusal` on it |
+| `make check-base` | fails unless the base's synthesis netlist, final DEF, final netlist and SPEF equal release 2.0's byte for byte (`flow/release20.sha256`; `make test-check-base` shows it failing on one changed byte). It passes up to commit f3c84f2 (release 2.2); the core reset's output clear changed the base after it, so it is outside `make signoff` and CI |
+| `make signoff` | both designs: for each, rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF |
 
 The seven-metal view is derived from the installed kit at build time by `flow/platform.sh` into
 `build/platform/asap7_7m`; nothing of the kit is in the repository. `build/` may be a link to a cache
