@@ -99,6 +99,19 @@ set macros {}
 foreach pin $::macro_clock_pins {
   dict lappend macros [lindex $pin 0] [lindex $pin 1]
 }
+# core grid M5 straps of VDD (x centre, y span), each with a VSS strap beside it
+set m5_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if { [$wire isVia] || [[$wire getTechLayer] getName] ne "M5" } {
+      continue
+    }
+    if { [$wire getDX] < [$wire getDY] && [$wire getDX] < 0.15 * $dbu } {
+      lappend m5_straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+
 set hung 0
 dict for { name pins } $macros {
   set macro [$block findInst $name]
@@ -125,7 +138,28 @@ dict for { name pins } $macros {
 
   # A driver copied from the nearest leaf could be a BUFx2, which hung near the root left 384 ps of slew
   # at the L7 macros' clock pins at SS (run 013), so every macro gets a strong one.
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "clkmacro_$hung"]
+  # At the macro's pin edge the driver stood at the end of a row, up to 5.4 um of M1 and M2 rail from the
+  # nearest via stack, and its spot was the block's worst static drop (run 031). It goes on the nearest
+  # M5 strap pair outside the macro, whose via stacks feed the rails there.
+  set macro_box [$macro getBBox]
+  set strap_x ""
+  foreach strap $m5_straps {
+    lassign $strap centre bottom top
+    if { $y < $bottom || $y > $top } {
+      continue
+    }
+    if { $centre > [$macro_box xMin] - $dbu && $centre < [$macro_box xMax] + $dbu } {
+      continue
+    }
+    if { $strap_x eq "" || abs($centre - $x) < abs($strap_x - $x) } {
+      set strap_x $centre
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  if { $strap_x ne "" } {
+    set x [expr { $strap_x - [$master getWidth] / 2 }]
+  }
+  set driver [odb::dbInst_create $block $master "clkmacro_$hung"]
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clkmacro_net_$hung"]
