@@ -23,12 +23,12 @@ POWER_CLASS = {"flops": "registers", "tie and lockup": "logic", "clock gates": "
 
 # Instance names that the layout flow gives to the cells it adds. The resizer names hold, rebuffer,
 # load_slew, split, wire, max_cap, max_length, repeater, fanout and the port buffers (input, output),
-# the tree builder clkbuf and clkload, the flow's own hooks clkmacro and clkdelay (post_cts.tcl),
+# the tree builder clkbuf and clkload, the flow's own hooks clkmacro, clkdelay and clkroot (post_cts.tcl),
 # port_buffer (port_buffers.tcl) and scan_lockup (scan_stitch.tcl), and setup repair remap for the logic it rebuilds. A remapped cell keeps
 # the class of its cell type.
 ADDED = [
     ("clkbuf_", "clock buffers"), ("clkload", "clock buffers"), ("clkmacro_", "clock buffers"),
-    ("clkdelay_", "clock buffers"),
+    ("clkdelay_", "clock buffers"), ("clkroot_", "clock buffers"),
     ("hold", "hold buffers"),
     ("rebuffer", "repair buffers"), ("load_slew", "repair buffers"), ("split", "repair buffers"),
     ("wire", "repair buffers"), ("max_cap", "repair buffers"), ("max_length", "repair buffers"),
@@ -889,7 +889,7 @@ def main():
 
         prefixes = collections.Counter()
         for name in final_design.names:
-            match = re.match(r"(clkbuf|clkload|clkmacro|hold|rebuffer|load_slew|split|wire|max_cap|max_length|"
+            match = re.match(r"(clkbuf|clkload|clkmacro|clkroot|hold|rebuffer|load_slew|split|wire|max_cap|max_length|"
                              r"repeater|fanout|input|output|remap|scan_lockup)", name)
             if match:
                 prefixes[match.group(1)] += 1
