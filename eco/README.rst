@@ -75,8 +75,10 @@ Trial
 ``eco/trial.eco`` keeps the function. It puts two spare inverters in series on ``_000335_``, which runs from
 the register ``u_admission.op_payload[4][15]`` to one logic load, and a spare buffer in front of the two
 logic loads of ``_010414_``, from ``u_heap.u_tail.upper_written_value[10]``. Neither net is a clock or
-credit-loop net, and each keeps its scan load. ``make signoff`` lays it out on the final layout and runs
-``make -C flow eco-refusal``. On the layout of release 2.0 (run 024) it took these spares:
+credit-loop net, and each keeps its scan load. The net names are those of release 2.0's netlist, so ``make
+eco-checks`` lays the trial out and runs ``make -C flow eco-refusal`` on release 2.0's layout, which the base
+builds up to commit f3c84f2 (release 2.2); later netlists give those names to other nets, and ``make
+signoff`` no longer runs the trial. On the layout of release 2.0 (run 024) it took these spares:
 
 ===============  ========  ==================  ================================
 gate             function  spare cell          distance to its cluster's centre
