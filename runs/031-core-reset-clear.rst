@@ -1,5 +1,5 @@
 031: the core reset's output clear, both designs laid out anew
-=============================================================
+==============================================================
 
 The core reset reached every register only through the sampling synchronizer ``u_core_reset``, so
 ``hdr_ready``, ``pl_valid``, ``rtx_valid`` and ``rtx_link_up`` kept their values for three ``core_clk`` edges
