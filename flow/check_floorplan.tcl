@@ -364,7 +364,8 @@ proc next_stage { net { depth 0 } } {
     if { [string match DLL* $master] && $pin eq "D" } {
       return [list lockup $inst]
     }
-    if { [regexp {^(BUF|INV|HB)} $master] } {
+    # repair also buffers with the clock inverters (CKINVDC)
+    if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
       lappend through $inst
     }
   }
