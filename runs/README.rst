@@ -40,7 +40,10 @@ run 024's and the derivative's run 026's, rebuilt from a clean checkout by the r
 2.0's slot, with release 2.0's supply allowance, clock pin and chain map, in twelve tries; the table lists
 the last, whose figures ``signoff.csv`` now holds under ``parapet_rxa_ctx64``, and the record lists every
 try. Release 2.2 is commit f3c84f2, which holds the base's layout of run 024 and the derivative's of run
-029, rebuilt from a clean checkout by the release run 030.
+029, rebuilt from a clean checkout by the release run 030. Run 031 cleared the four transfer outputs from
+the fall of the core reset and laid both designs out anew, in two tries; the table lists the second, whose
+figures ``signoff.csv`` now holds under both names. Release 2.3 is commit 345aa55, whose layouts are
+run 031's, rebuilt from a clean checkout by the release run 032.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -81,4 +84,9 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 029    d143ff3   GDS, sign-off     +33.4   0      +28.6 / +12.8       0         0      14,251 um2, 65%   `029 <029-ctx64-drop-in.rst>`_
 030    f3c84f2   release           +34.8   0      +19.9 / +8.5        4 edges   0      14,232 um2, 65%   `030 <030-release.rst>`_
 030    f3c84f2   release, ctx64    +33.4   0      +28.6 / +12.8       0         0      14,251 um2, 65%   `030 <030-release.rst>`_
+031    8bfc366   GDS, sign-off     +27.8   0      +22.9 / +8.5        0         0      14,164 um2, 65%   `031 <031-core-reset-clear.rst>`_
+031    8bfc366   GDS, sign-off,    +14.9   0      +28.1 / +12.3       17 edges  0      14,307 um2, 66%   `031 <031-core-reset-clear.rst>`_
+                 ctx64
+032    345aa55   release           +27.8   0      +22.9 / +8.5        0         0      14,164 um2, 65%   `032 <032-release.rst>`_
+032    345aa55   release, ctx64    +14.9   0      +28.1 / +12.3       17 edges  0      14,307 um2, 66%   `032 <032-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -11,23 +11,30 @@ header pipeline and sends a 64-bit retransmit request.
 The block is one flat level, `parapet_rxa`, closed at 950 MHz (`core_clk`, 1.052 ns) on a seven-metal
 ASAP7 view (M1 to M7) with nine SRAM macros.
 
-Main builds two designs of the same cell. The base is release 2.0. The derivative `parapet_rxa_ctx64`
-serves a second product whose memory set has no 256 x 128 single-port instance: it keeps release 2.0's
-function, outline, pins, supply feed points and test, and holds the message context in two
-`fakeram_256x64` halves, so it has ten macros ([doc/plan.rst](doc/plan.rst), section The derivative
-parapet_rxa_ctx64). From release 2.2 on it also leaves the chip grid release 2.0's supply allowance, has its
-`core_clk` tree's first cell beside the pin and keeps release 2.0's chain map, so a chip laid out for
-release 2.0's slot takes it as it is. `CONFIGURATION=parapet_rxa_ctx64` selects it for any target
-(`flow/configuration.mk`).
+Main builds two designs of the same cell. The derivative `parapet_rxa_ctx64` serves a second product
+whose memory set has no 256 x 128 single-port instance: it keeps the base's function, outline, pins,
+supply feed points and test, and holds the message context in two `fakeram_256x64` halves, so it has ten
+macros ([doc/plan.rst](doc/plan.rst), section The derivative parapet_rxa_ctx64). From release 2.2 on it
+also has its `core_clk` tree's first cell beside the pin, the base's chain map and less drop than the base.
+In release 2.3 its registers see `core_clk` 40.7 ps later than the base's at SS, within 1.6 ps of release
+2.0's, so a chip balances its tree for the design it holds. `CONFIGURATION=parapet_rxa_ctx64` selects it
+for any target (`flow/configuration.mk`).
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of release 2.0 (run 024), made by `make -C flow readme-picture` and
+The picture is the final layout of release 2.3's base (run 031), made by `make -C flow readme-picture` and
 committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
-(`make -C flow spares-picture`). The derivative's final layout of run 029 is
+(`make -C flow spares-picture`). The derivative's final layout of run 031 is
 `doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
 `doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
+
+Release 2.3 is commit 345aa55 ([runs/032-release.rst](runs/032-release.rst)). Its core reset clears
+`hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` from the fall of `core_rst_n`, and both designs are
+laid out anew (run 031). `make signoff` from a clean checkout with an empty build folder rebuilt run 031's
+layouts of both designs byte for byte and gave SIGNOFF PASS on both configurations with the project's own
+checks passing on both; the sign-off command then passed with `--release` on both at commit 345aa55, where
+CI passed.
 
 Release 2.2 is commit f3c84f2 ([runs/030-release.rst](runs/030-release.rst)). It makes the derivative a
 drop-in for release 2.0's slot (run 029) and leaves the base's layout as release 2.0's. `make signoff` from a
@@ -54,8 +61,8 @@ spare cells, are part of the RTL (document "Parapet-RXA interface", sections Des
 Release 2.0 is commit 4ccd9db ([runs/025-release.rst](runs/025-release.rst)): `make signoff` from a clean
 checkout with an empty build folder rebuilt run 024's layout byte for byte and gave SIGNOFF PASS, the
 project's own checks passed, and the sign-off command then passed with `--release`; CI passed at that
-commit. Later commits add the derivative and keep the base's layout release 2.0's byte for byte, which
-`make signoff` checks.
+commit. Releases 2.1 and 2.2 keep the base's layout release 2.0's byte for byte, which `make check-base`
+checks up to commit f3c84f2.
 
 Releases 1.0 to 1.4 are the 850 MHz grade (`core_clk` at 1.176 ns, port budgets 530 and 765 ps), each
 signed off against that period at its own commit, from which it rebuilds: release 1.4 is commit eb5b4d2
@@ -65,46 +72,49 @@ release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commi
 
 ## Targets and results
 
-Both designs are signed off against the same targets. Release 2.0 gave SIGNOFF PASS on the layout of run
-024 with `--record` at commit 5714939, and the derivative on the layout of run 029 with `--record` at commit
-d143ff3 ([runs/029-ctx64-drop-in.rst](runs/029-ctx64-drop-in.rst)), each on its own configuration
-(`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). The project's own checks pass on both final
-DEFs. Figures come from those runs unless the row names another source; the outline is that of
-[runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
+Both designs are signed off against the same targets, each on its own configuration
+(`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). Both layouts of release 2.3 gave SIGNOFF
+PASS with `--record` at commit 8bfc366 ([runs/031-core-reset-clear.rst](runs/031-core-reset-clear.rst)),
+and the project's own checks pass on both final DEFs. Figures come from that run unless the row names
+another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
-| target (specification's limits) | release 2.0 (run 024) | derivative (run 029) | source |
+| target (specification's limits) | base (run 031) | derivative (run 031) | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +34.8 ps, 0 failing | +33.4 ps, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +19.9 ps (SS), +8.5 ps (FF) | +28.6 ps (SS), +12.8 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +27.8 ps, 0 failing | +14.9 ps, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +22.9 ps (SS), +8.5 ps (FF) | +28.1 ps (SS), +12.3 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 29.9 ps at SS (limit 52.6 ps) | met, port skew 21.8 ps at SS | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 24.3 ps at SS (limit 52.6 ps) | met, port skew 20.3 ps at SS | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; 1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles | the same | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | 0.865 checks a cycle with no header traffic (target 0.85); sweep visits at most 10 cycles apart; 255 ranges drained in 725 cycles | the same | testbench `test=heap` |
-| SLVT at most 28% of instances | 15.44% of standard cells | 14.34% | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.36% (50.6% at freeze) | the same die; 65.46% | sign-off `placement`, `goals`; own check |
+| no port accepts a transfer while the logic behind it is in reset | `hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` low from the fall of `core_rst_n`, and from the second edge at power-up | the same | testbench, every run |
+| SLVT at most 28% of instances | 6.69% of standard cells | 15.19% | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.05% (50.6% at freeze) | the same die; 65.72% | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | the same | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.25% (15.8 mV, VSS), 2.18% (VDD) at 71.69 mW, 59.7 mW in the macros (estimates) | 2.02% (14.1 mV, VSS), 2.00% (VDD) at 74.46 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.23% (15.6 mV, VSS), 2.19% (15.4 mV, VDD) at 71.59 mW, 59.7 mW in the macros (estimates) | 1.93% (13.5 mV, VSS), 1.87% (13.1 mV, VDD) at 74.47 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
 | 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops, spread 0.10%; every chain shifts | the same | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | the same | sign-off `drc`, `lvs` |
-| about 48,000 instances plus the macros | 51,416 cells at synthesis, 61,747 placed standard cells with 1,945 spare cells (ceiling 96,000) | 51,180 at synthesis, 61,398 placed | sign-off `size`, `placement`; `make breakdown` |
-| coverage and mutants | 660/660 lines, 299/299 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
+| about 48,000 instances plus the macros | 50,954 cells at synthesis, 60,567 placed standard cells with 1,908 spare cells (ceiling 96,000) | 51,328 at synthesis, 61,767 placed | sign-off `size`, `placement`; `make breakdown` |
+| coverage and mutants | 670/670 lines, 304/304 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
 
-Against release 2.0, the derivative (run 029 against run 024) has setup +34.8 to +33.4 ps at SS, hold +19.9 to
-+28.6 ps at SS and +8.5 to +12.8 ps at FF, power at TT 71.69 to 74.46 mW, IR drop 2.25% to 2.02%, cells at
-synthesis 51,416 to 51,180 and placed 61,747 to 61,398, utilization 65.36% to 65.46%, SLVT share 15.44%
-to 14.34%, wire length 539,431 to 539,347 um (sign-off), and global-route overflow of 4 gcell edges to none.
-The two halves stand in the memory column with a 12 um passage under the lower one and another between
-them, which removed the four edges at the context macro's south-west corner. The halves' views and limits
-draw 2.7 mW more than the one macro, and M6 straps every 2.88 um over the west of the block spread the
-memory column's current, so the block drops less than release 2.0 and the chip grid keeps release 2.0's
-allowance. The `core_clk` pin carries 1.3 fF in the SS model against 1.8 fF, the registers' mean clock
-arrival from the port's driver is within 1.1 ps of release 2.0's on both clocks, and the 71 `ts_clk` flops
-and the lockup latch head chain 0, as in release 2.0. Against release 2.1's derivative (run 026), setup
-rose from +22.3 to +33.4 ps and hold from +23.4 / +8.5 to +28.6 / +12.8 ps, the drop fell from 16.7 to
-14.1 mV, and utilization rose from 65.39% to 65.46%, the routed repair's 240 hold buffers among the new cells
-([doc/integration.rst](doc/integration.rst), section Derivative parapet_rxa_ctx64).
+Release 2.3 clears the four transfer outputs from the fall of `core_rst_n`, through a two-flop chain with
+an asynchronous set that releases with the core reset (plan, section Resets). Both designs were laid out
+anew, and each macro's clock driver now stands on the nearest M5 strap pair outside
+its macro, which took the worst drop off the rail end where it stood. Against release 2.0 (run 024), the
+base has setup +34.8 to +27.8 ps at SS, hold +19.9 to +22.9 ps at SS and +8.5 ps at FF as before, power at
+TT 71.69 to 71.59 mW, drop 15.2 to 15.4 mV on VDD and 15.8 to 15.6 mV on VSS, cells at synthesis 51,416 to
+50,954 and placed 61,747 to 60,567, utilization 65.36% to 65.05%, SLVT share 15.44% to 6.69%, and
+global-route overflow of 4 gcell edges to none. The chip grid's allowance therefore shrinks by 0.2 mV on
+VDD and grows by 0.2 mV on VSS. Against release 2.2's derivative (run 029), the derivative has setup +33.4
+to +14.9 ps, hold +28.6 / +12.8 to +28.1 / +12.3 ps, drop 14.0 / 14.1 to 13.1 / 13.5 mV, utilization
+65.46% to 65.72%, and 17 one-track gcell edges over capacity in global routing against none, which
+detailed routing resolved. The derivative still drops less than the base, keeps the first cell of its
+`core_clk` tree beside the pin, and has the base's chain map: 16 chains, 0 to 4 of 1,011 flops and 5 to 15
+of 1,010, with the 71 `ts_clk` flops and the lockup latch at the head of chain 0. The base's new tree gives
+its registers a mean `core_clk` arrival 39 ps earlier than release 2.0's at SS, while the derivative's stays
+within 1.6 ps of release 2.0's. The LEF abstract of both equals release 2.0's byte for byte
+([doc/integration.rst](doc/integration.rst), sections Release 2.3 and Derivative parapet_rxa_ctx64).
 
 Against release 1.4 (run 019, at 1.176 ns), release 2.0 has setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps
 (SS) and +2.4 to +8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis
@@ -119,35 +129,37 @@ was, and the input buffers, which stand beside their pins again
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size, in
-standard cells without taps and fill, is that of release 2.0 from `make breakdown` on run 024
+standard cells without taps and fill, is that of release 2.3's base from `make breakdown` on run 031
 ([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, gives each unit's content):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 26,331 | 30,161 |
-| message tables (`u_msg_table`) | 2,305 | 11,721 | 12,144 |
-| admission (`u_admission`) | 1,380 | 5,403 | 5,935 |
-| egress (`u_egress`) | 1,421 | 2,948 | 3,148 |
-| request generator (`u_reqgen`) | 552 | 2,153 | 2,294 |
-| bitmaps (`u_bitmap`) | 213 | 1,470 | 1,924 |
-| ingress (`u_ingress`) | 293 | 637 | 1,128 |
-| placer, time synchronizer, resets, top and clock tree | 200 | 753 | 3,068 |
-| spare cells, with their scan wires' buffers | 70 | 0 | 1,945 |
-| total | 16,169 | 51,416 | 61,747 |
+| heap (`u_heap`) | 9,735 | 26,313 | 29,115 |
+| message tables (`u_msg_table`) | 2,305 | 11,399 | 11,961 |
+| admission (`u_admission`) | 1,380 | 5,322 | 5,758 |
+| egress (`u_egress`) | 1,421 | 2,920 | 3,158 |
+| request generator (`u_reqgen`) | 552 | 2,134 | 2,263 |
+| bitmaps (`u_bitmap`) | 213 | 1,467 | 1,991 |
+| ingress (`u_ingress`) | 293 | 637 | 1,426 |
+| placer, time synchronizer, resets, output clear, top and clock tree | 202 | 762 | 2,987 |
+| spare cells, with their scan wires' buffers | 70 | 0 | 1,908 |
+| total | 16,171 | 50,954 | 60,567 |
 
 ## Open items
 
-- The derivative's `ts_clk` tree keeps the tree builder's root, whose first cell the edge reaches 29.3 ps
-  after the port driver's input at SS against 13.9 ps in release 2.0, so the pin carries 12.6 fF in the
-  models against 6.3 fF. The registers' mean arrival from the driver is within 1.1 ps of release 2.0's, but
-  the models of the `ts_time` inputs read up to 3.7 ps tighter and 3.2 ps looser than the block in the
-  read-in trial (release 2.0: 0.9 ps). The step that holds the `core_clk` root at its pin is not applied to
-  `ts_clk`, because the base's own `ts_clk` root stands 34 um from its pin and the base must stay release
-  2.0's layout (design review, E2; run 029).
-- The derivative's global route ends with no gcell edge over capacity only with its heap macros eight rows
-  lower than the base's and the received banks' M5 straps moved: with the new chain map alone, on run
-  026's grid, it left 7 edges, and the layouts between left 1 to 18, at places that moved from layout to
-  layout (run 029).
+- The clock trees of each new layout set the insertion delays that a chip balances against, and no flow
+  step holds them to a release's: release 2.3's base has `core_clk` 321.5 ps at SS against release 2.0's
+  361.3 ps, while the derivative's registers see `core_clk` within 1.6 ps of release 2.0's and 40.7 ps
+  after release 2.3's base (integration notes, sections Release 2.3 and Derivative parapet_rxa_ctx64). A
+  chip laid out for release 2.0 re-balances its tree for the base, and one tree does not serve both designs.
+- The step that holds the `core_clk` root at its pin is not applied to `ts_clk`. On run 031's derivative the
+  tree builder put the first `ts_clk` cell near the pin (5.95 fF in the SS model, 13.4 ps from the driver's
+  input), against 12.6 fF and 29.3 ps on run 029's, without a flow step that holds it there (design review,
+  E2).
+- The derivative's global route left 17 gcell edges one track over capacity on run 031's layout, against
+  none on run 029's, whose zero rested on its heap macros eight rows lower than the base's and the received
+  banks' M5 straps moved; the layouts between left 1 to 18 at places that moved from layout to layout
+  (runs 029 and 031). Detailed routing ends with no marker.
 - The block testbench is locked as release 2.0 has it and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
@@ -155,36 +167,33 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
   which the interface states.
-- Utilization of the frozen outline is 65.36%, of which about a point is spare cells, above the 50% at
+- Utilization of the frozen outline is 65.05% (derivative 65.72%), of which about a point is spare cells, above the 50% at
   which the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry
   to every node. The outline stays fixed, as the limits require.
-- Static IR drop is 2.25% on VSS and 2.18% on VDD against the limit of 2.5%, and rests on the macros'
-  estimated power (59.7 mW of 71.69 mW). The chip grid may drop 1.7 mV (VSS) and 2.3 mV (VDD) from its
-  supply to the feed points. Every node above 13 mV lies around the four bitmap banks, whose macros draw
-  the most current, so a faster grade or a larger macro estimate needs more strap over them (run 024).
-- Hold at FF is met by 8.5 ps, on a scan path (`u_admission.deferred_entry[2]` into the scan input of
-  `h4_deadline[2]`), and by 8.5 to 8.8 ps on the context macro's write data. The routed repair aims at
-  10 ps on the flow's extraction, and sign-off's reads about 1.7 ps less after fill. The `ts_time` inputs
-  keep at least 10.3 ps.
-- Global routing of release 2.0 (the base) leaves 4 gcell edges one track over their adjusted capacity, at the
-  south edge by the context RAM (x from 25.7 to 37.6 um), where release 1.3 left 29. The wires between
-  the logic west of the RAM and the south pins east of it pass there (`scan_out[1]` among them). All
-  have free tracks, and detailed routing ends with no marker (run 024). The derivative's layout has none
-  (runs 026 and 029).
-- The sign-off command's `rtl` check leaves 16 of its compare points to 20,000 random cycles (six bits of
-  `u_bitmap.h4_missing` and ten digit flags of `u_admission.missing_digit`), and its report keeps that
-  note. `make equivalence-final` proves all sixteen with the equivalence tool on release 2.0's final
-  netlist (run 024). On the derivative's layout of run 029 the check left seventeen (seven bits of
-  `u_bitmap.h4_missing`), and `make equivalence-final` proved all seventeen on its final netlist.
+- Static IR drop is 2.23% on VSS and 2.19% on VDD against the limit of 2.5%, and rests on the macros'
+  estimated power (59.7 mW of 71.59 mW). The chip grid may drop 1.9 mV (VSS) and 2.1 mV (VDD) from its
+  supply to the feed points; against release 2.0 that is 0.2 mV less on VDD and 0.2 mV more on VSS. The
+  worst nodes lie at the upper bitmap banks, whose macros draw the most current, so a faster grade or a
+  larger macro estimate needs more strap over them (run 031).
+- Hold at FF is met by 8.5 ps on the base, at the trimmed bank's write data (`u_bitmap.h3_trimmed_row[40]`
+  into `u_trim_bank1`), and by 12.3 ps on the derivative (run 031). The routed repair aims at 10 ps on the
+  flow's extraction (14 ps in the derivative), and sign-off's reads up to about 1.7 ps less after fill.
+- The derivative's setup is met by 14.9 ps, on `scan_en` in mission mode into the scan multiplexers of
+  the `ts_clk` reset synchronizers, against 33.4 ps on run 029's layout.
+- The sign-off command's `rtl` check leaves 16 of its compare points on the base and 17 on the derivative
+  to 20,000 random cycles (bits of `u_bitmap.h4_missing` and digit flags of `u_admission.missing_digit`),
+  and its report keeps that note. `make equivalence-final`, given each design's sign-off folder, proved
+  all of them with the equivalence tool on run 031's final netlists, 16 on the base and 17 on the
+  derivative ([tools/README.rst](tools/README.rst)).
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
-  cells and metal-only changes). `make -C flow spare-distances` measured them on release 2.0's final
-  layout (run 024), whose rows between the stacked bitmap banks moved some clusters off release 1.3's
-  places: the same 26.7 and 34.8 um as on release 1.3's, and the nearest cluster within 18.8 um of every
-  point (19.8 on release 1.3's).
-- `eco-refusal` needs a routed layout, so it runs in `make signoff` and not in CI; `test-spares` runs in
-  CI.
+  cells and metal-only changes). `make -C flow spare-distances` measured them on run 031's base: 26.7 and
+  34.8 um, and the nearest cluster within 18.8 um of every point, as on release 2.0's.
+- The trial change list `eco/trial.eco` and the refusal list name nets and cells of release 2.0's layout,
+  so `make eco-checks` (the trial and `eco-refusal`) runs at commit f3c84f2 and is outside `make signoff`
+  and CI since the core reset's output clear, as is `make check-base`; `test-spares` runs in CI. No trial
+  change was laid out on release 2.3's layout.
 - While drop disable is set, two limits of the modulo arithmetic can be reached: while the heap holds
   ranges whose keys lie more than 2^25 ns apart the order of requests is free, and a message held more
   than 2^31 ns past its latest start is not dropped when the bit clears. The interface states both, and
@@ -192,20 +201,18 @@ standard cells without taps and fill, is that of release 2.0 from `make breakdow
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of runs 024, 026 and 029 (and of runs 017 and 019): 3 (a tie between equal keys broken the other way,
-  which the specification leaves open), 17 and 20 (the heap's full flag and one L6 spare bit, which the
-  block's ports cannot show; the heap's unit testbench kills both). The bars are met (90% of all drawn
+- Mutant survivors of run 031, numbered 3, 18 and 21 (3, 17 and 20 in runs 024, 026 and 029): a tie between
+  equal keys broken the other way, which the specification leaves open, and the heap's full flag and one
+  L6 spare bit, which the block's ports cannot show; the heap's unit testbench kills both. The bars are met (90% of all drawn
   mutants, 100% of the control ones).
 - The scan_en tree takes several hundred repair buffers and inverters; two tries to build it smaller
   failed (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. With two
-  more draws on release 2.0's layout (`--seed 2` and `--seed 3`) the three draws covered 113 of the 247
-  windows, with no marker beyond a stock block's (run 024). On the derivative's layout of run 029, sixteen
-  draws covered 230 windows with no marker beyond a stock block's; the other 17, wholly over the context
-  halves, the bitmap banks or two heap macros and the blocked gap between them, were taken by none of 68
-  seeds, so the deck never ran on them.
+- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. On run 031's
+  layouts seven draws each (the record run's and `--seed 2` to `7`) covered 183 of the 247 windows of the
+  base and 177 of the derivative, with no marker beyond a stock block's; the deck did not run on the other
+  64 and 70 (run 032).
 
 ## Using the repository
 
