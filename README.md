@@ -160,16 +160,16 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   none on run 029's, whose zero rested on its heap macros eight rows lower than the base's and the received
   banks' M5 straps moved; the layouts between left 1 to 18 at places that moved from layout to layout
   (runs 029 and 031). Detailed routing ends with no marker.
-- The block testbench is locked as release 2.0 has it and never sets service estimate bits 15 and 14, so
+- The block testbench is locked and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
   which the interface states.
-- Utilization of the frozen outline is 65.05% (derivative 65.72%), of which about a point is spare cells, above the 50% at
-  which the outline was sized at RTL freeze, because the heap redesign after RTL freeze added a spare entry
-  to every node. The outline stays fixed, as the limits require.
+- Utilization of the frozen outline is 65.05% (derivative 65.72%), of which about a point is spare cells,
+  above the 50% at which the outline was sized at RTL freeze, because the heap redesign after RTL freeze
+  added a spare entry to every node. The outline stays fixed, as the limits require.
 - Static IR drop is 2.23% on VSS and 2.19% on VDD against the limit of 2.5%, and rests on the macros'
   estimated power (59.7 mW of 71.59 mW). The chip grid may drop 1.9 mV (VSS) and 2.1 mV (VDD) from its
   supply to the feed points; against release 2.0 that is 0.2 mV less on VDD and 0.2 mV more on VSS. The
@@ -205,6 +205,14 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   equal keys broken the other way, which the specification leaves open, and the heap's full flag and one
   L6 spare bit, which the block's ports cannot show; the heap's unit testbench kills both. The bars are met (90% of all drawn
   mutants, 100% of the control ones).
+- The two flops of `u_core_clear` and the registers of `hdr_ready`, `pl_valid`, `rtx_valid` and
+  `rtx_link_up` have an asynchronous set or clear, which no scan flop of the kit offers, so they are on no
+  chain; in test the four registers show only at their ports.
+- The timing models hold no arc from `core_rst_n` to the four outputs that it clears, so a chip's timing
+  does not see their asynchronous fall (integration notes, section Resets).
+- The base's synthesis gives 50,954 cells against release 2.0's 51,416 for a change of six flops, 322 of
+  the difference in `u_msg_table`; the sign-off `equiv` and `rtl` checks pass, and why synthesis built that
+  unit smaller was not traced.
 - The scan_en tree takes several hundred repair buffers and inverters; two tries to build it smaller
   failed (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
