@@ -111,5 +111,6 @@ Not run or not met
 - The derivative's setup fell to +14.9 ps and its utilization rose by 0.26 points against run 029; its global
   route left 17 one-track edges, which the detailed router resolved.
 - The DRC deck ran on the sign-off run's 50 windows of each design; further draws are listed in run 032.
-- ``make equivalence-final`` was not run on these layouts; sign-off's ``rtl`` check left 16 (base) and 17
-  (derivative) points of ``u_bitmap.h4_missing`` to random cycles, as in run 029.
+- Sign-off's ``rtl`` check left 16 (base) and 17 (derivative) compare points to random cycles, as in run
+  029. ``make equivalence-final`` with each design's sign-off folder proved all of them on try 2's final
+  netlists (16 of 16 in 36 s, 17 of 17 in 34 s).
