@@ -61,7 +61,8 @@ CI
 CI first ran at commit a6f5f0d and failed the derivative's floorplan check: its chain tracer stopped on
 chain 5 after 55 flops, where placement repair had put a ``CKINVDCx16`` on the scan path, a cell that the
 tracer did not step through. Commit 345aa55 lets it step through ``CKINV`` cells, and CI passed there in a
-clean clone with an empty ``HOME`` in 29 minutes (``.ci/run``: ``1 passed, 0 failed``):
+clean clone with an empty ``HOME`` in 29 minutes (``.ci/run``: ``1 passed, 0 failed``), and again at
+commit 5e92b33, which changes documents and run records against it, in 21 minutes:
 
 ::
 

@@ -34,7 +34,7 @@ Release 2.3 is commit 345aa55 ([runs/032-release.rst](runs/032-release.rst)). It
 laid out anew (run 031). `make signoff` from a clean checkout with an empty build folder rebuilt run 031's
 layouts of both designs byte for byte and gave SIGNOFF PASS on both configurations with the project's own
 checks passing on both; the sign-off command then passed with `--release` on both at commit 345aa55, where
-CI passed.
+CI passed, as it did at commit 5e92b33, which changes documents and run records.
 
 Release 2.2 is commit f3c84f2 ([runs/030-release.rst](runs/030-release.rst)). It makes the derivative a
 drop-in for release 2.0's slot (run 029) and leaves the base's layout as release 2.0's. `make signoff` from a
