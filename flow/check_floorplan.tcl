@@ -343,8 +343,92 @@ if { [llength $intruders] > 0 } {
   pass "no cell inside the $halo um halo of [llength $macros] macros"
 }
 
-# scan chains, traced from scan_in to scan_out through buffers and lockup latches
+# scan_en and its inverse through their buffer trees
+set enable_polarity {}
+set enable [$block findBTerm scan_en]
+if { $enable ne "NULL" && [$enable getNet] ne "NULL" } {
+  set frontier [list [$enable getNet] 0]
+  while { [llength $frontier] > 0 } {
+    set frontier [lassign $frontier net inverted]
+    if { [dict exists $enable_polarity [$net getName]] } {
+      continue
+    }
+    dict set enable_polarity [$net getName] $inverted
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} $master] } {
+        continue
+      }
+      foreach out [[$iterm getInst] getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend frontier [$out getNet] [expr { $inverted ^ [regexp {^(INV|CKINV)} $master] }]
+        }
+      }
+    }
+  }
+}
+
+# scan multiplexers of flops without a scan twin: B1 takes the scan data with scan_en on B2, A1 the
+# functional data with scan_en inverted on A2, either way round within a pair
+set scan_muxes {}
+foreach inst $cells {
+  if { ![string match AO22* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set polarity {}
+  foreach pin { A1 A2 B1 B2 } {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net ne "NULL" && [dict exists $enable_polarity [$net getName]] } {
+      dict set polarity $pin [dict get $enable_polarity [$net getName]]
+    } else {
+      dict set polarity $pin -
+    }
+  }
+  if { [lsort [dict values $polarity]] eq "- - - -" } {
+    continue
+  }
+  set functional [lsort [list [dict get $polarity A1] [dict get $polarity A2]]]
+  if { $functional eq "- 1" && [lsort [list [dict get $polarity B1] [dict get $polarity B2]]] eq "- 0" } {
+    dict set scan_muxes [$inst getName] [expr { [dict get $polarity B1] eq "-" ? "B1" : "B2" }]
+  } else {
+    set selects {}
+    dict for { pin inverted } $polarity {
+      if { $inverted ne "-" } {
+        lappend selects "$pin on [expr { $inverted ? {inverted } : {} }]scan_en"
+      }
+    }
+    miss "scan mux [$inst getName] selects wrongly ([join $selects {, }])"
+  }
+}
+
+# the flop whose data pin a scan multiplexer drives, through hold buffers
+proc flop_behind { net { depth 0 } } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match DFF* $master] && [[$iterm getMTerm] getName] eq "D" } {
+      return $inst
+    }
+    if { $depth < 16 && [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          set found [flop_behind [$out getNet] [expr { $depth + 1 }]]
+          if { $found ne "" } {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# scan chains, traced from scan_in to scan_out through buffers, lockup latches and scan multiplexers
 proc next_stage { net { depth 0 } } {
+  global scan_muxes
   foreach bterm [$net getBTerms] {
     if { [string match scan_out* [$bterm getName]] } {
       return [list out $bterm]
@@ -363,6 +447,15 @@ proc next_stage { net { depth 0 } } {
     }
     if { [string match DLL* $master] && $pin eq "D" } {
       return [list lockup $inst]
+    }
+    if { [dict exists $scan_muxes [$inst getName]] && [dict get $scan_muxes [$inst getName]] eq $pin } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        set flop [flop_behind $output]
+        if { $flop ne "" } {
+          return [list flop $flop]
+        }
+      }
     }
     # repair also buffers with the clock inverters (CKINVDC)
     if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
@@ -385,14 +478,15 @@ proc next_stage { net { depth 0 } } {
   return {}
 }
 
-set scan_flops 0
+# every flop of any cell counts, so that a flop without a scan twin is seen when it is left off
+set flops {}
 foreach inst $cells {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    incr scan_flops
+  if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    lappend flops $inst
   }
 }
 set lengths {}
-set on_chains 0
+set on_chains {}
 set lockups 0
 for { set k 0 } { $k < $target_chains } { incr k } {
   set port [$block findBTerm "scan_in\[$k\]"]
@@ -417,13 +511,20 @@ for { set k 0 } { $k < $target_chains } { incr k } {
     if { $kind eq "flop" } {
       incr length
       set last $object
+      dict set on_chains [$object getName] [[$object getMaster] getName]
       set out [$object findITerm QN]
+      if { $out eq "NULL" } {
+        set out [$object findITerm Q]
+      }
     } else {
       incr lockups
       set out [$object findITerm Q]
     }
+    if { $out eq "NULL" } {
+      break
+    }
     set net [$out getNet]
-    if { $net eq "NULL" || $length > $scan_flops } {
+    if { $net eq "NULL" || $length > [llength $flops] } {
       break
     }
   }
@@ -436,7 +537,6 @@ for { set k 0 } { $k < $target_chains } { incr k } {
     miss "chain $k ends on a synchronizer's first stage, [$last getName]"
   }
   lappend lengths $length
-  incr on_chains $length
 }
 if { [llength $lengths] == $target_chains } {
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -447,10 +547,17 @@ if { [llength $lengths] == $target_chains } {
     miss "chain lengths $shortest to $longest are not within [expr { round(100 * $target_chain_spread) }]%"
   }
 }
-if { $on_chains != $scan_flops } {
-  miss "$on_chains of $scan_flops scan flops are on the chains"
+set off_chains {}
+foreach inst $flops {
+  if { ![dict exists $on_chains [$inst getName]] } {
+    lappend off_chains [$inst getName]
+  }
+}
+set muxed [llength [lsearch -all -glob [dict values $on_chains] DFF*]]
+if { [llength $off_chains] > 0 } {
+  miss "[llength $off_chains] of [llength $flops] flops are on no chain: [join [lrange $off_chains 0 7] {, }]"
 } else {
-  pass "all $scan_flops scan flops are on the chains"
+  pass "all [llength $flops] flops are on the chains, $muxed of them through a scan mux"
 }
 
 # scan_en reaches its flops through a buffer tree

@@ -117,14 +117,18 @@ own-selftest: | own-platform
 	$(call own_expect_fail,layout_damaged,own-utilization OWN_DEF=$(OWN_CASES)/layout_damaged.def)
 	$(call own_expect_fail,netlist_damaged,own-selftest-netlist)
 	$(call own_expect_fail,scan_uneven,own-selftest-scan-chains)
+	$(call own_expect_fail,scan_off_chain,own-selftest-scan-off-chain)
 	$(call own_expect_fail,scan_shift_bad,own-selftest-scan-shift)
 	$(call own_expect_fail,xcheck_unreset,own-selftest-xcheck)
 	@echo "selftest: every check failed its faulty input"
 
-.PHONY: own-selftest-scan-chains own-selftest-netlist own-selftest-scan-shift own-selftest-xcheck
+.PHONY: own-selftest-scan-chains own-selftest-scan-off-chain own-selftest-netlist own-selftest-scan-shift own-selftest-xcheck
 
 own-selftest-scan-chains:
 	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) scan_chains.py $(OWN_CASES)/scan_uneven.v
+
+own-selftest-scan-off-chain:
+	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) scan_chains.py $(OWN_CASES)/scan_off_chain.v
 
 own-selftest-netlist:
 	cd $(OWN_SCRIPTS) && $(OWN_PYTHON) scan_chains.py $(OWN_CASES)/netlist_damaged.v
