@@ -136,6 +136,7 @@ def main():
     on_chain = {}
     lockups = 0
     lines = []
+    muxed_at = []
     for k in range(args.chains if ported else 0):
         net = f"scan_in[{k}]"
         length = 0
@@ -166,6 +167,7 @@ def main():
                     break
                 element, through_inverted = flopped[0]
                 inverted ^= through_inverted
+                muxed_at.append(f"{instances[element][1]} (chain {k}, flop {length + 1})")
             cell, where, pins = instances[element]
             if element in on_chain:
                 misses.append(f"chain {k} meets {where} a second time, after chain {on_chain[element]}")
@@ -210,6 +212,8 @@ def main():
     muxed = sum(1 for index in on_chain if index in flops) - scanned
     print(f"scan: {scanned} scan flops, {muxed} flops through a scan mux and {lockups} lockup latches on the chains, "
           f"{scanned + muxed} of {len(flops)} flops")
+    for where in muxed_at:
+        print(f"through a scan mux: {where}")
     for miss in misses:
         print(f"MISS  {miss}")
 
