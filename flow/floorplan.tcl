@@ -20,6 +20,7 @@ set cell_area 0.0
 set macro_area 0.0
 set macro_inputs 0
 set flops 0
+set muxed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
@@ -35,6 +36,10 @@ foreach inst [$block getInsts] {
   if { $twin ne "" } {
     set master [$db findMaster $twin]
     incr flops
+  } elseif { [string match DFF* [$master getName]] } {
+    # a flop without a scan twin takes a scan multiplexer and its inverter
+    set cell_area [expr { $cell_area + [master_area [$db findMaster AO22x1_ASAP7_75t_R]] + [master_area [$db findMaster INVx1_ASAP7_75t_R]] }]
+    incr muxed
   }
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
@@ -83,8 +88,8 @@ set utilization [expr { ($cell_area + $hold_area + $tap_total + $macro_area) / (
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 
-puts [format "floorplan: %d flops as scan flops, cells %.0f um2, hold buffers %.0f um2 (%d macro inputs), taps %.0f um2, macros %.0f um2" \
-  $flops $cell_area $hold_area $macro_inputs $tap_total $macro_area]
+puts [format "floorplan: %d flops as scan flops, %d behind a scan multiplexer, cells %.0f um2, hold buffers %.0f um2 (%d macro inputs), taps %.0f um2, macros %.0f um2" \
+  $flops $muxed $cell_area $hold_area $macro_inputs $tap_total $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%.0f um2) for %.0f%%, die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height [expr { $core_width * $core_height }] [expr { 100 * $utilization }] \
   $die_width $die_height [expr { $die_width / $die_height }]]

@@ -1,5 +1,5 @@
 # scan chains by location, after the first global placement
-global ts_flops registers gated_nets
+global ts_flops registers gated_nets scan_inputs
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
@@ -8,6 +8,10 @@ set chain_count $::env(SCAN_CHAINS)
 # synchronizer, or the capture register of a crossing, and no chain may end on one
 proc first_stage { inst } {
   global ts_flops registers
+  # the output clear's first flop takes a constant, so only its name marks it
+  if { [string match *first_stage* [$inst getName]] } {
+    return 1
+  }
   set own [dict exists $ts_flops [$inst getId]]
   set cell [dict get $registers [$inst getId]]
   foreach pin [get_pins -of_objects $cell] {
@@ -67,8 +71,20 @@ proc gate_of { inst } {
   return ""
 }
 
-proc net_of { inst pin name } {
-  set iterm [$inst findITerm $pin]
+proc scan_input { inst } {
+  global scan_inputs
+  return [dict get $scan_inputs [$inst getId]]
+}
+
+proc scan_output { inst } {
+  set output [$inst findITerm QN]
+  if { $output eq "NULL" } {
+    set output [$inst findITerm Q]
+  }
+  return $output
+}
+
+proc net_of { iterm name } {
   set net [$iterm getNet]
   if { $net eq "NULL" } {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -77,7 +93,7 @@ proc net_of { inst pin name } {
   return $net
 }
 
-# scan flops by clock; falling-edge flops lead their domain so that no lockup is needed inside it
+# flops by clock; falling-edge flops lead their domain so that no lockup is needed inside it
 set registers {}
 foreach cell [all_registers -edge_triggered] {
   dict set registers [[sta::sta_to_db_inst $cell] getId] $cell
@@ -86,14 +102,25 @@ set ts_flops {}
 foreach cell [all_registers -edge_triggered -clock ts_clk] {
   dict set ts_flops [[sta::sta_to_db_inst $cell] getId] 1
 }
+# a flop without a scan twin takes its scan data through the multiplexer of the scan swap
+set scan_inputs {}
 set ts_list {}
 set core_list {}
 foreach inst [$block getInsts] {
-  if { ![string match SDF* [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { [string match SDF* $master] } {
+    dict set scan_inputs [$inst getId] [$inst findITerm SI]
+  } elseif { [string match DFF* $master] } {
+    set mux [$block findInst "[$inst getName]_scan_mux"]
+    if { $mux eq "NULL" } {
+      error "scan: [$inst getName] has neither a scan twin nor a scan multiplexer"
+    }
+    dict set scan_inputs [$inst getId] [$mux findITerm B1]
+  } else {
     continue
   }
   lassign [centre $inst] x y
-  set entry [list $inst $x $y [string match SDFL* [[$inst getMaster] getName]]]
+  set entry [list $inst $x $y [regexp {^(SDFL|DFFL)} $master]]
   if { [dict exists $ts_flops [$inst getId]] } {
     lappend ts_list $entry
   } else {
@@ -102,7 +129,7 @@ foreach inst [$block getInsts] {
 }
 set total [expr { [llength $ts_list] + [llength $core_list] }]
 if { $total < $chain_count } {
-  error "scan: $total scan flops for $chain_count chains"
+  error "scan: $total flops for $chain_count chains"
 }
 
 # even shares
@@ -186,8 +213,8 @@ for { set k 0 } { $k < $chain_count } { incr k } {
 
   if { $k == $crossing && [llength $ts_order] > 0 } {
     foreach flop $ts_order {
-      [$flop findITerm SI] connect $net
-      set net [net_of $flop QN "scan_chain${k}_[$flop getId]"]
+      [scan_input $flop] connect $net
+      set net [net_of [scan_output $flop] "scan_chain${k}_[$flop getId]"]
     }
     # a lockup latch, open while ts_clk is low, holds the last ts_clk bit past the core_clk edge
     set last [lindex $ts_order end]
@@ -203,8 +230,8 @@ for { set k 0 } { $k < $chain_count } { incr k } {
   }
 
   foreach flop $order {
-    [$flop findITerm SI] connect $net
-    set net [net_of $flop QN "scan_chain${k}_[$flop getId]"]
+    [scan_input $flop] connect $net
+    set net [net_of [scan_output $flop] "scan_chain${k}_[$flop getId]"]
   }
 
   # the scan output leaves its tie cell for the last flop

@@ -7,8 +7,7 @@ module rxa_reset_clear (
   logic first_stage;
 
   // The raw reset sets both flops at once, so the clear asserts without waiting for an edge, and
-  // releases at the second edge after the raw reset rises, as the synchronized reset does. The
-  // flops have an asynchronous set and so stay off the scan chains.
+  // releases at the second edge after the raw reset rises, as the synchronized reset does.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       first_stage <= 1'b1;
