@@ -240,13 +240,14 @@ register of the chip that reads these outputs can see them fall at any point of 
 Test
 ----
 
-Every functional register but six is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
-The six are the two flops of ``u_core_clear`` and the registers of ``hdr_ready``, ``pl_valid``, ``rtx_valid``
-and ``rtx_link_up``, which have an asynchronous set or clear that no scan flop of the kit offers. They are on
-no chain, so shift neither loads nor reads them, and the four output registers show only at their ports.
+Every functional register is on one of 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 ``scan_en`` selects shift and opens every clock gate. ``test_mode`` takes each reset straight from its pin
 past its synchronizers, and ``core_rst_n`` straight to the four output registers, so the tester controls the
-resets directly. Shift runs at 100 MHz with both clock ports in phase. Each flop's inverted output feeds the
+resets directly. The two flops of ``u_core_clear`` and the registers of ``hdr_ready``, ``pl_valid``,
+``rtx_valid`` and ``rtx_link_up`` have an asynchronous set or clear that no scan flop of the kit offers, so
+each takes its scan input through a multiplexer on its data pin. ``core_rst_n`` sets or clears these six
+whatever ``test_mode`` is, so it must be held high throughout shift. Shift runs at 100 MHz with both clock
+ports in phase. Each flop's inverted output feeds the
 next flop, so a chain of an odd length inverts its data.
 
 ============ ============ =============================================================================
@@ -254,12 +255,12 @@ Chains       Flops        Notes
 ============ ============ =============================================================================
 0            1,011        71 ``ts_clk`` flops at its head, then one lockup latch (``scan_lockup_0``, open
                           while ``ts_clk`` is low), then ``core_clk`` flops; output inverted
-1 to 4       1,011        output inverted
-5 to 15      1,010        output not inverted
+1 to 10      1,011        output inverted
+11 to 15     1,010        output not inverted
 ============ ============ =============================================================================
 
-The chains hold 16,165 flops, of which 70 are the spare flops (section Spare cells). Their lengths differ by
-0.10%, against the 10% that the requirements allow.
+The chains hold all 16,171 flops, of which 70 are the spare flops (section Spare cells). Their lengths differ
+by 0.10%, against the 10% that the requirements allow.
 
 Spare cells
 -----------
@@ -581,11 +582,11 @@ Clock        SS, late / early, ps     FF, late / early, ps
 Scan chains
 ~~~~~~~~~~~
 
-The chains are those of the base of release 2.3: sixteen chains, chains 0 to 4 of 1,011 flops with an
-inverted output and chains 5 to 15 of 1,010 with a true one, the 71 ``ts_clk`` flops at the head of chain 0,
-followed by the lockup latch ``scan_lockup_0`` after the 71st flop, and the six flops of section Resets on
-none. The order of the ``core_clk`` flops within the chains follows the derivative's placement, so a test
-program takes the chain map and the patterns from the derivative's netlist, as for any new layout.
+The chains are those of the base (section Test): sixteen chains, chains 0 to 10 of 1,011 flops with an
+inverted output and chains 11 to 15 of 1,010 with a true one, the 71 ``ts_clk`` flops at the head of chain 0,
+followed by the lockup latch ``scan_lockup_0`` after the 71st flop. The order of the ``core_clk`` flops
+within the chains follows the derivative's placement, so a test program takes the chain map and the
+patterns from the derivative's netlist, as for any new layout.
 
 Timing models
 ~~~~~~~~~~~~~
