@@ -215,6 +215,46 @@ dict for { name pins } $macros {
   }
 }
 
+# The tree's strong buffers draw 10 to 20 uW each, and two of them at the west end of a row in the channel
+# beside the context memory, 4.5 um of M1 and M2 rail from the nearest via stack, were the base's worst
+# static drop (run 033). Each goes on the nearest core M5 strap pair of its row segment, as the macro
+# drivers do, and detailed placement legalizes it there after repair.
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend segments [list [$box xMin] [$box yMin] [$box xMax]]
+}
+set on_straps 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || ![regexp {^BUFx(12f?|16f|24)_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach segment $segments {
+    lassign $segment row_start row_y row_end
+    if { $row_y != $y || $x < $row_start || $x + $width > $row_end } {
+      continue
+    }
+    foreach strap $m5_straps {
+      lassign $strap centre bottom top
+      set strap_x [expr { $centre - $width / 2 }]
+      if { $y < $bottom || $y > $top || $strap_x < $row_start || $strap_x + $width > $row_end } {
+        continue
+      }
+      if { $best eq "" || abs($strap_x - $x) < abs($best - $x) } {
+        set best $strap_x
+      }
+    }
+  }
+  if { $best ne "" && $best != $x } {
+    $inst setLocation $best $y
+    incr on_straps
+  }
+}
+puts "cts: $on_straps strong tree buffers put on the nearest M5 strap pair of their row"
+
 # Clock gates whose registers capture input ports alone are moved up the tree as well. The ports' hold
 # budget of 0 ps counts from the mean arrival, and the derated tree behind the gate of the header
 # register took some 430 hold buffers on hdr_data (run 013), whose register launches into paths with
