@@ -43,7 +43,9 @@ try. Release 2.2 is commit f3c84f2, which holds the base's layout of run 024 and
 029, rebuilt from a clean checkout by the release run 030. Run 031 cleared the four transfer outputs from
 the fall of the core reset and laid both designs out anew, in two tries; the table lists the second, whose
 figures ``signoff.csv`` now holds under both names. Release 2.3 is commit 345aa55, whose layouts are
-run 031's, rebuilt from a clean checkout by the release run 032.
+run 031's, rebuilt from a clean checkout by the release run 032. Run 033 put the six flops with an
+asynchronous set or clear on the scan chains and laid both designs out anew, in two tries; the table lists
+the second, whose figures ``signoff.csv`` now holds under both names.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -89,4 +91,7 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
                  ctx64
 032    345aa55   release           +27.8   0      +22.9 / +8.5        0         0      14,164 um2, 65%   `032 <032-release.rst>`_
 032    345aa55   release, ctx64    +14.9   0      +28.1 / +12.3       17 edges  0      14,307 um2, 66%   `032 <032-release.rst>`_
+033    a188216   GDS, sign-off     +22.9   0      +15.9 / +8.2        7 edges   0      14,177 um2, 65%   `033 <033-full-scan.rst>`_
+033    a188216   GDS, sign-off,    +25.3   0      +23.6 / +12.3       2 edges   0      14,230 um2, 65%   `033 <033-full-scan.rst>`_
+                 ctx64
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

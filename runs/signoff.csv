@@ -6,19 +6,19 @@ parapet_rxa,bench_heap_drain_cycles,725
 parapet_rxa,bench_stale_discard_cycles,64
 parapet_rxa,bench_sweep_gap_max_cycles,10
 parapet_rxa,bench_sweep_gap_min_cycles,10
-parapet_rxa,cell_area_um2,10963.1
+parapet_rxa,cell_area_um2,10976.4
 parapet_rxa,core_area_um2,21937.1
 parapet_rxa,die_area_um2,22595.1
 parapet_rxa,excepted_endpoints,240
 parapet_rxa,exceptions,9
-parapet_rxa,hold_slack_ns,0.008541
+parapet_rxa,hold_slack_ns,0.008187
 parapet_rxa,max_delays_ns,1.052
 parapet_rxa,period_ns,1.052
-parapet_rxa,power_mw,71.5948
-parapet_rxa,setup_slack_ns,0.027807
+parapet_rxa,power_mw,71.919
+parapet_rxa,setup_slack_ns,0.022904
 parapet_rxa,synth_cells,50954
-parapet_rxa,timed_endpoints,83791
-parapet_rxa,wire_length_um,538457
+parapet_rxa,timed_endpoints,83793
+parapet_rxa,wire_length_um,551009
 parapet_rxa_ctx64,bench_checks_per_kcycle,865
 parapet_rxa_ctx64,bench_header_latency_cycles,7
 parapet_rxa_ctx64,bench_headers_per_kcycle,800
@@ -26,19 +26,19 @@ parapet_rxa_ctx64,bench_heap_drain_cycles,725
 parapet_rxa_ctx64,bench_stale_discard_cycles,64
 parapet_rxa_ctx64,bench_sweep_gap_max_cycles,10
 parapet_rxa_ctx64,bench_sweep_gap_min_cycles,10
-parapet_rxa_ctx64,cell_area_um2,11106.8
+parapet_rxa_ctx64,cell_area_um2,11029.1
 parapet_rxa_ctx64,core_area_um2,21937.1
 parapet_rxa_ctx64,die_area_um2,22595.1
 parapet_rxa_ctx64,excepted_endpoints,240
 parapet_rxa_ctx64,exceptions,9
-parapet_rxa_ctx64,hold_slack_ns,0.01233
+parapet_rxa_ctx64,hold_slack_ns,0.012349
 parapet_rxa_ctx64,max_delays_ns,1.052
 parapet_rxa_ctx64,period_ns,1.052
-parapet_rxa_ctx64,power_mw,74.4727
-parapet_rxa_ctx64,setup_slack_ns,0.014877
+parapet_rxa_ctx64,power_mw,74.486
+parapet_rxa_ctx64,setup_slack_ns,0.025328
 parapet_rxa_ctx64,synth_cells,51328
-parapet_rxa_ctx64,timed_endpoints,83811
-parapet_rxa_ctx64,wire_length_um,542770
+parapet_rxa_ctx64,timed_endpoints,83813
+parapet_rxa_ctx64,wire_length_um,549865
 parapet_rxa_eco,bench_checks_per_kcycle,865
 parapet_rxa_eco,bench_header_latency_cycles,7
 parapet_rxa_eco,bench_headers_per_kcycle,800

@@ -22,10 +22,10 @@ for any target (`flow/configuration.mk`).
 
 ![final layout](doc/parapet_rxa_final.png)
 
-The picture is the final layout of release 2.3's base (run 031), made by `make -C flow readme-picture` and
+The picture is the final layout of release 2.4's base (run 033), made by `make -C flow readme-picture` and
 committed as `doc/parapet_rxa_final.png`. The placed layout with the macros named is in the plan's
 floorplan section, and the final layout with its spare cells highlighted is `doc/parapet_rxa_spares.png`
-(`make -C flow spares-picture`). The derivative's final layout of run 031 is
+(`make -C flow spares-picture`). The derivative's final layout of run 033 is
 `doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
 `doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
 
@@ -73,29 +73,29 @@ release 1.3 commit cb7e67a, 1.2 commit f15994a, 1.1 commit 4a3ef50 and 1.0 commi
 ## Targets and results
 
 Both designs are signed off against the same targets, each on its own configuration
-(`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). Both layouts of release 2.3 gave SIGNOFF
-PASS with `--record` at commit 8bfc366 ([runs/031-core-reset-clear.rst](runs/031-core-reset-clear.rst)),
-and the project's own checks pass on both final DEFs. Figures come from that run unless the row names
+(`signoff/parapet_rxa.toml`, `signoff/parapet_rxa_ctx64.toml`). Both layouts of release 2.4 gave SIGNOFF
+PASS with `--record` at commit a188216 ([runs/033-full-scan.rst](runs/033-full-scan.rst)), and the
+project's own checks pass on both final DEFs. Figures come from that run unless the row names
 another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-freeze.rst).
 
-| target (specification's limits) | base (run 031) | derivative (run 031) | source |
+| target (specification's limits) | base (run 033) | derivative (run 033) | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +27.8 ps, 0 failing | +14.9 ps, 0 failing | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | +22.9 ps (SS), +8.5 ps (FF) | +28.1 ps (SS), +12.3 ps (FF) | sign-off `slack` |
+| setup at SS, 0.63 V, 100 C, core_clk 1,052 ps, 35 ps uncertainty, 5% OCV | +22.9 ps, 0 failing | +25.3 ps, 0 failing | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | +15.9 ps (SS), +8.2 ps (FF) | +23.6 ps (SS), +12.3 ps (FF) | sign-off `slack` |
 | ts_clk 3.2 ns asynchronous, 95 ps setup uncertainty | met; crossings listed and checked | met; crossings listed and checked | sign-off `slack`, `crossings` |
-| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 24.3 ps at SS (limit 52.6 ps) | met, port skew 20.3 ps at SS | sign-off `slack`, `clocks`, `sdc` |
+| port budgets: header and placement links 475 ps, north ports 685 ps, ts_time 1.6 ns | met, port skew 38.8 ps at SS (limit 52.6 ps) | met, port skew 37.4 ps at SS | sign-off `slack`, `clocks`, `sdc` |
 | header to placement command at most 8 cycles | 7 cycles | 7 cycles | testbench `test=latency` |
 | four headers every five cycles (800 per 1,000 cycles) | 800 | 800 | testbench `test=workload` |
 | heap of 255 ranges, one insert or removal a cycle | 255 ranges; 1.000 removals a cycle draining a full heap; 64 stale ranges discarded in 64 cycles | the same | heap unit testbench mix 1, testbench `test=heap` |
 | request generator pops whenever credit returns | 0.865 checks a cycle with no header traffic (target 0.85); sweep visits at most 10 cycles apart; 255 ranges drained in 725 cycles | the same | testbench `test=heap` |
 | no port accepts a transfer while the logic behind it is in reset | `hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` low from the fall of `core_rst_n`, and from the second edge at power-up | the same | testbench, every run |
-| SLVT at most 28% of instances | 6.69% of standard cells | 15.19% | own check, final DEF |
-| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.05% (50.6% at freeze) | the same die; 65.72% | sign-off `placement`, `goals`; own check |
+| SLVT at most 28% of instances | 5.46% of standard cells | 8.19% | own check, final DEF |
+| outline 1.5:1, long sides north and south, 50% utilization, fixed at RTL freeze | die 183.924 x 122.850 um (1.497:1) as frozen; 65.11% (50.6% at freeze) | the same die; 65.36% | sign-off `placement`, `goals`; own check |
 | layers M1 to M7 for signals and grid; no M8, V7, V8, M9 in the GDS | M7 top layer; GDS layer check passes | the same | sign-off `routing`, `flow/check_gds_layers.py` |
-| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.23% (15.6 mV, VSS), 2.19% (15.4 mV, VDD) at 71.59 mW, 59.7 mW in the macros (estimates) | 1.93% (13.5 mV, VSS), 1.87% (13.1 mV, VDD) at 74.47 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
-| 16 scan chains within 10% | 16 chains of 1,010 or 1,011 flops, spread 0.10%; every chain shifts | the same | own checks, final DEF |
+| static IR drop at most 2.5% a rail, fed at the M7 strap ends | 2.29% (16.1 mV, VSS), 2.20% (15.4 mV, VDD) at 71.92 mW, 59.7 mW in the macros (estimates) | 1.85% (13.0 mV, VSS), 1.84% (12.9 mV, VDD) at 74.49 mW, 62.4 mW in the macros (estimates) | sign-off `ir`, `power` |
+| 16 scan chains within 10%, full scan | 16 chains of 1,010 or 1,011 flops, spread 0.10%; all 16,171 flops on the chains; every chain shifts | the same | own checks, final DEF |
 | DRC and LVS on the seven-metal view | 0 markers beyond a stock block's; LVS clean | the same | sign-off `drc`, `lvs` |
-| about 48,000 instances plus the macros | 50,954 cells at synthesis, 60,567 placed standard cells with 1,908 spare cells (ceiling 96,000) | 51,328 at synthesis, 61,767 placed | sign-off `size`, `placement`; `make breakdown` |
+| about 48,000 instances plus the macros | 50,954 cells at synthesis, 60,289 placed standard cells with 1,909 spare cells (ceiling 96,000) | 51,328 at synthesis, 61,473 placed | sign-off `size`, `placement`; `make breakdown` |
 | coverage and mutants | 670/670 lines, 304/304 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
 
 Release 2.3 clears the four transfer outputs from the fall of `core_rst_n`, through a two-flop chain with
@@ -205,9 +205,6 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   equal keys broken the other way, which the specification leaves open, and the heap's full flag and one
   L6 spare bit, which the block's ports cannot show; the heap's unit testbench kills both. The bars are met (90% of all drawn
   mutants, 100% of the control ones).
-- The two flops of `u_core_clear` and the registers of `hdr_ready`, `pl_valid`, `rtx_valid` and
-  `rtx_link_up` have an asynchronous set or clear, which no scan flop of the kit offers, so they are on no
-  chain; in test the four registers show only at their ports.
 - The timing models hold no arc from `core_rst_n` to the four outputs that it clears, so a chip's timing
   does not see their asynchronous fall (integration notes, section Resets).
 - The base's synthesis gives 50,954 cells against release 2.0's 51,416 for a change of six flops, 322 of
