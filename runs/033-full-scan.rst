@@ -113,6 +113,6 @@ Not run or not met
 - The DRC deck ran on the sign-off run's 50 windows of each design; no further draw was made.
 - ``make check-base`` and ``eco-checks`` were not run: the base no longer equals release 2.0, and
   ``eco/trial.eco`` names nets and cells of release 2.0's layout. Both pass at commit f3c84f2.
-- Sign-off's ``rtl`` check left 16 (base) and 17 (derivative) compare points to random cycles, as in run
-  031. ``make equivalence-final`` with each design's sign-off folder proved them on try 2's final netlists
-  (16 of 16 in 53 s on the base; the derivative's in the release run).
+- Sign-off's ``rtl`` check left 16 compare points of each design to random cycles (run 031 left 16 and
+  17). ``make equivalence-final`` with each design's sign-off folder proved all of them on try 2's final
+  netlists, 16 of 16 in 53 s on the base and 16 of 16 in 51 s on the derivative.

@@ -156,10 +156,9 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   tree builder put the first `ts_clk` cell near the pin (5.95 fF in the SS model, 13.4 ps from the driver's
   input), against 12.6 fF and 29.3 ps on run 029's, without a flow step that holds it there (design review,
   E2).
-- The derivative's global route left 17 gcell edges one track over capacity on run 031's layout, against
-  none on run 029's, whose zero rested on its heap macros eight rows lower than the base's and the received
-  banks' M5 straps moved; the layouts between left 1 to 18 at places that moved from layout to layout
-  (runs 029 and 031). Detailed routing ends with no marker.
+- The first global route left 7 gcell edges one track over capacity on run 033's base and 2 on its
+  derivative, against none and 17 on run 031's; the layouts between left 1 to 29 at places that moved from
+  layout to layout (runs 029, 031 and 033). Detailed routing ends with no marker.
 - The block testbench is locked and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
@@ -167,33 +166,37 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
   which the interface states.
-- Utilization of the frozen outline is 65.05% (derivative 65.72%), of which about a point is spare cells,
+- Utilization of the frozen outline is 65.11% (derivative 65.36%), of which about a point is spare cells,
   above the 50% at which the outline was sized at RTL freeze, because the heap redesign after RTL freeze
   added a spare entry to every node. The outline stays fixed, as the limits require.
-- Static IR drop is 2.23% on VSS and 2.19% on VDD against the limit of 2.5%, and rests on the macros'
-  estimated power (59.7 mW of 71.59 mW). The chip grid may drop 1.9 mV (VSS) and 2.1 mV (VDD) from its
-  supply to the feed points; against release 2.0 that is 0.2 mV less on VDD and 0.2 mV more on VSS. The
-  worst nodes lie at the upper bitmap banks, whose macros draw the most current, so a faster grade or a
-  larger macro estimate needs more strap over them (run 031).
-- Hold at FF is met by 8.5 ps on the base, at the trimmed bank's write data (`u_bitmap.h3_trimmed_row[40]`
-  into `u_trim_bank1`), and by 12.3 ps on the derivative (run 031). The routed repair aims at 10 ps on the
+- Static IR drop is 2.29% on VSS and 2.20% on VDD against the limit of 2.5%, and rests on the macros'
+  estimated power (59.7 mW of 71.92 mW). The chip grid may drop 1.44 mV (VSS) and 2.13 mV (VDD) from its
+  supply to the feed points; against release 2.0 that is 0.29 mV less on VSS and 0.13 mV less on VDD, so a
+  chip grid laid out for release 2.0 must be checked again. The worst VSS node is at the west end of a row
+  in the channel between the context memory and the received banks, which one core strap pair feeds, and
+  the worst VDD node at the upper received bank; a strap of the channel's own was not tried, and a faster
+  grade or a larger macro estimate needs more strap there (run 033).
+- Hold at FF is met by 8.2 ps on the base, at the context memory's write data (`u_ingress.h1_payload[26]`
+  into `u_ctx_ram` pin `wd_in[13]`), and by 12.3 ps on the derivative (run 033). The routed repair aims at 10 ps on the
   flow's extraction (14 ps in the derivative), and sign-off's reads up to about 1.7 ps less after fill.
-- The derivative's setup is met by 14.9 ps, on `scan_en` in mission mode into the scan multiplexers of
-  the `ts_clk` reset synchronizers, against 33.4 ps on run 029's layout.
-- The sign-off command's `rtl` check leaves 16 of its compare points on the base and 17 on the derivative
-  to 20,000 random cycles (bits of `u_bitmap.h4_missing` and digit flags of `u_admission.missing_digit`),
-  and its report keeps that note. `make equivalence-final`, given each design's sign-off folder, proved
-  all of them with the equivalence tool on run 031's final netlists, 16 on the base and 17 on the
-  derivative ([tools/README.rst](tools/README.rst)).
+- Setup is met by 22.9 ps on the base, in the admission pipeline (`u_admission.deferred_entry[20]` into
+  `u_admission.h5_key_gap[3][23]`), and by 25.3 ps on the derivative, at the credit count, against 27.8 and
+  14.9 ps on run 031's layouts. The `core_clk` port skew at SS is 38.8 ps on the base and 37.4 ps on the
+  derivative, against 24.3 and 20.3 ps on run 031's and the limit of 52.6 ps (run 033).
+- The sign-off command's `rtl` check leaves 16 of its compare points on each design to 20,000 random
+  cycles on run 033's layouts (17 on run 031's derivative; bits of `u_bitmap.h4_missing` and digit flags
+  of `u_admission.missing_digit`), and its report keeps that note. `make equivalence-final`, given each
+  design's sign-off folder, proved all 16 of each with the equivalence tool on run 033's final netlists
+  ([tools/README.rst](tools/README.rst)).
 - A 16-bit multiplexer change takes the eight `AO22` cells of two clusters. The second nearest cluster lies
   up to 26.7 um from a point of the rows away from the core's edges and 34.8 um at a corner, beyond the
   20 um reach, so such a change with every bit at one spot can be refused there (plan, section Spare
-  cells and metal-only changes). `make -C flow spare-distances` measured them on run 031's base: 26.7 and
+  cells and metal-only changes). `make -C flow spare-distances` measured them on run 033's base: 26.7 and
   34.8 um, and the nearest cluster within 18.8 um of every point, as on release 2.0's.
 - The trial change list `eco/trial.eco` and the refusal list name nets and cells of release 2.0's layout,
   so `make eco-checks` (the trial and `eco-refusal`) runs at commit f3c84f2 and is outside `make signoff`
   and CI since the core reset's output clear, as is `make check-base`; `test-spares` runs in CI. No trial
-  change was laid out on release 2.3's layout.
+  change was laid out on release 2.3's or 2.4's layout.
 - While drop disable is set, two limits of the modulo arithmetic can be reached: while the heap holds
   ranges whose keys lie more than 2^25 ns apart the order of requests is free, and a message held more
   than 2^31 ns past its latest start is not dropped when the bit clears. The interface states both, and
@@ -201,7 +204,7 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   apart is not run (document "Parapet-RXA design review", D8 and D9).
 - Macro timing and power rest on the kit's typical-only SRAM views with a 10% derate, so every figure that
   touches a macro is an estimate.
-- Mutant survivors of run 031, numbered 3, 18 and 21 (3, 17 and 20 in runs 024, 026 and 029): a tie between
+- Mutant survivors of runs 031 and 033, numbered 3, 18 and 21 (3, 17 and 20 in runs 024, 026 and 029): a tie between
   equal keys broken the other way, which the specification leaves open, and the heap's full flag and one
   L6 spare bit, which the block's ports cannot show; the heap's unit testbench kills both. The bars are met (90% of all drawn
   mutants, 100% of the control ones).
