@@ -9,8 +9,8 @@ block uses every layer from M1 to M7 and draws its supply from the chip grid at 
 Its ports and registers are specified in the document "Parapet-RXA interface", and its implementation in
 the document "Parapet-RXA plan".
 
-The figures below are those of release 2.3, from the base's final layout of run 031, whose views ``make
-handoff`` builds into the folder below (section Release 2.3). Power and IR drop come from the sign-off report
+The figures below are those of release 2.4, from the base's final layout of run 033, whose views ``make
+handoff`` builds into the folder below (section Release 2.4). Power and IR drop come from the sign-off report
 of that layout, and the scan chains and utilization from the project's own checks on it. Every other figure
 measured on the views comes from the read-in trial of them (``make readin-trial``) unless a row names another
 source. Section Release 2.0 keeps the record of release 2.0, and section Release 1.4 that of the last release
@@ -131,16 +131,17 @@ VDD    142 on M7              0.544 um        x = 2.120 + 1.28 k  y = 0 and y = 
 VSS    142 on M7              0.544 um        x = 1.480 + 1.28 k  y = 0 and y = 122.850, 284
 ====== ====================== =============== =================== =============================
 
-Here k runs from 0 to 141. Sign-off puts the power of run 031 at 71.59 mW at TT (0.7 V) with the activity
-of the workload test at 1.052 ns, of which 59.7 mW is in the macros, so each rail carries 102.3 mA, about
+Here k runs from 0 to 141. Sign-off puts the power of run 033 at 71.92 mW at TT (0.7 V) with the activity
+of the workload test at 1.052 ns, of which 59.7 mW is in the macros, so each rail carries 102.7 mA, about
 0.36 mA a feed point. The static drop inside the block with ideal sources at the feed points is 15.4 mV on
-VDD and 15.6 mV on VSS, at most 2.23% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the
-chip grid together, because their drops add, so the chip grid may drop at most 2.14 mV (0.31%) on VDD and
-1.91 mV (0.27%) on VSS from its own supply to the block's feed points.
+VDD and 16.1 mV on VSS, at most 2.29% of the rail. The limit of 2.5% (17.5 mV) holds for the block and the
+chip grid together, because their drops add, so the chip grid may drop at most 2.13 mV (0.30%) on VDD and
+1.44 mV (0.21%) on VSS from its own supply to the block's feed points.
 
-Against release 2.0, which allowed 2.26 mV on VDD and 1.73 mV on VSS, the VDD allowance is 0.12 mV smaller
-and the VSS allowance 0.18 mV larger. A chip grid laid out for release 2.0 must therefore be checked again on
-VDD against 2.14 mV.
+Both allowances are smaller than those of release 2.0 (2.26 mV on VDD and 1.73 mV on VSS) and of release 2.3
+(2.14 mV and 1.91 mV). The VSS allowance is 0.29 mV below release 2.0's and 0.47 mV below release 2.3's, and
+the VDD allowance 0.13 mV and 0.01 mV below them. A chip grid laid out for release 2.0 or 2.3 must therefore
+be checked again on both rails, against 2.13 mV on VDD and 1.44 mV on VSS.
 
 Clocks
 ------
@@ -154,25 +155,24 @@ package's netlist and parasitics, the kit's Liberty and 5% on-chip variation.
 Clock        Period   Uncertainty,       Insertion     Skew         Insertion     Skew
                       setup / hold       at SS         at SS        at FF         at FF
 ============ ======== ================== ============= ============ ============= ============
-``core_clk`` 1.052 ns 35 / 8 ps          321.5 ps      76.2 ps      177.0 ps      50.7 ps
-``ts_clk``   3.2 ns   95 / 8 ps          335.7 ps      6.1 ps       170.0 ps      2.9 ps
+``core_clk`` 1.052 ns 35 / 8 ps          333.0 ps      66.6 ps      185.0 ps      49.7 ps
+``ts_clk``   3.2 ns   95 / 8 ps          317.6 ps      7.6 ps       162.1 ps      5.6 ps
 ============ ======== ================== ============= ============ ============= ============
 
 Each macro's clock pins have a driver of their own (``clkmacro_N``, a ``BUFx12f``) on the nearest M5 strap
 pair of the core grid outside the macro. It is fed from the level of the ``core_clk`` tree whose arrival
-comes nearest 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts the macros. In sign-off
-no register on a port's path is clocked more than 24.3 ps from the mean at SS. The ``ts_clk`` tree begins
-with a chain of eleven buffers, which brings its insertion delay close to that of ``core_clk``, because both
-clocks run in phase in scan shift.
+comes nearest 25 ps ahead of the registers' mean, and the ``core_clk`` skew counts the macros. Every other
+buffer of the tree of ``BUFx12`` strength or more stands on the nearest M5 strap pair of the core grid in its
+row. In sign-off no register on a port's path is clocked more than 38.8 ps from the mean at SS. The
+``ts_clk`` tree begins with a chain of ten buffers, which brings its insertion delay close to that of
+``core_clk``, because both clocks run in phase in scan shift.
 
 The chip's tree must balance each instance against these insertion delays. The port budgets below count
 from the mean clock arrival at the block's registers, not from its clock pin, so the chip's registers that
 talk to the block must see their clock when the block's registers do on average. In the block's
-mission-mode constraints this mean is stood for by the register nearest it,
-``u_heap.g_level[5].u_level.g_entry[28].stored_spare[0]`` for ``core_clk`` and
-``u_timesync.sampled_time[6]`` for ``ts_clk``. The shift constraints take
-``u_heap.g_level[0].u_level.g_entry[0].stored_spare[31]`` for ``core_clk`` and ``u_timesync.held_time[26]``
-for ``ts_clk``.
+mission-mode constraints this mean is stood for by the register nearest it, ``u_msg_table.g_live[205].count[3]``
+for ``core_clk`` and ``u_timesync.held_time[15]`` for ``ts_clk``. The shift constraints take
+``u_msg_table.g_live[147].count[1]`` for ``core_clk`` and ``u_timesync.sampled_time[13]`` for ``ts_clk``.
 
 The clocks are asynchronous, and the chip constraints must say so. Inside the block every path from one
 clock to the other is bounded to one ``core_clk`` period (1,052 ps) without clock latency and has no hold
@@ -203,13 +203,13 @@ test.
 A top that times the models with its clock at the block's pin, as the read-in trial does, must add the
 reference register's arrival to every input delay and take it off every output delay, the late arrival for
 setup and the early one for hold. These arrivals count from the input of the port's driver, a ``BUFx4`` in
-the block's constraints, which adds about 4 ps on ``core_clk`` and 1.5 ps on ``ts_clk`` at SS.
+the block's constraints, which adds about 2.4 ps on ``core_clk`` and 4.1 ps on ``ts_clk`` at SS.
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 349.0 / 295.6            190.2 / 162.4
-``ts_clk``   362.5 / 312.2            182.7 / 159.0
+``core_clk`` 361.4 / 305.8            200.8 / 171.6
+``ts_clk``   346.1 / 297.9            175.8 / 152.9
 ============ ======================== ========================
 
 Resets
@@ -290,7 +290,7 @@ Cell          Per cluster In the block
 ============= =========== ============
 
 The clusters stand on a grid of 10 columns and 7 rows, so that every point of the core rows lies within 20
-um (Manhattan) of a cluster's centre. On run 031 the flow's spare stage measured at most 18.8 um, taking a
+um (Manhattan) of a cluster's centre. On run 033 the flow's spare stage measured at most 18.8 um, taking a
 point every micron of every fourth row. No cluster stands within 3 um of a macro, so the 30 clusters whose
 grid point fell in or near a macro were moved to the nearest free place. Eight of them stand in the
 channels between facing macros: five between the context RAM and the received banks, two between the L7
@@ -313,62 +313,70 @@ outline as delivered. Only the GDS, both netlists, the SPEF and both timing mode
 written from the variant, and the models keep the meaning given in section Timing models, so a top reads
 them in place of the release's.
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 holds both designs, the base and the derivative ``parapet_rxa_ctx64`` (section Derivative
-parapet_rxa_ctx64), each laid out anew in run 031. Its one change of function is the core reset:
-``hdr_ready``, ``pl_valid``, ``rtx_valid`` and ``rtx_link_up`` are now low from the assertion of
-``core_rst_n``, without waiting for a clock edge (section Resets). Up to release 2.2 these outputs kept their
-values for three ``core_clk`` edges after ``core_rst_n`` fell, and showed random values at power-up. Software
-sees no change.
+Release 2.4 holds both designs, the base and the derivative ``parapet_rxa_ctx64`` (section Derivative
+parapet_rxa_ctx64), each laid out anew in run 033. Its function and ports are those of release 2.3, whose
+one change of function against release 2.0 is the core reset: ``hdr_ready``, ``pl_valid``, ``rtx_valid`` and
+``rtx_link_up`` are low from the assertion of ``core_rst_n``, without waiting for a clock edge (section
+Resets). Up to release 2.2 these outputs kept their values for three ``core_clk`` edges after ``core_rst_n``
+fell, and showed random values at power-up. Software sees no change.
 
-The six flops with an asynchronous set or clear are on no scan chain (section Test). The chains therefore
-hold 16,165 flops against 16,169, and chains 5 to 8 now hold 1,010 flops and do not invert their output, so a
-test program takes the new chain map and patterns from the new netlist.
+Release 2.4 changes the test structure. The six flops with an asynchronous set or clear, which release 2.3
+left off the chains, take their scan input through a multiplexer, so all 16,171 flops are on the 16 chains
+(section Test). Against release 2.0, whose chains held 16,169 flops, chains 9 and 10 now hold 1,011 flops
+and invert their output, and against release 2.3, whose chains held 16,165, chains 5 to 10 do. The order of
+the flops within the chains follows the new placement as well, so a test program takes the new chain map and
+patterns from the new netlist. ``core_rst_n`` sets or clears the six flops directly, so the test program
+must hold it high throughout shift.
 
-The LEF abstract equals release 2.0's byte for byte, and ``make compare-abstract`` finds its outline, its 557
-signal pins, its supply pins and its obstructions equal. The set-up script of the seven-metal view, its check
-and ``SETUP.txt`` are those of release 2.0. Both SDCs differ from release 2.0's only in their reference
-registers. The GDS, both netlists, the SPEF and both timing models are written anew. ``make handoff``, ``make
-check-handoff``, the ten stages of the read-in trial, ``make check-setup``, ``make test-readin``, ``make
-test-compare-abstract``, ``make compare-abstract`` and ``make compare-models`` passed on the folders of both
-designs.
+The LEF abstract equals release 2.0's and release 2.3's byte for byte, and the comparison of ``make
+compare-abstract`` finds its outline, its 557 signal pins, its supply pins and its obstructions equal to
+both. The set-up script of the seven-metal view, its check and ``SETUP.txt`` are those of release 2.0. Both
+SDCs differ from release 2.0's and release 2.3's only in their reference registers. The GDS, both netlists,
+the SPEF and both timing models are written anew. ``make handoff``, ``make check-handoff``, the ten stages of
+the read-in trial, ``make check-setup``, ``make test-readin``, ``make test-compare-abstract``, ``make
+compare-abstract`` and ``make compare-models`` passed on the folders of both designs.
 
-The flow now places each macro's clock driver on the nearest M5 strap pair of the core grid outside the
-macro, which lowered the block's worst static drop. The chip grid's allowance moved against release 2.0's,
-smaller on VDD and larger on VSS (section Supply). The clock trees are new, and the chip's tree must
-balance each instance against the new insertion delays. A top that times the models takes the new reference
-arrivals (sections Clocks and Port budgets). The table keeps release 2.0's figures beside those of release
-2.3:
+The flow places each macro's clock driver, and since this release every clock tree buffer of ``BUFx12``
+strength or more, on the nearest M5 strap pair of the core grid (section Clocks). The chip grid's allowance
+is smaller than release 2.0's and release 2.3's on both rails, most of all on VSS, so a chip grid laid out
+for either must be checked again (section Supply). The clock trees are new, and the chip's tree must balance
+each instance against the new insertion delays. A top that times the models takes the new reference
+arrivals (sections Clocks and Port budgets). The table keeps the figures of releases 2.0 and 2.3 beside
+those of release 2.4:
 
-========================================= ================= =================
-Figure                                    Release 2.0       Release 2.3
-========================================= ================= =================
-power at TT, workload test at 1.052 ns    71.69 mW          71.59 mW
-static drop in the block, VDD / VSS       15.2 / 15.8 mV    15.4 / 15.6 mV
-chip grid's allowance, VDD / VSS          2.26 / 1.73 mV    2.14 / 1.91 mV
-``core_clk`` insertion delay, SS / FF     361.3 / 194.9 ps  321.5 / 177.0 ps
-``core_clk`` skew, SS / FF                78.7 / 43.5 ps    76.2 / 50.7 ps
-``core_clk`` mean arrival, SS / FF        365.0 / 196.8 ps  325.9 / 179.4 ps
-``core_clk`` reference, SS, late / early  397.6 / 340.5 ps  349.0 / 295.6 ps
-``core_clk`` reference, FF, late / early  213.9 / 184.7 ps  190.2 / 162.4 ps
-``ts_clk`` insertion delay, SS / FF       344.8 / 176.6 ps  335.7 / 170.0 ps
-``ts_clk`` skew, SS / FF                  6.1 / 3.4 ps      6.1 / 2.9 ps
-``ts_clk`` mean arrival, SS / FF          358.6 / 183.4 ps  337.1 / 170.8 ps
-``ts_clk`` reference, SS, late / early    385.0 / 332.6 ps  362.5 / 312.2 ps
-``ts_clk`` reference, FF, late / early    196.1 / 170.7 ps  182.7 / 159.0 ps
-``core_clk`` port skew in sign-off, SS    29.9 ps           24.3 ps
-========================================= ================= =================
+========================================= ================= ================= =================
+Figure                                    Release 2.0       Release 2.3       Release 2.4
+========================================= ================= ================= =================
+power at TT, workload test at 1.052 ns    71.69 mW          71.59 mW          71.92 mW
+static drop in the block, VDD / VSS       15.2 / 15.8 mV    15.4 / 15.6 mV    15.4 / 16.1 mV
+chip grid's allowance, VDD / VSS          2.26 / 1.73 mV    2.14 / 1.91 mV    2.13 / 1.44 mV
+``core_clk`` insertion delay, SS / FF     361.3 / 194.9 ps  321.5 / 177.0 ps  333.0 / 185.0 ps
+``core_clk`` skew, SS / FF                78.7 / 43.5 ps    76.2 / 50.7 ps    66.6 / 49.7 ps
+``core_clk`` mean arrival, SS / FF        365.0 / 196.8 ps  325.9 / 179.4 ps  335.4 / 186.3 ps
+``core_clk`` reference, SS, late / early  397.6 / 340.5 ps  349.0 / 295.6 ps  361.4 / 305.8 ps
+``core_clk`` reference, FF, late / early  213.9 / 184.7 ps  190.2 / 162.4 ps  200.8 / 171.6 ps
+``ts_clk`` insertion delay, SS / FF       344.8 / 176.6 ps  335.7 / 170.0 ps  317.6 / 162.1 ps
+``ts_clk`` skew, SS / FF                  6.1 / 3.4 ps      6.1 / 2.9 ps      7.6 / 5.6 ps
+``ts_clk`` mean arrival, SS / FF          358.6 / 183.4 ps  337.1 / 170.8 ps  321.7 / 164.1 ps
+``ts_clk`` reference, SS, late / early    385.0 / 332.6 ps  362.5 / 312.2 ps  346.1 / 297.9 ps
+``ts_clk`` reference, FF, late / early    196.1 / 170.7 ps  182.7 / 159.0 ps  175.8 / 152.9 ps
+``core_clk`` port skew in sign-off, SS    29.9 ps           24.3 ps           38.8 ps
+========================================= ================= ================= =================
 
 The allowance is 17.5 mV less the block's drop. The mean arrival at the registers and the reference
 register's arrival count from the input of the port's driver, as in section Port budgets.
 Release 2.0's mission-mode SDC named ``u_heap.g_level[5].u_level.g_entry[30].stored_spare[31]`` and
 ``u_timesync.sampled_time[14]`` as its reference registers, and its shift-mode SDC
-``u_heap.u_tail.g_spare[42].stored_spare[18]`` and ``u_timesync.sampled_time[28]``.
+``u_heap.u_tail.g_spare[42].stored_spare[18]`` and ``u_timesync.sampled_time[28]``. Release 2.3's named
+``u_heap.g_level[5].u_level.g_entry[28].stored_spare[0]`` and ``u_timesync.sampled_time[6]`` in mission
+mode, and ``u_heap.g_level[0].u_level.g_entry[0].stored_spare[31]`` and ``u_timesync.held_time[26]`` in
+shift.
 
 The timing models keep the form of section Timing models and release 2.0's 606 arcs, none of them from
-``core_rst_n`` to the outputs that it now clears. They were compared with release 2.0's arc by arc, as ``make
+``core_rst_n`` to the outputs that it clears. They were compared with release 2.0's arc by arc, as ``make
 compare-models`` does. The table gives each arc's move at the smallest clock slew and load of its tables, with
 medians over every arc of a kind:
 
@@ -376,27 +384,43 @@ medians over every arc of a kind:
 Model  Arcs moved    Largest move of a delay or      Other moves
        over 0.5 ps   check
 ====== ============= =============================== ===================================================
-SS     601 of 606    clock to ``scan_out[5]``,       clock to output +0.2 ps as a median (``pl_data[94]``
-                     630.4 to 476.4 ps               597.2 to 597.6 ps), setup +64 ps, hold -63 ps;
-                                                     minimum period of ``core_clk`` 1,022.7 to 1,032.2 ps
-                                                     and of ``ts_clk`` 738.9 to 504.3 ps
-FF     601 of 606    clock to ``scan_out[5]``,       clock to output +14 ps as a median (``pl_data[63]``
-                     320.3 to 240.9 ps               300.5 to 315.5 ps), setup +24 ps, hold -23 ps;
-                                                     minimum period of ``core_clk`` 671.2 to 669.4 ps
-                                                     and of ``ts_clk`` 410.8 to 295.0 ps
+SS     605 of 606    setup of ``core_rst_n``         clock to output -5 ps as a median (``rtx_data[24]``
+                     against ``ts_clk``, -146.1 to   542.5 to 537.5 ps), setup +30 ps, hold -34 ps;
+                     30.1 ps                         minimum period of ``core_clk`` 1,022.7 to 1,036.6 ps
+                                                     and of ``ts_clk`` 738.9 to 590.7 ps
+FF     601 of 606    setup of ``core_rst_n``         clock to output -0.7 ps as a median (``pl_data[19]``
+                     against ``ts_clk``, -83.2 to    287.5 to 286.7 ps), setup +16 ps, hold -18 ps;
+                     1.9 ps                          minimum period of ``core_clk`` 671.2 to 667.7 ps
+                                                     and of ``ts_clk`` 410.8 to 342.1 ps
 ====== ============= =============================== ===================================================
 
-The arcs that moved less than 0.5 ps are, at SS, the clock to ``rtx_data[53]`` and ``pl_data[94]``, the setup
-of ``ts_time[4]`` and the hold of ``ts_time[0]`` and ``ts_time[22]``, and at FF the clock to ``pl_data[31]``,
-the setup and hold of ``cr_valid``, the setup of ``ts_rst_n`` against ``core_clk`` and the minimum pulse
-width of ``core_clk``. The setup and hold values count from the clock pin, so they move with the insertion
-delay, while the budgets count from the mean clock arrival and stay as they were. Output slews at the
-smallest load moved by up to 213.3 ps at SS and 189.8 ps at FF (``pl_data[91]``). The load index of an
-output's tables begins at the pin's own capacitance, which moved by up to 27.7 fF (``pl_data[74]``), and 190
-arcs at SS and 174 at FF have tables of another size. The comparison's largest change over whole tables
-(878.5 ps at SS and 829.9 ps at FF, ``pl_data[1]``) therefore sets values at different loads against each
-other and is not the move of an arc. A top that was closed on release 2.0's models must be timed again with
-release 2.3's.
+The only arc that moved less than 0.5 ps at SS is the clock to ``pl_data[117]``, and at FF the arcs that did
+are the clock to ``pl_data[14]``, ``pl_data[21]``, ``rtx_data[24]`` and ``rtx_data[32]`` and the setup of
+``scan_in[14]``. The setup and hold values count from the clock pin, so they move with the insertion delay,
+while the budgets count from the mean clock arrival and stay as they were. Output slews at the smallest load
+moved by up to 180.1 ps at SS and 124.7 ps at FF (``pl_data[124]``). The load index of an output's tables
+begins at the pin's own capacitance, which moved by up to 28.4 fF (``pl_data[124]``), and 199 arcs at SS and
+176 at FF have tables of another size. The comparison's largest change over whole tables (893.4 ps at SS and
+805.7 ps at FF, ``rtx_data[27]``) therefore sets values at different loads against each other and is not the
+move of an arc. Against release 2.3's models, 599 arcs at SS and 595 at FF moved by more than 0.5 ps at the
+first entry. A top that was closed on release 2.0's or release 2.3's models must be timed again with release
+2.4's.
+
+Against release 2.3, the setup of ``core_rst_n`` rose at SS from -111.0 to 30.1 ps against ``ts_clk`` and from
+-84.2 to 17.9 ps against ``core_clk`` (at FF from -58.9 to 1.9 ps and from -63.7 to -16.6 ps). Hold buffers on
+``core_rst_n`` keep its removal check at the set pins of ``u_core_clear`` met in scan shift. Release 2.3's
+layout had six of them on the branch to those two pins alone, while the layout of run 033 has three ``BUFx4``
+on the net from the port's input buffer, ahead of both the set pins and the reset synchronizers, so the paths
+to the synchronizers are 105 to 120 ps longer at SS. In the read-in trial the block still meets the bound of
+one ``core_clk`` period on ``core_rst_n`` with 367.6 ps to spare at SS (493.3 ps in release 2.3). The chip
+must still treat ``core_rst_n`` as asynchronous (section Resets). A top that times it against the models
+sees it up to 141 ps tighter at SS than with release 2.3's.
+
+Against release 2.3, the clock to ``pl_valid`` rose from 610.8 to 717.0 ps at SS and from 328.8 to 372.0 ps at
+FF. Its register stands about 51 um (Manhattan) farther from the pin than in release 2.3, and its output now
+also feeds the scan input of the next flop on chain 1 (``u_reqgen.rtx_data[4]``), which the layout connects to
+the branch that leads to the output buffer, so that branch has one buffer more. In the read-in trial
+``pl_valid`` meets its 475 ps budget with 130.8 ps to spare at SS, against 226.1 ps in release 2.3.
 
 Release 2.0
 -----------
@@ -424,7 +448,7 @@ Ports                                                       Edge   Release 1.4  
 The mission-mode SDC differs from release 1.4's only in the period, the bound of the crossings and raw
 resets, these budgets and the reference registers. The shift-mode SDC differs only in its reference
 registers. The clock trees, their insertion delays and the reference arrivals are those of run 024's layout
-(section Release 2.3 lists them), and the chip's tree must balance each instance against them again. The
+(section Release 2.4 lists them), and the chip's tree must balance each instance against them again. The
 block draws more power at the new clock, and its own supply drop leaves the chip grid 2.26 mV on VDD and
 1.73 mV on VSS, less than the 2.29 mV of run 017. The GDS, both netlists, the SPEF and both timing models are
 written anew.
@@ -469,14 +493,14 @@ Derivative parapet_rxa_ctx64
 The derivative ``parapet_rxa_ctx64`` is the base with its message context in two ``fakeram_256x64`` macros,
 ``u_msg_table.u_ctx_ram.u_admission_half`` and ``u_msg_table.u_ctx_ram.u_placer_half``, in place of the one
 ``fakeram_256x128`` (document "Parapet-RXA plan", section The derivative parapet_rxa_ctx64). Its function,
-ports, clocks, resets and test structure are those of the base of release 2.3. As from release 2.2 on, it
-takes release 2.0's slot, which the base of release 2.3 keeps with the same abstract, supply straps and feed
-points, and its own drop leaves the chip grid more than either allowance. Its chain map is that of the base of
-release 2.3. Its clock arrivals are its own, and they match neither the base's nor release 2.0's as closely as
-release 2.2's derivative matched release 2.0 (section Clocks and reference registers). It is laid out anew on
-release 2.0's floorplan, in which the memory column, the heap's macros (eight rows lower) and the M5 and M6
-straps below M7 differ. The figures in this section come from the derivative's layout of run 031 and its
-hand-off folder, and those of release 2.2's derivative from run 029.
+ports, clocks, resets and test structure are those of the base of release 2.4. As from release 2.2 on, it
+takes release 2.0's slot, which the base of release 2.4 keeps with the same abstract, supply straps and feed
+points, and its own drop leaves the chip grid more than either allowance. Its chains have the lengths and
+inversions of the base's (section Scan chains). Its clock arrivals are its own, and they match neither the
+base's nor release 2.0's as closely as release 2.2's derivative matched release 2.0 (section Clocks and
+reference registers). It is laid out anew on release 2.0's floorplan, in which the memory column, the heap's
+macros (eight rows lower) and the M5 and M6 straps below M7 differ. The figures in this section come from the
+derivative's layout of run 033 and its hand-off folder, and those of release 2.2's derivative from run 029.
 
 ``make handoff CONFIGURATION=parapet_rxa_ctx64`` writes the folder ``build/ctx64/handoff`` with the files of
 section Hand-off folder under the same names, and the checks and the read-in trial take the same variable.
@@ -506,7 +530,7 @@ set-up check fail on each faulty view.
 ``make compare-abstract`` sets the abstract against release 2.0's part by part and finds every part equal:
 the outline (``CLASS BLOCK``, 183.924 x 122.850 um, no ``ORIGIN``, ``SYMMETRY`` or ``SITE``), the 557 signal
 pins (388 on M4 and 169 on M5), and ``VDD`` and ``VSS`` with 426 rectangles each on M7. It finds the same
-against the base of release 2.3. The obstruction is one rectangle over the whole die on each layer from M1
+against the base of release 2.4. The obstruction is one rectangle over the whole die on each layer from M1
 to M7 and on the six threshold-voltage layers, so the macros and the straps below M7 do not show in the
 abstract. The M7 straps and their 568 feed points are release 2.0's, and the read-in trial found every pin
 shape and label of the GDS where the abstract has it.
@@ -518,65 +542,68 @@ Each half's Liberty power is that of the 256 x 128 macro, and sign-off adds the 
 each half, so the context memory counts about 8.4 mW against 5.7 mW and the derivative draws more than the
 base. M6 straps every 2.88 um over the west half of the block, instead of 5.76 um, spread the memory
 column's current to more of the M7 straps, so the block's own drop is below that of release 2.0 and of the
-base of release 2.3 on both rails:
+base of release 2.4 on both rails:
 
 ================================================= ============ ============ ============== ==============
-Figure                                            Release 2.0  Release 2.3  Derivative,    Derivative,
-                                                                            release 2.2    release 2.3
+Figure                                            Release 2.0  Release 2.4  Derivative,    Derivative,
+                                                                            release 2.2    release 2.4
 ================================================= ============ ============ ============== ==============
-power at TT, workload test at 1.052 ns            71.69 mW     71.59 mW     74.46 mW       74.47 mW
-static drop in the block, VDD                     15.2 mV      15.4 mV      14.0 mV        13.1 mV
-static drop in the block, VSS                     15.8 mV      15.6 mV      14.1 mV        13.5 mV
-chip grid's drop to the feed points, at most, VDD 2.26 mV      2.14 mV      2.26 mV        4.38 mV
-chip grid's drop to the feed points, at most, VSS 1.73 mV      1.91 mV      1.73 mV        3.97 mV
+power at TT, workload test at 1.052 ns            71.69 mW     71.92 mW     74.46 mW       74.49 mW
+static drop in the block, VDD                     15.2 mV      15.4 mV      14.0 mV        12.9 mV
+static drop in the block, VSS                     15.8 mV      16.1 mV      14.1 mV        13.0 mV
+chip grid's drop to the feed points, at most, VDD 2.26 mV      2.13 mV      2.26 mV        4.60 mV
+chip grid's drop to the feed points, at most, VSS 1.73 mV      1.44 mV      1.73 mV        4.55 mV
 ================================================= ============ ============ ============== ==============
 
 Release 2.2 held its derivative to release 2.0's allowance, although the derivative's own drop left more.
-The last column is 17.5 mV less the derivative's own drop, so a chip grid laid out for release 2.0 or for the
-base of release 2.3 takes the derivative as it is.
+The last column is 17.5 mV less the derivative's own drop. It exceeds the allowances of release 2.0, of both
+designs of release 2.3 (4.38 mV on VDD and 3.97 mV on VSS for the derivative) and of the base of release 2.4,
+so a chip grid laid out for any of them takes the derivative as it is.
 
 Clocks and reference registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first cell of the ``core_clk`` tree stands beside the pin, as in the base. The tree builder put it
-55 um away, and the layout puts a ``BUFx10`` (``clkroot_core_clk``) into the row beside the pin ahead of it.
+87.5 um away, and the layout puts a ``BUFx10`` (``clkroot_core_clk``) into the row beside the pin ahead of it.
 The ``ts_clk`` tree begins where the tree builder put its root. The figures come from the models and from
 the read-in trial's timing of the package's netlist and parasitics; the insertion delay and skew are measured
 as in section Clocks, and the arrival at the first cell counts from the input of the port's driver:
 
 ==================================================== ============= ============= ============= =============
-Figure, SS / FF                                      Release 2.0   Release 2.3   Derivative,   Derivative,
-                                                                                 release 2.2   release 2.3
+Figure, SS / FF                                      Release 2.0   Release 2.4   Derivative,   Derivative,
+                                                                                 release 2.2   release 2.4
 ==================================================== ============= ============= ============= =============
-``core_clk`` pin capacitance in the models, fF       1.84 / 2.05   2.31 / 2.74   1.29 / 1.51   1.29 / 1.51
-``core_clk`` arrival at the tree's first cell, ps    3.7 / 1.9     4.4 / 2.4     2.5 / 1.4     2.5 / 1.4
-``core_clk`` insertion delay, ps                     361.3 / 194.9 321.5 / 177.0 361.9 / 196.2 364.1 / 200.0
-``core_clk`` skew, ps                                78.7 / 43.5   76.2 / 50.7   54.9 / 33.5   85.5 / 51.5
-``core_clk`` clock tree path in the models, late, ps 394.0 / 212.9 347.5 / 196.0 386.9 / 214.1 388.8 / 218.2
-``ts_clk`` pin capacitance in the models, fF         6.30 / 6.37   0.74 / 0.81   12.65 / 12.72 5.95 / 6.02
-``ts_clk`` arrival at the tree's first cell, ps      13.9 / 6.8    1.5 / 0.8     29.3 / 15.3   13.4 / 6.7
-``ts_clk`` insertion delay, ps                       344.8 / 176.6 335.7 / 170.0 330.4 / 168.3 336.5 / 170.3
-``ts_clk`` skew, ps                                  6.1 / 3.4     6.1 / 2.9     4.1 / 3.2     4.6 / 2.3
+``core_clk`` pin capacitance in the models, fF       1.84 / 2.05   1.27 / 1.48   1.29 / 1.51   1.27 / 1.48
+``core_clk`` arrival at the tree's first cell, ps    3.7 / 1.9     2.4 / 1.3     2.5 / 1.4     2.4 / 1.3
+``core_clk`` insertion delay, ps                     361.3 / 194.9 333.0 / 185.0 361.9 / 196.2 341.4 / 192.8
+``core_clk`` skew, ps                                78.7 / 43.5   66.6 / 49.7   54.9 / 33.5   66.2 / 38.9
+``core_clk`` clock tree path in the models, late, ps 394.0 / 212.9 360.1 / 206.6 386.9 / 214.1 368.6 / 207.0
+``ts_clk`` pin capacitance in the models, fF         6.30 / 6.37   1.95 / 2.02   12.65 / 12.72 5.01 / 5.08
+``ts_clk`` arrival at the tree's first cell, ps      13.9 / 6.8    4.1 / 2.0     29.3 / 15.3   11.1 / 5.5
+``ts_clk`` insertion delay, ps                       344.8 / 176.6 317.6 / 162.1 330.4 / 168.3 331.9 / 168.1
+``ts_clk`` skew, ps                                  6.1 / 3.4     7.6 / 5.6     4.1 / 3.2     5.6 / 3.7
 ==================================================== ============= ============= ============= =============
 
 Counted from the input of the port's driver, the mean arrival at the registers of the derivative is
-366.6 ps (SS) and 201.3 ps (FF) on ``core_clk`` and 349.8 ps and 177.0 ps on ``ts_clk``. That is 1.6 ps and
-4.5 ps later than release 2.0 on ``core_clk`` and 8.8 ps and 6.4 ps earlier on ``ts_clk``, where release
-2.2's derivative kept within 1.1 ps of release 2.0. Against the base of release 2.3 (section Release 2.3) the
-derivative's registers see ``core_clk`` 40.7 ps (SS) and 21.9 ps (FF) later and ``ts_clk`` 12.7 ps and
-6.2 ps later. The chip's tree must therefore balance an instance of the derivative against the derivative's
-own insertion delays, and a chip that changes from one design to the other must balance its tree again.
+343.8 ps (SS) and 194.1 ps (FF) on ``core_clk`` and 343.0 ps and 173.6 ps on ``ts_clk``. That is 21.2 ps and
+2.7 ps earlier than release 2.0 on ``core_clk`` and 15.7 ps and 9.8 ps earlier on ``ts_clk``, where release
+2.2's derivative kept within 1.1 ps of release 2.0. Against the base of release 2.4 (section Release 2.4) the
+derivative's registers see ``core_clk`` 8.4 ps (SS) and 7.8 ps (FF) later and ``ts_clk`` 21.3 ps and 9.5 ps
+later. Against release 2.3's derivative they see ``core_clk`` 22.8 ps and 7.2 ps earlier and ``ts_clk``
+6.9 ps and 3.4 ps earlier. The chip's tree must therefore balance an instance of the derivative against the
+derivative's own insertion delays, and a chip that changes from one design or release to another must
+balance its tree again.
 
 Both SDCs keep release 2.0's budgets (section Port budgets). Their reference registers follow the new trees:
-``u_heap.g_level[4].u_level.g_entry[7].stored_value[45]`` and ``u_timesync.held_time[31]`` in mission mode,
-``u_heap.g_level[4].u_level.g_entry[11].stored_value[13]`` and ``u_timesync.sampled_time[19]`` in shift. A top
-that times the models takes these arrivals of the mission-mode reference registers:
+``u_heap.g_level[5].u_level.g_entry[0].stored_spare[10]`` and ``u_timesync.held_time[29]`` in mission mode,
+``u_heap.u_tail.stage_old[15]`` and ``u_timesync.sampled_time[17]`` in shift. A top that times the models
+takes these arrivals of the mission-mode reference registers:
 
 ============ ======================== ========================
 Clock        SS, late / early, ps     FF, late / early, ps
 ============ ======================== ========================
-``core_clk`` 397.4 / 338.5            217.4 / 186.5
-``ts_clk``   375.7 / 323.9            189.4 / 164.7
+``core_clk`` 376.0 / 317.2            211.6 / 180.1
+``ts_clk``   369.0 / 317.5            185.9 / 161.7
 ============ ======================== ========================
 
 Scan chains
@@ -593,10 +620,14 @@ Timing models
 
 Each model holds release 2.0's 606 arcs, the setup and hold of ``scan_in[0]`` against ``ts_clk`` and of
 ``scan_in[3]`` against ``core_clk`` among them, as in release 2.0, and none from ``core_rst_n`` to the four
-outputs that it clears. ``make compare-models`` found 540 arcs at SS and 501 at FF moved by more than 0.5 ps
-against release 2.0 over their whole tables, and the largest change of a pin's capacitance 18.6 fF
-(``pl_data[121]``). Against the base of release 2.3 it found 525 arcs at SS and 531 at FF moved by more than
-0.5 ps, and the largest change of a pin's capacitance 21.1 fF (``pl_data[74]``).
+outputs that it clears. The comparison of ``make compare-models`` found 537 arcs at SS and 503 at FF moved by
+more than 0.5 ps against release 2.0 over their whole tables, and the largest change of a pin's capacitance
+19.0 fF (``pl_data[82]``). Against the base of release 2.4 it found 520 arcs at SS and 519 at FF moved by
+more than 0.5 ps, and the largest change of a pin's capacitance 24.4 fF (``rtx_data[35]``). Against release
+2.3's derivative, the setup of ``core_rst_n`` rose at SS by 71.8 ps against ``core_clk`` and 46.1 ps against
+``ts_clk``. The layout of run 033 puts two buffers on the net from the port's input buffer ahead of the reset
+synchronizers, which makes the paths to them 35 ps and 52 ps longer at SS, and the insertion delays are
+shorter. The clock to ``pl_valid`` fell by 39.1 ps.
 
 In the read-in trial every budget was met at both corners on the 738 timed pins of the two instances, and
 both models keep within the trial's bounds (section Timing models):
@@ -604,21 +635,24 @@ both models keep within the trial's bounds (section Timing models):
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 109.5 ps (``cr_valid``)             219.2 ps (``cr_valid``)
-worst hold slack at a budget  46.6 ps (``ts_time[0]``)            14.3 ps (``cr_valid``)
-model tighter, at most        0.9 ps (hold of ``ts_time[4]``)     0.6 ps (hold of ``ts_time[0]``)
-model looser, at most         0.7 ps (setup of ``ts_time[18]``)   0.5 ps (setup of ``ts_time[9]``)
+worst setup slack at a budget 51.9 ps (``pl_ready``)              201.8 ps (``cr_valid``)
+worst hold slack at a budget  42.9 ps (``ts_time[20]``)           14.5 ps (``ts_time[0]``)
+model tighter, at most        8.9 ps (hold of ``pl_ready``)       5.4 ps (hold of ``pl_ready``)
+model looser, at most         0.5 ps (setup of ``pl_data[85]``)   0.3 ps (setup of ``ts_time[0]``)
 ============================= =================================== ===================================
 
+The hold of ``pl_ready`` reads 8.9 ps (SS) and 5.4 ps (FF) tighter in the model than in the block, within the
+trial's bound of 15 ps, and every other pin agrees within 0.9 ps. The cause on ``pl_ready`` was not traced.
 Release 2.2's derivative read up to 3.7 ps tighter (hold of ``ts_time[25]``), because its ``ts_clk`` pin
 carried a long wire to the tree's first cell, which a model gives only as pin capacitance. With that wire
-as short as release 2.0's, the ``ts_time`` pins agree with the block within 0.9 ps, so no pin of the
+as short as release 2.0's, the ``ts_time`` pins agree with the block within 0.6 ps, so no pin of the
 derivative has to be timed from the netlist and parasitics in place of the model.
 
-A chip laid out for release 2.0 or for the base of release 2.3 takes the derivative with no change to its
-floorplan, its routes to the pins or its supply grid. It takes the new GDS, both netlists, the SPEF, both
-timing models and both SDCs, balances its clock tree against the derivative's insertion delays, times the top
-again with the new models and reference arrivals, and takes the chain map of release 2.3.
+A chip laid out for release 2.0, for either design of release 2.3 or for the base of release 2.4 takes the
+derivative with no change to its floorplan, its routes to the pins or its supply grid. It takes the new GDS,
+both netlists, the SPEF, both timing models and both SDCs, balances its clock tree against the derivative's
+insertion delays, times the top again with the new models and reference arrivals, and takes the chain map and
+patterns of the derivative's netlist, with ``core_rst_n`` held high throughout shift.
 
 Release 1.4
 -----------
@@ -670,7 +704,7 @@ A model contains:
 - clock-to-output delays and output slews, in tables of clock slew and load, with early and late tables
   (the early ones in the groups that carry an ``sdf_cond``);
 - the minimum and maximum clock tree delay of both clocks, their minimum pulse widths, and a minimum period
-  (``core_clk`` 1,032 ps at SS, 669 ps at FF);
+  (``core_clk`` 1,037 ps at SS, 668 ps at FF);
 - pin capacitances, and the maximum transition and capacitance of each pin.
 
 The setup and hold values include the block's own on-chip variation, 5% on cells and wires and 10% on the
@@ -695,14 +729,14 @@ trial's bounds on every one of them. Their other 300 pins are the unread inputs,
 ============================= =================================== ===================================
 Result                        SS                                  FF
 ============================= =================================== ===================================
-worst setup slack at a budget 48.7 ps (``pl_ready``)              200.6 ps (``rtx_link_up``)
-worst hold slack at a budget  33.3 ps (``ts_time[10]``)           11.4 ps (``hdr_data[248]``)
-model tighter, at most        1.0 ps (setup of ``pl_ready``)      0.4 ps (setup of ``rtx_data[44]``)
-model looser, at most         0.4 ps (setup of ``pl_data[101]``)  0.2 ps (setup of ``hdr_data[212]``)
+worst setup slack at a budget 48.0 ps (``pl_ready``)              193.1 ps (``cr_valid``)
+worst hold slack at a budget  32.6 ps (``ts_time[12]``)           10.5 ps (``ts_time[12]``)
+model tighter, at most        0.7 ps (setup of ``rtx_data[29]``)  0.6 ps (setup of ``rtx_data[31]``)
+model looser, at most         0.5 ps (setup of ``pl_data[54]``)   0.3 ps (hold of ``rtx_data[31]``)
 ============================= =================================== ===================================
 
-The outputs agree with the block within 0.7 ps at SS and 0.4 ps at FF, and the inputs within 1.0 ps and
-0.2 ps.
+The outputs agree with the block within 0.7 ps at SS and 0.6 ps at FF, and the inputs within 0.2 ps at both
+corners.
 
 A model can give the wire between an input pin and its buffer only as pin capacitance. The top's driver is
 then timed into a lumped load and the model adds the wire's delay on its own, while the block times driver
@@ -716,9 +750,9 @@ release 1.3 all 192 input buffers stood within 7.6 um of their pins (run 017). F
 gives a buffer of its own to any input that drives anything but one buffer, and holds the input buffers in
 place from the clock tree stage on, because dont_touch does not keep a cell from being moved. On the final
 layout of run 024 all 192 input buffers stood within 3.3 um of their pins, measured from the final DEF, and
-the flow of run 031 moved all 192 beside their pins and held them there in the same way. In the read-in
-trial of release 2.3 no pin reads more than 0.41 ps looser in the models than in the block (setup of
-``pl_data[101]`` at SS), and ``cr_valid`` no more than 0.2 ps.
+the flow of run 033 moved all 192 beside their pins and held them there in the same way. In the read-in
+trial of release 2.4 no pin reads more than 0.48 ps looser in the models than in the block (setup of
+``pl_data[54]`` at SS), and ``cr_valid`` reads at most 0.11 ps tighter and never looser.
 
 A top that times the block with its models needs no extra hold margin on any pin, and no pin has to be
 timed from the netlist and parasitics in place of the model.
@@ -730,7 +764,7 @@ Seven-metal view
 OpenROAD-flow-scripts, as ``SETUP.txt`` in the folder describes. It removes M8, M9, V7 and V8 from the
 technology LEF, the routing tracks, the wire resistances and the extraction rules, and copies every other
 file of the kit unchanged, so the kit's DRC and LVS decks apply as shipped. Run from the installed kit
-against the build of run 031 (``make check-setup``), it regenerated the view with which run 031 was laid
+against the build of run 033 (``make check-setup``), it regenerated the view with which run 033 was laid
 out, and neither the routed GDS nor its copy in the folder holds a shape on M8, V7, V8 or M9.
 
 Open items
@@ -745,30 +779,35 @@ request rate                          Requests follow the credits. With no heade
                                       checks send their ranges back, the heap's one operation a cycle sets
                                       the rate, and a drain of 255 ranges with 217 reinserts takes 726 cycles
                                       (document "Parapet-RXA design review", item T3).
-utilization                           65.05% in the outline fixed at RTL freeze, which was sized for 50%
+utilization                           65.11% in the outline fixed at RTL freeze, which was sized for 50%
                                       before the heap gained a spare entry per node, 0.94 points of it
                                       in the spare cells
 SRAM views                            typical only, with a 10% derate; macro timing and power are estimates
-supply                                The chip grid may drop 2.14 mV on VDD and 1.91 mV on VSS to the feed
-                                      points. The VDD allowance is 0.12 mV smaller than release 2.0's, so a
-                                      chip grid laid out for release 2.0 must be checked again on VDD.
+supply                                The chip grid may drop 2.13 mV on VDD and 1.44 mV on VSS to the feed
+                                      points. Both allowances are smaller than release 2.0's and release
+                                      2.3's, so a chip grid laid out for either must be checked again.
 timing models                         Within the read-in trial's bounds at both corners, no pin reading
-                                      more than 0.41 ps looser than the block (setup of ``pl_data[101]`` at
+                                      more than 0.48 ps looser than the block (setup of ``pl_data[54]`` at
                                       SS). The delay arcs carry no on-chip variation, so the chip must derate
                                       the instances by 5% (section Timing models).
 core reset                            The models hold no arc from ``core_rst_n`` to ``hdr_ready``,
                                       ``pl_valid``, ``rtx_valid`` and ``rtx_link_up``, so the chip's timing
                                       does not see their asynchronous fall at a core reset (section Resets).
-scan                                  The six flops with an asynchronous set or clear are on no chain, so
-                                      shift neither loads nor reads them (section Test).
-derivative's clocks                   The derivative's registers see ``core_clk`` 40.7 ps later at SS than
-                                      the base's, so the chip's tree must be balanced for the design that the
-                                      chip holds (section Derivative parapet_rxa_ctx64).
-metal-only changes                    Release 2.3, like release 2.0, uses no spare cell, because its change
-                                      is in the RTL, so all 70 clusters are free. The change stage's trial
-                                      list and its refusal test name nets and cells of release 2.0's layout
-                                      and have not been run on release 2.3's. The spares are reached by no
-                                      testbench.
+derivative's clocks                   The derivative's registers see ``core_clk`` 8.4 ps and ``ts_clk``
+                                      21.3 ps later at SS than the base's, so the chip's tree must be
+                                      balanced for the design that the chip holds (section Derivative
+                                      parapet_rxa_ctx64).
+metal-only changes                    Releases 2.0, 2.3 and 2.4 use no spare cell, because each was laid
+                                      out anew, so all 70 clusters are free. The change stage's trial list
+                                      and its refusal test name nets and cells of release 2.0's layout and
+                                      have not been run on the layouts of release 2.3 or 2.4. The spares
+                                      are reached by no testbench.
+shift timing from the views           Read alone by OpenSTA with the netlist and SPEF, the shift-mode SDC
+                                      leaves the clock pins behind the clock gates without a clock arrival
+                                      (13,375 of 16,109 ``core_clk`` pins on release 2.4's base, and release
+                                      2.3's folder alike), so no path from a ``core_clk`` input or to
+                                      ``scan_out`` is timed there, while the block's own timing of shift sees
+                                      them. The cause was not traced.
 orientation                           only R0 was read in
 DRC                                   the block's DRC ran on 50 of the die's 247 windows, as sign-off does at
                                       this size, so the chip's own DRC covers the rest
