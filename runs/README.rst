@@ -45,7 +45,8 @@ the fall of the core reset and laid both designs out anew, in two tries; the tab
 figures ``signoff.csv`` now holds under both names. Release 2.3 is commit 345aa55, whose layouts are
 run 031's, rebuilt from a clean checkout by the release run 032. Run 033 put the six flops with an
 asynchronous set or clear on the scan chains and laid both designs out anew, in two tries; the table lists
-the second, whose figures ``signoff.csv`` now holds under both names.
+the second, whose figures ``signoff.csv`` now holds under both names. Release 2.4 is commit c44d8a7, whose layouts are run 033's,
+rebuilt from a clean checkout by the release run 034.
 
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================
 run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  DRC    area, util        record
@@ -94,4 +95,6 @@ run    commit    stage reached     WNS     TNS    hold SS / FF        overflow  
 033    a188216   GDS, sign-off     +22.9   0      +15.9 / +8.2        7 edges   0      14,177 um2, 65%   `033 <033-full-scan.rst>`_
 033    a188216   GDS, sign-off,    +25.3   0      +23.6 / +12.3       2 edges   0      14,230 um2, 65%   `033 <033-full-scan.rst>`_
                  ctx64
+034    c44d8a7   release           +22.9   0      +15.9 / +8.2        7 edges   0      14,177 um2, 65%   `034 <034-release.rst>`_
+034    c44d8a7   release, ctx64    +25.3   0      +23.6 / +12.3       2 edges   0      14,230 um2, 65%   `034 <034-release.rst>`_
 =====  ========  ================  ======  =====  ==================  ========  =====  ================  ===========================

@@ -16,8 +16,8 @@ whose memory set has no 256 x 128 single-port instance: it keeps the base's func
 supply feed points and test, and holds the message context in two `fakeram_256x64` halves, so it has ten
 macros ([doc/plan.rst](doc/plan.rst), section The derivative parapet_rxa_ctx64). From release 2.2 on it
 also has its `core_clk` tree's first cell beside the pin, the base's chain map and less drop than the base.
-In release 2.3 its registers see `core_clk` 40.7 ps later than the base's at SS, within 1.6 ps of release
-2.0's, so a chip balances its tree for the design it holds. `CONFIGURATION=parapet_rxa_ctx64` selects it
+In release 2.4 its registers see `core_clk` 8.4 ps and `ts_clk` 21.3 ps later than the base's at SS, so a
+chip balances its tree for the design it holds. `CONFIGURATION=parapet_rxa_ctx64` selects it
 for any target (`flow/configuration.mk`).
 
 ![final layout](doc/parapet_rxa_final.png)
@@ -28,6 +28,15 @@ floorplan section, and the final layout with its spare cells highlighted is `doc
 (`make -C flow spares-picture`). The derivative's final layout of run 033 is
 `doc/parapet_rxa_ctx64_final.png` and its placed layout with the macros named
 `doc/parapet_rxa_ctx64_placed.png` (the same targets with `CONFIGURATION=parapet_rxa_ctx64`).
+
+Release 2.4 is commit c44d8a7 ([runs/034-release.rst](runs/034-release.rst)). It puts the six flops with
+an asynchronous set or clear on the scan chains, each through a scan multiplexer on its data pin, so every
+one of the 16,171 flops is on a chain, and both designs are laid out anew (run 033). The layouts'
+inputs are those of commit a188216, and the later commits up to c44d8a7 change documents, run records and
+the recorded sign-off figures. `make signoff` from a clean checkout with an empty build folder at commit
+c44d8a7 rebuilt run 033's layouts of both designs byte for byte and gave SIGNOFF PASS on both
+configurations with the project's own checks passing on both; the sign-off command then passed with
+`--release` on both there, and CI passed at that commit.
 
 Release 2.3 is commit 345aa55 ([runs/032-release.rst](runs/032-release.rst)). Its core reset clears
 `hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` from the fall of `core_rst_n`, and both designs are
@@ -98,23 +107,24 @@ another source; the outline is that of [runs/008-rtl-freeze.rst](runs/008-rtl-fr
 | about 48,000 instances plus the macros | 50,954 cells at synthesis, 60,289 placed standard cells with 1,909 spare cells (ceiling 96,000) | 51,328 at synthesis, 61,473 placed | sign-off `size`, `placement`; `make breakdown` |
 | coverage and mutants | 670/670 lines, 304/304 branches; mutants 90% of all, 100% of control | the same, with the same three survivors | sign-off `coverage`, `mutants` |
 
-Release 2.3 clears the four transfer outputs from the fall of `core_rst_n`, through a two-flop chain with
-an asynchronous set that releases with the core reset (plan, section Resets). Both designs were laid out
-anew, and each macro's clock driver now stands on the nearest M5 strap pair outside
-its macro, which took the worst drop off the rail end where it stood. Against release 2.0 (run 024), the
-base has setup +34.8 to +27.8 ps at SS, hold +19.9 to +22.9 ps at SS and +8.5 ps at FF as before, power at
-TT 71.69 to 71.59 mW, drop 15.2 to 15.4 mV on VDD and 15.8 to 15.6 mV on VSS, cells at synthesis 51,416 to
-50,954 and placed 61,747 to 60,567, utilization 65.36% to 65.05%, SLVT share 15.44% to 6.69%, and
-global-route overflow of 4 gcell edges to none. The chip grid's allowance therefore shrinks by 0.2 mV on
-VDD and grows by 0.2 mV on VSS. Against release 2.2's derivative (run 029), the derivative has setup +33.4
-to +14.9 ps, hold +28.6 / +12.8 to +28.1 / +12.3 ps, drop 14.0 / 14.1 to 13.1 / 13.5 mV, utilization
-65.46% to 65.72%, and 17 one-track gcell edges over capacity in global routing against none, which
-detailed routing resolved. The derivative still drops less than the base, keeps the first cell of its
-`core_clk` tree beside the pin, and has the base's chain map: 16 chains, 0 to 4 of 1,011 flops and 5 to 15
-of 1,010, with the 71 `ts_clk` flops and the lockup latch at the head of chain 0. The base's new tree gives
-its registers a mean `core_clk` arrival 39 ps earlier than release 2.0's at SS, while the derivative's stays
-within 1.6 ps of release 2.0's. The LEF abstract of both equals release 2.0's byte for byte
-([doc/integration.rst](doc/integration.rst), sections Release 2.3 and Derivative parapet_rxa_ctx64).
+Release 2.4 puts every flop on the scan chains (plan, section Test): the six flops with an asynchronous
+set or clear, which release 2.3 left off, take their scan input through an `AO22x1`, and `core_rst_n` must
+be held high throughout shift. Both designs were laid out anew, and every clock tree buffer of `BUFx12` and
+stronger now stands on the nearest core M5 strap pair of its row, as the macro clock drivers have since
+release 2.3. Against release 2.0 (run 024), the base has setup +34.8 to +22.9 ps at SS, hold +19.9 to
++15.9 ps at SS and +8.5 to +8.2 ps at FF, power at TT 71.69 to 71.92 mW, drop 15.2 to 15.4 mV on VDD and
+15.8 to 16.1 mV on VSS, cells at synthesis 51,416 to 50,954 and placed 61,747 to 60,289, utilization 65.36%
+to 65.11%, SLVT share 15.44% to 5.46%, and global-route overflow of 4 gcell edges to 7. The chip grid's
+allowance therefore shrinks by 0.13 mV on VDD and 0.29 mV on VSS. Against release 2.3's derivative (run
+031), the derivative has setup +14.9 to +25.3 ps, hold +28.1 / +12.3 to +23.6 / +12.3 ps, drop 13.1 / 13.5
+to 12.9 / 13.0 mV, utilization 65.72% to 65.36%, and 2 one-track gcell edges over capacity in global routing
+against 17, which detailed routing resolved. The derivative still drops less than the base, keeps the first
+cell of its `core_clk` tree beside the pin, and has the base's chain map: 16 chains, 0 to 10 of 1,011 flops
+and 11 to 15 of 1,010, with the 71 `ts_clk` flops and the lockup latch at the head of chain 0. The base's
+registers see a mean `core_clk` arrival of 335.4 ps at SS, 29.6 ps earlier than release 2.0's and 9.5 ps
+later than release 2.3's, and the derivative's 8.4 ps later than the base's. The LEF abstract of both equals
+release 2.0's byte for byte ([doc/integration.rst](doc/integration.rst), sections Release 2.4 and Derivative
+parapet_rxa_ctx64).
 
 Against release 1.4 (run 019, at 1.176 ns), release 2.0 has setup +48.1 to +34.8 ps, hold +7.0 to +19.9 ps
 (SS) and +2.4 to +8.5 ps (FF), power at TT 65.48 to 71.69 mW, IR drop 2.17% to 2.25%, cells at synthesis
@@ -129,31 +139,31 @@ was, and the input buffers, which stand beside their pins again
 ## Planned size
 
 The requirements estimate about 48,000 instances plus the nine macros. The corrected planned size, in
-standard cells without taps and fill, is that of release 2.3's base from `make breakdown` on run 031
+standard cells without taps and fill, is that of release 2.4's base from `make breakdown` on run 033
 ([doc/plan.rst](doc/plan.rst), section Size and HEAP_CAPACITY, gives each unit's content):
 
 | unit | flops | synthesis | final layout |
 |---|---|---|---|
-| heap (`u_heap`) | 9,735 | 26,313 | 29,115 |
-| message tables (`u_msg_table`) | 2,305 | 11,399 | 11,961 |
-| admission (`u_admission`) | 1,380 | 5,322 | 5,758 |
-| egress (`u_egress`) | 1,421 | 2,920 | 3,158 |
-| request generator (`u_reqgen`) | 552 | 2,134 | 2,263 |
-| bitmaps (`u_bitmap`) | 213 | 1,467 | 1,991 |
-| ingress (`u_ingress`) | 293 | 637 | 1,426 |
-| placer, time synchronizer, resets, output clear, top and clock tree | 202 | 762 | 2,987 |
-| spare cells, with their scan wires' buffers | 70 | 0 | 1,908 |
-| total | 16,171 | 50,954 | 60,567 |
+| heap (`u_heap`) | 9,735 | 26,313 | 28,963 |
+| message tables (`u_msg_table`) | 2,305 | 11,399 | 11,997 |
+| admission (`u_admission`) | 1,380 | 5,322 | 5,766 |
+| egress (`u_egress`) | 1,421 | 2,920 | 3,200 |
+| request generator (`u_reqgen`) | 552 | 2,134 | 2,257 |
+| bitmaps (`u_bitmap`) | 213 | 1,467 | 1,957 |
+| ingress (`u_ingress`) | 293 | 637 | 1,258 |
+| placer, time synchronizer, resets, output clear, top and clock tree | 202 | 762 | 2,982 |
+| spare cells, with their scan wires' buffers | 70 | 0 | 1,909 |
+| total | 16,171 | 50,954 | 60,289 |
 
 ## Open items
 
 - The clock trees of each new layout set the insertion delays that a chip balances against, and no flow
-  step holds them to a release's: release 2.3's base has `core_clk` 321.5 ps at SS against release 2.0's
-  361.3 ps, while the derivative's registers see `core_clk` within 1.6 ps of release 2.0's and 40.7 ps
-  after release 2.3's base (integration notes, sections Release 2.3 and Derivative parapet_rxa_ctx64). A
-  chip laid out for release 2.0 re-balances its tree for the base, and one tree does not serve both designs.
-- The step that holds the `core_clk` root at its pin is not applied to `ts_clk`. On run 031's derivative the
-  tree builder put the first `ts_clk` cell near the pin (5.95 fF in the SS model, 13.4 ps from the driver's
+  step holds them to a release's: release 2.4's base has `core_clk` 333.0 ps at SS against release 2.0's
+  361.3 ps and release 2.3's 321.5 ps, and the derivative's registers see `core_clk` 8.4 ps and `ts_clk`
+  21.3 ps after the base's (integration notes, sections Release 2.4 and Derivative parapet_rxa_ctx64). A chip
+  laid out for an earlier release re-balances its tree, and one tree does not serve both designs.
+- The step that holds the `core_clk` root at its pin is not applied to `ts_clk`. On run 033's derivative the
+  tree builder put the first `ts_clk` cell near the pin (5.01 fF in the SS model, 11.1 ps from the driver's
   input), against 12.6 fF and 29.3 ps on run 029's, without a flow step that holds it there (design review,
   E2).
 - The first global route left 7 gcell edges one track over capacity on run 033's base and 2 on its
@@ -210,6 +220,20 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   mutants, 100% of the control ones).
 - The timing models hold no arc from `core_rst_n` to the four outputs that it clears, so a chip's timing
   does not see their asynchronous fall (integration notes, section Resets).
+- The shift constraints time `core_rst_n` against both clocks, although the test holds it high in shift,
+  and hold repair meets its removal at `u_core_clear`'s set pins in shift with buffers that run 033 put on
+  the net ahead of the reset synchronizers too. Its paths into them are 105 to 120 ps longer at SS than in
+  release 2.3, so the models read its setup up to 141 ps tighter; the block still meets its bound of one
+  period with 367.6 ps to spare. Holding `core_rst_n` by case analysis in shift was not tried (integration
+  notes, section Release 2.4).
+- The clock to `pl_valid` on the base reads 717.0 ps at SS in the models, 106 ps more than release 2.3's:
+  its register stands 255 um from the pin, and the scan input of the next flop on chain 1 hangs on the branch
+  to the output buffer. The budget is met with 130.8 ps to spare in the read-in trial. The chain order does
+  not keep the output registers' scan loads off their output paths.
+- Read alone by OpenSTA with the hand-off netlist and SPEF, the shift-mode SDC leaves the clock pins behind
+  the clock gates without a clock arrival, on release 2.3's views as on release 2.4's, so a top that times
+  shift from the views misses those paths; the block's own timing of shift sees them. The cause was not
+  traced (integration notes, Open items).
 - The base's synthesis gives 50,954 cells against release 2.0's 51,416 for a change of six flops, 322 of
   the difference in `u_msg_table`; the sign-off `equiv` and `rtl` checks pass, and why synthesis built that
   unit smaller was not traced.
@@ -217,10 +241,10 @@ standard cells without taps and fill, is that of release 2.3's base from `make b
   failed (run 013).
 - The liberty models' delay arcs carry no on-chip variation; the chip must derate the instances by 5%
   ([doc/integration.rst](doc/integration.rst)).
-- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. On run 031's
-  layouts seven draws each (the record run's and `--seed 2` to `7`) covered 183 of the 247 windows of the
-  base and 177 of the derivative, with no marker beyond a stock block's; the deck did not run on the other
-  64 and 70 (run 032).
+- The DRC deck runs on 50 of the die's 247 windows, as the sign-off command does at this size. On run 033's
+  layouts five draws each (the record run's and `--seed 2` to `5`) covered 153 of the 247 windows of the
+  base and 152 of the derivative, with no marker beyond a stock block's; the deck did not run on the other
+  94 and 95 (run 034).
 
 ## Using the repository
 
