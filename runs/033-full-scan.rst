@@ -26,14 +26,14 @@ Layouts
 Overflow is the gcell edges over capacity in the first global route's final report; setup and hold are
 sign-off's, the drop is sign-off's ``ir`` (VDD / VSS).
 
-====  ============================================  ==========  ============  ==================  ===============
-try   design and change                             overflow    setup, SS     hold, SS / FF       drop
-====  ============================================  ==========  ============  ==================  ===============
-1     base, scan multiplexers (5bc15e3)             1           +30.5 ps      +18.3 / +8.4 ps     16.6 / 19.2 mV
-1     derivative, the same                          29          +51.2 ps      +28.8 / +10.8 ps    16.0 / 15.7 mV
-2     base, strong tree buffers on straps (a188216) 7           +22.9 ps      +15.9 / +8.2 ps     15.4 / 16.1 mV
-2     derivative, the same                          2           +25.3 ps      +23.6 / +12.3 ps    12.9 / 13.0 mV
-====  ============================================  ==========  ============  ==================  ===============
+====  ==============================================  ==========  ============  ==================  ===============
+try   design and change                               overflow    setup, SS     hold, SS / FF       drop
+====  ==============================================  ==========  ============  ==================  ===============
+1     base, scan multiplexers (5bc15e3)               1           +30.5 ps      +18.3 / +8.4 ps     16.6 / 19.2 mV
+1     derivative, the same                            29          +51.2 ps      +28.8 / +10.8 ps    16.0 / 15.7 mV
+2     base, strong tree buffers on straps (a188216)   7           +22.9 ps      +15.9 / +8.2 ps     15.4 / 16.1 mV
+2     derivative, the same                            2           +25.3 ps      +23.6 / +12.3 ps    12.9 / 13.0 mV
+====  ==============================================  ==========  ============  ==================  ===============
 
 Try 1 failed sign-off's ``ir`` on the base: 19.2 mV (2.74%) on VSS at ``output897``, against the limit of
 17.5 mV. The row at y 52.38 um runs 7.9 um across the channel between the context memory and the received
@@ -56,7 +56,8 @@ Sign-off
 --------
 
 The whole sign-off command signed both layouts of try 2 off with ``--record`` in a clean clone at commit
-a188216 (``-j 7``, the two side by side), which wrote 20 figures each into ``runs/signoff.csv``:
+a188216 (``-j 7``, the two side by side), which wrote 20 figures each into the clone's ``runs/signoff.csv``,
+copied into the project by commit fc7d859:
 
 ::
 
