@@ -66,7 +66,7 @@ CI
 --
 
 CI passed at commit c44d8a7 in a clean clone with an empty ``HOME`` in 26 minutes (``.ci/run``: ``1 passed,
-0 failed``). The placed layouts' floorplan checks found all 16,171 flops on the chains, 6 through a scan
+0 failed``), and again at commit ec8b210, which changes documents and run records against it, in 30 minutes. The placed layouts' floorplan checks found all 16,171 flops on the chains, 6 through a scan
 multiplexer, on both designs, and the self-test ``scan_off_chain`` failed as it must:
 
 ::

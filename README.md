@@ -36,7 +36,8 @@ inputs are those of commit a188216, and the later commits up to c44d8a7 change d
 the recorded sign-off figures. `make signoff` from a clean checkout with an empty build folder at commit
 c44d8a7 rebuilt run 033's layouts of both designs byte for byte and gave SIGNOFF PASS on both
 configurations with the project's own checks passing on both; the sign-off command then passed with
-`--release` on both there, and CI passed at that commit.
+`--release` on both there, and CI passed at that commit and again at commit ec8b210, which changes
+documents and run records.
 
 Release 2.3 is commit 345aa55 ([runs/032-release.rst](runs/032-release.rst)). Its core reset clears
 `hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` from the fall of `core_rst_n`, and both designs are
