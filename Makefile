@@ -25,7 +25,7 @@ CONFIG := signoff/$(CONFIGURATION).toml
 RTL_FILES := $(CONFIGURATION_RTL)
 
 .PHONY: all lint bench bench-sim4 unit-benches model platform synth place route final \
-  context-bench test-context-bench check-floorplan ci ci-function signoff signoff-one signoff-run check-base test-check-base eco-checks proofs
+  context-bench test-context-bench link-bench test-link-bench check-floorplan ci ci-function signoff signoff-one signoff-run check-base test-check-base eco-checks proofs
 
 all: place
 
@@ -74,6 +74,50 @@ test-context-bench:
 	grep -q '^BENCH FAIL' build/context/swapped.log
 	@echo "context bench failed the wrapper with two bits swapped, as it must"
 
+# the edge at which rtx_link_up rises after a core reset, at the ports of each design (tb/link), in Verilator
+# and in the four-state simulator; test-link-bench runs it on a copy of the request generator whose link
+# rises one edge late, which it must fail in both
+-include tools/sim.mk
+link_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+LINK_RTL_base := $(call link_rtl,design.json)
+LINK_RTL_ctx64 := $(call link_rtl,design_ctx64.json)
+LINK_RTL_late := $(subst rtl/rxa_reqgen.sv,build/link/late/rxa_reqgen.sv,$(LINK_RTL_base))
+LINK_FILES = tb/link/rxa_link_tb.sv $(LINK_RTL_$(1)) $(wildcard models/*.v)
+# $(1) names the run and its RTL; the log of each simulator ends in BENCH PASS or BENCH FAIL
+LINK_BENCH = mkdir -p build/link/$(1) && \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module rxa_link_tb \
+	  -Mdir build/link/$(1)/vl $(LINK_FILES) > build/link/$(1)/vl.build.log 2>&1 && \
+	  build/link/$(1)/vl/Vrxa_link_tb +period_ns=$(BENCH_PERIOD_NS) > build/link/$(1)/vl.log 2>&1; \
+	  grep -v '^- ' build/link/$(1)/vl.log; \
+	  printf '%s\n' $(LINK_FILES) > build/link/$(1)/files.f; \
+	  $(SIM4_RUN) -f build/link/$(1)/files.f --top rxa_link_tb --seed 1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > build/link/$(1)/sim4.log 2>&1; \
+	  grep -v '^- ' build/link/$(1)/sim4.log | tail -n 4
+LINK_PASS = grep -v '^- ' build/link/$(1)/$(2).log | tail -n 1 | grep -q '^BENCH PASS' && \
+	  ! grep -q 'BENCH FAIL' build/link/$(1)/$(2).log
+LINK_FAIL = grep -q '^BENCH FAIL' build/link/$(1)/$(2).log && \
+	  ! grep -v '^- ' build/link/$(1)/$(2).log | tail -n 1 | grep -q '^BENCH PASS'
+
+link-bench:
+	@test -n "$(SIM4_RUN)" || { echo "SIM4_RUN is not set (tools/sim.mk)"; exit 1; }
+	$(call LINK_BENCH,base)
+	$(call LINK_PASS,base,vl)
+	$(call LINK_PASS,base,sim4)
+	$(call LINK_BENCH,ctx64)
+	$(call LINK_PASS,ctx64,vl)
+	$(call LINK_PASS,ctx64,sim4)
+
+test-link-bench:
+	@test -n "$(SIM4_RUN)" || { echo "SIM4_RUN is not set (tools/sim.mk)"; exit 1; }
+	mkdir -p build/link/late
+	sed "s/(link_count == LINK_DELAY - 5'd1)/(link_count == LINK_DELAY - 5'd0)/" rtl/rxa_reqgen.sv \
+	  > build/link/late/rxa_reqgen.sv
+	! cmp -s rtl/rxa_reqgen.sv build/link/late/rxa_reqgen.sv
+	$(call LINK_BENCH,late)
+	$(call LINK_FAIL,late,vl)
+	$(call LINK_FAIL,late,sim4)
+	@echo "link bench failed the request generator whose link rises one edge late, as it must"
+
 model:
 	$(MAKE) -C model
 
@@ -93,7 +137,8 @@ ci-function:
 -include scripts/breakdown.mk
 -include flow/handoff.mk
 
-ci: ci-function ci-flow ci-selftest own-selftest context-bench test-context-bench ci-ctx64-and-model
+ci: ci-function ci-flow ci-selftest own-selftest context-bench test-context-bench link-bench test-link-bench \
+  ci-ctx64-and-model
 
 signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)

@@ -173,6 +173,12 @@ standard cells without taps and fill, is that of release 2.4's base from `make b
 - The block testbench is locked and never sets service estimate bits 15 and 14, so
   `make context-bench` tests every bit of both context wrappers. The testbench runs on the derivative in
   `make signoff`, not in CI.
+- The locked testbench's model takes any rise of `rtx_link_up` from the 14th to the 18th edge after
+  `hdr_ready` first rises, so a link one edge late passes it and the sign-off's function checks.
+  `make link-bench` holds the rise to the interface document's edge (section Request generator). Where the
+  cycle before `hdr_ready`'s first rise is a service slot, the ports cannot tell a delay by the slot from
+  local time becoming valid an edge later, and the bench takes the 14th or the 15th edge; 18 of its 40
+  resets land where the figure is exact.
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
@@ -254,6 +260,7 @@ standard cells without taps and fill, is that of release 2.4's base from `make b
 | `CONFIGURATION=parapet_rxa_ctx64` | on any target: the derivative, with its design file `design_ctx64.json`, its layout settings `flow/config_ctx64.mk` on top of the base's and its build folder `build/ctx64` (`flow/configuration.mk`) |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim4` in the four-state simulator) |
 | `make context-bench` | the context wrapper of each design against a reference row array, every word bit (`make test-context-bench` shows it failing a wrapper with two bits swapped; both in `make ci`) |
+| `make link-bench` | the edge at which `rtx_link_up` rises after 40 core resets, at the ports of each design, in Verilator and the four-state simulator (`make test-link-bench` shows it failing a request generator whose link rises one edge late; both in `make ci`) |
 | `make unit-benches` | the heap's and the time synchronizer's own testbenches (`make -C tb/heap mutants` shows the heap's bench killing fifteen mutations) |
 | `make model` | the two Murphi models and the heap pipeline model (needs Debian's `rumur` and a C compiler; part of `make ci`) |
 | `make proofs` | formal runs on two mutants: counter 5 at saturation, proven equivalent, and the ingress wheel mutation, equivalent up to release 1.1 and now shown to differ by a bounded check, with the failing cases that show the proofs can fail ([doc/proofs.rst](doc/proofs.rst)) |
@@ -281,7 +288,7 @@ standard cells without taps and fill, is that of release 2.4's base from `make b
 | `make readin-trial` | reads the hand-off folder alone into an empty `build/readin` as the chip team would: set-up script, LEF views, a top of two instances linked and timed at SS and FF against the port budgets and the block's own timing, and the GDS merged and held to the LEF |
 | `make check-setup` | runs the set-up script from the installed kit and compares the view with the kit and with the flow's view; checks the routed GDS for shapes above M7 |
 | `make test-readin` | the read-in trial and the set-up check on faulty views, which must fail |
-| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), the context bench, and the models; beside the models the derivative's synthesis and placement, its flow and floorplan checks, the equivalence proof of its placed netlist and the early sign-off on its placed DEF (summary in `build/ctx64/ci/ci-ctx64.txt`) |
+| `make ci` | what CI runs (the test command): the sign-off command's function checks with coverage and mutants, the flow through placement with its checks, equivalence, early sign-off, the self-tests of the project's own checks (the spare-cell stage's among them), the context bench, the request link bench, and the models; beside the models the derivative's synthesis and placement, its flow and floorplan checks, the equivalence proof of its placed netlist and the early sign-off on its placed DEF (summary in `build/ctx64/ci/ci-ctx64.txt`) |
 | `make check-base` | fails unless the base's synthesis netlist, final DEF, final netlist and SPEF equal release 2.0's byte for byte (`flow/release20.sha256`; `make test-check-base` shows it failing on one changed byte). It passes up to commit f3c84f2 (release 2.2); the core reset's output clear changed the base after it, so it is outside `make signoff` and CI |
 | `make signoff` | both designs: for each, rebuilds the layout to GDS, runs the whole sign-off command on it and the project's own checks on its final DEF |
 
