@@ -37,7 +37,8 @@ the recorded sign-off figures. `make signoff` from a clean checkout with an empt
 c44d8a7 rebuilt run 033's layouts of both designs byte for byte and gave SIGNOFF PASS on both
 configurations with the project's own checks passing on both; the sign-off command then passed with
 `--release` on both there, and CI passed at that commit and again at commit ec8b210, which changes
-documents and run records.
+documents and run records. Commit cb1871c adds the request link bench (`make link-bench`, in CI) and changes
+no RTL, constraint or layout input; CI passed there in a clean clone with an empty `HOME` in 33 minutes.
 
 Release 2.3 is commit 345aa55 ([runs/032-release.rst](runs/032-release.rst)). Its core reset clears
 `hdr_ready`, `pl_valid`, `rtx_valid` and `rtx_link_up` from the fall of `core_rst_n`, and both designs are
@@ -178,7 +179,7 @@ standard cells without taps and fill, is that of release 2.4's base from `make b
   `make link-bench` holds the rise to the interface document's edge (section Request generator). Where the
   cycle before `hdr_ready`'s first rise is a service slot, the ports cannot tell a delay by the slot from
   local time becoming valid an edge later, and the bench takes the 14th or the 15th edge; 18 of its 40
-  resets land where the figure is exact.
+  resets land where the figure is exact (commit cb1871c, both designs, both simulators).
 - Requests follow the credits: with no header traffic 0.865 checks a cycle, the most that eight credits of
   nine cycles each and the sweep's one cycle in ten allow. While many checks send their ranges back into
   the heap, the heap's one operation a cycle sets the rate instead (a drain of 255 ranges took 725 cycles),
